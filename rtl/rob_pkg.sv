@@ -5,7 +5,7 @@
 package rob_pkg;
 
   // Ordering
-  localparam int NUM_DOMAINS   = 32;
+  localparam int NUM_DOMAINS   = 16;
   localparam int DOMAIN_BITS   = $clog2(NUM_DOMAINS);
   localparam int DOMAIN_W      = 6;
 
@@ -24,10 +24,6 @@ package rob_pkg;
   localparam int LENGTH_W      = 7;
   localparam int HOST_ID_W     = 16;
   localparam int LINK_W        = 2;
-
-  // SEC-DED code
-  localparam int CHECK_W       = 9;
-  localparam int META_W        = 11;
 
   // Buffers
   localparam int RX_DEPTH      = 4;
