@@ -1,0 +1,118 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings and their fixes
+.. ---------------------------------------------------------------------------
+
+===============================
+Timpanogos-ROB Design Review
+===============================
+
+1 Findings
+==========
+
+The plan of the reorder buffer was reviewed before design work by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across the level boundary, the clock, reset and power plans, and the
+hazards of the ordering pipeline. That review gave findings R1 to R11. The
+plan with those fixes was reviewed again, which gave cases C1 to C6. Every
+finding is fixed in *Timpanogos-ROB Specification* and *Timpanogos-ROB
+Interface Specification*.
+
+The findings are listed below. A serious finding loses or corrupts data,
+hangs the block or misses a target of the specification, and a moderate one
+breaks a rule in a case that is rare or that software can avoid. Runs of the
+testbench are named by their test (``+test=NAME``), and the pipeline model is
+described in *Timpanogos-ROB Ordering Models*.
+
+===  ==============================================  ========  ==============================================  ==============================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+R1   With host_line_ready registered at the pin,     serious   The host line register is the head of the       backpressure, workload
+     the line register learns of a handshake only              output queue, an empty queue is bypassed into
+     after it. It either overwrites a line the host            it, and host_line_ready pops it in the same
+     did not take or shows a taken line again, and             cycle.
+     the only safe schedule runs the port at 32
+     GB/s.
+R2   A domain with one strict tag (head equal to     serious   The retire read takes the entry from the tail   pipeline model, single_append
+     tail) is retired while its entry is still in              flops when head equals tail, and from the
+     the tail flops, so the read returns the host              write buffer on a tag match.
+     ID of the previous occupant. With a strict
+     issue in the same cycle the new next pointer
+     waits in the write buffer behind the read, and
+     the domain hangs or retires a wrong tag.
+R3   The relaxed candidate register of a bank still  serious   The bank is masked for the cycle after its      pipeline model, relaxed_bank
+     shows tag 5 in the cycle after its grant. With            candidate is granted.
+     no other requester tag 5 is granted again and
+     its line is delivered twice.
+R4   With one slot per link in each bank, the next   serious   Two slots per link in each bank, with slot      inorder, workload
+     completion of a link waits until the previous             credits kept at the crossbar.
+     line is written. With tags returned in order a
+     link moves four beats in seven cycles, 37 to
+     51 GB/s in all.
+R5   A retire request registered at the bank         moderate  The retire request drives the SRAM address and  latency, flat timing of the
+     boundary moves the SRAM read to edge 8 and the            enable through the wrapper mux, unregistered,   grant to SRAM path at SS
+     output handshake to edge 11, with no reserve              with a partition budget for a route of about
+     left.                                                     600 um.
+R6   rst_n falls while a link FIFO holds beats. The  serious   The assertion window and its outcome are        reset
+     synchronizer delays the internal reset, so                specified, the link controllers are reset with
+     beats and issues are still accepted and then              the block, and hreadyout stays high in reset.
+     discarded, and their credits never return.                Credits restart as in C3.
+     With a full FIFO the link never sends again.
+     Holding hreadyout low in reset also breaks
+     AHB-Lite.
+R7   An MBIST start with 50 strict tags outstanding  moderate  A start is accepted only when the block is      mbist
+     leaves zero words in the line and tag context             idle and is otherwise refused with a status
+     SRAMs, and a retire granted during the test               bit. The issue and link ports stay closed
+     takes the SRAM port.                                      during the test.
+R8   An upset in the stored poison bit delivers a    moderate  Poison, length, link and the malformed flag     ecc
+     poisoned line as clean, and one in the length             are inside the codeword of beat 0 (139 data
+     field delivers a wrong length, with no error.             bits still need 9 check bits). An injection
+                                                               register flips chosen bits.
+R9   With 32 domains a strict issue for domain 40    moderate  NUM_DOMAINS is 16, 32 or 64, and ordering uses  domains
+     indexes past the per-domain state. RTL and                the low log2(NUM_DOMAINS) bits of the domain.
+     netlist differ, the tag never retires, and the
+     block runs out of tags.
+R10  A 12 um column beside the notch offers 437 M5   serious   The column is 30.24 um wide. It lies between    global route of the top
+     and M7 tracks for about 600 vertical nets                 the notch and a partition, so the channel       without overflow, congestion
+     (three bank feeds and the output of link                  limit does not apply.                           map in the run record
+     receive 3).
+R11  The listed top storage alone is about 7,100     moderate  The top is planned at 22,000 cells.             first synthesis record of both
+     flops at 32 domains, which puts the top near              NUM_DOMAINS and the top-left region are set     levels
+     19,300 cells before the FIFOs, allocator,                 from the first synthesis.
+     register port and MBIST, above the estimate of
+     17,000.
+C1   Poison carried only by beat 1, 2 or 3 arrives   serious   The share of the line flags in the check bits   ecc (poison on beat 3 only)
+     after the check bits of beat 0 were computed.             is added into the check bits of beat 0 when
+     The decoder then corrects the stored poison               the line is written, and line poison is the OR
+     bit back to 0 and a poisoned line is delivered            of all beats.
+     clean.
+C2   A tag freed at its grant can be issued again    serious   A tag is freed only at the host line handshake  backpressure, with every
+     while its line still waits in the output                  that delivers its line.                         offered tag checked against
+     queue. The host then receives a line for a tag                                                            undelivered lines in all runs
+     it has reissued and cannot tell which request
+     it belongs to.
+C3   If the link controller leaves reset after the   serious   The controller starts with 4 credits, the FIFO  reset
+     block, the credits that the block returns                 depth, and the block sends no initial credits.
+     after reset are lost and the link never sends.
+C4   With beat by beat arbitration at the crossbar,  serious   A bank is granted to one link for a whole       inorder (links backlogged to
+     backlogged links interleave their beats into              completion and released early only when that    banks 0, 1, 2, 3, 0), workload
+     one bank and hold spread traffic near 20 GB/s.            link's FIFO is empty.
+C5   An AHB-Lite write in the first cycles after     moderate  The transfer is held with hreadyout low until   reset, regs
+     rst_n rises is acknowledged while the register            the register logic leaves reset, and is then
+     logic is still in reset, and is dropped.                  performed.
+C6   A parity error in a tag context entry has no    moderate  The line is delivered with an error, the        ecc (tag context injection)
+     defined outcome, and error injection cannot               domain stops, STATUS.fatal is set, and INJECT
+     reach the tag context to test one.                        can target the tag context.
+===  ==============================================  ========  ==============================================  ==============================
+
+2 Noted Without Fault
+=====================
+
+The review also confirmed the following figures, which need no fix:
+
+- The SRAM read to corrected line path is about 0.9 ns in LVT and over 1 ns
+  in RVT, so the read path is kept in LVT.
+- The partition comes to 53% at its planned size, and the notch to about a
+  fifth of the rectangle.
+- The pin counts fit the track pitches of their edges, and each lower bank
+  takes about a quarter of the M7 tracks over the bank above it.
+- The IR split adds to 3.0% at 1.25 times peak power.

@@ -1,0 +1,617 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst : specification of the completion reorder buffer
+.. ---------------------------------------------------------------------------
+
+============================
+Timpanogos-ROB Specification
+============================
+
+1 Design
+========
+
+Timpanogos-ROB is the completion reorder buffer of a memory-fabric host
+bridge. The host issues a request and is given one of 1,024 tags. The
+completion for that tag comes back on one of four links as four 128-bit
+beats, in any order relative to other completions. The block stores each
+completed line and hands it to the host as one 512-bit line. Strict
+completions are delivered in issue order within their ordering domain.
+Relaxed completions are delivered once they are stored.
+
+The block is built in the ASAP7 PDK for 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C). It has one clock (``clk``) and one asynchronous reset
+(``rst_n``). It moves one 64-byte line in and one line out per cycle
+(64 GB/s) when the completions are spread over the banks and the domains.
+
+The design has two levels. The partition ``rob_bank`` stores the lines of a
+quarter of the tags and is placed four times, as ``u_bank0`` to ``u_bank3``.
+Bank k holds tags 256k to 256k+255, so the bank of a tag is tag[9:8] and the
+bank-local tag is tag[7:0]. The top level ``rob_top`` holds link receive, the
+crossbar, the tag allocator, the tag context, ordering control, the host
+output and the register port.
+
+What is seen at the ports and registers is specified in *Timpanogos-ROB
+Interface Specification*. The ordering protocol and the retire pipeline are
+model-checked as described in *Timpanogos-ROB Ordering Models*.
+
+2 Units
+=======
+
+The units of both levels are listed in the table below.
+
+=================  ===================  =====  ==============================================  ============================================================
+Unit               Module               Level  Storage                                         Function
+=================  ===================  =====  ==============================================  ============================================================
+Link receive       rob_link_rx (x4)     top    pin register and 4-beat FIFO per link           accepts beats, returns credits, groups beats in fours
+Crossbar           rob_xbar             top    output register per bank, slot credits          steers beats to bank tag[9:8], round robin per completion
+Bank assembly      rob_bank_assembly    bank   input register, 8 line slots (2 per link)       encodes each beat, assembles lines
+Line store         rob_bank_store       bank   4 x fakeram_256x128, 1 x fakeram_256x64         write arbiter, spurious and duplicate discard, read capture
+Bank tag state     rob_bank_tags        bank   allocated, done, relaxed flags (256 each)       done notices, relaxed candidate picker
+Line read          rob_bank_read        bank   line output register                            SEC-DED correction of each beat
+Tag allocator      rob_alloc            top    free vector (1,024)                             offers one tag per cycle, rotating over banks
+Tag context        rob_tagctx           top    4 x fakeram7_256x34, 4-entry write buffer       host ID, domain, relaxed flag and next tag of every tag
+Ordering control   rob_order            top    per-domain lists, complete vector (1,024)       notice match, one-cycle retire grant, head advance
+Host output        rob_host_out         top    output queue of 5 lines                         merges line and tag context fields, host line port
+Register port      rob_regs             top    register file, 7 error counters                 AHB-Lite slave, MBIST start, error injection
+MBIST              rob_mbist            both   one controller per bank, one at the top         March C- on each SRAM
+=================  ===================  =====  ==============================================  ============================================================
+
+The reset synchronizer (``rob_reset_sync``), the clock gate
+(``rob_clock_gate``) and each SRAM type sit behind a wrapper of their own.
+The SEC-DED encoder and decoder (``rob_secded_enc``, ``rob_secded_dec``) are
+shared by assembly and line read.
+
+2.1 Ordering domains
+--------------------
+
+The number of ordering domains is the parameter ``NUM_DOMAINS`` of
+``rob_pkg``, which takes 16, 32 or 64 and is 32 by default. It sizes the
+per-domain state at the top and the grant arbiter, but not the throughput.
+Its value is fixed after the first synthesis so that the top comes nearest
+its cell estimate. Domain fields are 6 bits wide at all ports. Ordering uses
+the low log2(NUM_DOMAINS) bits, so domains that share those bits are ordered
+as one.
+
+2.2 SRAMs
+---------
+
+The SRAMs are the PDK's fakeram views, listed below. They are single-port
+with a one-cycle read and no write mask, so a line is written whole from a
+complete slot and a tag context entry is written whole.
+
+===============  ============  =============  =====  ================================
+View             Words x bits  Size (um)      Count  Use
+===============  ============  =============  =====  ================================
+fakeram_256x128  256 x 128     16.72 x 84.00  16     line data, beat m in SRAM m
+fakeram_256x64   256 x 64      16.72 x 42.00  4      check bits and line flags
+fakeram7_256x34  256 x 34      8.93 x 42.00   4      tag context, SRAM j holds bank j
+===============  ============  =============  =====  ================================
+
+All SRAM pins are on the left edge, on M4, with the read data in the lower
+half and the address, enables and clock near the top. The views carry
+typical timing only, so the SRAMs are timed with a 10% derate, and the
+timing figures below that rests on them is an estimate. The wrapper places a
+mux in front of each SRAM that gives a retire read priority over a write and
+hands the SRAM to MBIST during a test. The design reads ``rd_out`` only in the
+cycle after a read.
+
+2.3 Line code
+-------------
+
+Each beat is protected by a SEC-DED code with 9 check bits over its 128 data
+bits, computed when the beat arrives in its slot. The codeword of beat 0 also
+covers 11 line flags (poison, length[6:0], link[1:0], malformed), so an upset
+in a flag is corrected like one in the data. Poison may arrive with any beat,
+so the flags are final only when the line is complete. Their share of the
+check bits is therefore added into beat 0's check bits by XOR when the line
+is written, which the linearity of the code allows.
+
+The check SRAM word holds the following fields.
+
+=======  ==============================
+Bits     Content
+=======  ==============================
+[8:0]    check bits of beat 0
+[17:9]   check bits of beat 1
+[26:18]  check bits of beat 2
+[35:27]  check bits of beat 3
+[36]     poison
+[43:37]  length
+[45:44]  link
+[46]     malformed
+[63:47]  zero
+=======  ==============================
+
+3 Ordering
+==========
+
+Each domain keeps its strict tags as a linked list. The head and tail tags
+are held in flops and the next tag of each list member is held in the tag
+context. Relaxed tags are not linked, but they have a tag context entry for
+the host ID and domain that go out with the line.
+
+The tag context entry is 34 bits wide, as listed below.
+
+=======  ===================================
+Bits     Field
+=======  ===================================
+[15:0]   host ID
+[21:16]  domain (6 bits, as issued)
+[22]     relaxed
+[32:23]  next tag
+[33]     even parity over [32:0]
+=======  ===================================
+
+The entry of a strict tag can only be written once its successor is known.
+Until then the tail entry of each domain stays in flops. A strict issue to a
+non-empty domain writes the old tail entry, now with its next tag, into a
+4-entry write buffer, and a relaxed issue writes its own entry there. At most
+one write enters the buffer per cycle, and each cycle the oldest entry whose
+SRAM is not being read is written. The issue port is closed while the buffer
+cannot take another write.
+
+Each line written in a bank sends a done notice (tag and relaxed flag) in
+the cycle of its write. Strict notices set the tag in a 1,024-bit complete
+vector. Up to four notices per cycle are compared with the head of each
+domain, and a match, or a head already marked complete, sets the domain's
+ready flag.
+
+The retire grant picks one requester per cycle, round robin over the
+NUM_DOMAINS ready flags and the four banks' relaxed candidates, from
+registered flags only. A grant is made only while the output queue has a
+free place counting the lines already in flight. The grant register drives
+the bank read and the tag context read in the next cycle.
+
+When a domain head is granted, its entry is read and resolved two edges
+after the grant, and the next tag becomes the head. Its ready flag is set at
+once from the complete vector or from a notice of that cycle. A domain can
+therefore retire at most every third cycle, and full rate needs three
+requesters ready at once. The retire read has two bypasses, because in both
+cases the SRAM row is not written yet:
+
+- When the head is also the tail, the entry comes from the tail flops and
+  the domain is emptied at the grant. A strict issue to the same domain in
+  that cycle becomes both head and tail of the emptied domain.
+- When the write buffer holds the tag, the buffered entry is used.
+
+The tail flops take precedence over the buffer, and the buffer over the
+SRAM.
+
+A bank offers one relaxed candidate at a time, chosen round robin from its
+written, relaxed and allocated tags. The candidate register lags the grant by
+one cycle, so a bank is masked for the cycle after its candidate is granted
+to avoid granting the same line twice.
+
+A tag goes back to the free vector only at the host line handshake that
+delivers its line. A tag is therefore not reissued while its line waits in
+the output queue.
+
+A parity error in an entry read for a retire marks the line with an error,
+sets the fatal status and counts the event. For a strict head the next tag is
+not followed, and the domain stays stopped until reset.
+
+4 Pipeline and Latency
+======================
+
+The table below gives the path of a strict completion that is at the head of
+its domain and meets no contention. Edge 0 is the clock edge of the
+handshake of its last beat.
+
+====  =========================================================  =============================
+Edge  Stage                                                      Place
+====  =========================================================  =============================
+0     beat in the link pin register and RX FIFO                  top, notch edge
+1     crossbar output register                                   top, notch inside corner
+2     bank input register                                        bank, left edge
+3     beat encoded into its slot, line complete                  bank
+4     SRAM write, done notice register, slot released            bank
+5     notice matched, domain ready flag set                      top, ordering control
+6     retire grant register, retire request to the bank          top, ordering control
+7     bank SRAMs and tag context SRAM capture the read address   bank and top
+8     corrected line register, tag context entry resolved        bank top edge, top
+9     host line register (head of the output queue)              top, host strip
+10    output handshake                                           host port
+====  =========================================================  =============================
+
+The handshake at edge 10 is one cycle inside the latency bound given in
+*Timpanogos-ROB Interface Specification*, section 6.
+
+The retire request (``retire_valid``, ``retire_tag``) is the one partition
+input that is not registered at the boundary. It drives the SRAM enable and
+address through the wrapper's mux, so the SRAM's own input register is the
+stage of edge 7. Registering it at the boundary would move the output
+handshake to edge 11 and leave no reserve.
+
+A retire read has priority over a write in the bank, so the read latency is
+fixed. A complete slot waits for a cycle without a read, and its done notice
+leaves only with its write, so a line cannot be read before it is written.
+Each link has two slots in each bank, so it can fill its next completion into
+a bank while the previous line there waits for its write.
+
+Each bank takes one beat per cycle, so full rate needs the four links to send
+to four different banks in each cycle. The crossbar grants a bank to one
+link for a whole completion, which keeps four links on four banks once they
+have settled. The host line register is the head of the output queue, an
+empty queue is bypassed into it, and ``host_line_ready`` pops it in the same
+cycle, so the host port runs at full rate and can stop in any cycle without
+loss.
+
+The path from the SRAM read data through correction to the line register is
+estimated at 0.9 ns in LVT and over 1 ns in RVT. It is the first path to read
+after placement, and the read path is kept in LVT. The estimate rests on the
+typical SRAM model.
+
+5 Ports
+=======
+
+Port names are grouped by prefix as listed below. Widths, directions and
+rules are given in *Timpanogos-ROB Interface Specification*.
+
+===========================================  ========  ==========================================================
+Prefix                                       Level     Signals
+===========================================  ========  ==========================================================
+``link0_`` to ``link3_``                     top       valid, ready, data, tag, beat, poison, length, credit
+``host_issue_``                              top       valid, ready, host_id, domain, relaxed, tag
+``host_line_``                               top       valid, ready, data, tag, host_id, domain, poison, error, length
+``ahb_``                                     top       AHB-Lite slave
+``clk``, ``rst_n``                           both      clock and reset
+``scan_en``, ``test_mode``, ``scan_in/out``  both      scan shift
+``xbar_``                                    bank      beats from the crossbar, slot release back
+``alloc_``, ``retire_``                      bank      tag allocated, line read request
+``done_``, ``relaxed_``, ``line_``           bank      done notice, relaxed candidate, corrected line
+``err_``, ``bist_``                          bank      error injection and events, MBIST
+===========================================  ========  ==========================================================
+
+Data at the ports of both levels is registered at the boundary, with at
+most a buffer between pin and register. The handshake inputs
+(``link*_valid``, ``host_issue_valid``, ``host_line_ready`` and the AHB-Lite
+address phase) drive only the small cone that accepts or pops in the same
+cycle. No output depends on an input in the same cycle. The retire request
+is the exception described in section 4.
+
+6 Clocks, Reset and Modes
+=========================
+
+6.1 Modes
+---------
+
+The block has one clock and two modes, listed below.
+
+=====  ======  =======  =========  ======================
+Mode   Period  scan_en  test_mode  Use
+=====  ======  =======  =========  ======================
+func   1.0 ns  0        0          normal operation
+shift  10 ns   1        1          scan shift at 100 MHz
+=====  ======  =======  =========  ======================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. Cells
+and nets are derated by 5% early and late, and the SRAMs by 10% because their
+views have typical timing only. There are no other clocks and no clock
+crossings.
+
+6.2 Port Budgets
+----------------
+
+Top port budgets count from the mean clock arrival at the port registers.
+The part of the cycle used outside the block is listed below.
+
+=========================  ===============
+Ports                      Outside budget
+=========================  ===============
+``link*``                  350 ps
+``host_*``                 500 ps
+``ahb_*``                  550 ps
+all other ports            50% of the period
+=========================  ===============
+
+Partition budgets follow from the longest top routes to a bank. The retire
+request runs about 600 um from the grant register to the farthest SRAM of
+``u_bank3``, about 350 um at the top and 240 um inside the bank. At an
+estimated 60 ps per 100 um of buffered route at SS, plus the clock-to-output
+time of the grant register, the top part needs about 300 ps, so the retire
+inputs get 450 ps outside. The 550 ps inside cover the bank route, the
+wrapper's mux and the SRAM setup time, which is an estimate from the typical
+model. The other partition ports are registered at the bank boundary and
+need at most a pin buffer inside. They get 600 ps outside, which covers the
+longest registered route (the line of ``u_bank3`` to the host line register,
+about 300 um and a 4:1 merge).
+
+The partition budgets are summarized below.
+
+==================================================================  =======  ======
+Partition ports                                                     Outside  Inside
+==================================================================  =======  ======
+``retire_valid``, ``retire_tag``                                    450 ps   550 ps
+all other inputs                                                    600 ps   400 ps
+all outputs                                                         600 ps   400 ps
+==================================================================  =======  ======
+
+6.3 Reset
+---------
+
+``rst_n`` enters a two-flop synchronizer with asynchronous assertion and
+synchronous release. Its output is registered once at the top
+(``reset_top_q``), which resets the top units, and once more for each bank.
+Each bank registers its ``rst_n`` input again, so the banks leave reset two
+edges after the top. All other registers reset synchronously, because the
+ASAP7 scan flops have no reset pin. A 3-bit counter at the top
+(``open_count``) keeps the ready outputs low until the banks are out of
+reset. With ``test_mode`` high the synchronizer passes ``rst_n`` straight
+through, so the reset is controlled directly during scan. The edges of
+assertion and release, the minimum length and the outcome of transfers
+around a reset are given in *Timpanogos-ROB Interface Specification*,
+section 8.
+
+6.4 Clock Gating
+----------------
+
+Clock gates are the PDK's ICGx1 cell behind ``rob_clock_gate``, with the test
+enable tied to ``scan_en``. They gate data registers only (the beat positions
+of the line slots in the banks and the entries of the output queue at the
+top), which need no reset. Each partition builds its own clock tree, and the
+top tree balances the top registers against the insertion delay of the
+partitions.
+
+7 Floorplan
+===========
+
+All sizes in this section are planned. The sizes are derived from the
+planned cell counts below and are reset from the first synthesis and
+placement.
+
+7.1 Planned Area
+----------------
+
+The planned cell counts and areas of the two levels are listed below.
+
+========  ======  ===============  ================  ===============
+Level     Cells   Cell area (um²)  Macro area (um²)  Total (um²)
+========  ======  ===============  ================  ===============
+rob_bank  24,000  3,120            6,320             9,440
+rob_top   22,000  2,860            1,500             4,360
+========  ======  ===============  ================  ===============
+
+The average cell area of 0.13 um² assumes one flop (DFFHQNx1, 0.29 um²) in
+every four cells and about 0.07 um² for the rest, which are mostly small
+gates. The top count is above the first estimate of 17,000 because its
+listed storage alone is about 7,100 flops at 32 domains.
+
+7.2 Partition
+-------------
+
+The partition is a rectangle at 53% starting utilization, counting cells and
+macros over the core as the placer does. The core needs 9,440 / 0.53 =
+17,812 um². The outline is 150.12 x 118.80 um (2,780 sites by 440 rows,
+17,834 um²), which gives 52.9%. Its height is the SRAM height of 84 um plus a
+band of 34.8 um for the read path, the line register and the top-edge pins.
+Its width holds the five SRAMs side by side with three logic channels of
+22.14 um between them.
+
+The SRAMs stand along the bottom edge, flush with the core edge, at the
+positions below (x from the left core edge).
+
+===============  ===============  ======  ======  ===========  ===========
+Role             View             x (um)  y (um)  Orientation  Pins face
+===============  ===============  ======  ======  ===========  ===========
+beat 0 data      fakeram_256x128  22.14   0.00    MX           channel 1
+beat 1 data      fakeram_256x128  38.86   0.00    R180         channel 2
+check and flags  fakeram_256x64   77.72   0.00    MX           channel 2
+beat 2 data      fakeram_256x128  94.44   0.00    R180         channel 3
+beat 3 data      fakeram_256x128  133.30  0.00    MX           channel 3
+===============  ===============  ======  ======  ===========  ===========
+
+Channel 1 runs from the left edge to the first SRAM, and channels 2 and 3
+lie between the SRAM pairs. Every SRAM is flipped top to bottom (MX, or R180
+for the second of a pair), so its read data pins face the upper band, where
+the decoders and the line register sit. This shortens the critical read path
+of section 4, and brings the address pins to the bottom, where the retire
+request has ample inside budget. The SRAMs of a pair stand back to back, so
+each pin edge faces a channel that holds the logic writing and reading it.
+Channel 1 also holds the input register and the line slots. A halo of 2.0 um
+keeps cells off the SRAM edges.
+
+One pin plan serves all four instances, as listed below.
+
+======  ==================================================  =====  ======
+Edge    Ports                                               Pins   Layer
+======  ==================================================  =====  ======
+left    ``xbar_*`` inputs, ``xbar_slot_free``               155    M4, M6
+top     ``line_*``, ``done_*``, ``relaxed_*``               597    M5
+        ``retire_*``, ``alloc_*``, ``err_*``, ``bist_*``
+bottom  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``      6      M5
+        ``scan_in``, ``scan_out``
+======  ==================================================  =====  ======
+
+The crossbar pins are centred on the left edge, so that ``u_bank1``, fed from
+below, and ``u_bank3``, fed from above, need the same run in the column
+channel. The line pins are ordered by bit at the same offsets in each bank,
+and the control pins sit at the left end of the top edge, nearest the
+ordering control. Signals route on M1 to M6. The M6 straps are the supply
+pins, and M7 and above are left to the top.
+
+7.3 Top Outline
+---------------
+
+The top is an L, a rectangle with its lower-left corner cut away as a notch
+that holds the link controller. The four partitions form a 2 x 2 cluster right
+of the notch, all in R0. The regions of the outline are listed below, with
+the origin at the lower-left corner of the rectangle.
+
+==================  =======  =======  =======  =======  ================================================================
+Region              x0       x1       y0       y1       Contents
+==================  =======  =======  =======  =======  ================================================================
+notch               0.00     112.32   0.00     225.18   link controller (outside the block)
+column              112.32   142.56   0.00     225.18   link receive 2 and 3, crossbar feeds
+top-left region     0.00     142.56   225.18   273.78   link receive 0 and 1, crossbar, allocator, tag context, ordering,
+                                                        register port, top MBIST
+``u_bank2``         142.56   292.68   0.00     118.80   bank 2
+``u_bank3``         304.56   454.68   0.00     118.80   bank 3
+``u_bank0``         142.56   292.68   130.68   249.48   bank 0
+``u_bank1``         304.56   454.68   130.68   249.48   bank 1
+row channel         142.56   454.68   118.80   130.68   feeds of banks 1 and 3
+column channel      292.68   304.56   0.00     249.48   feeds of banks 1 and 3
+host strip          142.56   454.68   249.48   273.78   output queue, host line register, line merge
+==================  =======  =======  =======  =======  ================================================================
+
+The sizes are derived as follows.
+
+- The channels between partitions are 11.88 um (44 rows), within the limit
+  of 12 um.
+- The column is 30.24 um wide, set by the tracks it needs (section 7.4). It
+  lies between the notch and a partition, not between two partitions.
+- The host strip is 24.30 um high, set by the horizontal tracks of the line
+  merge (section 7.4).
+- The width is 112.32 + 30.24 + 2 x 150.12 + 11.88 = 454.68 um, and the height
+  is 2 x 118.80 + 11.88 + 24.30 = 273.78 um.
+- The top-left region holds the top logic except link receive 2 and 3 (about
+  2,000 cells, in the column) and the output queue (about 3,500 cells, in the
+  host strip). That is 16,500 cells at 0.13 um² and the four tag context
+  SRAMs, 3,645 um², or 6,878 um² at 53%. Over its width of 142.56 um it needs
+  48.24 um, rounded up to 48.60 um (180 rows).
+- The notch height follows as 273.78 - 48.60 = 225.18 um. Its width of
+  112.32 um makes it 25,292 um², or 20.3% of the 124,482 um² rectangle. A
+  narrower notch would need a taller top-left region and would shrink the
+  notch faster than the rectangle.
+
+The block area is 99,190 um². The pin sides of the top are given in
+*Timpanogos-ROB Integration Notes*, section 3.
+
+7.4 Routing and Tracks
+----------------------
+
+Top signals route on M2 to M7, and M8 and M9 carry power only. Inside a
+partition M1 to M6 are taken, and M7 is vertical in ASAP7, so a top signal
+can cross a partition only vertically on M7. Horizontal top wiring runs in the
+host strip, the row channel and the top-left region. The crossbar feeds each
+bank at its left edge, ``u_bank0`` and ``u_bank2`` from the column, and
+``u_bank1`` and ``u_bank3`` through the row channel and the column channel.
+The lower banks send their lines and notices up across the upper banks on M7
+to the host strip, where the four lines are merged.
+
+A bank feed is 155 nets (151 crossbar inputs and 4 slot releases), and a
+link's FIFO output to the crossbar is 153 nets. Link receive 2 sits at the
+top of the column next to the crossbar, so only the output of link receive 3
+runs the length of the column. The track pitches used below are 0.036 um on
+M2 and M3, 0.048 um on M4 and M5, and 0.064 um on M6 and M7.
+
+The demand at each crossing is listed below against the tracks before power
+straps.
+
+=========================  ==========  ==========  ======  ====================================================  =====
+Crossing                   Direction   Layers      Tracks  Nets                                                  Use
+=========================  ==========  ==========  ======  ====================================================  =====
+over an upper bank         vertical    M7          2,345   597 (line and control of the bank below)              25%
+column (30.24 um)          vertical    M5, M7      1,102   618 (three bank feeds, link receive 3 output)         56%
+row channel (11.88 um)     horizontal  M2, M4, M6  762     310 (feeds of banks 1 and 3)                          41%
+column channel (11.88 um)  vertical    M3, M5, M7  762     155 (one bank feed in each half)                      20%
+host strip (24.30 um)      horizontal  M2, M4, M6  1,560   about 670 (line merge 524, control of banks 1, 3)     43%
+=========================  ==========  ==========  ======  ====================================================  =====
+
+A column of 12 um would offer 437 tracks on M5 and M7 for its 618 nets,
+which is why it is 30.24 um wide. In the host strip, bit i of ``u_bank0`` and
+bit i of ``u_bank1`` are 162 um apart because the banks share one pin plan,
+so each line bit crosses the strip horizontally once. The top grid's M7 straps
+are planned to take at most 15% of the M7 tracks over a partition, which
+leaves about 2,000 for the 597 crossing nets.
+
+8 Power
+=======
+
+8.1 Peak Power
+--------------
+
+Peak power is that of the sustained workload, with all links and the host
+port at full rate. The SRAMs are taken at one access per cycle with the
+figures below.
+
+===============  ==============  =====  ==========
+View             Per macro (mW)  Count  Total (mW)
+===============  ==============  =====  ==========
+fakeram_256x128  4.0             16     64.0
+fakeram_256x64   2.5             4      10.0
+fakeram7_256x34  1.5             4      6.0
+===============  ==============  =====  ==========
+
+Logic power is planned at 0.45 uW per cell at peak activity until the power
+analysis of the workload run replaces it. The resulting budget is listed
+below, with currents at 0.63 V.
+
+=================  =========  ==========  ==========  ============
+Part               SRAM (mW)  Logic (mW)  Total (mW)  Current (mA)
+=================  =========  ==========  ==========  ============
+one bank instance  18.5       10.8        29.3        46.5
+top level alone    6.0        9.9         15.9        25.2
+whole block        80.0       53.1        133.1       211
+=================  =========  ==========  ==========  ============
+
+8.2 Grid
+--------
+
+The partition grid has M1 and M2 rails along the rows and M5 and M6 straps.
+The straps run over the SRAMs and connect to their M4 supply pins, and the M6
+straps are the supply pins of the partition. The top grid has the same rails
+and straps in its own regions, and adds M7, M8 and M9 straps over the whole
+outline, connected down to the M6 straps of each partition. The M7 straps
+are spaced to leave the crossing tracks of section 7.4. The supply sources
+are package bumps on a 50 um array over the whole outline, alternating VDD
+and VSS.
+
+The bump array is planned centred on the rectangle, and sites whose pads
+would overhang the notch are left out. That leaves about 35 bumps over the
+block. Each lower bank lies under six bumps and each upper bank under nine,
+and the offset of the array differs between the instances. The SRAM clusters at the bottom of each bank draw the
+most concentrated current, so the IR drop is checked at all four instances.
+
+8.3 IR Drop Budget
+------------------
+
+The static IR limit is 3% per rail at 1.25 times peak power, at every
+partition instance. Static drop scales with current, and the drops of the two
+levels add. Sign-off measures each level at peak power, so the limit is shared
+as listed below.
+
+==============  ===============  ===================
+Level           At peak          At 1.25 x peak
+==============  ===============  ===================
+partition       0.6% (3.8 mV)    0.75% (4.7 mV)
+top             1.8% (11.3 mV)   2.25% (14.2 mV)
+sum             2.4% (15.1 mV)   3.0% (18.9 mV)
+==============  ===============  ===================
+
+The top takes the larger share because it carries the current of all
+instances from the bumps through M9, M8 and M7 down to the partition pins. A
+partition grid only spreads its own current over 150 um.
+
+9 Test
+======
+
+9.1 Scan
+--------
+
+Every register except the two flops of the reset synchronizer is a scan
+flop. Each partition has one chain between its own ``scan_in`` and
+``scan_out``, stitched by placement. The top joins them in the order
+``scan_in``, ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``, then its own
+chain, to ``scan_out``. In shift mode ``test_mode`` bypasses the reset
+synchronizer and ``scan_en`` enables the clock gates, so the chain shifts
+at 100 MHz.
+
+LVT is the main threshold voltage. SLVT is allowed for at most 25% of the
+cells, from the processor's leakage budget, and RVT wherever timing allows.
+
+9.2 MBIST
+---------
+
+All SRAMs have MBIST. Each bank has one controller that tests its five SRAMs
+in parallel, and the top has one for the four tag context SRAMs. The test is
+March C- over all 256 addresses with all-zeros and all-ones words, about ten
+operations per address. All controllers are started together over the
+register port and report a result for each SRAM.
+
+A March test destroys the contents that outstanding tags depend on, so a
+start is accepted only when the block is idle: every tag free, no bank slot
+in use, the tag context write buffer and the output queue empty, and no line
+in flight. A start first closes the issue and link ports, waits for any
+transfer just accepted to show in the idle state, and then either runs the
+test or refuses it with an error status. The ports stay closed while the
+test runs. MBIST must pass in simulation of the final netlists. The register
+fields are given in *Timpanogos-ROB Interface Specification*, section 7.
