@@ -49,11 +49,27 @@ module rob_alloc
   assign host_issue_ready = ready_q;
   assign host_issue_tag   = offer_tag_q;
 
-  assign issue_fire    = host_issue_valid && ready_q;
-  assign issue_tag     = offer_tag_q;
-  assign issue_host_id = host_issue_host_id;
-  assign issue_domain  = host_issue_domain;
-  assign issue_relaxed = host_issue_relaxed;
+  logic handshake;
+
+  assign handshake = host_issue_valid && ready_q;
+
+  // Issue register
+  // The ordering control sees an issue one edge after its handshake, so the
+  // issue inputs meet a register at the pins.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_fire <= 1'b0;
+    end else begin
+      issue_fire <= handshake;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_tag     <= offer_tag_q;
+    issue_host_id <= host_issue_host_id;
+    issue_domain  <= host_issue_domain;
+    issue_relaxed <= host_issue_relaxed;
+  end
 
   // ---------------------------------------------------------------------------
   // Free vector
@@ -83,9 +99,9 @@ module rob_alloc
 
   always_comb begin
     issued_count_next = issued_count_q;
-    if (issue_fire && !free_valid) begin
+    if (handshake && !free_valid) begin
       issued_count_next = issued_count_q + 1'b1;
-    end else if (free_valid && !issue_fire) begin
+    end else if (free_valid && !handshake) begin
       issued_count_next = issued_count_q - 1'b1;
     end
   end
@@ -136,7 +152,7 @@ module rob_alloc
   logic [BANK_W-1:0]    pick_bank;
 
   assign candidate_usable = candidate_valid_q & ~candidate_stale_q;
-  assign take_offer       = issue_fire || !offer_valid_q;
+  assign take_offer       = handshake || !offer_valid_q;
 
   always_comb begin
     pick_found = 1'b0;
@@ -198,14 +214,14 @@ module rob_alloc
       alloc_valid_q <= '0;
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        alloc_valid_q[bank] <= issue_fire && (offer_bank == BANK_W'(bank));
+        alloc_valid_q[bank] <= handshake && (offer_bank == BANK_W'(bank));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (issue_fire && (offer_bank == BANK_W'(bank))) begin
+      if (handshake && (offer_bank == BANK_W'(bank))) begin
         alloc_tag_q[bank]     <= offer_tag_q[BANK_TAG_W-1:0];
         alloc_relaxed_q[bank] <= host_issue_relaxed;
       end

@@ -67,6 +67,7 @@ module rob_link_rx
   end
 
   // Ready, credit and credit error
+  // A beat offered against a full FIFO is one sent beyond the link's credit.
   always_ff @(posedge clk) begin
     if (reset) begin
       link_ready   <= 1'b0;
@@ -75,7 +76,7 @@ module rob_link_rx
     end else begin
       link_ready   <= open && (count_next < (PTR_W+1)'(RX_DEPTH));
       link_credit  <= pop;
-      credit_event <= open && link_valid && !link_ready;
+      credit_event <= link_valid && count == (PTR_W+1)'(RX_DEPTH);
     end
   end
 

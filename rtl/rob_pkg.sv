@@ -29,7 +29,7 @@ package rob_pkg;
   localparam int RX_DEPTH      = 4;
   localparam int SLOTS_PER_LINK = 2;
   localparam int OUT_CAPACITY  = 5;
-  localparam int WBUF_DEPTH    = 4;
+  localparam int WBUF_DEPTH    = 5;
 
   // Tag context entry
   localparam int CTX_W         = 34;

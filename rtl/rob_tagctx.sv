@@ -146,15 +146,16 @@ module rob_tagctx
     end
   end
 
-  // Two writes can enter after the room flag is seen: one already accepted
-  // and one from the issue ready registered on it.
+  // Three writes can enter after the room flag is seen: the issue already in
+  // the issue register, one handshake on the current ready, and one on the
+  // ready registered from this flag.
   logic write_room_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_room_q <= 1'b0;
     end else begin
-      write_room_q <= !next_valid[WBUF_DEPTH-2];
+      write_room_q <= !next_valid[WBUF_DEPTH-3];
     end
   end
 
