@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, layout and checks of each level
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BLOCK       ?= rob_bank
+BUILD       := build/$(BLOCK)
+export BLOCK BUILD
+
+include tools/tools.mk
+
+# ---- Sources ---------------------------------------------------------------
+DESIGN      := designs/$(BLOCK).json
+RTL          = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SDC_FUNC    := constraints/$(BLOCK)_func.sdc
+SDC_FILES   := $(wildcard constraints/$(BLOCK)_*.sdc)
+FLOW_LIB    := $(wildcard flow/lib/*.tcl)
+STAGE_DEPS   = flow/$(BLOCK)/setup.tcl $(FLOW_LIB) $(SDC_FILES)
+
+# Hardened partitions stay black boxes in the netlist of the level above.
+BLACKBOX_rob_top := rob_bank
+export SYNTH_BLACKBOXES := $(BLACKBOX_$(BLOCK))
+
+.PHONY: all synth floorplan place cts route equiv early early-synth \
+        check-floorplan bench ci clean-block tool-versions
+all: place
+
+# ---- Synthesis -------------------------------------------------------------
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(DESIGN) $(RTL) $(SDC_FILES) tools/synth.tcl flow/lib/platform.tcl
+	mkdir -p $(BUILD)
+	$(SYNTH_RUN) $(BLOCK) $(BUILD) $(SDC_FUNC) $(RTL) 2>&1 | tee $(BUILD)/synth.log
+
+# ---- Layout stages ---------------------------------------------------------
+# Each stage reads the database of the stage before it and writes its own
+# database and DEF, so make restarts from the first stage that changed.
+floorplan: $(BUILD)/floorplan.odb
+place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl $(STAGE_DEPS)
+$(BUILD)/place.odb:     $(BUILD)/floorplan.odb flow/$(BLOCK)/place.tcl $(STAGE_DEPS)
+$(BUILD)/cts.odb:       $(BUILD)/place.odb flow/$(BLOCK)/cts.tcl $(STAGE_DEPS)
+$(BUILD)/route.odb:     $(BUILD)/cts.odb flow/$(BLOCK)/route.tcl $(STAGE_DEPS)
+
+$(BUILD)/%.odb:
+	$(PNR_RUN) -log $(BUILD)/$*.log flow/$(BLOCK)/$*.tcl
+
+# ---- Checks ----------------------------------------------------------------
+equiv: $(BUILD)/place.odb
+	$(EQUIV_RUN) $(BLOCK) $(BUILD)/place.v $(RTL)
+
+early: $(BUILD)/place.odb
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place.def
+
+# A level that CI does not place is judged on its synthesized netlist.
+early-synth: $(BUILD)/synth.v
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/synth.v
+
+check-floorplan: $(BUILD)/place.odb
+	CHECK_CASE=$(CHECK_CASE) \
+	$(PNR_RUN) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Mutants join these checks once every bench run passes.
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS)
+
+# ---- Continuous integration ------------------------------------------------
+# Every level gets its lock, design and bench checks and its early timing
+# check. The partition is laid out through global placement, proved against
+# its RTL and held to its floorplan. Every step runs, and the last line
+# counts the steps that passed and failed.
+CI_STEPS := rob_bank:bench rob_bank:place rob_bank:equiv rob_bank:early \
+            rob_bank:check-floorplan rob_top:bench rob_top:early-synth
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $${step#*:} BLOCK=$${step%%:*}; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "ci: $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ---- Housekeeping ----------------------------------------------------------
+clean-block:
+	rm -rf $(BUILD)

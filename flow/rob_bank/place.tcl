@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# place.tcl : rob_bank scan insertion and global placement
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+
+read_views
+read_db $build_dir/floorplan.odb
+read_constraints_strict
+
+# ---- Scan flops ------------------------------------------------------------
+swap_scan_flops $scan_en_port $scan_exclude
+global_connect
+
+# ---- First placement -------------------------------------------------------
+global_placement -density $place_density
+
+# ---- Scan chain ------------------------------------------------------------
+stitch_scan_chain $scan_in_port $scan_out_port $scan_band
+
+# ---- Port buffers ----------------------------------------------------------
+buffer_ports -inputs -outputs
+
+# ---- Timing-driven placement -----------------------------------------------
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ---- Gates -----------------------------------------------------------------
+check_constraints
+check_macros
+check_supplies
+
+# ---- Reports ---------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3
+report_worst_slack -max
+report_tns
+report_design_area
+report_cell_mix
+
+save_stage place
