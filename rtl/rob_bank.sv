@@ -72,6 +72,17 @@ module rob_bank (
     reset <= !rst_n;
   end
 
+  // MBIST start from the top
+  logic bist_start_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bist_start_q <= 1'b0;
+    end else begin
+      bist_start_q <= bist_start;
+    end
+  end
+
   // The chain is stitched by the flow. test_mode and scan_in have no use
   // inside the bank before that.
   assign scan_out = 1'b0;
@@ -233,7 +244,7 @@ module rob_bank (
   ) u_mbist (
     .clk        (clk),
     .reset      (reset),
-    .start      (bist_start),
+    .start      (bist_start_q),
     .busy       (bist_busy),
     .done       (bist_done),
     .fail       (bist_fail),
