@@ -231,12 +231,12 @@ read-only registers are ignored, and write-only registers read 0.
 7.2 Register Map
 ----------------
 
-The registers are listed below. The ID value assumes NUM_DOMAINS = 32.
+The registers are listed below. The ID value is given for NUM_DOMAINS = 16, the value built.
 
 ======  ===============  ======  ===========  ==============================================
 Offset  Name             Access  Reset        Description
 ======  ===============  ======  ===========  ==============================================
-0x00    ID               RO      0x524F_0020  identification and NUM_DOMAINS
+0x00    ID               RO      0x524F_0010  identification and NUM_DOMAINS
 0x04    STATUS           RO      0x0000_0001  block state, MBIST state
 0x08    BIST_CTRL        WO      0x0000_0000  MBIST start
 0x0C    BIST_RESULT      RO      0x0000_0000  MBIST failure per SRAM
@@ -265,7 +265,7 @@ Bits     Field      Reset   Description
 =======  =========  ======  ======================================
 [31:16]  code       0x524F  fixed
 [15:8]   zero       0x00
-[7:0]    domains    0x20    NUM_DOMAINS (0x10, 0x20 or 0x40)
+[7:0]    domains    0x10    NUM_DOMAINS (0x10, 0x20 or 0x40)
 =======  =========  ======  ======================================
 
 The fields of STATUS are listed below.
@@ -358,9 +358,10 @@ to CLEAR may be kept or cleared. The events are the following:
   corrected and one uncorrectable beat counts in both.
 - ERR_SPURIOUS, ERR_DUPLICATE and ERR_MALFORMED count completions
   (section 9.1).
-- ERR_CREDIT counts one for each link and edge at which valid is high and
-  ready is low while the block is open. A controller that keeps to its
-  credits never adds to it.
+- ERR_CREDIT counts one for each link and edge at which valid is high while
+  the receive FIFO of the link is full, that is, for each cycle a beat
+  waits because it was sent beyond the credit. A controller that keeps to
+  its credits never adds to it.
 - ERR_PARITY counts tag context entries read with a parity error.
 
 ERR_LOG records the last line delivered with an uncorrectable error or a
@@ -476,16 +477,20 @@ before they are written.
 8.3 Register Port Around Reset
 ------------------------------
 
-The address-phase flops of the register port have no reset. An AHB-Lite
-master that is reset with ``rst_n`` drives IDLE while ``rst_n`` is low, so
-``ahb_hreadyout`` is high from the first edge with ``ahb_hready`` high.
+The address-phase flops of the register port are cleared from the output of
+the reset synchronizer, one edge ahead of the register logic. An address
+phase is taken from edge 3 of the release on, and the register logic runs
+from edge 4, so a transfer taken at edge 3 completes at edge 4 with no wait
+state. Should a taken transfer meet the register logic still in reset,
+``ahb_hreadyout`` is held low until the logic leaves reset, and the transfer
+then completes normally.
 
-An address phase taken while the register logic is in reset (from E1 until
-edge 3 of the release) is held with ``ahb_hreadyout`` low and completes at
-edge 4, as a normal transfer. This holds for transfers in the cycles just
-after ``rst_n`` rises, and for a master that is not reset with the block. A
-data phase that ends at E1 completes normally, and a write in it is then
-undone by the reset.
+An AHB-Lite master that is reset from ``rst_n`` through its own synchronizer
+of two or more stages cannot start a transfer before edge 3, and integration
+must keep to this. An address phase at edge 1 or 2 of the release is not
+taken: its data phase completes with OKAY, a write in it has no effect and
+read data is undefined. A data phase that ends at E1 completes normally,
+and a write in it is then undone by the reset.
 
 8.4 Minimum Length
 ------------------

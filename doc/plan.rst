@@ -48,7 +48,7 @@ Line store         rob_bank_store       bank   4 x fakeram_256x128, 1 x fakeram_
 Bank tag state     rob_bank_tags        bank   allocated, done, relaxed flags (256 each)       done notices, relaxed candidate picker
 Line read          rob_bank_read        bank   line output register                            SEC-DED correction of each beat
 Tag allocator      rob_alloc            top    free vector (1,024)                             offers one tag per cycle, rotating over banks
-Tag context        rob_tagctx           top    4 x fakeram7_256x34, 4-entry write buffer       host ID, domain, relaxed flag and next tag of every tag
+Tag context        rob_tagctx           top    4 x fakeram7_256x34, 5-entry write buffer       host ID, domain, relaxed flag and next tag of every tag
 Ordering control   rob_order            top    per-domain lists, complete vector (1,024)       notice match, one-cycle retire grant, head advance
 Host output        rob_host_out         top    output queue of 5 lines                         merges line and tag context fields, host line port
 Register port      rob_regs             top    register file, 7 error counters                 AHB-Lite slave, MBIST start, error injection
@@ -141,13 +141,16 @@ Bits     Field
 [33]     even parity over [32:0]
 =======  ===================================
 
-The entry of a strict tag can only be written once its successor is known.
-Until then the tail entry of each domain stays in flops. A strict issue to a
-non-empty domain writes the old tail entry, now with its next tag, into a
-4-entry write buffer, and a relaxed issue writes its own entry there. At most
-one write enters the buffer per cycle, and each cycle the oldest entry whose
-SRAM is not being read is written. The issue port is closed while the buffer
-cannot take another write.
+The issue fields are registered at the pins, and the ordering control acts
+on an issue one edge after its handshake. The entry of a strict tag can only
+be written once its successor is known. Until then the tail entry of each
+domain stays in flops. A strict issue to a non-empty domain writes the old
+tail entry, now with its next tag, into a 5-entry write buffer, and a
+relaxed issue writes its own entry there. At most one write enters the
+buffer per cycle, and each cycle the oldest entry whose SRAM is not being
+read is written. Three writes can still arrive after the buffer reports its
+state, so the issue port is closed while fewer than three entries are
+free.
 
 Each line written in a bank sends a done notice (tag and relaxed flag) in
 the cycle of its write. Strict notices set the tag in a 1,024-bit complete
