@@ -1,0 +1,18 @@
+=========
+Run table
+=========
+
+Each run that decided something has a record beside this table. Slacks are
+at SS with scan, clock gates, 5% OCV and 30 ps of setup uncertainty; hold is
+at the fast corner where the stage has a clock tree.
+
+====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
+Run   Level     Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
+====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
+R01   both      synthesis    -3        n/a       n/a       n/a       n/a    78,615      r01-first-synthesis.rst
+R02   rob_top   placement    -0.9      -0.9      +27.5     n/a       n/a    79,628      r02-top-placement-standin.rst
+R03   rob_bank  routing      +24.3     0         +5.7      0         0      18,270      r03-bank-to-route.rst
+====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
+
+The area is the core area for a laid-out level and the synthesized cell area
+of the top for R01. R02 used a stand-in partition abstract.

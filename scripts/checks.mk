@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# checks.mk : project checks beside sign-off
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR ?= build/checks
+
+.PHONY: xcheck scan-shift slvt-share flat-timing ir-instances check-cases
+
+# Last layout netlist of a level: route, else clock tree, else placement
+layout_netlist = $(or $(lastword $(wildcard $(addprefix build/$(1)/,place.v cts.v route.v))),build/$(1)/place.v)
+
+# ---- Reset check -----------------------------------------------------------
+# make xcheck XCHECK_NETLISTS="build/rob_top/route.v build/rob_bank/route.v"
+# adds a run of the netlists after the RTL run.
+XCHECK_NETLISTS ?=
+
+xcheck:
+	scripts/xcheck $(CHECKS_DIR)/xcheck/rtl
+	$(if $(XCHECK_NETLISTS),scripts/xcheck $(CHECKS_DIR)/xcheck/netlist $(XCHECK_NETLISTS))
+
+# ---- Scan shift ------------------------------------------------------------
+# The top netlist is read with the partition netlist, so the chain is traced
+# and shifted through all four banks.
+SCAN_NETLISTS_rob_bank = $(call layout_netlist,rob_bank)
+SCAN_NETLISTS_rob_top  = $(call layout_netlist,rob_top) $(call layout_netlist,rob_bank)
+
+scan-shift:
+	scripts/scan_shift $(CHECKS_DIR)/scan_shift/$(BLOCK) $(SCAN_NETLISTS_$(BLOCK))
+
+# ---- Threshold flavours ----------------------------------------------------
+slvt-share:
+	scripts/slvt_share $(call layout_netlist,$(BLOCK))
+
+# ---- Flat timing -----------------------------------------------------------
+# Reads both levels' sign-off netlists and parasitics. For a pre-route
+# estimate give FLAT_ESTIMATE=1 and the netlists, for example
+# FLAT_TOP_NETLIST=build/rob_top/synth.v FLAT_BANK_NETLIST=build/rob_bank/place.v.
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS FF
+export FLAT_ESTIMATE FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_DIR FLAT_BANK_DIR
+
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(CHECKS_DIR)/flat \
+	            $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	        grep -E '^(PASS|FAIL)  flat_timing' $$log || echo "FAIL  flat_timing  $$mode $$corner: no result, see $$log"; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+# ---- IR drop at the bank instances -----------------------------------------
+ir-instances:
+	scripts/ir_instances build/signoff/rob_top build/signoff/rob_bank
+
+# ---- Bad inputs ------------------------------------------------------------
+# Every check must fail on its case, so this target passes only when all of
+# them fail. The flat timing case is a top without parasitics.
+check-cases:
+	@failed=0; \
+	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
+	run scripts/xcheck $(CHECKS_DIR)/cases/xcheck --patch tests/cases/xcheck_host_line_valid.patch; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_chain_cut.v; \
+	run scripts/slvt_share tests/cases/slvt_heavy.v; \
+	run scripts/ir_instances tests/cases/ir_over/rob_top tests/cases/ir_over/rob_bank; \
+	run env FLAT_TOP_DIR=$(CHECKS_DIR)/cases/no_parasitics FLAT_ESTIMATE= \
+	    $(PNR_RUN) scripts/flat_timing.tcl; \
+	echo "$$failed cases passed"; \
+	test $$failed -eq 0

@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl : rob_top timed flat with the four banks
+# ----------------------------------------------------------------------------
+# Each session times one mode at one corner, as sign-off does, because
+# several corners in one session can mix their clock latencies.
+
+source flow/lib/platform.tcl
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc verdict {status text} {
+    puts "$status  flat_timing  $::mode $::corner: $text"
+    if {$status ne "PASS"} {
+        exit 1
+    }
+    exit 0
+}
+
+set mode     [setting FLAT_MODE func]
+set corner   [setting FLAT_CORNER SS]
+set top_dir  [setting FLAT_TOP_DIR build/signoff/rob_top]
+set bank_dir [setting FLAT_BANK_DIR build/signoff/rob_bank]
+set estimate [expr {[setting FLAT_ESTIMATE 0] eq "1"}]
+
+# ---- Parasitics ------------------------------------------------------------
+# A missing SPEF makes the run incomplete, so it is refused. Only an explicit
+# estimate goes on without it, with ideal clocks and no wire load.
+set top_spef  $top_dir/parasitics/$corner.spef
+set bank_spef $bank_dir/parasitics/$corner.spef
+set missing {}
+foreach spef [list $top_spef $bank_spef] {
+    if {![file exists $spef]} {
+        lappend missing $spef
+    }
+}
+if {[llength $missing] && !$estimate} {
+    verdict FAIL "refused, no parasitics [join $missing {, }]"
+}
+
+# ---- Netlists --------------------------------------------------------------
+set top_netlist  [setting FLAT_TOP_NETLIST  $top_dir/layout/final.v]
+set bank_netlist [setting FLAT_BANK_NETLIST $bank_dir/layout/final.v]
+foreach netlist [list $top_netlist $bank_netlist] {
+    if {![file exists $netlist]} {
+        verdict FAIL "no netlist $netlist"
+    }
+}
+
+set stream [open $top_netlist]
+set matches [regexp -all -inline -line {^\s*rob_bank\s+(\S+)\s*\(} [read $stream]]
+close $stream
+set banks [lsort [lmap {line name} $matches { set name }]]
+if {[llength $banks] != 4} {
+    verdict FAIL "$top_netlist holds [llength $banks] rob_bank instances, not 4"
+}
+
+# ---- Design ----------------------------------------------------------------
+# The clock gate arcs lose their when conditions in a scratch copy of the
+# sequential libraries. OpenSTA passes no rising edge through an ICG whose
+# SE is held at 1, which would leave the gated registers untimed in shift.
+set work [setting FLAT_WORK build/checks/flat]
+file mkdir $work
+foreach library [liberty_files $corner] {
+    if {[string match *_SEQ_* [file tail $library]]} {
+        set stream [open $library]
+        set text [read $stream]
+        close $stream
+        regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text
+        set library $work/[file tail $library]
+        set stream [open $library w]
+        puts -nonewline $stream $text
+        close $stream
+    }
+    read_liberty $library
+}
+read_verilog $bank_netlist
+read_verilog $top_netlist
+link_design rob_top
+
+if {$top_spef ni $missing} {
+    read_spef $top_spef
+}
+if {$bank_spef ni $missing} {
+    foreach bank $banks {
+        read_spef -path $bank $bank_spef
+    }
+}
+
+set ::clock_tree_built [expr {[llength $missing] == 0}]
+read_sdc constraints/rob_top_$mode.sdc
+
+# ---- Slack -----------------------------------------------------------------
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set hold_tns  [sta::total_negative_slack -min]
+
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max
+report_checks -path_delay min
+
+puts [format "%-6s %-6s %10s %12s" mode corner "WNS (ps)" "TNS (ps)"]
+puts [format "%-6s %-6s %10.1f %12.1f  setup" $mode $corner $setup_wns $setup_tns]
+puts [format "%-6s %-6s %10.1f %12.1f  hold" $mode $corner $hold_wns $hold_tns]
+
+set figures [format "setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps" \
+    $setup_wns $setup_tns $hold_wns $hold_tns]
+if {[llength $missing]} {
+    puts "note: estimate without parasitics from [join $missing {, }]"
+    set figures "$figures (estimate)"
+}
+if {$setup_wns < 0 || $hold_wns < 0} {
+    verdict FAIL $figures
+}
+if {[llength $missing]} {
+    verdict FAIL "$figures, incomplete without parasitics"
+}
+verdict PASS $figures
