@@ -461,14 +461,15 @@ Edge  Event
 3     top reset low, the top logic runs from edge 4
 4     bank reset high at the bank inputs
 5     bank reset low, the bank logic runs from edge 6
-7     opening delay ends
-8     ready outputs registered high, the block is open from edge 9
+6     opening delay ends
+7     ready outputs registered high, the block is open from edge 8
 ====  =========================================================================
 
-The ready outputs are low at all edges up to and including edge 8, so the
-first handshake on a link or the issue port can be at edge 9. Each ready
-output is high by edge 12 when its own conditions hold. The block is open at
-all edges from edge 9 on, until an MBIST start closes it (section 7.5).
+The ready outputs are low at all edges up to and including edge 7, so the
+first handshake on a link or the issue port can be at edge 8, two edges after
+the banks run. Each ready output is high by edge 12 when its own conditions
+hold. The block is open at all edges from edge 8 on, until an MBIST start
+closes it (section 7.5).
 
 After a reset all tags are free, all registers hold their reset values, and
 no line, beat or credit survives. The SRAM contents are kept but never used
