@@ -1,0 +1,2193 @@
+// ----------------------------------------------------------------------------
+// rob_tb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rob_tb;
+
+  import rob_model_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [31:0] REG_ID              = 32'h00;
+  localparam logic [31:0] REG_STATUS          = 32'h04;
+  localparam logic [31:0] REG_BIST_CTRL       = 32'h08;
+  localparam logic [31:0] REG_BIST_RESULT     = 32'h0C;
+  localparam logic [31:0] REG_INJECT          = 32'h10;
+  localparam logic [31:0] REG_ERR_CORRECTED   = 32'h14;
+  localparam logic [31:0] REG_ERR_UNCORRECTED = 32'h18;
+  localparam logic [31:0] REG_ERR_SPURIOUS    = 32'h1C;
+  localparam logic [31:0] REG_ERR_DUPLICATE   = 32'h20;
+  localparam logic [31:0] REG_ERR_MALFORMED   = 32'h24;
+  localparam logic [31:0] REG_ERR_CREDIT      = 32'h28;
+  localparam logic [31:0] REG_ERR_PARITY      = 32'h2C;
+  localparam logic [31:0] REG_ERR_LOG         = 32'h30;
+  localparam logic [31:0] REG_CLEAR           = 32'h34;
+
+  localparam int STATUS_IDLE         = 0;
+  localparam int STATUS_FATAL        = 1;
+  localparam int STATUS_BIST_BUSY    = 2;
+  localparam int STATUS_INJECT_ARMED = 6;
+
+  localparam logic [31:0] INJECT_FIELDS = 32'h00FF_FF7F;
+
+  // Traffic generator bank choice
+  localparam int BANKS_ROTATE = 0;
+  localparam int BANKS_FIXED  = 1;
+  localparam int BANKS_RANDOM = 2;
+  localparam int BANKS_SWEEP  = 3;
+  localparam int BANKS_SINGLE = 4;
+
+  // Host line ready patterns
+  localparam int READY_PERCENT   = 0;
+  localparam int READY_ALTERNATE = 1;
+  localparam int READY_BURSTS    = 2;
+
+  // AHB-Lite transfer kinds
+  localparam int AHB_OURS  = 0;
+  localparam int AHB_OTHER = 1;
+  localparam int AHB_IDLE  = 2;
+  localparam int AHB_BUSY  = 3;
+
+  // Release of rst_n: ready low up to edge 8, open from edge 9, ready by edge 12
+  localparam int OPEN_EDGE  = 9;
+  localparam int READY_EDGE = 12;
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+
+  real  period_ns;
+  logic clk;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic         scan_in;
+  wire          scan_out;
+
+  logic         link_valid [4];
+  wire          link_ready [4];
+  logic [127:0] link_data [4];
+  logic [9:0]   link_tag [4];
+  logic [1:0]   link_beat [4];
+  logic         link_poison [4];
+  logic [6:0]   link_length [4];
+  wire          link_credit [4];
+
+  logic         host_issue_valid;
+  wire          host_issue_ready;
+  logic [15:0]  host_issue_host_id;
+  logic [5:0]   host_issue_domain;
+  logic         host_issue_relaxed;
+  wire  [9:0]   host_issue_tag;
+
+  wire          host_line_valid;
+  logic         host_line_ready;
+  wire  [511:0] host_line_data;
+  wire  [9:0]   host_line_tag;
+  wire  [15:0]  host_line_host_id;
+  wire  [5:0]   host_line_domain;
+  wire          host_line_poison;
+  wire          host_line_error;
+  wire  [6:0]   host_line_length;
+
+  logic         ahb_hsel;
+  logic [31:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+
+  // Bus HREADY: another slave's data phase, else ours
+  logic         other_phase;
+  logic         other_ready;
+  bit           ahb_active;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
+
+  rob_top dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .link0_valid        (link_valid[0]),
+    .link0_ready        (link_ready[0]),
+    .link0_data         (link_data[0]),
+    .link0_tag          (link_tag[0]),
+    .link0_beat         (link_beat[0]),
+    .link0_poison       (link_poison[0]),
+    .link0_length       (link_length[0]),
+    .link0_credit       (link_credit[0]),
+    .link1_valid        (link_valid[1]),
+    .link1_ready        (link_ready[1]),
+    .link1_data         (link_data[1]),
+    .link1_tag          (link_tag[1]),
+    .link1_beat         (link_beat[1]),
+    .link1_poison       (link_poison[1]),
+    .link1_length       (link_length[1]),
+    .link1_credit       (link_credit[1]),
+    .link2_valid        (link_valid[2]),
+    .link2_ready        (link_ready[2]),
+    .link2_data         (link_data[2]),
+    .link2_tag          (link_tag[2]),
+    .link2_beat         (link_beat[2]),
+    .link2_poison       (link_poison[2]),
+    .link2_length       (link_length[2]),
+    .link2_credit       (link_credit[2]),
+    .link3_valid        (link_valid[3]),
+    .link3_ready        (link_ready[3]),
+    .link3_data         (link_data[3]),
+    .link3_tag          (link_tag[3]),
+    .link3_beat         (link_beat[3]),
+    .link3_poison       (link_poison[3]),
+    .link3_length       (link_length[3]),
+    .link3_credit       (link_credit[3]),
+    .host_issue_valid   (host_issue_valid),
+    .host_issue_ready   (host_issue_ready),
+    .host_issue_host_id (host_issue_host_id),
+    .host_issue_domain  (host_issue_domain),
+    .host_issue_relaxed (host_issue_relaxed),
+    .host_issue_tag     (host_issue_tag),
+    .host_line_valid    (host_line_valid),
+    .host_line_ready    (host_line_ready),
+    .host_line_data     (host_line_data),
+    .host_line_tag      (host_line_tag),
+    .host_line_host_id  (host_line_host_id),
+    .host_line_domain   (host_line_domain),
+    .host_line_poison   (host_line_poison),
+    .host_line_error    (host_line_error),
+    .host_line_length   (host_line_length),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hready         (ahb_hready),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_hresp          (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  rob_model model;
+
+  string  test_name;
+  int     seed;
+  longint edge_number;
+  longint progress_edge;
+  longint edge_limit;
+  int     bench_errors;
+  int     num_domains;
+
+  // Reset tracking
+  bit     checks_armed;
+  int     edges_since_fall;
+  int     edges_since_rise;
+  bit     bist_window;
+  longint mbist_open_edge;
+  longint bist_write_edge;
+  longint release_edge;
+
+  // Link controllers
+  typedef struct {
+    logic [127:0] data;
+    logic [9:0]   tag;
+    logic [1:0]   beat;
+    logic         poison;
+    logic [6:0]   length;
+    int           owner;
+    longint       not_before;
+  } beat_t;
+
+  beat_t  link_queue [4][$];
+  bit     link_presenting [4];
+  int     link_credits [4];
+  bit     link_ignore_credit [4];
+  bit     link_pause [4];
+  longint link_overrun_cycles [4];
+  longint link_first_edge [4];
+  longint link_unreturned [4][$];
+
+  // Issue port
+  typedef struct {
+    logic [15:0] host_id;
+    logic [5:0]  domain;
+    logic        relaxed;
+    bit          pooled;
+    longint      not_before;
+  } issue_t;
+
+  issue_t issue_queue [$];
+  bit     issue_presenting;
+  int     issued_tags [$];
+  longint issue_first_edge;
+  longint issue_edge_last;
+  int     issue_bank_last;
+  int     issue_free_last [4];
+
+  // Host line port
+  int     ready_mode;
+  int     ready_percent;
+  int     ready_burst_left;
+  bit     line_waiting;
+  logic [9:0]   held_tag;
+  logic [552:0] held_line;
+
+  // Measurement window
+  longint window_start;
+  longint window_end;
+  longint window_lines;
+  longint window_issues;
+  longint window_beats [4];
+
+  // Traffic generator
+  bit     gen_issue;
+  int     gen_issue_limit;
+  int     gen_issued;
+  int     gen_max_outstanding;
+  int     gen_relaxed_percent;
+  bit     gen_domains_in_turn;
+  int     gen_domain_next;
+  bit     gen_complete;
+  int     gen_bank_mode;
+  int     gen_single_bank;
+  int     gen_pick_window;
+  int     gen_poison_percent;
+  bit     gen_shuffle;
+  int     gen_gap;
+  int     pool [4][$];
+  int     link_group [4];
+  longint link_next_edge [4];
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 20)
+      $display("ERROR edge %0d: %s", edge_number, message);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors;
+  endfunction
+
+  task automatic finish_bench();
+    if (total_errors() == 0) begin
+      $display("test %s: %0d lines checked", test_name, model.delivered_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test_name, total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Bench state reset, with the link controllers
+  // ==========================================================================
+
+  function automatic void reset_agents();
+    for (int link = 0; link < 4; link++) begin
+      link_queue[link].delete();
+      link_unreturned[link].delete();
+      link_presenting[link]    = 1'b0;
+      link_credits[link]       = 4;
+      link_ignore_credit[link] = 1'b0;
+      link_pause[link]         = 1'b0;
+      link_group[link]         = 0;
+      link_next_edge[link]     = 0;
+      link_valid[link]         = 1'b0;
+    end
+    for (int bank = 0; bank < 4; bank++)
+      pool[bank].delete();
+    issue_queue.delete();
+    issued_tags.delete();
+    issue_presenting = 1'b0;
+    issue_bank_last  = -1;
+    bist_window      = 1'b0;
+    host_issue_valid = 1'b0;
+    host_line_ready  = 1'b0;
+    line_waiting     = 1'b0;
+    gen_issue        = 1'b0;
+    gen_complete     = 1'b0;
+    model.clear();
+  endfunction
+
+  function automatic void generator_defaults();
+    gen_issue           = 1'b0;
+    gen_issue_limit     = -1;
+    gen_issued          = 0;
+    gen_max_outstanding = 640;
+    gen_relaxed_percent = 25;
+    gen_domains_in_turn = 1'b0;
+    gen_domain_next     = 0;
+    gen_complete        = 1'b0;
+    gen_bank_mode       = BANKS_ROTATE;
+    gen_single_bank     = 0;
+    gen_pick_window     = 4;
+    gen_poison_percent  = 2;
+    gen_shuffle         = 1'b1;
+    gen_gap             = 0;
+    ready_mode          = READY_PERCENT;
+    ready_percent       = 100;
+    ready_burst_left    = 0;
+  endfunction
+
+  // ==========================================================================
+  // Completions
+  // ==========================================================================
+
+  function automatic logic [127:0] random_beat();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic void shuffle_order(ref int order [4], input bit shuffle);
+    for (int index = 0; index < 4; index++)
+      order[index] = index;
+    if (shuffle) begin
+      for (int index = 3; index > 0; index--) begin
+        int other;
+        int swap;
+        other        = $urandom_range(index, 0);
+        swap         = order[index];
+        order[index] = order[other];
+        order[other] = swap;
+      end
+    end
+  endfunction
+
+  // Clean completion of an issued tag, registered with the model
+  function automatic void queue_completion(int link, int tag, logic [3:0] poison,
+                                           bit shuffle, longint not_before);
+    logic [511:0] data;
+    logic [6:0]   length;
+    int           order [4];
+
+    for (int beat = 0; beat < 4; beat++)
+      data[128*beat +: 128] = random_beat();
+    length = ($urandom_range(7, 0) == 0) ? 7'($urandom()) : 7'($urandom_range(64, 0));
+    model.expect_line(tag, data, |poison, length, 2'(link));
+    shuffle_order(order, shuffle);
+    for (int index = 0; index < 4; index++) begin
+      beat_t item;
+      int    beat;
+      beat            = order[index];
+      item.data       = data[128*beat +: 128];
+      item.tag        = 10'(tag);
+      item.beat       = 2'(beat);
+      item.poison     = poison[beat];
+      item.length     = (beat == 0) ? length : 7'($urandom_range(127, 0));
+      item.owner      = (index == 3) ? tag : -1;
+      item.not_before = (index == 0) ? not_before : 0;
+      link_queue[link].push_back(item);
+    end
+  endfunction
+
+  // Beats as given, for malformed, spurious and duplicate completions
+  function automatic void queue_raw(int link, int tags [4], int beats [4], int owner);
+    for (int index = 0; index < 4; index++) begin
+      beat_t item;
+      item.data       = random_beat();
+      item.tag        = 10'(tags[index]);
+      item.beat       = 2'(beats[index]);
+      item.poison     = 1'b0;
+      item.length     = 7'($urandom_range(64, 0));
+      item.owner      = (index == 3) ? owner : -1;
+      item.not_before = 0;
+      link_queue[link].push_back(item);
+    end
+  endfunction
+
+  function automatic void queue_spurious(int link, int tag);
+    int tags [4];
+    int beats [4];
+    for (int index = 0; index < 4; index++) begin
+      tags[index]  = tag;
+      beats[index] = index;
+    end
+    queue_raw(link, tags, beats, -1);
+  endfunction
+
+  // ==========================================================================
+  // Traffic generator, run at the drive point
+  // ==========================================================================
+
+  function automatic int choose_bank(int link);
+    int start;
+    case (gen_bank_mode)
+      BANKS_ROTATE: return (link + link_group[link]) % 4;
+      BANKS_FIXED:  return link;
+      BANKS_SWEEP:  return link_group[link] % 4;
+      BANKS_SINGLE: return gen_single_bank;
+      default: begin
+        start = $urandom_range(3, 0);
+        for (int step = 0; step < 4; step++)
+          if (pool[(start + step) % 4].size() > 0)
+            return (start + step) % 4;
+        return start;
+      end
+    endcase
+  endfunction
+
+  function automatic void generate_traffic();
+    // Issues
+    if (gen_issue && issue_queue.size() == 0
+        && model.outstanding_count < gen_max_outstanding
+        && (gen_issue_limit < 0 || gen_issued < gen_issue_limit)) begin
+      issue_t request;
+      request.host_id = 16'($urandom());
+      if (gen_domains_in_turn)
+        request.domain = 6'(gen_domain_next);
+      else
+        request.domain = 6'($urandom_range(63, 0));
+      gen_domain_next++;
+      request.relaxed    = ($urandom_range(99, 0) < gen_relaxed_percent);
+      request.pooled     = 1'b1;
+      request.not_before = 0;
+      issue_queue.push_back(request);
+      gen_issued++;
+    end
+
+    // Completions
+    if (gen_complete) begin
+      for (int link = 0; link < 4; link++) begin
+        int bank;
+        int size;
+        int index;
+        int tag;
+        logic [3:0] poison;
+        if (link_queue[link].size() > 1 || link_pause[link] || edge_number < link_next_edge[link])
+          continue;
+        bank = choose_bank(link);
+        size = pool[bank].size();
+        if (size == 0)
+          continue;
+        index = $urandom_range(((size < gen_pick_window) ? size : gen_pick_window) - 1, 0);
+        tag   = pool[bank][index];
+        pool[bank].delete(index);
+        for (int beat = 0; beat < 4; beat++)
+          poison[beat] = ($urandom_range(99, 0) < gen_poison_percent);
+        queue_completion(link, tag, poison, gen_shuffle, 0);
+        link_group[link]++;
+        link_next_edge[link] = edge_number + 4 + gen_gap;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Drive point: a fifth of a period after the rising edge
+  // ==========================================================================
+
+  function automatic void drive_cycle();
+    generate_traffic();
+    if (!ahb_active)
+      ahb_noise();
+
+    // Links
+    for (int link = 0; link < 4; link++) begin
+      if (!link_presenting[link] && link_queue[link].size() > 0 && !link_pause[link]
+          && (link_credits[link] > 0 || link_ignore_credit[link])
+          && link_queue[link][0].not_before <= edge_number + 1)
+        link_presenting[link] = 1'b1;
+      if (link_presenting[link]) begin
+        link_valid[link]  = 1'b1;
+        link_data[link]   = link_queue[link][0].data;
+        link_tag[link]    = link_queue[link][0].tag;
+        link_beat[link]   = link_queue[link][0].beat;
+        link_poison[link] = link_queue[link][0].poison;
+        link_length[link] = link_queue[link][0].length;
+      end else begin
+        link_valid[link]  = 1'b0;
+        link_data[link]   = random_beat();
+        link_tag[link]    = 10'($urandom());
+        link_beat[link]   = 2'($urandom());
+        link_poison[link] = 1'($urandom());
+        link_length[link] = 7'($urandom());
+      end
+    end
+
+    // Issue port
+    if (!issue_presenting && issue_queue.size() > 0
+        && issue_queue[0].not_before <= edge_number + 1)
+      issue_presenting = 1'b1;
+    if (issue_presenting) begin
+      host_issue_valid   = 1'b1;
+      host_issue_host_id = issue_queue[0].host_id;
+      host_issue_domain  = issue_queue[0].domain;
+      host_issue_relaxed = issue_queue[0].relaxed;
+    end else begin
+      host_issue_valid   = 1'b0;
+      host_issue_host_id = 16'($urandom());
+      host_issue_domain  = 6'($urandom());
+      host_issue_relaxed = 1'($urandom());
+    end
+
+    // Host line ready
+    case (ready_mode)
+      READY_ALTERNATE: host_line_ready = edge_number[0];
+      READY_BURSTS: begin
+        if (ready_burst_left == 0) begin
+          host_line_ready  = !host_line_ready;
+          ready_burst_left = $urandom_range(24, 1);
+        end
+        ready_burst_left--;
+      end
+      default: host_line_ready = ($urandom_range(99, 0) < ready_percent);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Sample point: a tenth of a period before the rising edge
+  // ==========================================================================
+
+  // The sample point of a cycle judges the edge that ends it
+  function automatic bit block_open();
+    return rst_n && edges_since_rise + 1 >= OPEN_EDGE && !bist_window;
+  endfunction
+
+  function automatic bit ready_due();
+    return rst_n && edges_since_rise + 1 >= READY_EDGE && !bist_window;
+  endfunction
+
+  function automatic void check_closed(string when);
+    for (int link = 0; link < 4; link++) begin
+      if (link_ready[link] !== 1'b0)
+        fail($sformatf("link%0d_ready is %b %s", link, link_ready[link], when));
+      if (link_credit[link] !== 1'b0)
+        fail($sformatf("link%0d_credit is %b %s", link, link_credit[link], when));
+    end
+    if (host_issue_ready !== 1'b0)
+      fail($sformatf("host_issue_ready is %b %s", host_issue_ready, when));
+    if (host_line_valid !== 1'b0)
+      fail($sformatf("host_line_valid is %b %s", host_line_valid, when));
+  endfunction
+
+  function automatic void check_reset_window();
+    if (!rst_n) begin
+      if (edges_since_fall >= 1 && ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout low while rst_n is asserted");
+      if (edges_since_fall >= 2)
+        check_closed("in reset");
+    end else if (edges_since_rise + 2 < OPEN_EDGE) begin
+      // Edge 8 is judged by the first handshakes of the reset test
+      check_closed($sformatf("at edge %0d of the release", edges_since_rise + 1));
+    end else if (edges_since_rise + 1 == READY_EDGE && !bist_window) begin
+      for (int link = 0; link < 4; link++)
+        if (link_ready[link] !== 1'b1)
+          fail($sformatf("link%0d_ready low at edge %0d of the release", link, READY_EDGE));
+      if (host_issue_ready !== 1'b1)
+        fail($sformatf("host_issue_ready low at edge %0d of the release", READY_EDGE));
+    end
+  endfunction
+
+  function automatic void check_known();
+    for (int link = 0; link < 4; link++)
+      if ($isunknown(link_ready[link]) || $isunknown(link_credit[link]))
+        fail($sformatf("link%0d ready or credit unknown", link));
+    if ($isunknown(host_issue_ready) || $isunknown(host_line_valid))
+      fail("host ready or valid unknown");
+    if ($isunknown(ahb_hreadyout) || ahb_hresp !== 1'b0)
+      fail($sformatf("ahb_hreadyout %b, ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+  endfunction
+
+  function automatic void sample_links();
+    for (int link = 0; link < 4; link++) begin
+      // Credit return, two edges after its beat at the earliest
+      if (link_credit[link] === 1'b1 && rst_n) begin
+        link_credits[link]++;
+        if (link_credits[link] > 4)
+          fail($sformatf("link%0d: credit returned beyond the FIFO depth", link));
+        if (link_unreturned[link].size() == 0)
+          fail($sformatf("link%0d: credit at edge %0d with no beat to return", link, edge_number + 1));
+        else if (link_unreturned[link].pop_front() > edge_number - 1)
+          fail($sformatf("link%0d: credit at edge %0d less than two edges after its beat",
+                         link, edge_number + 1));
+      end
+
+      if (!link_presenting[link])
+        continue;
+
+      if (link_ready[link] === 1'b1) begin
+        beat_t item;
+        item = link_queue[link].pop_front();
+        link_presenting[link] = 1'b0;
+        link_credits[link]--;
+        link_unreturned[link].push_back(edge_number + 1);
+        progress_edge = edge_number;
+        if (link_first_edge[link] < 0)
+          link_first_edge[link] = edge_number + 1;
+        if (edge_number + 1 >= window_start && edge_number + 1 < window_end)
+          window_beats[link]++;
+        if (item.owner >= 0)
+          model.mark_sent(edge_number + 1, item.owner);
+      end else if (block_open()) begin
+        link_overrun_cycles[link]++;
+        if (!link_ignore_credit[link] && ready_due())
+          fail($sformatf("link%0d_ready low with %0d credits held", link, link_credits[link]));
+      end
+    end
+  endfunction
+
+  function automatic void sample_issue();
+    int tag;
+    int bank;
+    int expected_bank;
+    int free_now [4];
+
+    if (host_issue_ready !== 1'b1)
+      return;
+    tag = int'(host_issue_tag);
+    if ($isunknown(host_issue_tag)) begin
+      fail("host_issue_tag unknown while ready");
+      return;
+    end
+    if (model.outstanding[tag])
+      fail($sformatf("host_issue_tag offers tag %0d, whose line is undelivered", tag));
+    if (!issue_presenting)
+      return;
+
+    // Handshake
+    bank = tag / 256;
+    for (int index = 0; index < 4; index++)
+      free_now[index] = 256 - model.bank_outstanding[index];
+    if (issue_bank_last >= 0) begin
+      bit plenty;
+      plenty = 1'b1;
+      for (int index = 0; index < 4; index++)
+        if (free_now[index] < 2 || issue_free_last[index] < 2)
+          plenty = 1'b0;
+      expected_bank = (issue_bank_last + 1) % 4;
+      if (plenty && bank != expected_bank)
+        fail($sformatf("issue took tag %0d in bank %0d after bank %0d", tag, bank, issue_bank_last));
+    end
+    issue_bank_last = bank;
+    issue_free_last = free_now;
+    if (edge_number + 1 >= window_start && edge_number + 1 < window_end)
+      window_issues++;
+    if (issue_first_edge < 0)
+      issue_first_edge = edge_number + 1;
+    issue_edge_last = edge_number + 1;
+
+    model.issue(edge_number + 1, tag, issue_queue[0].host_id, issue_queue[0].domain,
+                issue_queue[0].relaxed);
+    if (issue_queue[0].pooled)
+      pool[bank].push_back(tag);
+    else
+      issued_tags.push_back(tag);
+    void'(issue_queue.pop_front());
+    issue_presenting = 1'b0;
+    progress_edge    = edge_number;
+  endfunction
+
+  function automatic logic [552:0] host_line_fields();
+    return {host_line_data, host_line_tag, host_line_host_id, host_line_domain,
+            host_line_poison, host_line_error, host_line_length};
+  endfunction
+
+  function automatic void sample_host();
+    if (host_line_valid === 1'b1) begin
+      if (line_waiting && host_line_fields() !== held_line)
+        fail($sformatf("host line of tag %0d changed without a handshake (now tag %0d)",
+                       held_tag, host_line_tag));
+      if (host_line_ready) begin
+        model.deliver(edge_number + 1, int'(host_line_tag), host_line_data, host_line_host_id,
+                      host_line_domain, host_line_poison, host_line_error, host_line_length);
+        line_waiting  = 1'b0;
+        progress_edge = edge_number;
+        if (edge_number + 1 >= window_start && edge_number + 1 < window_end)
+          window_lines++;
+      end else begin
+        line_waiting = 1'b1;
+        held_tag     = host_line_tag;
+        held_line    = host_line_fields();
+      end
+    end else if (line_waiting) begin
+      fail($sformatf("host_line_valid fell without a handshake (tag %0d)", held_tag));
+      line_waiting = 1'b0;
+    end
+  endfunction
+
+  function automatic void sample_cycle();
+    if (!checks_armed)
+      return;
+    check_reset_window();
+    check_known();
+    if (!rst_n)
+      return;
+    if (bist_window && mbist_open_edge < 0 && edge_number + 1 >= bist_write_edge + 2
+        && (link_ready[0] === 1'b1 || link_ready[1] === 1'b1 || link_ready[2] === 1'b1
+            || link_ready[3] === 1'b1 || host_issue_ready === 1'b1))
+      mbist_open_edge = edge_number + 1;
+    sample_links();
+    sample_issue();
+    sample_host();
+  endfunction
+
+  // ==========================================================================
+  // Cycle loop and watchdog
+  // ==========================================================================
+
+  initial begin : cycle_loop
+    @(posedge clk);
+    forever begin
+      edge_number++;
+      if (!rst_n)
+        edges_since_fall++;
+      else if (edges_since_rise < 1000000)
+        edges_since_rise++;
+      if (edges_since_fall >= 2)
+        checks_armed = 1'b1;
+      #(period_ns * 0.2);
+      if (rst_n)
+        drive_cycle();
+      #(period_ns * 0.7);
+      sample_cycle();
+      if (edge_number - progress_edge > 30000) begin
+        fail("watchdog: no transfer on any port for 30000 cycles");
+        finish_bench();
+      end
+      if (edge_number > edge_limit) begin
+        fail($sformatf("watchdog: test ran past %0d cycles", edge_limit));
+        finish_bench();
+      end
+      @(posedge clk);
+    end
+  end
+
+  // ==========================================================================
+  // Test process timing: every wait ends three tenths into a cycle
+  // ==========================================================================
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns * 0.3);
+  endtask
+
+  task automatic step(int cycles);
+    repeat (cycles)
+      next_cycle();
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  typedef struct {
+    int          kind;
+    bit          write;
+    logic [31:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    int          waits;
+    logic [31:0] rdata;
+    longint      done_edge;
+  } ahb_t;
+
+  function automatic ahb_t ahb_item(int kind, bit write, logic [31:0] addr, logic [31:0] wdata);
+    ahb_t item;
+    item.kind  = kind;
+    item.write = write;
+    item.addr  = addr;
+    item.wdata = wdata;
+    item.size  = 3'b010;
+    item.waits = 0;
+    item.rdata = 32'h0;
+    item.done_edge = 0;
+    return item;
+  endfunction
+
+  function automatic void ahb_idle();
+    ahb_active  = 1'b0;
+    ahb_hsel    = 1'b0;
+    ahb_htrans  = 2'b00;
+    ahb_hwrite  = 1'b0;
+    ahb_haddr   = 32'($urandom());
+    ahb_hsize   = 3'b010;
+    other_phase = 1'b0;
+    other_ready = 1'b1;
+  endfunction
+
+  // IDLE and BUSY cycles with random select, address and data, which the slave must ignore
+  function automatic void ahb_noise();
+    ahb_hsel   = 1'($urandom());
+    ahb_htrans = {1'b0, 1'($urandom())};
+    ahb_hwrite = 1'($urandom());
+    ahb_haddr  = 32'($urandom());
+    ahb_hsize  = 3'($urandom());
+    ahb_hwdata = 32'($urandom());
+  endfunction
+
+  // Pipelined transfers, each address phase overlapping the previous data phase
+  task automatic ahb_run(ref ahb_t transfers [$]);
+    int address_slot;
+    int data_slot;
+    int next;
+    int waits_left;
+
+    ahb_active   = 1'b1;
+    address_slot = -1;
+    data_slot    = -1;
+    next         = 0;
+    waits_left   = 0;
+    while (next < transfers.size() || address_slot >= 0 || data_slot >= 0) begin
+      if (address_slot < 0 && next < transfers.size()) begin
+        address_slot = next;
+        next++;
+      end
+
+      // Address phase
+      if (address_slot >= 0) begin
+        ahb_t item;
+        item       = transfers[address_slot];
+        ahb_hsel   = (item.kind != AHB_OTHER);
+        ahb_haddr  = item.addr;
+        ahb_hwrite = item.write;
+        ahb_hsize  = item.size;
+        case (item.kind)
+          AHB_IDLE: ahb_htrans = 2'b00;
+          AHB_BUSY: ahb_htrans = 2'b01;
+          default:  ahb_htrans = 2'b10;
+        endcase
+      end else begin
+        ahb_noise();
+      end
+
+      // Data phase
+      if (data_slot >= 0) begin
+        ahb_hwdata  = transfers[data_slot].write ? transfers[data_slot].wdata : 32'($urandom());
+        other_phase = (transfers[data_slot].kind == AHB_OTHER);
+        other_ready = (waits_left == 0);
+      end else begin
+        ahb_hwdata  = 32'($urandom());
+        other_phase = 1'b0;
+        other_ready = 1'b1;
+      end
+
+      #(period_ns * 0.6);
+      if (data_slot >= 0 && transfers[data_slot].kind == AHB_OURS && ahb_hready !== 1'b1
+          && rst_n && edges_since_rise >= 3)
+        fail("ahb_hreadyout low with the register logic out of reset");
+      if (ahb_hready === 1'b1) begin
+        if (data_slot >= 0) begin
+          transfers[data_slot].done_edge = edge_number + 1;
+          if (transfers[data_slot].kind == AHB_OURS && !transfers[data_slot].write)
+            transfers[data_slot].rdata = ahb_hrdata;
+          if (ahb_hresp !== 1'b0)
+            fail("ahb_hresp not OKAY");
+          progress_edge = edge_number;
+        end
+        data_slot = -1;
+        if (address_slot >= 0) begin
+          if (transfers[address_slot].kind == AHB_OURS || transfers[address_slot].kind == AHB_OTHER) begin
+            data_slot  = address_slot;
+            waits_left = transfers[address_slot].waits;
+          end
+          address_slot = -1;
+        end
+      end else if (waits_left > 0) begin
+        waits_left--;
+      end
+      next_cycle();
+    end
+    ahb_idle();
+  endtask
+
+  task automatic ahb_write(logic [31:0] addr, logic [31:0] data);
+    ahb_t transfers [$];
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, addr, data));
+    ahb_run(transfers);
+  endtask
+
+  task automatic ahb_read(logic [31:0] addr, output logic [31:0] data);
+    ahb_t transfers [$];
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, addr, 32'h0));
+    ahb_run(transfers);
+    data = transfers[0].rdata;
+  endtask
+
+  task automatic expect_register(logic [31:0] addr, logic [31:0] expected, logic [31:0] mask,
+                                 string what);
+    logic [31:0] value;
+    ahb_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads %h, expected %h (mask %h)",
+                     what, addr, value, expected, mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(REG_STATUS, status);
+  endtask
+
+  // ==========================================================================
+  // Directed helpers
+  // ==========================================================================
+
+  task automatic wait_until_drained(int timeout, string what);
+    int waited;
+    waited = 0;
+    while (model.live_count() > 0 || issue_queue.size() > 0
+           || link_queue[0].size() > 0 || link_queue[1].size() > 0
+           || link_queue[2].size() > 0 || link_queue[3].size() > 0) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: %0d lines still undelivered after %0d cycles",
+                       what, model.live_count(), timeout));
+        for (int tag = 0, shown = 0; tag < NUM_TAGS && shown < 16; tag++) begin
+          if (model.outstanding[tag]) begin
+            $display("  outstanding tag %0d domain %0d relaxed %0b sent %0b",
+                     tag, model.line[tag].domain, model.line[tag].relaxed, model.sent[tag]);
+            shown++;
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  // Issue one tag and return it
+  task automatic issue_one(logic [5:0] domain, logic relaxed, longint not_before,
+                           output int tag);
+    issue_t request;
+    int     waited;
+    request.host_id    = 16'($urandom());
+    request.domain     = domain;
+    request.relaxed    = relaxed;
+    request.pooled     = 1'b0;
+    request.not_before = not_before;
+    issue_queue.push_back(request);
+    waited = 0;
+    while (issued_tags.size() == 0) begin
+      next_cycle();
+      waited++;
+      if (waited > 2000) begin
+        fail("issue port never took a request");
+        finish_bench();
+      end
+    end
+    tag = issued_tags.pop_front();
+  endtask
+
+  // Relaxed fillers until the offered tag is in the wanted bank; fillers go to the pools
+  task automatic issue_in_bank(int bank, logic [5:0] domain, logic relaxed, output int tag);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      if (host_issue_ready === 1'b1 && int'(host_issue_tag) / 256 == bank) begin
+        issue_one(domain, relaxed, 0, tag);
+        if (tag / 256 == bank)
+          return;
+      end else begin
+        issue_one(6'($urandom()), 1'b1, 0, tag);
+      end
+      pool[tag / 256].push_back(tag);
+    end
+    fail($sformatf("no tag of bank %0d offered in 16 issues", bank));
+  endtask
+
+  task automatic wait_issued(int count, int timeout);
+    int waited;
+    waited = 0;
+    while (gen_issued < count || issue_queue.size() > 0) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("only %0d of %0d issues taken in %0d cycles", gen_issued, count, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(int tag, int timeout);
+    int waited;
+    waited = 0;
+    while (model.outstanding[tag]) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("tag %0d not delivered within %0d cycles", tag, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int tag, int timeout);
+    int waited;
+    waited = 0;
+    while (!model.sent[tag]) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("completion of tag %0d not accepted within %0d cycles", tag, timeout));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int random_free_tag(int bank);
+    int tag;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      tag = bank * 256 + $urandom_range(255, 0);
+      if (!model.outstanding[tag])
+        return tag;
+    end
+    return bank * 256;
+  endfunction
+
+  // Complete and deliver whatever is pooled
+  task automatic drain_pools(string what);
+    gen_issue     = 1'b0;
+    gen_bank_mode = BANKS_RANDOM;
+    gen_pick_window = 1024;
+    gen_complete  = 1'b1;
+    for (int link = 0; link < 4; link++)
+      link_pause[link] = 1'b0;
+    wait_until_drained(20000, what);
+  endtask
+
+  // Quiet block: credits home, status idle, nothing counted
+  task automatic check_quiet(string what, bit counters_zero);
+    logic [31:0] value;
+    step(30);
+    for (int link = 0; link < 4; link++)
+      if (link_credits[link] != 4)
+        fail($sformatf("%s: link%0d holds %0d credits when quiet", what, link, link_credits[link]));
+    read_status(value);
+    if (value[STATUS_IDLE] !== 1'b1)
+      fail($sformatf("%s: STATUS %h not idle", what, value));
+    if (counters_zero) begin
+      if (value[STATUS_FATAL] !== 1'b0)
+        fail($sformatf("%s: STATUS %h fatal", what, value));
+      for (logic [31:0] addr = REG_ERR_CORRECTED; addr <= REG_ERR_PARITY; addr += 4)
+        expect_register(addr, 32'h0, 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  task automatic start_window(int cycles);
+    window_lines  = 0;
+    window_issues = 0;
+    for (int link = 0; link < 4; link++)
+      window_beats[link] = 0;
+    window_start = edge_number + 1;
+    window_end   = window_start + cycles;
+  endtask
+
+  function automatic real window_gbps();
+    return real'(window_lines) * 64.0 / (real'(window_end - window_start) * period_ns);
+  endfunction
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // rst_n low for the given number of rising edges, falling at a random point of the cycle
+  task automatic assert_reset(int low_edges);
+    #(period_ns * real'($urandom_range(50, 0)) / 100.0);
+    rst_n            = 1'b0;
+    edges_since_fall = 0;
+    edges_since_rise = 0;
+    reset_agents();
+    for (int link = 0; link < 4; link++)
+      link_valid[link] = 1'b0;
+    ahb_idle();
+    repeat (low_edges)
+      @(posedge clk);
+    #(period_ns * 0.3);
+  endtask
+
+  task automatic release_reset();
+    rst_n            = 1'b1;
+    release_edge     = edge_number;
+    edges_since_fall = 0;
+    edges_since_rise = 0;
+  endtask
+
+  task automatic wait_open();
+    while (edges_since_rise < READY_EDGE)
+      next_cycle();
+  endtask
+
+  task automatic read_id();
+    logic [31:0] id;
+    ahb_read(REG_ID, id);
+    if (id[31:8] !== 24'h524F00)
+      fail($sformatf("ID reads %h", id));
+    if (id[7:0] == 8'd16 || id[7:0] == 8'd32 || id[7:0] == 8'd64)
+      num_domains = int'(id[7:0]);
+    else begin
+      fail($sformatf("ID gives %0d domains", id[7:0]));
+      num_domains = 32;
+    end
+    model.num_domains = num_domains;
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    real gbps;
+
+    // Domains in turn and lines in issue order let every line leave on arrival.
+    // Random order is left to the backpressure test.
+    generator_defaults();
+    gen_domains_in_turn = 1'b1;
+    gen_pick_window     = 1;
+    gen_issue           = 1'b1;
+    while (model.outstanding_count < 512)
+      next_cycle();
+    gen_complete = 1'b1;
+    step(400);
+    start_window(2000);
+    step(2000);
+    gbps = window_gbps();
+    $display("workload: %0d lines and %0d issues in %0d cycles, link beats %0d %0d %0d %0d",
+             window_lines, window_issues, window_end - window_start,
+             window_beats[0], window_beats[1], window_beats[2], window_beats[3]);
+    $display("FIGURE line_gbps %0.2f", gbps);
+    $display("FIGURE workload_start_ns %0.1f", (real'(window_start) - 0.5) * period_ns);
+    $display("FIGURE workload_end_ns %0.1f", (real'(window_end) - 0.5) * period_ns);
+    drain_pools("workload drain");
+    check_quiet("workload", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: latency of a strict completion at its domain head
+  // ==========================================================================
+
+  task automatic test_latency();
+    longint worst;
+    int     tag;
+
+    generator_defaults();
+    worst = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      issue_one(6'(trial), 1'b0, 0, tag);
+      step(20);
+      queue_completion(trial % 4, tag, 4'b0000, trial >= 4, 0);
+      wait_delivered(tag, 200);
+      $display("latency: tag %0d link %0d bank %0d: %0d cycles",
+               tag, trial % 4, tag / 256, model.last_latency);
+      if (model.last_latency > worst)
+        worst = model.last_latency;
+      step(10);
+    end
+    if (worst > 11)
+      fail($sformatf("strict latency %0d cycles exceeds 11", worst));
+    $display("FIGURE strict_latency_cycles %0d", worst);
+    check_quiet("latency", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: random host_line_ready at full offered rate
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    generator_defaults();
+    gen_issue = 1'b1;
+    while (model.outstanding_count < 400)
+      next_cycle();
+    gen_complete  = 1'b1;
+    ready_percent = 50;
+    step(800);
+    ready_percent = 0;
+    step(40);
+    ready_percent = 100;
+    step(100);
+    ready_mode = READY_ALTERNATE;
+    step(300);
+    ready_mode = READY_BURSTS;
+    step(600);
+    ready_mode    = READY_PERCENT;
+    ready_percent = 85;
+    step(400);
+
+    // Heavy reordering with random domains
+    gen_pick_window     = 64;
+    gen_relaxed_percent = 50;
+    gen_bank_mode       = BANKS_RANDOM;
+    ready_percent       = 60;
+    step(800);
+    ready_percent = 70;
+    drain_pools("backpressure drain");
+    check_quiet("backpressure", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: single-entry domain retiring while a strict issue appends to it
+  // ==========================================================================
+
+  // Pattern 0: A alone, B issued at the offset from A's last beat
+  // Pattern 1: A and B queued, A and B completed, C issued at the offset from B's last beat
+  // Pattern 2: A completed, B issued at the offset and completed at once, C right after B
+  task automatic test_single_append();
+    int tag_a;
+    int tag_b;
+    int tag_c;
+    int link;
+    longint last_edge;
+    logic [5:0] domain;
+
+    generator_defaults();
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int offset = -2; offset <= 14; offset++) begin
+        domain = 6'($urandom_range(63, 0));
+        link   = $urandom_range(3, 0);
+        issue_one(domain, 1'b0, 0, tag_a);
+        if (pattern == 1)
+          issue_one(domain, 1'b0, 0, tag_b);
+        step(12);
+
+        // A's beats on consecutive edges, the last one at a known edge
+        last_edge = edge_number + 6;
+        queue_completion(link, tag_a, 4'b0000, 1'b0, last_edge - 3);
+        if (pattern == 1) begin
+          queue_completion(link, tag_b, 4'b0000, 1'b0, 0);
+          last_edge = last_edge + 4;
+        end
+        if (pattern == 1)
+          issue_one(domain, 1'b0, last_edge + offset, tag_c);
+        else
+          issue_one(domain, 1'b0, last_edge + offset, tag_b);
+        if (issue_edge_last != last_edge + offset)
+          $display("note: pattern %0d offset %0d: issue at edge %0d, planned %0d",
+                   pattern, offset, issue_edge_last, last_edge + offset);
+        if (pattern == 2) begin
+          queue_completion((link + 1) % 4, tag_b, 4'b0000, 1'b0, 0);
+          issue_one(domain, 1'b0, 0, tag_c);
+          queue_completion((link + 2) % 4, tag_c, 4'b0000, 1'b1, 0);
+        end
+        if (pattern == 0)
+          queue_completion((link + 1) % 4, tag_b, 4'b0000, 1'b1, 0);
+        if (pattern == 1)
+          queue_completion((link + 1) % 4, tag_c, 4'b0000, 1'b1, 0);
+        wait_until_drained(500, $sformatf("append pattern %0d offset %0d", pattern, offset));
+        if (pattern != 1 && model.sent_edge[tag_a] != last_edge)
+          $display("note: pattern %0d offset %0d: last beat at edge %0d, planned %0d",
+                   pattern, offset, model.sent_edge[tag_a], last_edge);
+      end
+    end
+    check_quiet("single_append", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: relaxed lines into one bank
+  // ==========================================================================
+
+  task automatic test_relaxed_bank();
+    generator_defaults();
+    gen_relaxed_percent = 100;
+    gen_bank_mode       = BANKS_SINGLE;
+    gen_single_bank     = 0;
+    gen_max_outstanding = 900;
+    gen_issue           = 1'b1;
+    while (model.outstanding_count < 200)
+      next_cycle();
+
+    // Lone candidates, spaced out, with tags being reissued meanwhile
+    gen_complete = 1'b1;
+    gen_gap      = 12;
+    for (int link = 1; link < 4; link++)
+      link_pause[link] = 1'b1;
+    step(600);
+
+    // Every link into the same bank
+    gen_gap = 0;
+    for (int link = 1; link < 4; link++)
+      link_pause[link] = 1'b0;
+    step(600);
+
+    // Another bank alone, then everything
+    gen_single_bank = 2;
+    step(300);
+    drain_pools("relaxed drain");
+    check_quiet("relaxed_bank", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: in-order return, one bank per link, then the crossbar sweep
+  // ==========================================================================
+
+  task automatic test_inorder();
+    real gbps;
+
+    generator_defaults();
+    gen_bank_mode       = BANKS_FIXED;
+    gen_domains_in_turn = 1'b1;
+    gen_pick_window     = 1;
+    gen_shuffle         = 1'b0;
+    gen_issue           = 1'b1;
+    while (model.outstanding_count < 512)
+      next_cycle();
+    gen_complete = 1'b1;
+    step(300);
+    start_window(1500);
+    step(1500);
+    gbps = window_gbps();
+    $display("inorder: %0d lines in %0d cycles", window_lines, window_end - window_start);
+    $display("FIGURE inorder_gbps %0.2f", gbps);
+    drain_pools("inorder drain");
+
+    // Every link backlogged to banks 0, 1, 2, 3, 0, ...
+    generator_defaults();
+    gen_bank_mode = BANKS_SWEEP;
+    gen_issue     = 1'b1;
+    gen_issue_limit = 400;
+    while (model.outstanding_count < 300)
+      next_cycle();
+    for (int link = 0; link < 4; link++)
+      link_group[link] = 0;
+    gen_complete = 1'b1;
+    step(600);
+    drain_pools("sweep drain");
+    check_quiet("inorder", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: reset in mid-traffic at the minimum length
+  // ==========================================================================
+
+  task automatic test_reset();
+    logic [31:0] pattern;
+    ahb_t        transfers [$];
+    real         rate;
+    longint      credit_waits;
+
+    for (int round = 0; round < 5; round++) begin
+      // Random traffic from a random start, with an injection armed
+      generator_defaults();
+      gen_relaxed_percent = $urandom_range(100, 0);
+      gen_bank_mode       = $urandom_range(BANKS_SWEEP, BANKS_ROTATE);
+      gen_pick_window     = $urandom_range(64, 1);
+      gen_max_outstanding = $urandom_range(1000, 8);
+      ready_percent       = $urandom_range(100, 20);
+      gen_issue           = 1'b1;
+      step($urandom_range(60, 0));
+      gen_complete = 1'b1;
+      step($urandom_range(700, 20));
+      ahb_write(REG_INJECT, {8'h0, 8'h0, 8'd200, 8'h01});
+
+      // Last round: reset in the middle of MBIST
+      if (round == 4) begin
+        drain_pools("before MBIST");
+        step(10);
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        bist_write_edge = edge_number;
+        bist_window     = 1'b1;
+        step($urandom_range(1500, 50));
+      end
+
+      assert_reset(4);
+
+      // Every port busy from the first cycle after release
+      pattern = $urandom() & INJECT_FIELDS & ~32'h1;
+      for (int link = 0; link < 4; link++)
+        queue_spurious(link, link * 256 + 255);
+      for (int request = 0; request < 4; request++) begin
+        issue_t item;
+        item.host_id    = 16'($urandom());
+        item.domain     = 6'($urandom());
+        item.relaxed    = 1'($urandom());
+        item.pooled     = 1'b1;
+        item.not_before = 0;
+        issue_queue.push_back(item);
+      end
+      for (int link = 0; link < 4; link++) begin
+        link_first_edge[link]     = -1;
+        link_overrun_cycles[link] = 0;
+      end
+      issue_first_edge = -1;
+      ready_percent    = 100;
+      release_reset();
+
+      // Register transfers from edge 1 are held until the register logic leaves reset
+      transfers.delete();
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
+      transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, pattern));
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_STATUS, 32'h0));
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_BIST_RESULT, 32'h0));
+      ahb_run(transfers);
+      if (transfers[0].done_edge != release_edge + 4)
+        fail($sformatf("reset round %0d: read at release completed at edge %0d of the release",
+                       round, transfers[0].done_edge - release_edge));
+      if (transfers[0].rdata !== 32'h0)
+        fail($sformatf("reset round %0d: armed INJECT survived reset: %h", round, transfers[0].rdata));
+      if ((transfers[2].rdata & INJECT_FIELDS) !== pattern)
+        fail($sformatf("reset round %0d: INJECT written at release reads %h, expected %h",
+                       round, transfers[2].rdata, pattern));
+      if ((transfers[3].rdata & 32'h7E) !== 32'h0 || transfers[4].rdata !== 32'h0)
+        fail($sformatf("reset round %0d: STATUS %h, BIST_RESULT %h after reset",
+                       round, transfers[3].rdata, transfers[4].rdata));
+      ahb_write(REG_INJECT, 32'h0);
+      wait_open();
+      step(2);
+      $display("reset round %0d: first handshakes at edges %0d %0d %0d %0d, issue %0d of the release",
+               round, link_first_edge[0] - release_edge, link_first_edge[1] - release_edge,
+               link_first_edge[2] - release_edge, link_first_edge[3] - release_edge,
+               issue_first_edge - release_edge);
+      for (int link = 0; link < 4; link++)
+        if (link_first_edge[link] < release_edge + OPEN_EDGE
+            || link_first_edge[link] > release_edge + READY_EDGE)
+          fail($sformatf("reset round %0d: link%0d first beat at edge %0d of the release",
+                         round, link, link_first_edge[link] - release_edge));
+      if (issue_first_edge < release_edge + OPEN_EDGE || issue_first_edge > release_edge + READY_EDGE)
+        fail($sformatf("reset round %0d: first issue at edge %0d of the release",
+                       round, issue_first_edge - release_edge));
+      step(60);
+      expect_register(REG_ERR_SPURIOUS, 32'd4, 32'hFFFF_FFFF, "first-cycle completions");
+      credit_waits = link_overrun_cycles[0] + link_overrun_cycles[1]
+                     + link_overrun_cycles[2] + link_overrun_cycles[3];
+      expect_register(REG_ERR_CREDIT, 32'(credit_waits), 32'hFFFF_FFFF,
+                      "waits of the first beats once open");
+
+      // Full rate on every link
+      generator_defaults();
+      gen_issue = 1'b1;
+      while (model.outstanding_count < 300)
+        next_cycle();
+      gen_complete = 1'b1;
+      step(200);
+      start_window(400);
+      step(400);
+      for (int link = 0; link < 4; link++) begin
+        rate = real'(window_beats[link]) / 400.0;
+        $display("reset round %0d: link%0d %0.3f beats per cycle", round, link, rate);
+        if (rate < 0.9)
+          fail($sformatf("reset round %0d: link%0d at %0.3f beats per cycle", round, link, rate));
+      end
+      drain_pools($sformatf("reset round %0d drain", round));
+      check_quiet($sformatf("reset round %0d", round), 1'b0);
+      expect_register(REG_ERR_SPURIOUS, 32'd4, 32'hFFFF_FFFF, "after traffic");
+      expect_register(REG_ERR_CREDIT, 32'(credit_waits), 32'hFFFF_FFFF, "after traffic");
+      ahb_write(REG_CLEAR, 32'hFF);
+    end
+    check_quiet("reset", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: MBIST
+  // ==========================================================================
+
+  // Start MBIST and wait until bist_busy falls, with a second start after the given delay
+  task automatic bist_run(int second_start, output logic [31:0] status, output longint cycles);
+    longint write_edge;
+    longint last_busy_edge;
+    bit     second_done;
+
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    write_edge      = edge_number;
+    bist_write_edge = write_edge;
+    bist_window     = 1'b1;
+    mbist_open_edge = -1;
+    last_busy_edge  = -1;
+    second_done     = 1'b0;
+    do begin
+      if (second_start > 0 && !second_done && edge_number >= write_edge + second_start) begin
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        second_done = 1'b1;
+      end
+      read_status(status);
+      if (status[STATUS_BIST_BUSY] === 1'b1) begin
+        last_busy_edge = edge_number;
+        step(10);
+      end
+      if (edge_number - write_edge > 5000) begin
+        fail("bist_busy high for 5000 cycles");
+        break;
+      end
+    end while (status[STATUS_BIST_BUSY] === 1'b1);
+    bist_window = 1'b0;
+    cycles      = edge_number - write_edge;
+    if (mbist_open_edge >= 0 && mbist_open_edge < last_busy_edge)
+      fail($sformatf("ready high at edge %0d, MBIST started at edge %0d and busy at edge %0d",
+                     mbist_open_edge, write_edge, last_busy_edge));
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] status;
+    longint      cycles;
+    int          tag;
+
+    generator_defaults();
+
+    // Refused with tags outstanding
+    gen_issue       = 1'b1;
+    gen_issue_limit = 64;
+    step(80);
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b0)
+      fail($sformatf("STATUS %h idle with %0d tags outstanding", status, model.outstanding_count));
+    bist_run(0, status, cycles);
+    $display("mbist: start with %0d tags outstanding answered after %0d cycles",
+             model.outstanding_count, cycles);
+    // bist_refused alone among bits 6 to 2
+    if ((status & 32'h7C) !== 32'h20)
+      fail($sformatf("MBIST start with tags outstanding: STATUS %h", status));
+    gen_complete = 1'b1;
+    drain_pools("mbist traffic");
+    check_quiet("before MBIST", 1'b0);
+    ahb_write(REG_CLEAR, 32'h80);
+    expect_register(REG_STATUS, 32'h1, 32'h7F, "bist_refused cleared");
+
+    // Run on an idle block, with a second start refused while it runs
+    bist_run(200, status, cycles);
+    $display("mbist: test finished after %0d cycles", cycles);
+    if (cycles > 3000)
+      fail($sformatf("MBIST took %0d cycles", cycles));
+    // bist_done and bist_refused, no failure
+    if ((status & 32'h7C) !== 32'h28)
+      fail($sformatf("MBIST on an idle block: STATUS %h", status));
+    expect_register(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "MBIST result");
+    expect_register(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "write-only register");
+    ahb_write(REG_CLEAR, 32'h80);
+    expect_register(REG_STATUS, 32'h9, 32'h7F, "after MBIST");
+
+    // Traffic over SRAMs full of test patterns
+    generator_defaults();
+    gen_issue       = 1'b1;
+    gen_complete    = 1'b1;
+    gen_issue_limit = 600;
+    gen_bank_mode   = BANKS_RANDOM;
+    wait_issued(600, 2000);
+    drain_pools("after MBIST");
+    issue_one(6'd1, 1'b0, 0, tag);
+    queue_completion(1, tag, 4'b0000, 1'b1, 0);
+    wait_delivered(tag, 200);
+    check_quiet("mbist", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: ECC and parity injection
+  // ==========================================================================
+
+  // One injection into the line of a fresh tag of the bank
+  task automatic inject_line(int bank, int beat, bit double, int bit_a, int bit_b,
+                             logic [3:0] poison, output int tag);
+    logic [31:0] status;
+    int          link;
+
+    ahb_write(REG_INJECT, {8'h0, 8'(bit_b), 8'(bit_a), 1'b0, 1'b0, 2'(bank), 2'(beat), double, 1'b1});
+    read_status(status);
+    if (status[STATUS_INJECT_ARMED] !== 1'b1)
+      fail($sformatf("inject not armed: STATUS %h", status));
+    issue_in_bank(bank, 6'($urandom_range(63, 0)), 1'b1, tag);
+    link = $urandom_range(3, 0);
+    queue_completion(link, tag, poison, 1'b1, 0);
+  endtask
+
+  task automatic check_counters(int corrected, int uncorrected, string what);
+    expect_register(REG_ERR_CORRECTED, 32'(corrected), 32'hFFFF_FFFF, what);
+    expect_register(REG_ERR_UNCORRECTED, 32'(uncorrected), 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] value;
+    int          tag;
+    int          tag_a;
+    int          tag_b;
+    int          corrected;
+    int          uncorrected;
+    int          bank;
+
+    generator_defaults();
+    corrected   = 0;
+    uncorrected = 0;
+
+    // Correctable: data, check and meta bits of every beat and bank
+    for (int trial = 0; trial < 10; trial++) begin
+      int beat;
+      int bit_a;
+      bank = trial % 4;
+      case (trial)
+        0: begin beat = 1; bit_a = 77;  end
+        1: begin beat = 2; bit_a = 130; end
+        2: begin beat = 0; bit_a = 137; end
+        3: begin beat = 0; bit_a = 140; end
+        4: begin beat = 0; bit_a = 145; end
+        5: begin beat = 0; bit_a = 147; end
+        6: begin beat = 3; bit_a = 0;   end
+        7: begin beat = 0; bit_a = 136; end
+        8: begin beat = 3; bit_a = 127; end
+        default: begin beat = 0; bit_a = 144; end
+      endcase
+      inject_line(bank, beat, 1'b0, bit_a, 0, (trial == 2) ? 4'b1000 : 4'b0000, tag);
+      wait_delivered(tag, 300);
+      corrected++;
+      read_status(value);
+      if (value[STATUS_INJECT_ARMED] !== 1'b0)
+        fail($sformatf("inject still armed after the line of tag %0d", tag));
+      check_counters(corrected, uncorrected, $sformatf("single error beat %0d bit %0d", beat, bit_a));
+    end
+
+    // Meta bit index on beats 1 to 3 flips nothing
+    inject_line(1, 2, 1'b0, 140, 0, 4'b0000, tag);
+    wait_delivered(tag, 300);
+    check_counters(corrected, uncorrected, "meta index on beat 2");
+
+    // Poison on beat 3 only (C1)
+    issue_in_bank(3, 6'd9, 1'b1, tag);
+    queue_completion(2, tag, 4'b1000, 1'b0, 0);
+    wait_delivered(tag, 300);
+
+    // Uncorrectable: data pairs, data with check, meta pairs
+    for (int trial = 0; trial < 6; trial++) begin
+      int beat;
+      int bit_a;
+      int bit_b;
+      int link_logged;
+      bank = (trial + 1) % 4;
+      case (trial)
+        0: begin beat = 0; bit_a = 5;   bit_b = 100; end
+        1: begin beat = 1; bit_a = 0;   bit_b = 127; end
+        2: begin beat = 2; bit_a = 64;  bit_b = 129; end
+        3: begin beat = 3; bit_a = 128; bit_b = 136; end
+        4: begin beat = 0; bit_a = 137; bit_b = 141; end
+        default: begin beat = 0; bit_a = 12; bit_b = 143; end
+      endcase
+      inject_line(bank, beat, 1'b1, bit_a, bit_b, 4'b0000, tag);
+      model.expect_fault(tag, 1'b1, ~(4'b0001 << beat), beat != 0);
+      link_logged = model.line[tag].link;
+      wait_delivered(tag, 300);
+      uncorrected++;
+      check_counters(corrected, uncorrected, $sformatf("double error beat %0d bits %0d %0d", beat, bit_a, bit_b));
+      expect_register(REG_ERR_LOG, {1'b1, 18'h0, 1'b0, 2'(link_logged), 10'(tag)},
+                      32'h8000_1FFF, "ERR_LOG after double error");
+    end
+
+    // Counter and log clearing
+    ahb_write(REG_CLEAR, 32'h01);
+    check_counters(0, uncorrected, "CLEAR corrected");
+    ahb_write(REG_CLEAR, 32'h02);
+    check_counters(0, 0, "CLEAR uncorrected");
+    ahb_write(REG_CLEAR, 32'h80);
+    expect_register(REG_ERR_LOG, 32'h0, 32'h8000_0000, "CLEAR log");
+    drain_pools("ecc pools");
+    check_quiet("ecc lines", 1'b1);
+
+    // Tag context parity on a relaxed entry: the line is flagged and no domain stops
+    ahb_write(REG_INJECT, {8'h0, 8'h0, 8'd20, 1'b0, 1'b1, 2'd0, 2'd0, 1'b0, 1'b1});
+    issue_one(6'd7, 1'b1, 0, tag);
+    step(20);
+    read_status(value);
+    if (value[STATUS_INJECT_ARMED] !== 1'b0)
+      fail($sformatf("relaxed entry did not take the injection: STATUS %h", value));
+    queue_completion(2, tag, 4'b0010, 1'b1, 0);
+    model.expect_context_fault(tag);
+    wait_delivered(tag, 300);
+    read_status(value);
+    if (value[STATUS_FATAL] !== 1'b1)
+      fail($sformatf("no fatal status after a relaxed parity error: STATUS %h", value));
+    expect_register(REG_ERR_PARITY, 32'd1, 32'hFFFF_FFFF, "relaxed parity count");
+    expect_register(REG_ERR_LOG, {1'b1, 18'h0, 1'b1, 2'b00, 10'(tag)}, 32'h8000_13FF,
+                    "ERR_LOG after relaxed parity error");
+    issue_one(6'd7, 1'b0, 0, tag);
+    queue_completion(1, tag, 4'b0000, 1'b1, 0);
+    wait_delivered(tag, 300);
+
+    // Tag context parity (C6): the head entry of a two-entry domain is corrupted,
+    // and its line also takes a double error, which is logged as parity
+    ahb_write(REG_INJECT, {8'h0, 8'h0, 8'd3, 1'b0, 1'b1, 2'd0, 2'd0, 1'b0, 1'b1});
+    issue_one(6'd5, 1'b0, 0, tag_a);
+    issue_one(6'd5, 1'b0, 0, tag_b);
+    step(20);
+    read_status(value);
+    if (value[STATUS_INJECT_ARMED] !== 1'b0)
+      fail($sformatf("tag context injection not taken: STATUS %h", value));
+    ahb_write(REG_INJECT, {8'h0, 8'd9, 8'd70, 1'b0, 1'b0, 2'(tag_a / 256), 2'd2, 1'b1, 1'b1});
+    queue_completion(0, tag_a, 4'b0000, 1'b0, 0);
+    model.expect_fault(tag_a, 1'b1, 4'b1011, 1'b1);
+    model.expect_context_fault(tag_a);
+    queue_completion(1, tag_b, 4'b0000, 1'b0, 0);
+    wait_delivered(tag_a, 300);
+    expect_register(REG_ERR_UNCORRECTED, 32'd1, 32'hFFFF_FFFF, "double error with parity error");
+    step(100);
+    if (!model.outstanding[tag_b])
+      fail("domain went on after a tag context parity error");
+    read_status(value);
+    if (value[STATUS_FATAL] !== 1'b1)
+      fail($sformatf("no fatal status after a parity error: STATUS %h", value));
+    expect_register(REG_ERR_PARITY, 32'd2, 32'hFFFF_FFFF, "parity count");
+    expect_register(REG_ERR_LOG, {1'b1, 18'h0, 1'b1, 2'b00, 10'(tag_a)}, 32'h8000_13FF,
+                    "ERR_LOG after parity error");
+
+    // Other domains keep going
+    generator_defaults();
+    gen_issue           = 1'b1;
+    gen_complete        = 1'b1;
+    gen_issue_limit     = 200;
+    gen_domains_in_turn = 1'b1;
+    gen_domain_next     = 6;
+    gen_relaxed_percent = 0;
+    wait_issued(200, 1000);
+    drain_pools("after parity error");
+
+    // Reset clears the stopped domain
+    assert_reset(4);
+    release_reset();
+    wait_open();
+    read_status(value);
+    if (value[STATUS_FATAL] !== 1'b0)
+      fail($sformatf("fatal status survives reset: STATUS %h", value));
+    issue_one(6'd5, 1'b0, 0, tag);
+    queue_completion(3, tag, 4'b0000, 1'b1, 0);
+    wait_delivered(tag, 300);
+    check_quiet("ecc", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: every domain value
+  // ==========================================================================
+
+  task automatic test_domains();
+    bit seen [NUM_TAGS];
+    int distinct;
+
+    generator_defaults();
+    for (int tag = 0; tag < NUM_TAGS; tag++)
+      seen[tag] = 1'b0;
+
+    // Every tag outstanding at once, domains in turn, completed in random order
+    gen_domains_in_turn = 1'b1;
+    gen_relaxed_percent = 10;
+    gen_max_outstanding = 2000;
+    gen_issue_limit     = 1024;
+    gen_issue           = 1'b1;
+    wait_issued(1024, 3000);
+    step(20);
+    for (int tag = 0; tag < NUM_TAGS; tag++)
+      if (model.outstanding[tag])
+        seen[tag] = 1'b1;
+    distinct = 0;
+    foreach (seen[tag])
+      if (seen[tag])
+        distinct++;
+    if (distinct != 1024)
+      fail($sformatf("only %0d distinct tags outstanding after 1024 issues", distinct));
+
+    // One more request must wait for a free tag
+    gen_issue_limit = 1025;
+    step(30);
+    if (model.outstanding_count != 1024)
+      fail($sformatf("%0d tags outstanding, expected 1024", model.outstanding_count));
+    gen_bank_mode   = BANKS_RANDOM;
+    gen_pick_window = 1024;
+    gen_complete    = 1'b1;
+    wait_until_drained(20000, "domains round 1");
+
+    // Second round with reuse of the freed tags
+    generator_defaults();
+    gen_domains_in_turn = 1'b1;
+    gen_relaxed_percent = 30;
+    gen_bank_mode       = BANKS_RANDOM;
+    gen_pick_window     = 64;
+    gen_issue_limit     = 1500;
+    gen_max_outstanding = 900;
+    gen_issue           = 1'b1;
+    gen_complete        = 1'b1;
+    wait_issued(1500, 6000);
+    drain_pools("domains round 2");
+    check_quiet("domains", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: spurious, duplicate and malformed completions, credit overrun
+  // ==========================================================================
+
+  task automatic test_errors();
+    int tag;
+    int tag_a;
+    int tag_b;
+    int tags [4];
+    int beats [4];
+    int spurious;
+    int duplicates;
+    logic [31:0] value;
+
+    generator_defaults();
+    ahb_write(REG_CLEAR, 32'hFF);
+    for (int link = 0; link < 4; link++)
+      link_overrun_cycles[link] = 0;
+
+    // Spurious: tags never issued
+    spurious = 0;
+    for (int trial = 0; trial < 3; trial++) begin
+      tag = random_free_tag(trial);
+      for (int index = 0; index < 4; index++) begin
+        tags[index]  = tag;
+        beats[index] = (index + trial) % 4;
+      end
+      queue_raw(trial, tags, beats, -1);
+      spurious++;
+      step(40);
+    end
+    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "spurious");
+
+    // Duplicate of a strict line held behind its domain head
+    issue_one(6'd20, 1'b0, 0, tag_a);
+    issue_one(6'd20, 1'b0, 0, tag_b);
+    queue_completion(0, tag_b, 4'b0000, 1'b1, 0);
+    wait_sent(tag_b, 100);
+    step(20);
+    for (int index = 0; index < 4; index++) begin
+      tags[index]  = tag_b;
+      beats[index] = index;
+    end
+    queue_raw(1, tags, beats, -1);
+    step(40);
+    expect_register(REG_ERR_DUPLICATE, 32'd1, 32'hFFFF_FFFF, "duplicate");
+    queue_completion(2, tag_a, 4'b0000, 1'b0, 0);
+    wait_delivered(tag_b, 300);
+
+    // Malformed: a beat with another tag
+    issue_one(6'd21, 1'b0, 0, tag);
+    tags[0] = tag;
+    tags[1] = tag;
+    tags[2] = tag ^ 10'h100;
+    tags[3] = tag;
+    for (int index = 0; index < 4; index++)
+      beats[index] = index;
+    model.expect_line(tag, 512'h0, 1'b0, 7'd0, 2'd3);
+    model.expect_fault(tag, 1'b0, 4'h0, 1'b0);
+    queue_raw(3, tags, beats, tag);
+    wait_delivered(tag, 300);
+
+    // Malformed: a repeated beat index
+    issue_one(6'd22, 1'b1, 0, tag);
+    for (int index = 0; index < 4; index++)
+      tags[index] = tag;
+    beats[0] = 0;
+    beats[1] = 1;
+    beats[2] = 1;
+    beats[3] = 3;
+    model.expect_line(tag, 512'h0, 1'b0, 7'd0, 2'd2);
+    model.expect_fault(tag, 1'b0, 4'h0, 1'b0);
+    queue_raw(2, tags, beats, tag);
+    wait_delivered(tag, 300);
+
+    // Second completion while the line waits at the host port: duplicate or spurious
+    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "before late second completion");
+    issue_one(6'd24, 1'b1, 0, tag);
+    ready_percent = 0;
+    queue_completion(0, tag, 4'b0000, 1'b1, 0);
+    wait_sent(tag, 100);
+    step(30);
+    queue_spurious(1, tag);
+    step(40);
+    ready_percent = 100;
+    wait_delivered(tag, 300);
+    ahb_read(REG_ERR_SPURIOUS, value);
+    duplicates = 1;
+    if (value == 32'(spurious + 1)) begin
+      spurious++;
+    end else begin
+      duplicates++;
+      if (value != 32'(spurious))
+        fail($sformatf("ERR_SPURIOUS %0d after a late second completion", value));
+    end
+    expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF, "late second completion");
+
+    // Beats out of index order with poison on the last index only
+    issue_one(6'd23, 1'b0, 0, tag);
+    queue_completion(1, tag, 4'b1000, 1'b1, 0);
+    wait_delivered(tag, 300);
+    expect_register(REG_ERR_MALFORMED, 32'd2, 32'hFFFF_FFFF, "malformed");
+
+    // Credit overrun: links 0 and 2 ignore their credits while all links fill one bank
+    gen_issue = 1'b1;
+    gen_issue_limit = 240;
+    wait_issued(240, 1000);
+    step(10);
+    link_ignore_credit[0] = 1'b1;
+    link_ignore_credit[2] = 1'b1;
+    gen_bank_mode   = BANKS_SINGLE;
+    gen_single_bank = 1;
+    gen_pick_window = 64;
+    gen_complete    = 1'b1;
+    step(400);
+    link_ignore_credit[0] = 1'b0;
+    link_ignore_credit[2] = 1'b0;
+    drain_pools("credit overrun");
+    $display("errors: links 0 and 2 waited %0d and %0d cycles on ready",
+             link_overrun_cycles[0], link_overrun_cycles[2]);
+    if (link_overrun_cycles[0] == 0 || link_overrun_cycles[2] == 0)
+      fail("links 0 and 2 never ran past their credits");
+    expect_register(REG_ERR_CREDIT, 32'(link_overrun_cycles[0] + link_overrun_cycles[2]),
+                    32'hFFFF_FFFF, "credit overrun");
+
+    // Counters and per-counter clear
+    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "spurious at end");
+    expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF, "duplicate at end");
+    expect_register(REG_ERR_MALFORMED, 32'd2, 32'hFFFF_FFFF, "malformed at end");
+    expect_register(REG_ERR_CORRECTED, 32'd0, 32'hFFFF_FFFF, "corrected at end");
+    expect_register(REG_ERR_UNCORRECTED, 32'd0, 32'hFFFF_FFFF, "uncorrected at end");
+    expect_register(REG_ERR_PARITY, 32'd0, 32'hFFFF_FFFF, "parity at end");
+    expect_register(REG_ERR_LOG, 32'd0, 32'h8000_0000, "log at end");
+    read_status(value);
+    if (value[STATUS_FATAL] !== 1'b0)
+      fail($sformatf("errors made the block fatal: STATUS %h", value));
+    ahb_write(REG_CLEAR, 32'h04);
+    expect_register(REG_ERR_SPURIOUS, 32'd0, 32'hFFFF_FFFF, "CLEAR spurious");
+    expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF, "CLEAR spurious only");
+    ahb_write(REG_CLEAR, 32'h08);
+    expect_register(REG_ERR_DUPLICATE, 32'd0, 32'hFFFF_FFFF, "CLEAR duplicate");
+    expect_register(REG_ERR_MALFORMED, 32'd2, 32'hFFFF_FFFF, "CLEAR duplicate only");
+    ahb_write(REG_CLEAR, 32'h10);
+    expect_register(REG_ERR_MALFORMED, 32'd0, 32'hFFFF_FFFF, "CLEAR malformed");
+    ahb_write(REG_CLEAR, 32'h20);
+    check_quiet("errors", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: register access
+  // ==========================================================================
+
+  task automatic test_regs();
+    ahb_t        transfers [$];
+    logic [31:0] pattern;
+    logic [31:0] value;
+    int          tag;
+    ahb_t        item;
+
+    generator_defaults();
+
+    // Reset values
+    expect_register(REG_ID, {24'h524F00, 8'(num_domains)}, 32'hFFFF_FFFF, "reset value");
+    expect_register(REG_STATUS, 32'h1, 32'h7F, "reset value");
+    expect_register(REG_BIST_RESULT, 32'h0, 32'h00FF_FFFF, "reset value");
+    expect_register(REG_INJECT, 32'h0, INJECT_FIELDS, "reset value");
+    for (logic [31:0] addr = REG_ERR_CORRECTED; addr <= REG_ERR_LOG; addr += 4)
+      expect_register(addr, 32'h0, 32'hFFFF_FFFF, "reset value");
+
+    // Unmapped offsets read zero and ignore writes
+    for (logic [31:0] addr = 32'h38; addr < 32'h100; addr += 4) begin
+      ahb_write(addr, 32'hFFFF_FFFF);
+      expect_register(addr, 32'h0, 32'hFFFF_FFFF, "unmapped offset");
+    end
+    expect_register(REG_INJECT, 32'h0, INJECT_FIELDS, "after unmapped writes");
+    expect_register(REG_STATUS, 32'h1, 32'h7F, "after unmapped writes");
+
+    // Read-only registers ignore writes
+    ahb_write(REG_ID, 32'hFFFF_FFFF);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_BIST_RESULT, 32'hFFFF_FFFF);
+    ahb_write(REG_ERR_SPURIOUS, 32'hFFFF_FFFF);
+    ahb_write(REG_ERR_LOG, 32'hFFFF_FFFF);
+    expect_register(REG_ID, {24'h524F00, 8'(num_domains)}, 32'hFFFF_FFFF, "ID after write");
+    expect_register(REG_STATUS, 32'h1, 32'h7F, "STATUS after write");
+    expect_register(REG_BIST_RESULT, 32'h0, 32'h00FF_FFFF, "BIST_RESULT after write");
+    expect_register(REG_ERR_SPURIOUS, 32'h0, 32'hFFFF_FFFF, "counter after write");
+    expect_register(REG_ERR_LOG, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after write");
+
+    // INJECT fields, unarmed
+    for (int trial = 0; trial < 4; trial++) begin
+      pattern = (trial == 0) ? 32'hFFFF_FFFE : ($urandom() & ~32'h1);
+      ahb_write(REG_INJECT, pattern);
+      expect_register(REG_INJECT, pattern, INJECT_FIELDS, "INJECT fields");
+    end
+    read_status(value);
+    if (value[STATUS_INJECT_ARMED] !== 1'b0)
+      fail("unarmed INJECT write armed an injection");
+
+    // Only haddr[7:2] decoded
+    expect_register(32'h100, {24'h524F00, 8'(num_domains)}, 32'hFFFF_FFFF, "ID alias");
+    expect_register(32'hFFFF_FF00, {24'h524F00, 8'(num_domains)}, 32'hFFFF_FFFF, "ID alias");
+    ahb_write(32'h0000_0210, 32'h0012_3400);
+    expect_register(REG_INJECT, 32'h0012_3400, INJECT_FIELDS, "INJECT alias");
+
+    // Byte size still writes the whole word
+    transfers.delete();
+    item      = ahb_item(AHB_OURS, 1'b1, REG_INJECT, 32'h00AB_CD0C);
+    item.size = 3'b000;
+    transfers.push_back(item);
+    ahb_run(transfers);
+    expect_register(REG_INJECT, 32'h00AB_CD0C, INJECT_FIELDS, "byte-size write");
+
+    // Back-to-back transfers, reads right after writes
+    transfers.delete();
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, 32'h0055_AA2A));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, 32'h00AA_5554));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ID, 32'h0));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_STATUS, 32'h0));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, 32'h0));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
+    ahb_run(transfers);
+    if ((transfers[1].rdata & INJECT_FIELDS) !== 32'h0055_AA2A)
+      fail($sformatf("back-to-back: INJECT reads %h after write", transfers[1].rdata));
+    if ((transfers[3].rdata & INJECT_FIELDS) !== 32'h00AA_5554)
+      fail($sformatf("back-to-back: INJECT reads %h after second write", transfers[3].rdata));
+    if (transfers[4].rdata !== {24'h524F00, 8'(num_domains)})
+      fail($sformatf("back-to-back: ID reads %h", transfers[4].rdata));
+    if ((transfers[5].rdata & 32'h7F) !== 32'h1)
+      fail($sformatf("back-to-back: STATUS reads %h", transfers[5].rdata));
+    if ((transfers[7].rdata & INJECT_FIELDS) !== 32'h0)
+      fail($sformatf("back-to-back: INJECT reads %h after clearing", transfers[7].rdata));
+
+    // Wait states from another slave, idle and busy cycles with select high
+    transfers.delete();
+    item       = ahb_item(AHB_OTHER, 1'b1, REG_INJECT, 32'h00DE_AD7E);
+    item.waits = 3;
+    transfers.push_back(item);
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, 32'h0013_5724));
+    item       = ahb_item(AHB_OTHER, 1'b0, REG_ID, 32'h0);
+    item.waits = 2;
+    transfers.push_back(item);
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
+    transfers.push_back(ahb_item(AHB_IDLE, 1'b1, REG_INJECT, 32'h00FF_FF7E));
+    transfers.push_back(ahb_item(AHB_BUSY, 1'b1, REG_INJECT, 32'h00FF_FF7E));
+    item       = ahb_item(AHB_OTHER, 1'b1, REG_INJECT, 32'h0077_7776);
+    item.waits = 5;
+    transfers.push_back(item);
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
+    ahb_run(transfers);
+    if ((transfers[3].rdata & INJECT_FIELDS) !== 32'h0013_5724)
+      fail($sformatf("wait states: INJECT reads %h", transfers[3].rdata));
+    if ((transfers[7].rdata & INJECT_FIELDS) !== 32'h0013_5724)
+      fail($sformatf("idle and busy cycles wrote INJECT: reads %h", transfers[7].rdata));
+    ahb_write(REG_INJECT, 32'h0);
+
+    // BIST_CTRL with bit 0 clear starts nothing, write-only registers read 0
+    ahb_write(REG_BIST_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_STATUS, 32'h1, 32'h7F, "BIST_CTRL without start");
+    expect_register(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "write-only register");
+    expect_register(REG_CLEAR, 32'h0, 32'hFFFF_FFFF, "write-only register");
+
+    // Arm clears when the injection is taken (index beyond the codeword)
+    ahb_write(REG_INJECT, {8'h0, 8'h0, 8'd200, 1'b0, 1'b0, 2'd2, 2'd1, 1'b0, 1'b1});
+    read_status(value);
+    if (value[STATUS_INJECT_ARMED] !== 1'b1)
+      fail($sformatf("arm not shown in STATUS %h", value));
+    expect_register(REG_INJECT, 32'h1, 32'h1, "arm bit");
+    ahb_write(REG_INJECT, 32'h0012_3400);
+    expect_register(REG_INJECT, {8'h0, 8'h0, 8'd200, 1'b0, 1'b0, 2'd2, 2'd1, 1'b0, 1'b1},
+                    INJECT_FIELDS, "write while armed");
+    issue_in_bank(2, 6'd3, 1'b0, tag);
+    queue_completion(0, tag, 4'b0000, 1'b1, 0);
+    wait_delivered(tag, 300);
+    read_status(value);
+    if (value[STATUS_INJECT_ARMED] !== 1'b0)
+      fail($sformatf("arm not cleared after the line: STATUS %h", value));
+    expect_register(REG_INJECT, 32'h0, 32'h1, "arm bit after the line");
+    drain_pools("regs pools");
+
+    // CLEAR hits only the chosen counter
+    queue_spurious(3, random_free_tag(3));
+    step(40);
+    expect_register(REG_ERR_SPURIOUS, 32'd1, 32'hFFFF_FFFF, "spurious event");
+    ahb_write(REG_CLEAR, 32'h7B);
+    expect_register(REG_ERR_SPURIOUS, 32'd1, 32'hFFFF_FFFF, "CLEAR other bits");
+    ahb_write(REG_CLEAR, 32'h04);
+    expect_register(REG_ERR_SPURIOUS, 32'd0, 32'hFFFF_FFFF, "CLEAR bit 2");
+    check_quiet("regs", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : main
+    model            = new();
+    edge_number      = 0;
+    progress_edge    = 0;
+    bench_errors     = 0;
+    num_domains      = 32;
+    checks_armed     = 1'b0;
+    bist_window      = 1'b0;
+    mbist_open_edge  = -1;
+    bist_write_edge  = 0;
+    release_edge     = 0;
+    issue_first_edge = -1;
+    issue_edge_last  = 0;
+    window_start     = 0;
+    window_end       = 0;
+    window_lines     = 0;
+    edges_since_fall = 0;
+    edges_since_rise = 0;
+    for (int link = 0; link < 4; link++) begin
+      link_overrun_cycles[link] = 0;
+      link_first_edge[link]     = -1;
+      window_beats[link]        = 0;
+    end
+    rst_n      = 1'b0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    scan_in    = 1'b0;
+    ahb_hwdata = 32'h0;
+    ahb_idle();
+    generator_defaults();
+    reset_agents();
+    for (int link = 0; link < 4; link++) begin
+      link_data[link]   = 128'h0;
+      link_tag[link]    = 10'h0;
+      link_beat[link]   = 2'h0;
+      link_poison[link] = 1'b0;
+      link_length[link] = 7'h0;
+    end
+    host_issue_host_id = 16'h0;
+    host_issue_domain  = 6'h0;
+    host_issue_relaxed = 1'b0;
+
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    edge_limit = 60000;
+
+    // Power-on reset
+    repeat (8)
+      @(posedge clk);
+    #(period_ns * 0.3);
+    release_reset();
+    wait_open();
+    read_id();
+
+    case (test_name)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "backpressure":  test_backpressure();
+      "single_append": test_single_append();
+      "relaxed_bank":  test_relaxed_bank();
+      "inorder":       test_inorder();
+      "reset":         test_reset();
+      "mbist":         test_mbist();
+      "ecc":           test_ecc();
+      "domains":       test_domains();
+      "errors":        test_errors();
+      "regs":          test_regs();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s: %0d cycles", test_name, edge_number);
+    finish_bench();
+  end
+
+endmodule
