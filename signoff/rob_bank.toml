@@ -1,0 +1,61 @@
+# Timpanogos-ROB completion bank partition
+include = "signoff/rob_bank.limits.toml"
+design = "designs/rob_bank.json"
+
+[files]
+synth = "build/rob_bank/synth.v"
+def = "build/rob_bank/final.def"
+gds = "build/rob_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_bank_shift.sdc"]
+
+# Partition port budgets. The retire request drives the SRAMs in the same
+# cycle and leaves the top 450 ps; every other port is registered inside.
+[[timing.port]]
+name = ["retire_*"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chain is stitched after the first placement"
+
+# The bank has no reset bypass of its own. The port stays so that every bank
+# and the top share one scan interface.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset bypass sits in the top level's synchronizer, so the bank reads no test mode"
+
+# The supplies are fed over the M6 straps that the top reaches from M7.
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64  = 2.5
