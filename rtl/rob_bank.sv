@@ -100,6 +100,8 @@ module rob_bank (
   logic [7:0][6:0]        slot_length;
   logic [7:0]             slot_poison;
   logic [7:0]             slot_bad;
+  logic [7:0]             slot_early;
+  logic [7:0]             slot_late;
   logic [7:0][3:0][136:0] slot_codeword;
   logic                   release_valid;
   logic [2:0]             release_slot;
@@ -118,6 +120,10 @@ module rob_bank (
     .xbar_length   (xbar_length),
     .xbar_last     (xbar_last),
     .xbar_bad      (xbar_bad),
+    .alloc_valid   (alloc_valid),
+    .alloc_tag     (alloc_tag),
+    .retire_valid  (retire_valid),
+    .retire_tag    (retire_tag),
     .release_valid (release_valid),
     .release_slot  (release_slot),
     .slot_complete (slot_complete),
@@ -125,6 +131,8 @@ module rob_bank (
     .slot_length   (slot_length),
     .slot_poison   (slot_poison),
     .slot_bad      (slot_bad),
+    .slot_early    (slot_early),
+    .slot_late     (slot_late),
     .slot_codeword (slot_codeword),
     .empty         (slots_empty)
   );
@@ -177,6 +185,8 @@ module rob_bank (
     .slot_length       (slot_length),
     .slot_poison       (slot_poison),
     .slot_bad          (slot_bad),
+    .slot_early        (slot_early),
+    .slot_late         (slot_late),
     .slot_codeword     (slot_codeword),
     .release_valid     (release_valid),
     .release_slot      (release_slot),

@@ -17,6 +17,11 @@ module rob_bank_assembly (
   input  logic                   xbar_last,
   input  logic                   xbar_bad,
 
+  input  logic                   alloc_valid,
+  input  logic [7:0]             alloc_tag,
+  input  logic                   retire_valid,
+  input  logic [7:0]             retire_tag,
+
   input  logic                   release_valid,
   input  logic [2:0]             release_slot,
 
@@ -25,6 +30,8 @@ module rob_bank_assembly (
   output logic [7:0][6:0]        slot_length,
   output logic [7:0]             slot_poison,
   output logic [7:0]             slot_bad,
+  output logic [7:0]             slot_early,
+  output logic [7:0]             slot_late,
   output logic [7:0][3:0][136:0] slot_codeword,
   output logic                   empty
 );
@@ -79,23 +86,53 @@ module rob_bank_assembly (
   // ---------------------------------------------------------------------------
   // Slot being filled per link
   // ---------------------------------------------------------------------------
+  // The first beat of a line takes a free slot of its link. The write arbiter
+  // may write a link's second line before its first, so the slot that frees
+  // up is not always the one that was filled first.
+  logic [7:0] slot_started;
+  logic [3:0] filling;
   logic [3:0] fill_slot;
+  logic       beat_half;
   logic [2:0] beat_slot;
 
-  assign beat_slot = {beat_link, fill_slot[beat_link]};
+  assign beat_half = filling[beat_link] ? fill_slot[beat_link] : slot_started[{beat_link, 1'b0}];
+  assign beat_slot = {beat_link, beat_half};
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      filling   <= 4'b0000;
       fill_slot <= 4'b0000;
-    end else if (beat_valid && beat_last) begin
-      fill_slot[beat_link] <= !fill_slot[beat_link];
+    end else if (beat_valid) begin
+      filling[beat_link]   <= !beat_last;
+      fill_slot[beat_link] <= beat_half;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stale lines
+  // ---------------------------------------------------------------------------
+  // A slot that holds a tag when the tag is allocated started before its
+  // issue, and one that holds it when the tag is retired is a second
+  // completion. Both are discarded at the write, even if the tag is
+  // allocated again by then.
+  logic       alloc_valid_q;
+  logic [7:0] alloc_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_valid_q <= 1'b0;
+    end else begin
+      alloc_valid_q <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_tag_q <= alloc_tag;
   end
 
   // ---------------------------------------------------------------------------
   // Line slots
   // ---------------------------------------------------------------------------
-  logic [7:0] slot_started;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     logic hit;
@@ -126,6 +163,29 @@ module rob_bank_assembly (
       end else if (hit) begin
         slot_poison[slot] <= beat_poison || (slot_started[slot] && slot_poison[slot]);
         slot_bad[slot]    <= beat_bad || (slot_started[slot] && slot_bad[slot]);
+      end
+    end
+
+    // Stale flags
+    logic       occupied;
+    logic [7:0] held_tag;
+    logic       early_hit;
+    logic       late_hit;
+    logic       fresh;
+
+    assign occupied  = slot_started[slot] || hit;
+    assign held_tag  = slot_started[slot] ? slot_tag[slot] : beat_tag;
+    assign early_hit = alloc_valid_q && occupied && (alloc_tag_q == held_tag);
+    assign late_hit  = retire_valid && occupied && (retire_tag == held_tag);
+    assign fresh     = hit && !slot_started[slot];
+
+    always_ff @(posedge clk) begin
+      if (reset || released) begin
+        slot_early[slot] <= 1'b0;
+        slot_late[slot]  <= 1'b0;
+      end else begin
+        slot_early[slot] <= early_hit || (!fresh && slot_early[slot]);
+        slot_late[slot]  <= late_hit || (!fresh && slot_late[slot]);
       end
     end
 

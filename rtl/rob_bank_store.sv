@@ -11,6 +11,8 @@ module rob_bank_store (
   input  logic [7:0][6:0]        slot_length,
   input  logic [7:0]             slot_poison,
   input  logic [7:0]             slot_bad,
+  input  logic [7:0]             slot_early,
+  input  logic [7:0]             slot_late,
   input  logic [7:0][3:0][136:0] slot_codeword,
   output logic                   release_valid,
   output logic [2:0]             release_slot,
@@ -81,9 +83,9 @@ module rob_bank_store (
   logic write_request;
 
   assign lookup_tag    = slot_tag[pick_slot];
-  assign spurious      = !lookup_allocated;
-  assign duplicate     = lookup_allocated && lookup_done;
-  assign write_request = pick_valid && lookup_allocated && !lookup_done;
+  assign spurious      = !lookup_allocated || slot_early[pick_slot];
+  assign duplicate     = !spurious && (lookup_done || slot_late[pick_slot]);
+  assign write_request = pick_valid && !spurious && !duplicate;
   assign line_taken    = pick_valid && !retire_valid && !bist_active;
 
   assign write_valid   = write_request && !retire_valid && !bist_active;
