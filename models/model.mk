@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# model.mk : build and run the Murphi protocol models
+# ----------------------------------------------------------------------------
+
+MODEL_SRC     := models
+MODEL_DIR     ?= build/model
+MODEL_THREADS ?= 4
+MODEL_CC      ?= cc
+MODEL_CFLAGS  := -std=c11 -O2 -mcx16
+
+# Deadlock mode per model: the retire model has a clock rule that is always
+# enabled, so its deadlock check is the liveness property instead.
+MODEL_DEADLOCK_rob_protocol := stuck
+MODEL_DEADLOCK_rob_retire   := off
+
+MODELS := rob_protocol rob_retire
+
+.PHONY: model
+.SECONDARY: $(MODELS:%=$(MODEL_DIR)/%.c) $(MODELS:%=$(MODEL_DIR)/%)
+model: $(MODELS:%=$(MODEL_DIR)/%.log)
+
+$(MODEL_DIR)/%.c: $(MODEL_SRC)/%.m
+	@mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ $<
+
+$(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+$(MODEL_DIR)/%.log: $(MODEL_DIR)/%
+	$(abspath $<) > $@.tmp 2>&1 || { tail -n 40 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@grep -E "states, .* rules fired" $@
