@@ -96,12 +96,27 @@ C3   If the link controller leaves reset after the   serious   The controller st
 C4   With beat by beat arbitration at the crossbar,  serious   A bank is granted to one link for a whole       inorder (links backlogged to
      backlogged links interleave their beats into              completion and released early only when that    banks 0, 1, 2, 3, 0), workload
      one bank and hold spread traffic near 20 GB/s.            link's FIFO is empty.
-C5   An AHB-Lite write in the first cycles after     moderate  The transfer is held with hreadyout low until   reset, regs
-     rst_n rises is acknowledged while the register            the register logic leaves reset, and is then
-     logic is still in reset, and is dropped.                  performed.
+C5   An AHB-Lite write in the first cycles after     moderate  The address phase is cleared from the           reset, regs
+     rst_n rises is acknowledged while the register            synchronizer output one edge ahead of the
+     logic is still in reset, and is dropped.                  register logic, so the first transfer of a
+                                                               master reset through its own two-stage
+                                                               synchronizer is performed. A transfer that
+                                                               meets the logic still in reset is held with
+                                                               hreadyout low. A master that starts at edge 1
+                                                               or 2 of the release breaks the integration
+                                                               rule and is not served.
 C6   A parity error in a tag context entry has no    moderate  The line is delivered with an error, the        ecc (tag context injection)
      defined outcome, and error injection cannot               domain stops, STATUS.fatal is set, and INJECT
      reach the tag context to test one.                        can target the tag context.
+M1   Link 0 completes lines A and B into its two     serious   A new line takes whichever slot of its link     message model (FREE_SLOT),
+     slots of one bank. The write arbiter writes B             is free.                                        errors
+     first and returns one credit, and a slot
+     pointer that toggles sends the next first beat
+     into A's slot, which is still unwritten.
+M2   A spurious first beat for a free tag waits in   serious   A slot that holds a tag when the tag is         message model (SLOT_KILL),
+     a slot while the host issues that tag. The                allocated or retired is marked and discarded    errors
+     last beat completes the line, which is written            at its write.
+     and delivered as the new request's data.
 ===  ==============================================  ========  ==============================================  ==============================
 
 2 Noted Without Fault

@@ -611,6 +611,12 @@ No.  Case                                                    Outcome
 19   an uncorrectable error and a parity error on one line   Logged once in ERR_LOG, as parity.
 20   several requesters ready in one cycle                   One grant per cycle, round robin. The order between
                                                              domains and relaxed lines is free.
+21   a second completion for a tag that is still being       Discarded as duplicate at its write, even when the tag
+     assembled or waits in a slot when the tag is retired    has been issued again by then.
+22   a completion whose first beat reaches the bank before   Discarded as spurious at its write, even though the tag
+     the allocation of its tag                               is allocated by then.
+23   two lines of one link waiting in one bank               Each new line of the link takes whichever of its two
+                                                             slots is free. The order of the two writes is free.
 ===  ======================================================  ========================================================
 
 10.2 Reset During Each Case

@@ -228,7 +228,12 @@ A retire read has priority over a write in the bank, so the read latency is
 fixed. A complete slot waits for a cycle without a read, and its done notice
 leaves only with its write, so a line cannot be read before it is written.
 Each link has two slots in each bank, so it can fill its next completion into
-a bank while the previous line there waits for its write.
+a bank while the previous line there waits for its write. A new line takes
+whichever slot of its link is free, since the write arbiter may write the
+later line first. A slot that holds a tag when the tag is allocated or
+retired is discarded at its write, so a completion that began before its
+issue, or a second completion of a retired tag, is never delivered as the
+line of a new request.
 
 Each bank takes one beat per cycle, so full rate needs the four links to send
 to four different banks in each cycle. The crossbar grants a bank to one
