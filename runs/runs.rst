@@ -12,6 +12,7 @@ Run   Level     Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 R01   both      synthesis    -3        n/a       n/a       n/a       n/a    78,615      r01-first-synthesis.rst
 R02   rob_top   placement    -0.9      -0.9      +27.5     n/a       n/a    79,628      r02-top-placement-standin.rst
 R03   rob_bank  routing      +24.3     0         +5.7      0         0      18,270      r03-bank-to-route.rst
+R04   rob_bank  sign-off     +49.5     0         +5.2      0         0      18,243      r04-bank-signoff.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 The area is the core area for a laid-out level and the synthesized cell area
