@@ -52,9 +52,11 @@ module rob_tb;
   localparam int AHB_IDLE  = 2;
   localparam int AHB_BUSY  = 3;
 
-  // Release of rst_n: ready low up to edge 8, open from edge 9, ready by edge 12
-  localparam int OPEN_EDGE  = 9;
-  localparam int READY_EDGE = 12;
+  // Release of rst_n: ready low up to edge 7, open from edge 8, ready by edge 12.
+  // The register port takes address phases from edge 3.
+  localparam int OPEN_EDGE     = 8;
+  localparam int READY_EDGE    = 12;
+  localparam int REG_TAKE_EDGE = 3;
 
   // ==========================================================================
   // Clock
@@ -428,6 +430,21 @@ module rob_tb;
     end
   endfunction
 
+  // Beats first to first + count - 1 of a group, for completions split over time
+  function automatic void queue_beats(int link, int tag, int first, int count);
+    for (int beat = first; beat < first + count; beat++) begin
+      beat_t item;
+      item.data       = random_beat();
+      item.tag        = 10'(tag);
+      item.beat       = 2'(beat);
+      item.poison     = 1'b0;
+      item.length     = 7'($urandom_range(64, 0));
+      item.owner      = -1;
+      item.not_before = 0;
+      link_queue[link].push_back(item);
+    end
+  endfunction
+
   function automatic void queue_spurious(int link, int tag);
     int tags [4];
     int beats [4];
@@ -598,8 +615,7 @@ module rob_tb;
         fail("ahb_hreadyout low while rst_n is asserted");
       if (edges_since_fall >= 2)
         check_closed("in reset");
-    end else if (edges_since_rise + 2 < OPEN_EDGE) begin
-      // Edge 8 is judged by the first handshakes of the reset test
+    end else if (edges_since_rise + 1 < OPEN_EDGE) begin
       check_closed($sformatf("at edge %0d of the release", edges_since_rise + 1));
     end else if (edges_since_rise + 1 == READY_EDGE && !bist_window) begin
       for (int link = 0; link < 4; link++)
@@ -1238,6 +1254,58 @@ module rob_tb;
     step(800);
     ready_percent = 70;
     drain_pools("backpressure drain");
+
+    // One bank at a time under a deep backlog. The other banks are filled with
+    // relaxed tags, so every new issue lands in the bank under test, and its
+    // own relaxed tags are replaced by strict ones. A long pause of
+    // host_line_ready then piles up written lines in issue order, and the short
+    // bursts that follow retire one line per cycle, which holds off the bank's
+    // writes until every slot of every link is full.
+    for (int bank = 0; bank < 4; bank++) begin
+      int total;
+      generator_defaults();
+      gen_relaxed_percent = 100;
+      gen_max_outstanding = NUM_TAGS;
+      gen_issue_limit     = NUM_TAGS;
+      gen_issue           = 1'b1;
+      wait_issued(NUM_TAGS, 3000);
+      gen_issue_limit     = -1;
+      gen_relaxed_percent = 0;
+      gen_domains_in_turn = 1'b1;
+      gen_bank_mode       = BANKS_SINGLE;
+      gen_single_bank     = bank;
+      gen_pick_window     = 1;
+      gen_complete        = 1'b1;
+
+      // Four links on one bank share it round robin
+      step(20);
+      start_window(200);
+      step(200);
+      total = 0;
+      for (int link = 0; link < 4; link++)
+        total += window_beats[link];
+      $display("backlog bank %0d: link beats %0d %0d %0d %0d", bank,
+               window_beats[0], window_beats[1], window_beats[2], window_beats[3]);
+      for (int link = 0; link < 4; link++)
+        if (window_beats[link] * 100 < total * 15)
+          fail($sformatf("bank %0d shared unfairly: link%0d took %0d of %0d beats",
+                         bank, link, window_beats[link], total));
+
+      step(900);
+      ready_percent = 0;
+      step(400);
+      for (int pause = 0; pause < 5; pause++) begin
+        ready_percent = 100;
+        step(40);
+        ready_percent = 0;
+        step(20);
+      end
+      ready_mode = READY_BURSTS;
+      step(300);
+      ready_mode    = READY_PERCENT;
+      ready_percent = 100;
+      drain_pools($sformatf("backlog bank %0d drain", bank));
+    end
     check_quiet("backpressure", 1'b1);
   endtask
 
@@ -1377,6 +1445,9 @@ module rob_tb;
 
   task automatic test_reset();
     logic [31:0] pattern;
+    logic [31:0] early_inject;
+    logic [31:0] expected;
+    bit          late_write;
     ahb_t        transfers [$];
     real         rate;
     longint      credit_waits;
@@ -1428,25 +1499,42 @@ module rob_tb;
       ready_percent    = 100;
       release_reset();
 
-      // Register transfers from edge 1 are held until the register logic leaves reset
+      // Register port from edge 1 of the release. The address phases at edges 1
+      // and 2 arm an injection and start MBIST, and both must be dropped. The
+      // one at edge 3 reads INJECT (still 0) or writes it, and must act.
+      early_inject = {8'h0, 8'($urandom_range(255, 200)), 8'($urandom_range(255, 200)),
+                      2'b00, 2'($urandom()), 2'($urandom()), 1'($urandom()), 1'b1};
+      late_write   = round[0];
       transfers.delete();
-      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
-      transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, pattern));
+      if ($urandom_range(1, 0)) begin
+        transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, early_inject));
+        transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_BIST_CTRL, 32'h1));
+      end else begin
+        transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_BIST_CTRL, 32'h1));
+        transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, early_inject));
+      end
+      transfers.push_back(ahb_item(AHB_OURS, late_write, REG_INJECT, pattern));
       transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
       transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_STATUS, 32'h0));
       transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_BIST_RESULT, 32'h0));
       ahb_run(transfers);
-      if (transfers[0].done_edge != release_edge + 4)
-        fail($sformatf("reset round %0d: read at release completed at edge %0d of the release",
-                       round, transfers[0].done_edge - release_edge));
-      if (transfers[0].rdata !== 32'h0)
-        fail($sformatf("reset round %0d: armed INJECT survived reset: %h", round, transfers[0].rdata));
-      if ((transfers[2].rdata & INJECT_FIELDS) !== pattern)
-        fail($sformatf("reset round %0d: INJECT written at release reads %h, expected %h",
-                       round, transfers[2].rdata, pattern));
-      if ((transfers[3].rdata & 32'h7E) !== 32'h0 || transfers[4].rdata !== 32'h0)
+      $display("reset round %0d: register data phases ended at edges %0d %0d %0d of the release, write at edge %0d: %0b",
+               round, transfers[0].done_edge - release_edge, transfers[1].done_edge - release_edge,
+               transfers[2].done_edge - release_edge, REG_TAKE_EDGE, late_write);
+      for (int index = 0; index < REG_TAKE_EDGE; index++)
+        if (transfers[index].done_edge != release_edge + index + 2)
+          fail($sformatf("reset round %0d: address phase at edge %0d of the release ended its data phase at edge %0d",
+                         round, index + 1, transfers[index].done_edge - release_edge));
+      if (!late_write && transfers[2].rdata !== 32'h0)
+        fail($sformatf("reset round %0d: INJECT read at edge %0d reads %h, expected 0",
+                       round, REG_TAKE_EDGE, transfers[2].rdata));
+      expected = late_write ? pattern : 32'h0;
+      if ((transfers[3].rdata & INJECT_FIELDS) !== expected)
+        fail($sformatf("reset round %0d: INJECT reads %h after the release, expected %h (write at edge %0d: %0b)",
+                       round, transfers[3].rdata, expected, REG_TAKE_EDGE, late_write));
+      if ((transfers[4].rdata & 32'h7E) !== 32'h0 || transfers[5].rdata !== 32'h0)
         fail($sformatf("reset round %0d: STATUS %h, BIST_RESULT %h after reset",
-                       round, transfers[3].rdata, transfers[4].rdata));
+                       round, transfers[4].rdata, transfers[5].rdata));
       ahb_write(REG_INJECT, 32'h0);
       wait_open();
       step(2);
@@ -1538,6 +1626,36 @@ module rob_tb;
     int          tag;
 
     generator_defaults();
+
+    // Refused while a bank slot holds two beats of a group and no tag is outstanding
+    for (int bank = 0; bank < 4; bank++) begin
+      int link;
+      int waited;
+      link = (bank + 1) % 4;
+      tag  = random_free_tag(bank);
+      queue_beats(link, tag, 0, 2);
+      waited = 0;
+      while (link_queue[link].size() > 0 || link_credits[link] != 4) begin
+        next_cycle();
+        waited++;
+        if (waited > 100) begin
+          fail($sformatf("two beats on link%0d not taken and credited in 100 cycles", link));
+          break;
+        end
+      end
+      step(4);
+      read_status(status);
+      if (status[STATUS_IDLE] !== 1'b0)
+        fail($sformatf("STATUS %h idle while bank %0d holds two beats of a group", status, bank));
+      bist_run(0, status, cycles);
+      if ((status & 32'h7C) !== 32'h20)
+        fail($sformatf("MBIST start with two beats in bank %0d: STATUS %h", bank, status));
+      queue_beats(link, tag, 2, 2);
+      step(40);
+      ahb_write(REG_CLEAR, 32'h80);
+    end
+    expect_register(REG_ERR_SPURIOUS, 32'd4, 32'hFFFF_FFFF, "split groups discarded");
+    ahb_write(REG_CLEAR, 32'h04);
 
     // Refused with tags outstanding
     gen_issue       = 1'b1;
@@ -1693,8 +1811,20 @@ module rob_tb;
     drain_pools("ecc pools");
     check_quiet("ecc lines", 1'b1);
 
-    // Tag context parity on a relaxed entry: the line is flagged and no domain stops
-    ahb_write(REG_INJECT, {8'h0, 8'h0, 8'd20, 1'b0, 1'b1, 2'd0, 2'd0, 1'b0, 1'b1});
+    // Tag context index 34 (bit_a 98) is beyond the entry and flips nothing
+    ahb_write(REG_INJECT, {8'h0, 8'h0, 8'd98, 1'b0, 1'b1, 2'd0, 2'd0, 1'b0, 1'b1});
+    issue_one(6'd7, 1'b1, 0, tag);
+    step(20);
+    read_status(value);
+    if (value[STATUS_INJECT_ARMED] !== 1'b0)
+      fail($sformatf("relaxed entry did not take the empty injection: STATUS %h", value));
+    queue_completion(2, tag, 4'b0000, 1'b1, 0);
+    wait_delivered(tag, 300);
+    expect_register(REG_ERR_PARITY, 32'd0, 32'hFFFF_FFFF, "tag context index beyond the entry");
+
+    // Tag context parity on a relaxed entry, parity bit 33 with bit_a[7:6] set:
+    // the line is flagged and no domain stops
+    ahb_write(REG_INJECT, {8'h0, 8'h0, 8'd161, 1'b0, 1'b1, 2'd0, 2'd0, 1'b0, 1'b1});
     issue_one(6'd7, 1'b1, 0, tag);
     step(20);
     read_status(value);
@@ -1806,15 +1936,33 @@ module rob_tb;
     // Second round with reuse of the freed tags
     generator_defaults();
     gen_domains_in_turn = 1'b1;
-    gen_relaxed_percent = 30;
+    gen_relaxed_percent = 50;
     gen_bank_mode       = BANKS_RANDOM;
     gen_pick_window     = 64;
     gen_issue_limit     = 1500;
-    gen_max_outstanding = 900;
+    gen_max_outstanding = NUM_TAGS;
     gen_issue           = 1'b1;
     gen_complete        = 1'b1;
     wait_issued(1500, 6000);
     drain_pools("domains round 2");
+
+    // Every tag can be outstanding again after the reuse, all strict. The lines
+    // then come back in issue order, so each tag reaches the head of its domain
+    // before its own completion is written.
+    generator_defaults();
+    gen_domains_in_turn = 1'b1;
+    gen_relaxed_percent = 0;
+    gen_max_outstanding = 2000;
+    gen_issue_limit     = NUM_TAGS;
+    gen_issue           = 1'b1;
+    wait_issued(NUM_TAGS, 3000);
+    step(20);
+    if (model.outstanding_count != NUM_TAGS)
+      fail($sformatf("%0d tags outstanding after reuse, expected %0d", model.outstanding_count, NUM_TAGS));
+    gen_pick_window = 1;
+    gen_shuffle     = 1'b0;
+    gen_complete    = 1'b1;
+    wait_until_drained(20000, "domains round 3");
     check_quiet("domains", 1'b1);
   endtask
 
