@@ -13,6 +13,12 @@ set_thread_count 4
 foreach lib [liberty_files SS] {
     read_liberty $lib
 }
+# Hardened partitions are timed by their own slow views.
+if {[info exists ::env(SYNTH_PARTITION_LIBERTY)]} {
+    foreach lib $::env(SYNTH_PARTITION_LIBERTY) {
+        read_liberty $lib
+    }
+}
 set_dont_use $dont_use_cells
 set_tie_cells -high $tie_high -low $tie_low
 
