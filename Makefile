@@ -11,6 +11,7 @@ BUILD       := build/$(BLOCK)
 export BLOCK BUILD
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # ---- Sources ---------------------------------------------------------------
 DESIGN      := designs/$(BLOCK).json
@@ -24,8 +25,8 @@ STAGE_DEPS   = flow/$(BLOCK)/setup.tcl $(FLOW_LIB) $(SDC_FILES)
 BLACKBOX_rob_top := rob_bank
 export SYNTH_BLACKBOXES := $(BLACKBOX_$(BLOCK))
 
-.PHONY: all synth floorplan place cts route equiv early early-synth \
-        check-floorplan bench ci clean-block tool-versions
+.PHONY: all synth floorplan place cts route finish views gds picture signoff \
+        equiv early early-synth check-floorplan bench ci clean-block tool-versions
 all: place
 
 # ---- Synthesis -------------------------------------------------------------
@@ -51,6 +52,46 @@ $(BUILD)/route.odb:     $(BUILD)/cts.odb flow/$(BLOCK)/route.tcl $(STAGE_DEPS)
 $(BUILD)/%.odb:
 	$(PNR_RUN) -log $(BUILD)/$*.log flow/$(BLOCK)/$*.tcl
 
+# ---- Fill and final database -----------------------------------------------
+finish: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/$(BLOCK)/finish.tcl $(STAGE_DEPS)
+	$(PNR_RUN) -log $(BUILD)/finish.log flow/$(BLOCK)/finish.tcl
+
+# ---- Partition views -------------------------------------------------------
+# Each timing view is written in a session that loads only its own corner.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib)
+
+$(VIEWS)/$(BLOCK).lef: $(BUILD)/final.odb flow/$(BLOCK)/abstract.tcl
+	$(PNR_RUN) -log $(BUILD)/abstract.log flow/$(BLOCK)/abstract.tcl
+
+$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb flow/$(BLOCK)/views.tcl $(STAGE_DEPS)
+	VIEW_CORNER=$* $(PNR_RUN) -log $(BUILD)/views_$*.log flow/$(BLOCK)/views.tcl
+
+# ---- GDS and picture -------------------------------------------------------
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/merge_gds.py
+	$(PYTHON) flow/lib/merge_gds.py --def $(BUILD)/final.def --out $@ $(GDS_INPUTS) 2>&1 | tee $(BUILD)/gds.log
+
+picture: $(BUILD)/$(BLOCK).png
+
+$(BUILD)/$(BLOCK).png: $(BUILD)/final.odb flow/$(BLOCK)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	    -log $(BUILD)/picture.log flow/$(BLOCK)/picture.tcl
+
+# ---- Sign-off --------------------------------------------------------------
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(BLOCK).toml
+
+# The top level waits on the partition views.
+include flow/rob_top/rob_top.mk
+
 # ---- Checks ----------------------------------------------------------------
 equiv: $(BUILD)/place.odb
 	$(EQUIV_RUN) $(BLOCK) $(BUILD)/place.v $(RTL)
@@ -66,8 +107,8 @@ check-floorplan: $(BUILD)/place.odb
 	CHECK_CASE=$(CHECK_CASE) \
 	$(PNR_RUN) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
-# Mutants join these checks once every bench run passes.
-BENCH_CHECKS ?= lock,design,bench
+# Every bench run passes, so the mutants are judged at every landing.
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS)

@@ -68,196 +68,211 @@ macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram7_256x34 = 1.5
 sources.VDD = [
-  ["M9", 209.876, 14.155],
-  ["M9", 209.876, 17.155],
-  ["M9", 209.876, 20.155],
-  ["M9", 209.876, 23.155],
-  ["M9", 309.876, 14.155],
-  ["M9", 309.876, 17.155],
-  ["M9", 309.876, 20.155],
-  ["M9", 309.876, 23.155],
-  ["M9", 409.876, 14.155],
-  ["M9", 409.876, 17.155],
-  ["M9", 409.876, 20.155],
-  ["M9", 409.876, 23.155],
-  ["M9", 159.876, 61.155],
-  ["M9", 159.876, 64.155],
-  ["M9", 159.876, 67.155],
-  ["M9", 159.876, 70.155],
-  ["M9", 159.876, 73.155],
-  ["M9", 259.876, 61.155],
-  ["M9", 259.876, 64.155],
-  ["M9", 259.876, 67.155],
-  ["M9", 259.876, 70.155],
-  ["M9", 259.876, 73.155],
-  ["M9", 359.876, 61.155],
-  ["M9", 359.876, 64.155],
-  ["M9", 359.876, 67.155],
-  ["M9", 359.876, 70.155],
-  ["M9", 359.876, 73.155],
-  ["M9", 459.876, 61.155],
-  ["M9", 459.876, 64.155],
-  ["M9", 459.876, 67.155],
-  ["M9", 459.876, 70.155],
-  ["M9", 459.876, 73.155],
-  ["M9", 209.876, 111.155],
-  ["M9", 209.876, 114.155],
-  ["M9", 209.876, 117.155],
-  ["M9", 209.876, 120.155],
-  ["M9", 209.876, 123.155],
-  ["M9", 309.876, 111.155],
-  ["M9", 309.876, 114.155],
-  ["M9", 309.876, 117.155],
-  ["M9", 309.876, 120.155],
-  ["M9", 309.876, 123.155],
-  ["M9", 409.876, 111.155],
-  ["M9", 409.876, 114.155],
-  ["M9", 409.876, 117.155],
-  ["M9", 409.876, 120.155],
-  ["M9", 409.876, 123.155],
-  ["M9", 159.876, 161.155],
-  ["M9", 159.876, 164.155],
-  ["M9", 159.876, 167.155],
-  ["M9", 159.876, 170.155],
-  ["M9", 159.876, 173.155],
-  ["M9", 259.876, 161.155],
-  ["M9", 259.876, 164.155],
-  ["M9", 259.876, 167.155],
-  ["M9", 259.876, 170.155],
-  ["M9", 259.876, 173.155],
-  ["M9", 359.876, 161.155],
-  ["M9", 359.876, 164.155],
-  ["M9", 359.876, 167.155],
-  ["M9", 359.876, 170.155],
-  ["M9", 359.876, 173.155],
-  ["M9", 459.876, 161.155],
-  ["M9", 459.876, 164.155],
-  ["M9", 459.876, 167.155],
-  ["M9", 459.876, 170.155],
-  ["M9", 459.876, 173.155],
-  ["M9", 209.876, 211.155],
-  ["M9", 209.876, 214.155],
-  ["M9", 209.876, 217.155],
-  ["M9", 209.876, 220.155],
-  ["M9", 209.876, 223.155],
-  ["M9", 309.876, 211.155],
-  ["M9", 309.876, 214.155],
-  ["M9", 309.876, 217.155],
-  ["M9", 309.876, 220.155],
-  ["M9", 309.876, 223.155],
-  ["M9", 409.876, 211.155],
-  ["M9", 409.876, 214.155],
-  ["M9", 409.876, 217.155],
-  ["M9", 409.876, 220.155],
-  ["M9", 409.876, 223.155],
-  ["M9", 59.876, 261.155],
-  ["M9", 59.876, 264.155],
-  ["M9", 159.876, 261.155],
-  ["M9", 159.876, 264.155],
-  ["M9", 259.876, 261.155],
-  ["M9", 259.876, 264.155],
-  ["M9", 359.876, 261.155],
-  ["M9", 359.876, 264.155],
-  ["M9", 459.876, 261.155],
-  ["M9", 459.876, 264.155],
+  ["M9", 216.869, 23.470],
+  ["M9", 216.869, 26.470],
+  ["M9", 216.869, 29.470],
+  ["M9", 216.869, 32.470],
+  ["M9", 316.869, 23.470],
+  ["M9", 316.869, 26.470],
+  ["M9", 316.869, 29.470],
+  ["M9", 316.869, 32.470],
+  ["M9", 416.869, 23.470],
+  ["M9", 416.869, 26.470],
+  ["M9", 416.869, 29.470],
+  ["M9", 416.869, 32.470],
+  ["M9", 166.869, 70.470],
+  ["M9", 166.869, 73.470],
+  ["M9", 166.869, 76.470],
+  ["M9", 166.869, 79.470],
+  ["M9", 166.869, 82.470],
+  ["M9", 266.869, 70.470],
+  ["M9", 266.869, 73.470],
+  ["M9", 266.869, 76.470],
+  ["M9", 266.869, 79.470],
+  ["M9", 266.869, 82.470],
+  ["M9", 366.869, 70.470],
+  ["M9", 366.869, 73.470],
+  ["M9", 366.869, 76.470],
+  ["M9", 366.869, 79.470],
+  ["M9", 366.869, 82.470],
+  ["M9", 466.869, 70.470],
+  ["M9", 466.869, 73.470],
+  ["M9", 466.869, 76.470],
+  ["M9", 466.869, 79.470],
+  ["M9", 466.869, 82.470],
+  ["M9", 216.869, 120.470],
+  ["M9", 216.869, 123.470],
+  ["M9", 216.869, 126.470],
+  ["M9", 216.869, 129.470],
+  ["M9", 216.869, 132.470],
+  ["M9", 316.869, 120.470],
+  ["M9", 316.869, 123.470],
+  ["M9", 316.869, 126.470],
+  ["M9", 316.869, 129.470],
+  ["M9", 316.869, 132.470],
+  ["M9", 416.869, 120.470],
+  ["M9", 416.869, 123.470],
+  ["M9", 416.869, 126.470],
+  ["M9", 416.869, 129.470],
+  ["M9", 416.869, 132.470],
+  ["M9", 166.869, 170.470],
+  ["M9", 166.869, 173.470],
+  ["M9", 166.869, 176.470],
+  ["M9", 166.869, 179.470],
+  ["M9", 166.869, 182.470],
+  ["M9", 266.869, 170.470],
+  ["M9", 266.869, 173.470],
+  ["M9", 266.869, 176.470],
+  ["M9", 266.869, 179.470],
+  ["M9", 266.869, 182.470],
+  ["M9", 366.869, 170.470],
+  ["M9", 366.869, 173.470],
+  ["M9", 366.869, 176.470],
+  ["M9", 366.869, 179.470],
+  ["M9", 366.869, 182.470],
+  ["M9", 466.869, 170.470],
+  ["M9", 466.869, 173.470],
+  ["M9", 466.869, 176.470],
+  ["M9", 466.869, 179.470],
+  ["M9", 466.869, 182.470],
+  ["M9", 216.869, 220.470],
+  ["M9", 216.869, 223.470],
+  ["M9", 216.869, 226.470],
+  ["M9", 216.869, 229.470],
+  ["M9", 216.869, 232.470],
+  ["M9", 316.869, 220.470],
+  ["M9", 316.869, 223.470],
+  ["M9", 316.869, 226.470],
+  ["M9", 316.869, 229.470],
+  ["M9", 316.869, 232.470],
+  ["M9", 416.869, 220.470],
+  ["M9", 416.869, 223.470],
+  ["M9", 416.869, 226.470],
+  ["M9", 416.869, 229.470],
+  ["M9", 416.869, 232.470],
+  ["M9", 66.869, 270.470],
+  ["M9", 66.869, 273.470],
+  ["M9", 66.869, 276.470],
+  ["M9", 66.869, 279.470],
+  ["M9", 66.869, 282.470],
+  ["M9", 166.869, 270.470],
+  ["M9", 166.869, 273.470],
+  ["M9", 166.869, 276.470],
+  ["M9", 166.869, 279.470],
+  ["M9", 166.869, 282.470],
+  ["M9", 266.869, 270.470],
+  ["M9", 266.869, 273.470],
+  ["M9", 266.869, 276.470],
+  ["M9", 266.869, 279.470],
+  ["M9", 266.869, 282.470],
+  ["M9", 366.869, 270.470],
+  ["M9", 366.869, 273.470],
+  ["M9", 366.869, 276.470],
+  ["M9", 366.869, 279.470],
+  ["M9", 366.869, 282.470],
+  ["M9", 466.869, 270.470],
+  ["M9", 466.869, 273.470],
+  ["M9", 466.869, 276.470],
+  ["M9", 466.869, 279.470],
+  ["M9", 466.869, 282.470],
 ]
 sources.VSS = [
-  ["M9", 164.676, 20.155],
-  ["M9", 164.676, 23.155],
-  ["M9", 264.676, 20.155],
-  ["M9", 264.676, 23.155],
-  ["M9", 364.676, 20.155],
-  ["M9", 364.676, 23.155],
-  ["M9", 464.676, 20.155],
-  ["M9", 464.676, 23.155],
-  ["M9", 214.676, 61.155],
-  ["M9", 214.676, 64.155],
-  ["M9", 214.676, 67.155],
-  ["M9", 214.676, 70.155],
-  ["M9", 214.676, 73.155],
-  ["M9", 314.676, 61.155],
-  ["M9", 314.676, 64.155],
-  ["M9", 314.676, 67.155],
-  ["M9", 314.676, 70.155],
-  ["M9", 314.676, 73.155],
-  ["M9", 414.676, 61.155],
-  ["M9", 414.676, 64.155],
-  ["M9", 414.676, 67.155],
-  ["M9", 414.676, 70.155],
-  ["M9", 414.676, 73.155],
-  ["M9", 164.676, 111.155],
-  ["M9", 164.676, 114.155],
-  ["M9", 164.676, 117.155],
-  ["M9", 164.676, 120.155],
-  ["M9", 164.676, 123.155],
-  ["M9", 264.676, 111.155],
-  ["M9", 264.676, 114.155],
-  ["M9", 264.676, 117.155],
-  ["M9", 264.676, 120.155],
-  ["M9", 264.676, 123.155],
-  ["M9", 364.676, 111.155],
-  ["M9", 364.676, 114.155],
-  ["M9", 364.676, 117.155],
-  ["M9", 364.676, 120.155],
-  ["M9", 364.676, 123.155],
-  ["M9", 464.676, 111.155],
-  ["M9", 464.676, 114.155],
-  ["M9", 464.676, 117.155],
-  ["M9", 464.676, 120.155],
-  ["M9", 464.676, 123.155],
-  ["M9", 214.676, 161.155],
-  ["M9", 214.676, 164.155],
-  ["M9", 214.676, 167.155],
-  ["M9", 214.676, 170.155],
-  ["M9", 214.676, 173.155],
-  ["M9", 314.676, 161.155],
-  ["M9", 314.676, 164.155],
-  ["M9", 314.676, 167.155],
-  ["M9", 314.676, 170.155],
-  ["M9", 314.676, 173.155],
-  ["M9", 414.676, 161.155],
-  ["M9", 414.676, 164.155],
-  ["M9", 414.676, 167.155],
-  ["M9", 414.676, 170.155],
-  ["M9", 414.676, 173.155],
-  ["M9", 164.676, 211.155],
-  ["M9", 164.676, 214.155],
-  ["M9", 164.676, 217.155],
-  ["M9", 164.676, 220.155],
-  ["M9", 164.676, 223.155],
-  ["M9", 264.676, 211.155],
-  ["M9", 264.676, 214.155],
-  ["M9", 264.676, 217.155],
-  ["M9", 264.676, 220.155],
-  ["M9", 264.676, 223.155],
-  ["M9", 364.676, 211.155],
-  ["M9", 364.676, 214.155],
-  ["M9", 364.676, 217.155],
-  ["M9", 364.676, 220.155],
-  ["M9", 364.676, 223.155],
-  ["M9", 464.676, 211.155],
-  ["M9", 464.676, 214.155],
-  ["M9", 464.676, 217.155],
-  ["M9", 464.676, 220.155],
-  ["M9", 464.676, 223.155],
-  ["M9", 14.676, 261.155],
-  ["M9", 14.676, 264.155],
-  ["M9", 14.676, 267.155],
-  ["M9", 14.676, 270.155],
-  ["M9", 114.676, 261.155],
-  ["M9", 114.676, 264.155],
-  ["M9", 114.676, 267.155],
-  ["M9", 114.676, 270.155],
-  ["M9", 214.676, 261.155],
-  ["M9", 214.676, 264.155],
-  ["M9", 214.676, 267.155],
-  ["M9", 214.676, 270.155],
-  ["M9", 314.676, 261.155],
-  ["M9", 314.676, 264.155],
-  ["M9", 314.676, 267.155],
-  ["M9", 314.676, 270.155],
-  ["M9", 414.676, 261.155],
-  ["M9", 414.676, 264.155],
-  ["M9", 414.676, 267.155],
-  ["M9", 414.676, 270.155],
+  ["M9", 171.669, 29.470],
+  ["M9", 171.669, 32.470],
+  ["M9", 271.669, 29.470],
+  ["M9", 271.669, 32.470],
+  ["M9", 371.669, 29.470],
+  ["M9", 371.669, 32.470],
+  ["M9", 471.669, 29.470],
+  ["M9", 471.669, 32.470],
+  ["M9", 221.669, 70.470],
+  ["M9", 221.669, 73.470],
+  ["M9", 221.669, 76.470],
+  ["M9", 221.669, 79.470],
+  ["M9", 221.669, 82.470],
+  ["M9", 321.669, 70.470],
+  ["M9", 321.669, 73.470],
+  ["M9", 321.669, 76.470],
+  ["M9", 321.669, 79.470],
+  ["M9", 321.669, 82.470],
+  ["M9", 421.669, 70.470],
+  ["M9", 421.669, 73.470],
+  ["M9", 421.669, 76.470],
+  ["M9", 421.669, 79.470],
+  ["M9", 421.669, 82.470],
+  ["M9", 171.669, 120.470],
+  ["M9", 171.669, 123.470],
+  ["M9", 171.669, 126.470],
+  ["M9", 171.669, 129.470],
+  ["M9", 171.669, 132.470],
+  ["M9", 271.669, 120.470],
+  ["M9", 271.669, 123.470],
+  ["M9", 271.669, 126.470],
+  ["M9", 271.669, 129.470],
+  ["M9", 271.669, 132.470],
+  ["M9", 371.669, 120.470],
+  ["M9", 371.669, 123.470],
+  ["M9", 371.669, 126.470],
+  ["M9", 371.669, 129.470],
+  ["M9", 371.669, 132.470],
+  ["M9", 471.669, 120.470],
+  ["M9", 471.669, 123.470],
+  ["M9", 471.669, 126.470],
+  ["M9", 471.669, 129.470],
+  ["M9", 471.669, 132.470],
+  ["M9", 221.669, 170.470],
+  ["M9", 221.669, 173.470],
+  ["M9", 221.669, 176.470],
+  ["M9", 221.669, 179.470],
+  ["M9", 221.669, 182.470],
+  ["M9", 321.669, 170.470],
+  ["M9", 321.669, 173.470],
+  ["M9", 321.669, 176.470],
+  ["M9", 321.669, 179.470],
+  ["M9", 321.669, 182.470],
+  ["M9", 421.669, 170.470],
+  ["M9", 421.669, 173.470],
+  ["M9", 421.669, 176.470],
+  ["M9", 421.669, 179.470],
+  ["M9", 421.669, 182.470],
+  ["M9", 171.669, 220.470],
+  ["M9", 171.669, 223.470],
+  ["M9", 171.669, 226.470],
+  ["M9", 171.669, 229.470],
+  ["M9", 171.669, 232.470],
+  ["M9", 271.669, 220.470],
+  ["M9", 271.669, 223.470],
+  ["M9", 271.669, 226.470],
+  ["M9", 271.669, 229.470],
+  ["M9", 271.669, 232.470],
+  ["M9", 371.669, 220.470],
+  ["M9", 371.669, 223.470],
+  ["M9", 371.669, 226.470],
+  ["M9", 371.669, 229.470],
+  ["M9", 371.669, 232.470],
+  ["M9", 471.669, 220.470],
+  ["M9", 471.669, 223.470],
+  ["M9", 471.669, 226.470],
+  ["M9", 471.669, 229.470],
+  ["M9", 471.669, 232.470],
+  ["M9", 21.669, 270.470],
+  ["M9", 21.669, 273.470],
+  ["M9", 21.669, 276.470],
+  ["M9", 21.669, 279.470],
+  ["M9", 121.669, 270.470],
+  ["M9", 121.669, 273.470],
+  ["M9", 121.669, 276.470],
+  ["M9", 121.669, 279.470],
+  ["M9", 221.669, 270.470],
+  ["M9", 221.669, 273.470],
+  ["M9", 221.669, 276.470],
+  ["M9", 221.669, 279.470],
+  ["M9", 321.669, 270.470],
+  ["M9", 321.669, 273.470],
+  ["M9", 321.669, 276.470],
+  ["M9", 321.669, 279.470],
+  ["M9", 421.669, 270.470],
+  ["M9", 421.669, 273.470],
+  ["M9", 421.669, 276.470],
+  ["M9", 421.669, 279.470],
 ]

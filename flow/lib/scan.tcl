@@ -41,6 +41,31 @@ proc swap_scan_flops {scan_en exclude} {
 # SDFH output is QN only, so the chain inverts at every stage.
 proc stitch_scan_chain {scan_in scan_out band} {
     set block [ord::get_db_block]
+    set net [[$block findBTerm $scan_in] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $scan_in]
+        [$block findBTerm $scan_in] connect $net
+    }
+    set count [link_scan_chain $net $scan_out $band]
+    puts "scan: one chain of $count flops from $scan_in to $scan_out"
+    return $count
+}
+
+# A level with partitions continues their chain: the first flop takes its scan
+# input from the given output pin of the last partition.
+proc stitch_scan_chain_after {inst_name pin_name scan_out band} {
+    set block [ord::get_db_block]
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+        error "scan: $inst_name/$pin_name drives no net"
+    }
+    set count [link_scan_chain $net $scan_out $band]
+    puts "scan: one chain of $count flops from $inst_name/$pin_name to $scan_out"
+    return $count
+}
+
+proc link_scan_chain {net scan_out band} {
+    set block [ord::get_db_block]
     set core  [$block getCoreArea]
     set band_dbu [dbu $band]
     set top [$core yMax]
@@ -56,11 +81,6 @@ proc stitch_scan_chain {scan_in scan_out band} {
     set flops [lsort -integer -index 1 $flops]
     set flops [lsort -integer -index 0 $flops]
 
-    set net [[$block findBTerm $scan_in] getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $scan_in]
-        [$block findBTerm $scan_in] connect $net
-    }
     foreach entry $flops {
         set inst [lindex $entry 2]
         [$inst findITerm SI] connect $net
@@ -72,7 +92,8 @@ proc stitch_scan_chain {scan_in scan_out band} {
         }
     }
 
-    # The RTL ties the scan output low; its tie cell goes once nothing reads it.
+    # The RTL ties the scan output low or drives it through a buffer; that
+    # cell goes once nothing reads it.
     set out_term [$block findBTerm $scan_out]
     set old_net  [$out_term getNet]
     $out_term disconnect
@@ -86,6 +107,5 @@ proc stitch_scan_chain {scan_in scan_out band} {
         }
     }
     $out_term connect $net
-    puts "scan: one chain of [llength $flops] flops from $scan_in to $scan_out"
     return [llength $flops]
 }

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl : rob_bank global and detailed routing, fill
+# route.tcl : rob_bank global and detailed routing
 # ----------------------------------------------------------------------------
 
 source flow/lib/common.tcl
@@ -27,13 +27,13 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
     -output_drc $build_dir/route_drc.rpt
 
-# ---- Fill ------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement
+# The database is saved ahead of extraction, which drops the router's patches.
+save_stage route
 
 # ---- Reports ---------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
 report_checks -path_delay max -group_path_count 5
 report_checks -path_delay min -group_path_count 5
 report_worst_slack -max
@@ -41,6 +41,3 @@ report_worst_slack -min
 report_tns
 report_design_area
 report_cell_mix
-
-save_stage route
-write_def $build_dir/final.def

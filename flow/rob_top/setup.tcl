@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : rob_top layout settings
+# ----------------------------------------------------------------------------
+
+# ---- Partition views -------------------------------------------------------
+# The abstract and timing views of rob_bank come from the partition flow.
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/rob_bank/views"}]
+lappend macro_lefs $partition_views/rob_bank.lef
+
+proc block_liberty_files {corner} {
+    list $::partition_views/rob_bank_$corner.lib
+}
+
+# ---- Outline ---------------------------------------------------------------
+# The L is the smallest rectangle around the 2 x 2 partitions, the column, the
+# channels and the host strip, less a notch at the lower left. The region above
+# the notch holds the units below at the starting utilization, and the notch
+# takes about a fifth of the rectangle.
+set core_utilization 0.53
+set notch_share      0.20
+set core_margin      1.08
+# Only M7 crosses a partition, so the crossbar wires of the right-hand banks
+# and the lower banks' control and line wires share the channels. At 12 um the
+# channel between the bank rows overflowed M2, M4 and M6 at global route.
+set channel_width    24.0
+set column_width     30.0
+# The host strip holds the output queue, and overflowed at 24 um.
+set strip_height     30.0
+set upper_left_units {u_order u_alloc u_tagctx u_regs u_xbar g_link\[0\] g_link\[1\] u_reset_sync}
+
+# ---- Macros ----------------------------------------------------------------
+# Partitions in R0, upper row u_bank0 and u_bank1, lower row u_bank2 and
+# u_bank3, so one abstract and one pin plan serve all four.
+set partition_order {u_bank0 u_bank1 u_bank2 u_bank3}
+# Macro origins are multiples of the M4 and M5 track pitch, so that their
+# pins stay on tracks and the router finds access points.
+set macro_step      0.048
+set macro_halo      1.08
+set tap_distance    25
+
+# Tag context SRAMs in the upper left corner, mirrored so that their pins
+# face right into the gap beside each one.
+set sram_master  fakeram7_256x34
+set sram_gap     7.02
+
+# ---- Pins ------------------------------------------------------------------
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_depth            0.4
+set notch_pin_setback    0.096
+
+# ---- Routing ---------------------------------------------------------------
+set min_route_layer M2
+set max_route_layer M7
+set min_clock_layer M4
+
+# ---- Scan ------------------------------------------------------------------
+# The top chain continues the partitions' chain from u_bank3 to scan_out. The
+# reset flops stay out of it, since shifting must not reset the design.
+set scan_exclude  {reset$* bank_rst_n*}
+set scan_from     {u_bank3 scan_out}
+set scan_out_port scan_out
+set scan_en_port  scan_en
+set scan_band     5.4
+
+# ---- Placement -------------------------------------------------------------
+set place_density 0.60
+
+# ---- Clock tree ------------------------------------------------------------
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew    40
+set hold_margin       5
+
+# Each SRAM clock buffer stands this far right of the SRAM clock pin and
+# taps the tree this many levels above the nearest leaf buffer.
+set sram_clock_pin    clk
+set sram_clock_offset 3.0
+set sram_clock_levels 2
+
+# ---- Global route ----------------------------------------------------------
+set route_adjustment  0.25
+set route_hold_margin 0
+
+# ---- Timing round ----------------------------------------------------------
+set eco_spef_dir      build/signoff/rob_top/parasitics
+set eco_hold_margin   2
