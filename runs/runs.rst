@@ -13,7 +13,12 @@ R01   both      synthesis    -3        n/a       n/a       n/a       n/a    78,6
 R02   rob_top   placement    -0.9      -0.9      +27.5     n/a       n/a    79,628      r02-top-placement-standin.rst
 R03   rob_bank  routing      +24.3     0         +5.7      0         0      18,270      r03-bank-to-route.rst
 R04   rob_bank  sign-off     +49.5     0         +5.2      0         0      18,243      r04-bank-signoff.rst
+R05   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r05-bank-signoff-pass.rst
+R06   rob_top   ECO, timing  +0.4      0         +11.2     176 (1)   0      118,400     r06-top-route-eco.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
-The area is the core area for a laid-out level and the synthesized cell area
-of the top for R01. R02 used a stand-in partition abstract.
+(1) Global route edges over the derated capacity, all with free tracks.
+
+The area is the core area for rob_bank, the die area of the L for R06 and
+the synthesized cell area of the top for R01. R02 used a stand-in partition
+abstract.
