@@ -7,7 +7,7 @@ CHECKS_DIR ?= build/checks
 .PHONY: xcheck scan-shift slvt-share flat-timing ir-instances check-cases
 
 # Last layout netlist of a level: route, else clock tree, else placement
-layout_netlist = $(or $(lastword $(wildcard $(addprefix build/$(1)/,place.v cts.v route.v))),build/$(1)/place.v)
+layout_netlist = $(or $(lastword $(wildcard $(addprefix build/$(1)/,place.v cts.v route.v final.v))),build/$(1)/place.v)
 
 # ---- Reset check -----------------------------------------------------------
 # make xcheck XCHECK_NETLISTS="build/rob_top/route.v build/rob_bank/route.v"
