@@ -25,7 +25,7 @@ STAGE_DEPS   = flow/$(BLOCK)/setup.tcl $(FLOW_LIB) $(SDC_FILES)
 BLACKBOX_rob_top := rob_bank
 export SYNTH_BLACKBOXES := $(BLACKBOX_$(BLOCK))
 
-.PHONY: all synth floorplan place cts route finish views gds picture signoff \
+.PHONY: all synth floorplan place cts route finish views gds picture signoff signoff-block \
         equiv early early-synth check-floorplan bench ci clean-block tool-versions
 all: place
 
@@ -86,8 +86,32 @@ $(BUILD)/$(BLOCK).png: $(BUILD)/final.odb flow/$(BLOCK)/picture.tcl
 	    -log $(BUILD)/picture.log flow/$(BLOCK)/picture.tcl
 
 # ---- Sign-off --------------------------------------------------------------
-signoff: $(BUILD)/final.gds
+signoff-block: $(BUILD)/final.gds
 	signoff run signoff/$(BLOCK).toml
+
+# Every level from its sources to GDS, the partition first. The top is
+# repaired in ECO rounds on the parasitics of sign-off's own timing run
+# until that run passes, then signed off whole, and the own checks follow.
+ECO_ROUNDS  ?= 3
+ECO_TIMING  := build/rob_top/eco_timing
+
+signoff:
+	$(MAKE) gds views BLOCK=rob_bank
+	signoff run signoff/rob_bank.toml
+	$(MAKE) gds BLOCK=rob_top
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	    if signoff run signoff/rob_top.toml --only timing --out $(ECO_TIMING); then break; fi; \
+	    ECO_SPEF_DIR=$(ECO_TIMING)/parasitics $(MAKE) eco BLOCK=rob_top; \
+	    $(MAKE) gds BLOCK=rob_top; \
+	done
+	signoff run signoff/rob_top.toml
+	$(MAKE) slvt-share BLOCK=rob_bank
+	$(MAKE) slvt-share BLOCK=rob_top
+	$(MAKE) scan-shift BLOCK=rob_bank
+	$(MAKE) scan-shift BLOCK=rob_top
+	$(MAKE) xcheck XCHECK_NETLISTS="build/rob_top/final.v build/rob_bank/final.v"
+	$(MAKE) flat-timing
+	$(MAKE) ir-instances
 
 # The top level waits on the partition views.
 include flow/rob_top/rob_top.mk
