@@ -464,10 +464,10 @@ The sizes are derived as follows.
 
 - The channels between partitions are 11.88 um (44 rows), within the limit
   of 12 um.
-- The column is 30.24 um wide, set by the tracks it needs (section 7.4). It
+- The column is 30.24 um wide, set by the tracks it needs (section 7.5). It
   lies between the notch and a partition, not between two partitions.
 - The host strip is 24.30 um high, set by the horizontal tracks of the line
-  merge (section 7.4).
+  merge (section 7.5).
 - The width is 112.32 + 30.24 + 2 x 150.12 + 11.88 = 454.68 um, and the height
   is 2 x 118.80 + 11.88 + 24.30 = 273.78 um.
 - The top-left region holds the top logic except link receive 2 and 3 (about
@@ -483,7 +483,33 @@ The sizes are derived as follows.
 The block area is 99,190 um². The pin sides of the top are given in
 *Timpanogos-ROB Integration Notes*, section 3.
 
-7.4 Routing and Tracks
+7.4 As Built
+------------
+
+The outline of run R06 differs from the plan above, as listed below.
+
+=======================  ================  ================  =========================================
+Size                     Planned           Built (R05, R06)  Reason
+=======================  ================  ================  =========================================
+Partition core           150.12 x 118.80   151.36 x 121.23   synthesized area at 53%, SRAM track grid
+Die rectangle            454.68 x 273.78   488.54 x 302.94   wider channels and host strip
+Notch                    112.32 x 225.18   125.33 x 235.71   20.0% of the rectangle
+Channels                 11.88             24.0              global route overflow at 12 um
+Host strip               24.30             30.0              line merge and output queue cells
+Column                   30.24             30.0              as planned
+=======================  ================  ================  =========================================
+
+The channels of 24 um break the limit of 12 um between partitions. With 12
+um, the output queue's line multiplexers were placed where the channels
+cross, since only M7 may cross a partition, and 35,963 gcell edges
+overflowed at global route. Bringing the channels back to 12 um needs the
+output queue moved out of the channel crossing, into the host strip or the
+top-left region, and is an open item. The region above the notch holds
+4,468 um² of cells, 8,430 um² at 53%, and the top as a whole fills about a
+fifth of the free area of the L, because the 2 x 2 partitions and their
+channels fix the outline.
+
+7.5 Routing and Tracks
 ----------------------
 
 Top signals route on M2 to M7, and M8 and M9 carry power only. Inside a
@@ -559,7 +585,7 @@ The straps run over the SRAMs and connect to their M4 supply pins, and the M6
 straps are the supply pins of the partition. The top grid has the same rails
 and straps in its own regions, and adds M7, M8 and M9 straps over the whole
 outline, connected down to the M6 straps of each partition. The M7 straps
-are spaced to leave the crossing tracks of section 7.4. The supply sources
+are spaced to leave the crossing tracks of section 7.5. The supply sources
 are package bumps on a 50 um array over the whole outline, alternating VDD
 and VSS.
 

@@ -104,6 +104,10 @@ proc link_scan_chain {net scan_out band} {
         }
         if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
             odb::dbNet_destroy $old_net
+        } elseif {[$old_net getName] eq $scan_out} {
+            # A net left with the port's name would read as a second driver of
+            # the port in a netlist written from the layout.
+            $old_net rename ${scan_out}_chain
         }
     }
     $out_term connect $net
