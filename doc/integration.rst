@@ -109,8 +109,8 @@ The reset rule is the following:
   ninth rising edge at which ``rst_n`` is high.
 
 The edges of assertion and release are given in *Timpanogos-ROB Interface
-Specification*, section 8. With ``test_mode`` high the synchronizer is
-bypassed and ``rst_n`` resets the block directly.
+Specification*, section 8. With ``test_mode`` high the synchronizer output
+is held high, so the internal reset stays released while the chains shift.
 
 6 Scan
 ======

@@ -35,7 +35,7 @@ Port                     Dir  Width  Description
 ``clk``                  in   1      clock, 1.0 GHz in normal operation
 ``rst_n``                in   1      asynchronous reset, active low
 ``scan_en``              in   1      scan shift enable
-``test_mode``            in   1      scan mode, bypasses the reset synchronizer
+``test_mode``            in   1      scan mode, holds the internal reset released
 ``scan_in``              in   1      scan chain input
 ``scan_out``             out  1      scan chain output
 ``linkK_valid``          in   1      beat valid

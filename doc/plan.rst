@@ -625,9 +625,12 @@ Every register except the two flops of the reset synchronizer is a scan
 flop. Each partition has one chain between its own ``scan_in`` and
 ``scan_out``, stitched by placement. The top joins them in the order
 ``scan_in``, ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``, then its own
-chain, to ``scan_out``. In shift mode ``test_mode`` bypasses the reset
-synchronizer and ``scan_en`` enables the clock gates, so the chain shifts
-at 100 MHz.
+chain, to ``scan_out``. In shift mode ``test_mode`` holds the synchronizer
+output high, so the internal reset stays released, and ``scan_en`` enables
+the clock gates, so the chain shifts at 100 MHz. The two synchronizer flops
+and the reset distribution flops (one at the top, one per bank at the top
+and one inside each bank) are kept off the chains, so that shifting never
+resets the logic.
 
 LVT is the main threshold voltage. SLVT is allowed for at most 25% of the
 cells, from the processor's leakage budget, and RVT wherever timing allows.

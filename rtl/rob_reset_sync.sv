@@ -23,7 +23,10 @@ module rob_reset_sync (
     end
   end
 
-  // Scan bypass
-  assign sync_n  = test_mode ? rst_n : second_n;
+  // Test mode holds the reset released
+  // An OR keeps rst_n out of the data path. A bypass multiplexer was mapped
+  // with a consensus term through which rst_n reached the register port's
+  // address-phase flops.
+  assign sync_n = second_n || test_mode;
 
 endmodule

@@ -44,20 +44,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the top chain is stitched after u_bank3 once the cells are placed"
 
-# rst_n only reaches the asynchronous clears of the two synchronizer flops.
+# rst_n only reaches the asynchronous clears of the two synchronizer flops,
+# in both modes: test_mode holds the synchronizer output high.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
 reason = "asynchronous reset into the two-flop synchronizer"
-
-# With test_mode high the synchronizer is bypassed, so that scan controls the
-# reset flop from rst_n directly.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizer and rst_n drives the reset flop directly"
 
 # Static IR drop is judged against the package bumps: a 50 um array of
 # alternating VDD and VSS pads, fed at their M9 straps. The points are written
