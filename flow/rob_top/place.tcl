@@ -52,11 +52,13 @@ foreach blockage $channel_blockages {
 }
 estimate_parasitics -placement
 
-# The scan enable is held by case analysis, which hides its fanout from the
-# repair, so it is freed while the nets are buffered.
-unset_case_analysis [get_ports $scan_en_port]
+# The scan enable and test mode are held by case analysis, which hides
+# their fanout from the repair, so they are freed while the nets are
+# buffered.
+set test_ports [get_ports [list $scan_en_port test_mode]]
+unset_case_analysis $test_ports
 repair_design
-set_case_analysis 0 [get_ports $scan_en_port]
+set_case_analysis 0 $test_ports
 repair_timing -setup
 detailed_placement
 
