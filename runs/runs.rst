@@ -15,6 +15,8 @@ R03   rob_bank  routing      +24.3     0         +5.7      0         0      18,2
 R04   rob_bank  sign-off     +49.5     0         +5.2      0         0      18,243      r04-bank-signoff.rst
 R05   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r05-bank-signoff-pass.rst
 R06   rob_top   ECO, timing  +0.4      0         +11.2     176 (1)   0      118,400     r06-top-route-eco.rst
+R07   rob_top   sign-off     +0.4      0         +11.2     n/a       0      118,400     r07-top-signoff.rst
+R07b  rob_top   rebuild      -73.8     n/a       n/a       n/a       n/a    118,400     r07-top-signoff.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.

@@ -70,8 +70,7 @@ reason = "asynchronous reset into the two-flop synchronizer"
 # by the floorplan stage (bump_sources.toml) and copied here.
 [power]
 mode = "func"
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram_256x64 = 2.5
+# The bank SRAMs are counted by each partition's own run.
 macro_mw.fakeram7_256x34 = 1.5
 sources.VDD = [
   ["M9", 216.869, 23.470],
