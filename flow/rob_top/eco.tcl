@@ -18,15 +18,67 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
 }
 read_spef -corner slow $eco_spef_dir/SS.spef
 read_spef -corner fast $eco_spef_dir/FF.spef
+
+# Port budgets count from the mean clock arrival, which the constraints
+# took on estimates. Read once more on sign-off's parasitics, the worst
+# setup slack came within 1 ps of sign-off's, against 15 ps before.
+read_sdc $flow_sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ---- Repair ----------------------------------------------------------------
+# ---- Slew -------------------------------------------------------------------
 # No repair_design here: against its own margins it buffered 3,200 nets that
 # sign-off passed, and the slow buffers cost 80 ps on the long bank inputs.
+# Only the drivers of the pins that sign-off's last run read over the slew
+# limit are sized up, to the next drive of the same function.
+proc next_drive {master} {
+    if {![regexp {^(.*)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> stem drive fast flavor]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells */${stem}x*_$flavor] {
+        set name [get_name $cell]
+        if {![regexp {x(\d+)f?_} $name -> other]} continue
+        if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
 remove_fillers
 global_route -start_incremental
+
+set slew_reports [glob -nocomplain [file dirname $eco_spef_dir]/timing/*/*/max_slew.rpt]
+set slew_drivers {}
+foreach report $slew_reports {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set slew_drivers [get_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    close $channel
+}
+foreach name [dict keys $slew_drivers] {
+    set inst   [get_cells $name]
+    set master [get_property $inst ref_name]
+    set larger [next_drive $master]
+    if {$larger eq ""} {
+        puts "eco: slew driver $name ($master) has no larger drive"
+        continue
+    }
+    puts "eco: slew driver $name $master -> $larger"
+    replace_cell $inst $larger
+}
+
+# ---- Repair ----------------------------------------------------------------
 repair_timing -setup
 set_case_analysis 1 [get_ports $scan_en_port]
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -40,7 +40,12 @@ global_placement -density $place_density
 # ---- Scan chain ------------------------------------------------------------
 stitch_scan_chain_after {*}$scan_from $scan_out_port $scan_band
 
-# One buffer at each port, so that the pin drives or loads one cell.
+# One buffer at each port, so that the pin drives or loads one cell. The
+# scan enable and test mode are held by case analysis, which hides them
+# from the port buffering and from the repair of their fanout, so both are
+# freed until the nets are buffered.
+set test_ports [get_ports [list $scan_en_port test_mode]]
+unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
 
 # ---- Timing-driven placement -----------------------------------------------
@@ -52,11 +57,6 @@ foreach blockage $channel_blockages {
 }
 estimate_parasitics -placement
 
-# The scan enable and test mode are held by case analysis, which hides
-# their fanout from the repair, so they are freed while the nets are
-# buffered.
-set test_ports [get_ports [list $scan_en_port test_mode]]
-unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 repair_timing -setup
