@@ -12,6 +12,7 @@ export BLOCK BUILD
 
 include tools/tools.mk
 include scripts/checks.mk
+include models/model.mk
 
 # ---- Sources ---------------------------------------------------------------
 DESIGN      := designs/$(BLOCK).json
@@ -131,8 +132,9 @@ check-floorplan: $(BUILD)/place.odb
 	CHECK_CASE=$(CHECK_CASE) \
 	$(PNR_RUN) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
-# Every bench run passes, so the mutants are judged at every landing.
-BENCH_CHECKS ?= lock,design,bench,mutants
+# Every bench run passes, so coverage and the mutants are judged at every
+# landing.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS)
