@@ -101,7 +101,7 @@ signoff:
 	signoff run signoff/rob_bank.toml
 	$(MAKE) gds BLOCK=rob_top
 	for round in $$(seq $(ECO_ROUNDS)); do \
-	    if signoff run signoff/rob_top.toml --only timing --out $(ECO_TIMING); then break; fi; \
+	    if signoff run signoff/rob_top.toml --only slack,electrical --out $(ECO_TIMING); then break; fi; \
 	    ECO_SPEF_DIR=$(ECO_TIMING)/parasitics $(MAKE) eco BLOCK=rob_top; \
 	    $(MAKE) gds BLOCK=rob_top; \
 	done

@@ -19,6 +19,9 @@ save_stage final
 
 # ---- Reports ---------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+read_sdc $flow_sdc
 report_checks -path_delay max -group_path_count 3
 report_checks -path_delay min -group_path_count 3
 report_worst_slack -max

@@ -157,18 +157,6 @@ proc link_ports {link} {
     return $ports
 }
 
-# The line's control ports sit in the middle of the data bits, nearest the
-# output queue's clock gates, which host_line_ready enables.
-proc host_line_ports {} {
-    set control {}
-    foreach field {valid ready tag* host_id* domain* poison error length*} {
-        lappend control {*}[lsort -dictionary [ports_matching host_line_$field]]
-    }
-    set data [lsort -dictionary [ports_matching host_line_data*]]
-    set half [expr {[llength $data] / 2}]
-    concat [lrange $data 0 [expr {$half - 1}]] $control [lrange $data $half end]
-}
-
 # Links 0 and 1 on the top edge of the notch, 2 and 3 on its right edge, link 2
 # nearer the inside corner where the crossbar sits. The router takes the notch
 # for a wide obstruction, so these pins stand back from its edges by more than
@@ -182,12 +170,34 @@ place_along [link_ports 1] $pin_layer_vertical   up    $notch_up $half_w [expr {
 place_along [link_ports 2] $pin_layer_horizontal right $notch_rt $half_h [expr {$notch_h - 2.0}]
 place_along [link_ports 3] $pin_layer_horizontal right $notch_rt 2.0     $half_h
 
-# Register and issue ports above the upper left region, lines above the banks
+# Register and issue ports above the upper left region
 set ahb_end   [expr {0.55 * $notch_w}]
 set issue_end $bank_x0
-place_along [lsort -dictionary [ports_matching ahb_*]]        $pin_layer_vertical down $die_h 2.0        $ahb_end
-place_along [lsort -dictionary [ports_matching host_issue_*]] $pin_layer_vertical down $die_h $ahb_end   $issue_end
-place_along [host_line_ports]                                 $pin_layer_vertical down $die_h $issue_end [expr {$die_w - 2.0}]
+place_along [lsort -dictionary [ports_matching ahb_*]]        $pin_layer_vertical down $die_h 2.0      $ahb_end
+place_along [lsort -dictionary [ports_matching host_issue_*]] $pin_layer_vertical down $die_h $ahb_end $issue_end
+
+# Each line data pin stands above the same line pin of u_bank1, where the line
+# merge ends and the output queue holds the bit (place.tcl). Spread along the
+# whole strip, half the bits ran back across the column channel.
+set line_x [dict create]
+foreach mterm [$partition getMTerms] {
+    if {![regexp {^line_data\[(\d+)\]$} [$mterm getName] -> bit]} continue
+    set box [$mterm getBBox]
+    dict set line_x $bit [expr {$bank_x1 + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+}
+dict for {bit x} $line_x {
+    place_pin -pin_name "host_line_data\[$bit\]" -layer $pin_layer_vertical \
+        -location [list $x [expr {$die_h - $pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
+}
+
+# The control pins stand left of the data pins, above the column channel,
+# nearest the output queue's clock gates, which host_line_ready enables.
+set line_control {}
+foreach field {valid ready tag* host_id* domain* poison error length*} {
+    lappend line_control {*}[lsort -dictionary [ports_matching host_line_$field]]
+}
+set first_line [tcl::mathfunc::min {*}[dict values $line_x]]
+place_along $line_control $pin_layer_vertical down $die_h [expr {$bank_x0 + $bank_w}] [expr {$first_line - 1.0}]
 
 # Clock and reset at the foot of the column, scan in the row channel
 set column_x  [expr {$notch_w + $core_margin + $column_width / 2}]

@@ -14,6 +14,81 @@ read_constraints_strict
 swap_scan_flops $scan_en_port $scan_exclude
 global_connect
 
+# ---- Line merge by column --------------------------------------------------
+# Synthesis merges each line bit in an AO32 that feeds the C input of an
+# AO221, and each gate pairs a left bank with a right one, so every bit
+# crossed the column channel twice. The AND terms are exchanged so that the
+# AO32 merges u_bank0 and u_bank2 and the AO221 adds u_bank1 and u_bank3.
+# Each bit then crosses once, and the function is unchanged.
+set line_side [dict create]
+foreach {name side} {u_bank0 left u_bank1 right u_bank2 left u_bank3 right} {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match line_* [[$iterm getMTerm] getName]]} {
+            dict set line_side [$net getName] $side
+        }
+    }
+}
+
+# Side and distinct nets of one AND term
+proc merge_term {inst pins} {
+    set side ""
+    set nets {}
+    foreach pin $pins {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        if {$net ni $nets} { lappend nets $net }
+        if {[dict exists $::line_side [$net getName]]} {
+            set side [dict get $::line_side [$net getName]]
+        }
+    }
+    list $side $nets
+}
+
+set rewired 0
+foreach second [insts_of_master AO221x*] {
+    set link [[$second findITerm C] getNet]
+    if {$link eq "NULL" || [llength [$link getITerms]] != 2} continue
+    set driver [$link getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set first [$driver getInst]
+    if {![string match AO32x* [[$first getMaster] getName]]} continue
+    set slots [list $first {A1 A2 A3} $first {B1 B2} $second {A1 A2} $second {B1 B2}]
+    set terms  [lmap {inst pins} $slots { merge_term $inst $pins }]
+    set sides  [lmap term $terms { lindex $term 0 }]
+    set widths [lmap term $terms { llength [lindex $term 1] }]
+    if {[lsort $sides] ne {left left right right} || [lrange $sides 0 1] eq {left left}} continue
+    if {[tcl::mathfunc::max {*}$widths] > 2} continue
+    set order [concat [lsearch -all -inline -index 0 $terms left] [lsearch -all -inline -index 0 $terms right]]
+    foreach {inst pins} $slots term $order {
+        set nets [lindex $term 1]
+        set index 0
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            $iterm disconnect
+            $iterm connect [lindex $nets [expr {min($index, [llength $nets] - 1)}]]
+            incr index
+        }
+    }
+    incr rewired
+}
+puts "merge: $rewired line merge gate pairs rewired by column"
+
+# The lower banks' line data rise straight over the upper banks on M7 to their
+# merge gates in the host strip. Left free, the repairs buffered them in the
+# channels, the only rows on the way, and drew the wires sideways through the
+# channels. A riser of about 140 um on M7 stays under the slew limit unbuffered.
+set lower_lines {}
+foreach name {u_bank2 u_bank3} {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match line_data* [[$iterm getMTerm] getName]]} {
+            lappend lower_lines [$net getName]
+        }
+    }
+}
+set_dont_touch [get_nets $lower_lines]
+
 # ---- Channel blockages -----------------------------------------------------
 # The channels between the partitions are kept for wires while the cells are
 # spread. Left open, they drew the output queue's bank multiplexers to their
@@ -41,12 +116,14 @@ global_placement -density $place_density
 stitch_scan_chain_after {*}$scan_from $scan_out_port $scan_band
 
 # One buffer at each port, so that the pin drives or loads one cell. The
-# scan enable and test mode are held by case analysis, which hides them
-# from the port buffering and from the repair of their fanout, so both are
-# freed until the nets are buffered.
+# port buffering skips the scan enable and test mode under case analysis,
+# so both are freed for it. Left free during timing-driven placement, their
+# unbuffered nets read -1.7 ns and drew the weights away from the register
+# port and the output queue.
 set test_ports [get_ports [list $scan_en_port test_mode]]
 unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
+set_case_analysis 0 $test_ports
 
 # ---- Timing-driven placement -----------------------------------------------
 global_placement -incremental -timing_driven -density $place_density
@@ -55,10 +132,36 @@ global_placement -incremental -timing_driven -density $place_density
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
 }
-estimate_parasitics -placement
 
+# The estimates leave out nets held constant by case analysis, so the test
+# nets are freed before them. Estimated while held, the test_mode net to the
+# four banks stayed unbuffered, and sign-off read 1.4 ns of slew on it.
+unset_case_analysis $test_ports
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_ports
+
+# Later setup repairs took port buffers out, and may strip the test trees,
+# whose nets are constant under case analysis. The port nets and both test
+# trees are kept.
+set clock_port clk
+foreach port [get_ports -filter "direction != inout"] {
+    if {[get_name $port] ne $clock_port} {
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
+proc keep_buffer_tree {net} {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [get_cells -of_objects $load]
+        if {![string match BUF* [get_property $inst ref_name]]} continue
+        set_dont_touch $inst
+        keep_buffer_tree [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    }
+}
+
+foreach port $test_ports {
+    keep_buffer_tree [get_nets -of_objects $port]
+}
 repair_timing -setup
 detailed_placement
 

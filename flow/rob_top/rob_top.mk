@@ -53,9 +53,11 @@ eco:
 	$(PNR_RUN) -log $(BUILD)/eco.log flow/rob_top/eco.tcl
 
 # Missing partition views and layout come from the partition's own flow.
+# The top's synthesis variables reach these recipes too, and would make the
+# partition's synthesis look for its own view.
 $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_VIEWS)/rob_bank_TT.lib:
-	$(MAKE) views BLOCK=rob_bank
+	env -u SYNTH_PARTITION_LIBERTY $(MAKE) views BLOCK=rob_bank
 $(PARTITION_GDS):
-	$(MAKE) gds BLOCK=rob_bank
+	env -u SYNTH_PARTITION_LIBERTY $(MAKE) gds BLOCK=rob_bank
 
 endif

@@ -20,8 +20,13 @@ detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_ro
 # ---- Repair on extracted wires ---------------------------------------------
 # The estimates before routing put the clock tree at about twice its extracted
 # latency, so port paths that met there miss setup and hold once extracted.
-# They are repaired here and the touched nets routed again.
+# They are repaired here and the touched nets routed again. Extraction
+# reaches timing only through a SPEF, and the port budgets are taken again
+# on it.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route_extracted.spef
+read_spef $build_dir/route_extracted.spef
+read_sdc $flow_sdc
 global_route -start_incremental
 repair_timing -setup
 set_case_analysis 1 [get_ports $scan_en_port]
@@ -38,6 +43,9 @@ save_stage route
 
 # ---- Reports ---------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+read_sdc $flow_sdc
 report_checks -path_delay max -group_path_count 5
 report_checks -path_delay min -group_path_count 5
 report_worst_slack -max

@@ -19,10 +19,10 @@ proc block_liberty_files {corner} {
 set core_utilization 0.53
 set notch_share      0.20
 set core_margin      1.08
-# Only M7 crosses a partition, so the crossbar wires of the right-hand banks
-# and the lower banks' control and line wires share the channels. At 12 um the
-# channel between the bank rows overflowed M2, M4 and M6 at global route.
-set channel_width    24.0
+# Only M7 crosses a partition. The row channel carries the crossbar feeds of
+# u_bank1 and u_bank3, and every line bit crosses the column channel once, in
+# the host strip (place.tcl).
+set channel_width    12.0
 set column_width     30.0
 # The host strip holds the output queue, and overflowed at 24 um.
 set strip_height     30.0
@@ -79,6 +79,10 @@ set sram_clock_pin    clk
 set sram_clock_offset 3.0
 set sram_clock_levels 2
 
+# Delay ahead of each output queue clock gate, about 45 ps at SS
+set queue_gate_pattern {u_host_out.g_entry*.u_gate.u_icg}
+set queue_gate_delay   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
 # ---- Global route ----------------------------------------------------------
 set route_adjustment  0.25
 set route_hold_margin 0
@@ -86,3 +90,4 @@ set route_hold_margin 0
 # ---- Timing round ----------------------------------------------------------
 set eco_spef_dir      build/signoff/rob_top/parasitics
 set eco_hold_margin   2
+set eco_pad_keep      20
