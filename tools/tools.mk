@@ -2,8 +2,6 @@
 # tools.mk : synthesis, layout, simulation and equivalence commands
 # ----------------------------------------------------------------------------
 
-THREADS    ?= 4
-
 # ---- Tools -----------------------------------------------------------------
 SYNTH      := gatesyn
 PNR        := laypnr
