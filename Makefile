@@ -10,6 +10,9 @@ BLOCK       ?= rob_bank
 BUILD       := build/$(BLOCK)
 export BLOCK BUILD
 
+# Layouts repeat exactly only at a fixed thread count.
+THREADS     ?= 8
+
 include tools/tools.mk
 include scripts/checks.mk
 include models/model.mk
@@ -93,7 +96,7 @@ signoff-block: $(BUILD)/final.gds
 # Every level from its sources to GDS, the partition first. The top is
 # repaired in ECO rounds on the parasitics of sign-off's own timing run
 # until that run passes, then signed off whole, and the own checks follow.
-ECO_ROUNDS  ?= 3
+ECO_ROUNDS  ?= 6
 ECO_TIMING  := build/rob_top/eco_timing
 
 signoff:
