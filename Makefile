@@ -103,6 +103,7 @@ signoff:
 	$(MAKE) gds views BLOCK=rob_bank
 	signoff run signoff/rob_bank.toml
 	$(MAKE) gds BLOCK=rob_top
+	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	    if signoff run signoff/rob_top.toml --only slack,electrical --out $(ECO_TIMING); then break; fi; \
 	    ECO_SPEF_DIR=$(ECO_TIMING)/parasitics $(MAKE) eco BLOCK=rob_top; \

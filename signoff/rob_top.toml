@@ -67,217 +67,203 @@ reason = "asynchronous reset into the two-flop synchronizer"
 
 # Static IR drop is judged against the package bumps: a 50 um array of
 # alternating VDD and VSS pads, fed at their M9 straps. The points are written
-# by the floorplan stage (bump_sources.toml) and copied here.
+# by the floorplan stage (bump_sources.toml) and copied here by
+# scripts/bump_sources.py, which make signoff runs with --check.
 [power]
 mode = "func"
 # The bank SRAMs are counted by each partition's own run.
 macro_mw.fakeram7_256x34 = 1.5
 sources.VDD = [
-  ["M9", 216.869, 23.470],
-  ["M9", 216.869, 26.470],
-  ["M9", 216.869, 29.470],
-  ["M9", 216.869, 32.470],
-  ["M9", 316.869, 23.470],
-  ["M9", 316.869, 26.470],
-  ["M9", 316.869, 29.470],
-  ["M9", 316.869, 32.470],
-  ["M9", 416.869, 23.470],
-  ["M9", 416.869, 26.470],
-  ["M9", 416.869, 29.470],
-  ["M9", 416.869, 32.470],
-  ["M9", 166.869, 70.470],
-  ["M9", 166.869, 73.470],
-  ["M9", 166.869, 76.470],
-  ["M9", 166.869, 79.470],
-  ["M9", 166.869, 82.470],
-  ["M9", 266.869, 70.470],
-  ["M9", 266.869, 73.470],
-  ["M9", 266.869, 76.470],
-  ["M9", 266.869, 79.470],
-  ["M9", 266.869, 82.470],
-  ["M9", 366.869, 70.470],
-  ["M9", 366.869, 73.470],
-  ["M9", 366.869, 76.470],
-  ["M9", 366.869, 79.470],
-  ["M9", 366.869, 82.470],
-  ["M9", 466.869, 70.470],
-  ["M9", 466.869, 73.470],
-  ["M9", 466.869, 76.470],
-  ["M9", 466.869, 79.470],
-  ["M9", 466.869, 82.470],
-  ["M9", 216.869, 120.470],
-  ["M9", 216.869, 123.470],
-  ["M9", 216.869, 126.470],
-  ["M9", 216.869, 129.470],
-  ["M9", 216.869, 132.470],
-  ["M9", 316.869, 120.470],
-  ["M9", 316.869, 123.470],
-  ["M9", 316.869, 126.470],
-  ["M9", 316.869, 129.470],
-  ["M9", 316.869, 132.470],
-  ["M9", 416.869, 120.470],
-  ["M9", 416.869, 123.470],
-  ["M9", 416.869, 126.470],
-  ["M9", 416.869, 129.470],
-  ["M9", 416.869, 132.470],
-  ["M9", 166.869, 170.470],
-  ["M9", 166.869, 173.470],
-  ["M9", 166.869, 176.470],
-  ["M9", 166.869, 179.470],
-  ["M9", 166.869, 182.470],
-  ["M9", 266.869, 170.470],
-  ["M9", 266.869, 173.470],
-  ["M9", 266.869, 176.470],
-  ["M9", 266.869, 179.470],
-  ["M9", 266.869, 182.470],
-  ["M9", 366.869, 170.470],
-  ["M9", 366.869, 173.470],
-  ["M9", 366.869, 176.470],
-  ["M9", 366.869, 179.470],
-  ["M9", 366.869, 182.470],
-  ["M9", 466.869, 170.470],
-  ["M9", 466.869, 173.470],
-  ["M9", 466.869, 176.470],
-  ["M9", 466.869, 179.470],
-  ["M9", 466.869, 182.470],
-  ["M9", 216.869, 220.470],
-  ["M9", 216.869, 223.470],
-  ["M9", 216.869, 226.470],
-  ["M9", 216.869, 229.470],
-  ["M9", 216.869, 232.470],
-  ["M9", 316.869, 220.470],
-  ["M9", 316.869, 223.470],
-  ["M9", 316.869, 226.470],
-  ["M9", 316.869, 229.470],
-  ["M9", 316.869, 232.470],
-  ["M9", 416.869, 220.470],
-  ["M9", 416.869, 223.470],
-  ["M9", 416.869, 226.470],
-  ["M9", 416.869, 229.470],
-  ["M9", 416.869, 232.470],
-  ["M9", 66.869, 270.470],
-  ["M9", 66.869, 273.470],
-  ["M9", 66.869, 276.470],
-  ["M9", 66.869, 279.470],
-  ["M9", 66.869, 282.470],
-  ["M9", 166.869, 270.470],
-  ["M9", 166.869, 273.470],
-  ["M9", 166.869, 276.470],
-  ["M9", 166.869, 279.470],
-  ["M9", 166.869, 282.470],
-  ["M9", 266.869, 270.470],
-  ["M9", 266.869, 273.470],
-  ["M9", 266.869, 276.470],
-  ["M9", 266.869, 279.470],
-  ["M9", 266.869, 282.470],
-  ["M9", 366.869, 270.470],
-  ["M9", 366.869, 273.470],
-  ["M9", 366.869, 276.470],
-  ["M9", 366.869, 279.470],
-  ["M9", 366.869, 282.470],
-  ["M9", 466.869, 270.470],
-  ["M9", 466.869, 273.470],
-  ["M9", 466.869, 276.470],
-  ["M9", 466.869, 279.470],
-  ["M9", 466.869, 282.470],
+  ["M9", 210.065, 17.530],
+  ["M9", 210.065, 20.530],
+  ["M9", 210.065, 23.530],
+  ["M9", 210.065, 26.530],
+  ["M9", 310.065, 17.530],
+  ["M9", 310.065, 20.530],
+  ["M9", 310.065, 23.530],
+  ["M9", 310.065, 26.530],
+  ["M9", 410.065, 17.530],
+  ["M9", 410.065, 20.530],
+  ["M9", 410.065, 23.530],
+  ["M9", 410.065, 26.530],
+  ["M9", 160.065, 64.530],
+  ["M9", 160.065, 67.530],
+  ["M9", 160.065, 70.530],
+  ["M9", 160.065, 73.530],
+  ["M9", 160.065, 76.530],
+  ["M9", 260.065, 64.530],
+  ["M9", 260.065, 67.530],
+  ["M9", 260.065, 70.530],
+  ["M9", 260.065, 73.530],
+  ["M9", 260.065, 76.530],
+  ["M9", 360.065, 64.530],
+  ["M9", 360.065, 67.530],
+  ["M9", 360.065, 70.530],
+  ["M9", 360.065, 73.530],
+  ["M9", 360.065, 76.530],
+  ["M9", 460.065, 64.530],
+  ["M9", 460.065, 67.530],
+  ["M9", 460.065, 70.530],
+  ["M9", 460.065, 73.530],
+  ["M9", 460.065, 76.530],
+  ["M9", 210.065, 114.530],
+  ["M9", 210.065, 117.530],
+  ["M9", 210.065, 120.530],
+  ["M9", 210.065, 123.530],
+  ["M9", 210.065, 126.530],
+  ["M9", 310.065, 114.530],
+  ["M9", 310.065, 117.530],
+  ["M9", 310.065, 120.530],
+  ["M9", 310.065, 123.530],
+  ["M9", 310.065, 126.530],
+  ["M9", 410.065, 114.530],
+  ["M9", 410.065, 117.530],
+  ["M9", 410.065, 120.530],
+  ["M9", 410.065, 123.530],
+  ["M9", 410.065, 126.530],
+  ["M9", 160.065, 164.530],
+  ["M9", 160.065, 167.530],
+  ["M9", 160.065, 170.530],
+  ["M9", 160.065, 173.530],
+  ["M9", 160.065, 176.530],
+  ["M9", 260.065, 164.530],
+  ["M9", 260.065, 167.530],
+  ["M9", 260.065, 170.530],
+  ["M9", 260.065, 173.530],
+  ["M9", 260.065, 176.530],
+  ["M9", 360.065, 164.530],
+  ["M9", 360.065, 167.530],
+  ["M9", 360.065, 170.530],
+  ["M9", 360.065, 173.530],
+  ["M9", 360.065, 176.530],
+  ["M9", 460.065, 164.530],
+  ["M9", 460.065, 167.530],
+  ["M9", 460.065, 170.530],
+  ["M9", 460.065, 173.530],
+  ["M9", 460.065, 176.530],
+  ["M9", 210.065, 214.530],
+  ["M9", 210.065, 217.530],
+  ["M9", 210.065, 220.530],
+  ["M9", 210.065, 223.530],
+  ["M9", 210.065, 226.530],
+  ["M9", 310.065, 214.530],
+  ["M9", 310.065, 217.530],
+  ["M9", 310.065, 220.530],
+  ["M9", 310.065, 223.530],
+  ["M9", 310.065, 226.530],
+  ["M9", 410.065, 214.530],
+  ["M9", 410.065, 217.530],
+  ["M9", 410.065, 220.530],
+  ["M9", 410.065, 223.530],
+  ["M9", 410.065, 226.530],
+  ["M9", 60.065, 264.530],
+  ["M9", 60.065, 267.530],
+  ["M9", 160.065, 264.530],
+  ["M9", 160.065, 267.530],
+  ["M9", 260.065, 264.530],
+  ["M9", 260.065, 267.530],
+  ["M9", 360.065, 264.530],
+  ["M9", 360.065, 267.530],
+  ["M9", 460.065, 264.530],
+  ["M9", 460.065, 267.530],
 ]
 sources.VSS = [
-  ["M9", 171.669, 29.470],
-  ["M9", 171.669, 32.470],
-  ["M9", 271.669, 29.470],
-  ["M9", 271.669, 32.470],
-  ["M9", 371.669, 29.470],
-  ["M9", 371.669, 32.470],
-  ["M9", 471.669, 29.470],
-  ["M9", 471.669, 32.470],
-  ["M9", 221.669, 70.470],
-  ["M9", 221.669, 73.470],
-  ["M9", 221.669, 76.470],
-  ["M9", 221.669, 79.470],
-  ["M9", 221.669, 82.470],
-  ["M9", 321.669, 70.470],
-  ["M9", 321.669, 73.470],
-  ["M9", 321.669, 76.470],
-  ["M9", 321.669, 79.470],
-  ["M9", 321.669, 82.470],
-  ["M9", 421.669, 70.470],
-  ["M9", 421.669, 73.470],
-  ["M9", 421.669, 76.470],
-  ["M9", 421.669, 79.470],
-  ["M9", 421.669, 82.470],
-  ["M9", 171.669, 120.470],
-  ["M9", 171.669, 123.470],
-  ["M9", 171.669, 126.470],
-  ["M9", 171.669, 129.470],
-  ["M9", 171.669, 132.470],
-  ["M9", 271.669, 120.470],
-  ["M9", 271.669, 123.470],
-  ["M9", 271.669, 126.470],
-  ["M9", 271.669, 129.470],
-  ["M9", 271.669, 132.470],
-  ["M9", 371.669, 120.470],
-  ["M9", 371.669, 123.470],
-  ["M9", 371.669, 126.470],
-  ["M9", 371.669, 129.470],
-  ["M9", 371.669, 132.470],
-  ["M9", 471.669, 120.470],
-  ["M9", 471.669, 123.470],
-  ["M9", 471.669, 126.470],
-  ["M9", 471.669, 129.470],
-  ["M9", 471.669, 132.470],
-  ["M9", 221.669, 170.470],
-  ["M9", 221.669, 173.470],
-  ["M9", 221.669, 176.470],
-  ["M9", 221.669, 179.470],
-  ["M9", 221.669, 182.470],
-  ["M9", 321.669, 170.470],
-  ["M9", 321.669, 173.470],
-  ["M9", 321.669, 176.470],
-  ["M9", 321.669, 179.470],
-  ["M9", 321.669, 182.470],
-  ["M9", 421.669, 170.470],
-  ["M9", 421.669, 173.470],
-  ["M9", 421.669, 176.470],
-  ["M9", 421.669, 179.470],
-  ["M9", 421.669, 182.470],
-  ["M9", 171.669, 220.470],
-  ["M9", 171.669, 223.470],
-  ["M9", 171.669, 226.470],
-  ["M9", 171.669, 229.470],
-  ["M9", 171.669, 232.470],
-  ["M9", 271.669, 220.470],
-  ["M9", 271.669, 223.470],
-  ["M9", 271.669, 226.470],
-  ["M9", 271.669, 229.470],
-  ["M9", 271.669, 232.470],
-  ["M9", 371.669, 220.470],
-  ["M9", 371.669, 223.470],
-  ["M9", 371.669, 226.470],
-  ["M9", 371.669, 229.470],
-  ["M9", 371.669, 232.470],
-  ["M9", 471.669, 220.470],
-  ["M9", 471.669, 223.470],
-  ["M9", 471.669, 226.470],
-  ["M9", 471.669, 229.470],
-  ["M9", 471.669, 232.470],
-  ["M9", 21.669, 270.470],
-  ["M9", 21.669, 273.470],
-  ["M9", 21.669, 276.470],
-  ["M9", 21.669, 279.470],
-  ["M9", 121.669, 270.470],
-  ["M9", 121.669, 273.470],
-  ["M9", 121.669, 276.470],
-  ["M9", 121.669, 279.470],
-  ["M9", 221.669, 270.470],
-  ["M9", 221.669, 273.470],
-  ["M9", 221.669, 276.470],
-  ["M9", 221.669, 279.470],
-  ["M9", 321.669, 270.470],
-  ["M9", 321.669, 273.470],
-  ["M9", 321.669, 276.470],
-  ["M9", 321.669, 279.470],
-  ["M9", 421.669, 270.470],
-  ["M9", 421.669, 273.470],
-  ["M9", 421.669, 276.470],
-  ["M9", 421.669, 279.470],
+  ["M9", 164.865, 23.530],
+  ["M9", 164.865, 26.530],
+  ["M9", 264.865, 23.530],
+  ["M9", 264.865, 26.530],
+  ["M9", 364.865, 23.530],
+  ["M9", 364.865, 26.530],
+  ["M9", 464.865, 23.530],
+  ["M9", 464.865, 26.530],
+  ["M9", 214.865, 64.530],
+  ["M9", 214.865, 67.530],
+  ["M9", 214.865, 70.530],
+  ["M9", 214.865, 73.530],
+  ["M9", 214.865, 76.530],
+  ["M9", 314.865, 64.530],
+  ["M9", 314.865, 67.530],
+  ["M9", 314.865, 70.530],
+  ["M9", 314.865, 73.530],
+  ["M9", 314.865, 76.530],
+  ["M9", 414.865, 64.530],
+  ["M9", 414.865, 67.530],
+  ["M9", 414.865, 70.530],
+  ["M9", 414.865, 73.530],
+  ["M9", 414.865, 76.530],
+  ["M9", 164.865, 114.530],
+  ["M9", 164.865, 117.530],
+  ["M9", 164.865, 120.530],
+  ["M9", 164.865, 123.530],
+  ["M9", 164.865, 126.530],
+  ["M9", 264.865, 114.530],
+  ["M9", 264.865, 117.530],
+  ["M9", 264.865, 120.530],
+  ["M9", 264.865, 123.530],
+  ["M9", 264.865, 126.530],
+  ["M9", 364.865, 114.530],
+  ["M9", 364.865, 117.530],
+  ["M9", 364.865, 120.530],
+  ["M9", 364.865, 123.530],
+  ["M9", 364.865, 126.530],
+  ["M9", 464.865, 114.530],
+  ["M9", 464.865, 117.530],
+  ["M9", 464.865, 120.530],
+  ["M9", 464.865, 123.530],
+  ["M9", 464.865, 126.530],
+  ["M9", 214.865, 164.530],
+  ["M9", 214.865, 167.530],
+  ["M9", 214.865, 170.530],
+  ["M9", 214.865, 173.530],
+  ["M9", 214.865, 176.530],
+  ["M9", 314.865, 164.530],
+  ["M9", 314.865, 167.530],
+  ["M9", 314.865, 170.530],
+  ["M9", 314.865, 173.530],
+  ["M9", 314.865, 176.530],
+  ["M9", 414.865, 164.530],
+  ["M9", 414.865, 167.530],
+  ["M9", 414.865, 170.530],
+  ["M9", 414.865, 173.530],
+  ["M9", 414.865, 176.530],
+  ["M9", 164.865, 214.530],
+  ["M9", 164.865, 217.530],
+  ["M9", 164.865, 220.530],
+  ["M9", 164.865, 223.530],
+  ["M9", 164.865, 226.530],
+  ["M9", 264.865, 214.530],
+  ["M9", 264.865, 217.530],
+  ["M9", 264.865, 220.530],
+  ["M9", 264.865, 223.530],
+  ["M9", 264.865, 226.530],
+  ["M9", 364.865, 214.530],
+  ["M9", 364.865, 217.530],
+  ["M9", 364.865, 220.530],
+  ["M9", 364.865, 223.530],
+  ["M9", 364.865, 226.530],
+  ["M9", 464.865, 214.530],
+  ["M9", 464.865, 217.530],
+  ["M9", 464.865, 220.530],
+  ["M9", 464.865, 223.530],
+  ["M9", 464.865, 226.530],
+  ["M9", 14.865, 264.530],
+  ["M9", 14.865, 267.530],
+  ["M9", 14.865, 270.530],
+  ["M9", 14.865, 273.530],
+  ["M9", 114.865, 264.530],
+  ["M9", 114.865, 267.530],
+  ["M9", 114.865, 270.530],
+  ["M9", 114.865, 273.530],
+  ["M9", 214.865, 264.530],
+  ["M9", 214.865, 267.530],
+  ["M9", 214.865, 270.530],
+  ["M9", 214.865, 273.530],
+  ["M9", 314.865, 264.530],
+  ["M9", 314.865, 267.530],
+  ["M9", 314.865, 270.530],
+  ["M9", 314.865, 273.530],
+  ["M9", 414.865, 264.530],
+  ["M9", 414.865, 267.530],
+  ["M9", 414.865, 270.530],
+  ["M9", 414.865, 273.530],
 ]
