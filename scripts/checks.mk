@@ -35,6 +35,7 @@ slvt-share:
 # Reads both levels' sign-off netlists and parasitics. For a pre-route
 # estimate give FLAT_ESTIMATE=1 and the netlists, for example
 # FLAT_TOP_NETLIST=build/rob_top/synth.v FLAT_BANK_NETLIST=build/rob_bank/place.v.
+FLAT_LEVELS  := rob_bank rob_top flat
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS FF
 export FLAT_ESTIMATE FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_DIR FLAT_BANK_DIR
@@ -42,12 +43,14 @@ export FLAT_ESTIMATE FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_DIR FLAT_BANK_D
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@failed=0; \
-	for mode in $(FLAT_MODES); do \
-	    for corner in $(FLAT_CORNERS); do \
-	        log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(CHECKS_DIR)/flat \
-	            $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
-	        grep -E '^(PASS|FAIL)  flat_timing' $$log || echo "FAIL  flat_timing  $$mode $$corner: no result, see $$log"; \
+	for level in $(FLAT_LEVELS); do \
+	    for mode in $(FLAT_MODES); do \
+	        for corner in $(FLAT_CORNERS); do \
+	            log=$(CHECKS_DIR)/flat/$${level}_$${mode}_$$corner.log; \
+	            FLAT_LEVEL=$$level FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(CHECKS_DIR)/flat \
+	                $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	            grep -E '^(PASS|FAIL)  flat_timing' $$log || echo "FAIL  flat_timing  $$level $$mode $$corner: no result, see $$log"; \
+	        done; \
 	    done; \
 	done; \
 	test $$failed -eq 0
@@ -65,6 +68,7 @@ check-cases:
 	run scripts/xcheck $(CHECKS_DIR)/cases/xcheck --patch tests/cases/xcheck_host_line_valid.patch; \
 	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_chain_cut.v; \
 	run scripts/slvt_share tests/cases/slvt_heavy.v; \
+	run scripts/bump_sources.py --check tests/cases/bump_points_moved.toml signoff/rob_top.toml; \
 	run scripts/ir_instances tests/cases/ir_over/rob_top tests/cases/ir_over/rob_bank; \
 	run env FLAT_TOP_DIR=$(CHECKS_DIR)/cases/no_parasitics FLAT_ESTIMATE= \
 	    $(PNR_RUN) scripts/flat_timing.tcl; \

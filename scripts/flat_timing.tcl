@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------------------
-# flat_timing.tcl : rob_top timed flat with the four banks
+# flat_timing.tcl : timing, skew and latency of each level and flat
 # ----------------------------------------------------------------------------
 # Each session times one mode at one corner, as sign-off does, because
-# several corners in one session can mix their clock latencies.
+# several corners in one session can mix their clock latencies. FLAT_LEVEL
+# is flat (rob_top with the four bank netlists), rob_top (on the bank's
+# Liberty view) or rob_bank alone.
 
 source flow/lib/platform.tcl
 
@@ -14,13 +16,14 @@ proc setting {name default} {
 }
 
 proc verdict {status text} {
-    puts "$status  flat_timing  $::mode $::corner: $text"
+    puts "$status  flat_timing  $::level $::mode $::corner: $text"
     if {$status ne "PASS"} {
         exit 1
     }
     exit 0
 }
 
+set level    [setting FLAT_LEVEL flat]
 set mode     [setting FLAT_MODE func]
 set corner   [setting FLAT_CORNER SS]
 set top_dir  [setting FLAT_TOP_DIR build/signoff/rob_top]
@@ -32,8 +35,9 @@ set estimate [expr {[setting FLAT_ESTIMATE 0] eq "1"}]
 # estimate goes on without it, with ideal clocks and no wire load.
 set top_spef  $top_dir/parasitics/$corner.spef
 set bank_spef $bank_dir/parasitics/$corner.spef
+set needed [dict get {flat {top bank} rob_top {top} rob_bank {bank}} $level]
 set missing {}
-foreach spef [list $top_spef $bank_spef] {
+foreach spef [lmap part $needed { set ${part}_spef }] {
     if {![file exists $spef]} {
         lappend missing $spef
     }
@@ -45,18 +49,25 @@ if {[llength $missing] && !$estimate} {
 # ---- Netlists --------------------------------------------------------------
 set top_netlist  [setting FLAT_TOP_NETLIST  $top_dir/layout/final.v]
 set bank_netlist [setting FLAT_BANK_NETLIST $bank_dir/layout/final.v]
-foreach netlist [list $top_netlist $bank_netlist] {
+set bank_view    [setting FLAT_BANK_VIEW    build/rob_bank/views/rob_bank_$corner.lib]
+foreach part $needed {
+    set netlist [set ${part}_netlist]
     if {![file exists $netlist]} {
         verdict FAIL "no netlist $netlist"
     }
 }
 
-set stream [open $top_netlist]
-set matches [regexp -all -inline -line {^\s*rob_bank\s+(\S+)\s*\(} [read $stream]]
-close $stream
-set banks [lsort [lmap {line name} $matches { set name }]]
-if {[llength $banks] != 4} {
-    verdict FAIL "$top_netlist holds [llength $banks] rob_bank instances, not 4"
+if {"top" in $needed} {
+    set stream [open $top_netlist]
+    set matches [regexp -all -inline -line {^\s*rob_bank\s+(\S+)\s*\(} [read $stream]]
+    close $stream
+    set banks [lsort [lmap {line name} $matches { set name }]]
+    if {[llength $banks] != 4} {
+        verdict FAIL "$top_netlist holds [llength $banks] rob_bank instances, not 4"
+    }
+}
+if {$level eq "rob_top" && ![file exists $bank_view]} {
+    verdict FAIL "no partition view $bank_view"
 }
 
 # ---- Design ----------------------------------------------------------------
@@ -78,27 +89,52 @@ foreach library [liberty_files $corner] {
     }
     read_liberty $library
 }
-read_verilog $bank_netlist
-read_verilog $top_netlist
-link_design rob_top
+switch $level {
+    flat {
+        read_verilog $bank_netlist
+        read_verilog $top_netlist
+        link_design rob_top
+    }
+    rob_top {
+        read_liberty $bank_view
+        read_verilog $top_netlist
+        link_design rob_top
+    }
+    rob_bank {
+        read_verilog $bank_netlist
+        link_design rob_bank
+    }
+}
 
-if {$top_spef ni $missing} {
+if {"top" in $needed && $top_spef ni $missing} {
     read_spef $top_spef
 }
-if {$bank_spef ni $missing} {
-    foreach bank $banks {
-        read_spef -path $bank $bank_spef
+if {"bank" in $needed && $bank_spef ni $missing} {
+    if {$level eq "flat"} {
+        foreach bank $banks {
+            read_spef -path $bank $bank_spef
+        }
+    } else {
+        read_spef $bank_spef
     }
 }
 
 set ::clock_tree_built [expr {[llength $missing] == 0}]
-read_sdc constraints/rob_top_$mode.sdc
+set design [expr {$level eq "rob_bank" ? "rob_bank" : "rob_top"}]
+read_sdc constraints/${design}_$mode.sdc
 
 # ---- Slack -----------------------------------------------------------------
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold_wns  [sta::worst_slack -min]
 set hold_tns  [sta::total_negative_slack -min]
+
+# ---- Clock tree ------------------------------------------------------------
+# Insertion delay is the earliest and latest arrival at the register clock
+# pins, and skew the largest between registers that a path joins.
+report_clock_latency -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
 
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
