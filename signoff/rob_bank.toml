@@ -42,6 +42,39 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.v"]
 
+# Directed runs beyond the bench's twelve: every tag, every line slot, the
+# tag context write buffer at its depth, slot and tag races, and MBIST on
+# faulty SRAM cells
+[[extra_bench]]
+top = "rob_tb"
+files = [
+  "rtl/rob_reset_sync.sv",
+  "rtl/rob_sram_256x34.sv",
+  "rtl/rob_link_rx.sv",
+  "rtl/rob_xbar.sv",
+  "rtl/rob_alloc.sv",
+  "rtl/rob_tagctx.sv",
+  "rtl/rob_order.sv",
+  "rtl/rob_host_out.sv",
+  "rtl/rob_regs.sv",
+  "rtl/rob_top.sv",
+  "tb/rob_model.sv",
+  "tb/rob_tb.sv",
+]
+plusargs = [
+  "+test=tags",
+  "+test=slots",
+  "+test=wbuf",
+  "+test=slot_order",
+  "+test=early_beat",
+  "+test=late_duplicate",
+  "+test=buffer_hit",
+  "+test=mbist_fault +sram_fault=256x64,stuck0,200,63",
+  "+test=mbist_fault +sram_fault=256x34,stuck0,77,12",
+  "+test=mbist_fault +sram_fault=256x128,couple,140,100",
+  "+test=mbist_fault +sram_fault=256x128,stuck1,5,127",
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -38,6 +38,26 @@ lef = "$partition_views/rob_bank.lef"
 gds = "build/rob_bank/final.gds"
 lib = { slow = "$partition_views/rob_bank_SS.lib", typical = "$partition_views/rob_bank_TT.lib", fast = "$partition_views/rob_bank_FF.lib" }
 
+# Directed runs beyond the bench's twelve: every tag, every line slot, the
+# tag context write buffer at its depth, slot and tag races, and MBIST on
+# faulty SRAM cells
+[[extra_bench]]
+top = "rob_tb"
+files = ["tb/rob_model.sv", "tb/rob_tb.sv"]
+plusargs = [
+  "+test=tags",
+  "+test=slots",
+  "+test=wbuf",
+  "+test=slot_order",
+  "+test=early_beat",
+  "+test=late_duplicate",
+  "+test=buffer_hit",
+  "+test=mbist_fault +sram_fault=256x64,stuck0,200,63",
+  "+test=mbist_fault +sram_fault=256x34,stuck0,77,12",
+  "+test=mbist_fault +sram_fault=256x128,couple,140,100",
+  "+test=mbist_fault +sram_fault=256x128,stuck1,5,127",
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -36,6 +36,7 @@ package rob_model_pkg;
     bit     sent [NUM_TAGS];
     line_t  line [NUM_TAGS];
     longint sent_edge [NUM_TAGS];
+    longint delivered_edge [NUM_TAGS];
     int     strict_queue [MAX_DOMAINS][$];
     bit     domain_failed [MAX_DOMAINS];
 
@@ -196,6 +197,7 @@ package rob_model_pkg;
       outstanding_count--;
       bank_outstanding[tag / 256]--;
       delivered_count++;
+      delivered_edge[tag] = edge_number;
       last_latency = edge_number - sent_edge[tag];
     endfunction
 

@@ -30,6 +30,7 @@ module rob_tb;
   localparam int STATUS_IDLE         = 0;
   localparam int STATUS_FATAL        = 1;
   localparam int STATUS_BIST_BUSY    = 2;
+  localparam int STATUS_BIST_FAIL    = 4;
   localparam int STATUS_INJECT_ARMED = 6;
 
   localparam logic [31:0] INJECT_FIELDS = 32'h00FF_FF7F;
@@ -45,6 +46,7 @@ module rob_tb;
   localparam int READY_PERCENT   = 0;
   localparam int READY_ALTERNATE = 1;
   localparam int READY_BURSTS    = 2;
+  localparam int READY_COUNTED   = 3;
 
   // AHB-Lite transfer kinds
   localparam int AHB_OURS  = 0;
@@ -227,6 +229,7 @@ module rob_tb;
     logic [6:0]   length;
     int           owner;
     longint       not_before;
+    int           pause;
   } beat_t;
 
   beat_t  link_queue [4][$];
@@ -285,9 +288,34 @@ module rob_tb;
   int     gen_poison_percent;
   bit     gen_shuffle;
   int     gen_gap;
+  int     gen_malformed_percent;
+  int     gen_completions;
+  int     gen_split_percent;
+  int     malformed_sent;
   int     pool [4][$];
   int     link_group [4];
   longint link_next_edge [4];
+
+  // Issue fields chosen by the offered tag: strict in turn over a few
+  // domains for one bank, relaxed elsewhere
+  int     policy_bank;
+  bit     policy_all_strict;
+  int     policy_domains;
+  int     policy_domain_base;
+  int     policy_strict_count;
+
+  // Host line ready for a counted number of lines from a given edge
+  int     pop_budget;
+  longint pop_from_edge;
+
+  // Faulty SRAM cells of the run (+sram_fault) and the MBIST result expected
+  string       fault_view;
+  string       fault_kind;
+  int          fault_address;
+  int          fault_bit;
+  bit          fault_silent;
+  logic [31:0] fault_result;
+  logic [31:0] bist_result_expected;
 
   // ==========================================================================
   // Reporting
@@ -342,6 +370,10 @@ module rob_tb;
     line_waiting     = 1'b0;
     gen_issue        = 1'b0;
     gen_complete     = 1'b0;
+    policy_bank      = -1;
+    policy_all_strict = 1'b0;
+    pop_budget       = 0;
+    bist_result_expected = 32'h0;
     model.clear();
   endfunction
 
@@ -360,6 +392,10 @@ module rob_tb;
     gen_poison_percent  = 2;
     gen_shuffle         = 1'b1;
     gen_gap             = 0;
+    gen_malformed_percent = 0;
+    gen_split_percent   = 0;
+    policy_bank         = -1;
+    policy_all_strict   = 1'b0;
     ready_mode          = READY_PERCENT;
     ready_percent       = 100;
     ready_burst_left    = 0;
@@ -411,6 +447,7 @@ module rob_tb;
       item.length     = (beat == 0) ? length : 7'($urandom_range(127, 0));
       item.owner      = (index == 3) ? tag : -1;
       item.not_before = (index == 0) ? not_before : 0;
+      item.pause      = 0;
       link_queue[link].push_back(item);
     end
   endfunction
@@ -426,6 +463,7 @@ module rob_tb;
       item.length     = 7'($urandom_range(64, 0));
       item.owner      = (index == 3) ? owner : -1;
       item.not_before = 0;
+      item.pause      = 0;
       link_queue[link].push_back(item);
     end
   endfunction
@@ -441,6 +479,7 @@ module rob_tb;
       item.length     = 7'($urandom_range(64, 0));
       item.owner      = -1;
       item.not_before = 0;
+      item.pause      = 0;
       link_queue[link].push_back(item);
     end
   endfunction
@@ -453,6 +492,45 @@ module rob_tb;
       beats[index] = index;
     end
     queue_raw(link, tags, beats, -1);
+  endfunction
+
+  // Malformed group for an issued tag: a repeated beat index, or a later beat
+  // that carries another tag. The line is flagged, its data and length are
+  // free, and its poison is that of the four beats.
+  function automatic void queue_malformed(int link, int tag, bit other_tag);
+    int         order [4];
+    int         odd;
+    logic [3:0] poison;
+
+    shuffle_order(order, 1'b1);
+    odd = $urandom_range(3, 1);
+    for (int index = 0; index < 4; index++)
+      poison[index] = ($urandom_range(7, 0) == 0);
+    if (!other_tag)
+      order[odd] = order[$urandom_range(odd - 1, 0)];
+    model.expect_line(tag, 512'h0, |poison, 7'd0, 2'(link));
+    model.expect_fault(tag, |poison, 4'h0, 1'b0);
+    for (int index = 0; index < 4; index++) begin
+      beat_t item;
+      item.data       = random_beat();
+      item.tag        = 10'(tag);
+      item.beat       = 2'(order[index]);
+      item.poison     = poison[index];
+      item.length     = 7'($urandom_range(127, 0));
+      item.owner      = (index == 3) ? tag : -1;
+      item.not_before = 0;
+      item.pause      = 0;
+      if (other_tag && index == odd)
+        item.tag = 10'((tag + $urandom_range(NUM_TAGS - 1, 1)) % NUM_TAGS);
+      link_queue[link].push_back(item);
+    end
+    malformed_sent++;
+  endfunction
+
+  // Pause the group last queued on the link before one of its later beats,
+  // counted from the handshake of the beat ahead of it
+  function automatic void split_last_group(int link, int gap, int position);
+    link_queue[link][link_queue[link].size() - 4 + position].pause = gap;
   endfunction
 
   // ==========================================================================
@@ -514,7 +592,13 @@ module rob_tb;
         pool[bank].delete(index);
         for (int beat = 0; beat < 4; beat++)
           poison[beat] = ($urandom_range(99, 0) < gen_poison_percent);
-        queue_completion(link, tag, poison, gen_shuffle, 0);
+        if ($urandom_range(99, 0) < gen_malformed_percent)
+          queue_malformed(link, tag, 1'($urandom()));
+        else
+          queue_completion(link, tag, poison, gen_shuffle, 0);
+        if ($urandom_range(99, 0) < gen_split_percent)
+          split_last_group(link, $urandom_range(8, 1), $urandom_range(3, 1));
+        gen_completions++;
         link_group[link]++;
         link_next_edge[link] = edge_number + 4 + gen_gap;
       end
@@ -557,6 +641,11 @@ module rob_tb;
     if (!issue_presenting && issue_queue.size() > 0
         && issue_queue[0].not_before <= edge_number + 1)
       issue_presenting = 1'b1;
+    if (issue_presenting && policy_bank >= 0 && issue_queue[0].pooled
+        && host_issue_ready === 1'b1) begin
+      issue_queue[0].relaxed = !policy_all_strict && (int'(host_issue_tag) / 256 != policy_bank);
+      issue_queue[0].domain  = 6'(policy_domain_base + policy_strict_count % policy_domains);
+    end
     if (issue_presenting) begin
       host_issue_valid   = 1'b1;
       host_issue_host_id = issue_queue[0].host_id;
@@ -572,6 +661,7 @@ module rob_tb;
     // Host line ready
     case (ready_mode)
       READY_ALTERNATE: host_line_ready = edge_number[0];
+      READY_COUNTED:   host_line_ready = (pop_budget > 0 && edge_number + 1 >= pop_from_edge);
       READY_BURSTS: begin
         if (ready_burst_left == 0) begin
           host_line_ready  = !host_line_ready;
@@ -657,6 +747,10 @@ module rob_tb;
         beat_t item;
         item = link_queue[link].pop_front();
         link_presenting[link] = 1'b0;
+        if (link_queue[link].size() > 0 && link_queue[link][0].pause > 0) begin
+          link_queue[link][0].not_before = edge_number + 1 + link_queue[link][0].pause;
+          link_queue[link][0].pause      = 0;
+        end
         link_credits[link]--;
         link_unreturned[link].push_back(edge_number + 1);
         progress_edge = edge_number;
@@ -716,6 +810,8 @@ module rob_tb;
 
     model.issue(edge_number + 1, tag, issue_queue[0].host_id, issue_queue[0].domain,
                 issue_queue[0].relaxed);
+    if (policy_bank >= 0 && issue_queue[0].pooled && !issue_queue[0].relaxed)
+      policy_strict_count++;
     if (issue_queue[0].pooled)
       pool[bank].push_back(tag);
     else
@@ -740,6 +836,8 @@ module rob_tb;
                       host_line_domain, host_line_poison, host_line_error, host_line_length);
         line_waiting  = 1'b0;
         progress_edge = edge_number;
+        if (pop_budget > 0)
+          pop_budget--;
         if (edge_number + 1 >= window_start && edge_number + 1 < window_end)
           window_lines++;
       end else begin
@@ -1099,6 +1197,9 @@ module rob_tb;
     read_status(value);
     if (value[STATUS_IDLE] !== 1'b1)
       fail($sformatf("%s: STATUS %h not idle", what, value));
+    if (value[STATUS_BIST_FAIL] !== |bist_result_expected)
+      fail($sformatf("%s: STATUS %h, bist_fail expected %b", what, value, |bist_result_expected));
+    expect_register(REG_BIST_RESULT, bist_result_expected, 32'hFFFF_FFFF, what);
     if (counters_zero) begin
       if (value[STATUS_FATAL] !== 1'b0)
         fail($sformatf("%s: STATUS %h fatal", what, value));
@@ -2260,6 +2361,715 @@ module rob_tb;
   endtask
 
   // ==========================================================================
+  // Test: MBIST on faulty SRAM cells
+  // ==========================================================================
+
+  // +sram_fault=VIEW,KIND,ADDRESS,BIT, as the SRAM models take it. Every SRAM
+  // of the view holds the faulty cell, so each of them must be reported.
+  function automatic void read_fault();
+    string text;
+    string field [4];
+    int    count;
+    int    start;
+
+    fault_view   = "";
+    fault_kind   = "";
+    fault_result = 32'h0;
+    fault_silent = 1'b0;
+    if (!$value$plusargs("sram_fault=%s", text))
+      return;
+
+    count = 0;
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text.getc(index) == ",") begin
+        if (count < 4)
+          field[count] = text.substr(start, index - 1);
+        count++;
+        start = index + 1;
+      end
+    end
+    if (count != 4) begin
+      fail($sformatf("+sram_fault=%s: expected VIEW,KIND,ADDRESS,BIT", text));
+      return;
+    end
+    fault_view    = field[0];
+    fault_kind    = field[1];
+    fault_address = field[2].atoi();
+    fault_bit     = field[3].atoi();
+    if (fault_kind != "stuck0" && fault_kind != "stuck1" && fault_kind != "couple")
+      fail($sformatf("+sram_fault=%s: unknown kind %s", text, fault_kind));
+
+    // BIST_RESULT: bank k SRAM m at bit 5k+m, tag context SRAM j at bit 20+j
+    case (fault_view)
+      "256x128": fault_result = 32'h0007_BDEF;
+      "256x64":  fault_result = 32'h0008_4210;
+      "256x34":  fault_result = 32'h00F0_0000;
+      default:   fail($sformatf("+sram_fault=%s: unknown view %s", text, fault_view));
+    endcase
+
+    // Check word bits 47 to 63 are written as zero, so a cell stuck at 0
+    // there never changes a line
+    fault_silent = (fault_view == "256x64" && fault_kind == "stuck0" && fault_bit >= 47);
+  endfunction
+
+  task automatic test_mbist_fault();
+    logic [31:0] status;
+    longint      cycles;
+
+    generator_defaults();
+    if (fault_view == "") begin
+      fail("test mbist_fault needs +sram_fault=VIEW,KIND,ADDRESS,BIT");
+      return;
+    end
+    $display("mbist_fault: %s cell %0d of word %0d in every %s SRAM",
+             fault_kind, fault_bit, fault_address, fault_view);
+
+    // Every SRAM of the view fails and no other, in a second test as well
+    for (int run = 0; run < 2; run++) begin
+      bist_run(0, status, cycles);
+      $display("mbist_fault: test %0d finished after %0d cycles", run, cycles);
+      if (cycles > 3000)
+        fail($sformatf("MBIST took %0d cycles", cycles));
+      // bist_done and bist_fail
+      if ((status & 32'h7C) !== 32'h18)
+        fail($sformatf("MBIST on faulty cells: STATUS %h", status));
+      expect_register(REG_BIST_RESULT, fault_result, 32'hFFFF_FFFF, "MBIST on faulty cells");
+      bist_result_expected = fault_result;
+    end
+
+    // A cell that no line uses leaves the function intact, and the result
+    // holds through traffic
+    if (fault_silent) begin
+      gen_issue       = 1'b1;
+      gen_complete    = 1'b1;
+      gen_issue_limit = 600;
+      gen_bank_mode   = BANKS_RANDOM;
+      wait_issued(600, 2000);
+      drain_pools("traffic over faulty cells");
+      check_quiet("traffic over faulty cells", 1'b1);
+    end
+
+    // Reset clears the result
+    assert_reset(4);
+    release_reset();
+    wait_open();
+    expect_register(REG_STATUS, 32'h1, 32'h7F, "after reset");
+    expect_register(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "after reset");
+    check_quiet("mbist_fault", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: every tag
+  // ==========================================================================
+
+  // Every tag issued through the generator, into the pools
+  task automatic issue_every_tag(int relaxed_percent, string what);
+    generator_defaults();
+    gen_relaxed_percent = relaxed_percent;
+    gen_domains_in_turn = 1'b1;
+    gen_max_outstanding = 2 * NUM_TAGS;
+    gen_issue_limit     = NUM_TAGS;
+    gen_issue           = 1'b1;
+    wait_issued(NUM_TAGS, 4000);
+    gen_issue = 1'b0;
+    step(10);
+    if (model.outstanding_count != NUM_TAGS)
+      fail($sformatf("%s: %0d tags outstanding, expected %0d", what, model.outstanding_count, NUM_TAGS));
+  endtask
+
+  function automatic void shuffle_tags(ref int tags [$]);
+    for (int index = tags.size() - 1; index > 0; index--) begin
+      int other;
+      int swap;
+      other        = $urandom_range(index, 0);
+      swap         = tags[index];
+      tags[index]  = tags[other];
+      tags[other]  = swap;
+    end
+  endfunction
+
+  // One line at a time in the bank of the link, so that each tag is once the
+  // only relaxed candidate of its bank. A second completion for the tag
+  // follows once its line is delivered, and must be discarded as spurious.
+  task automatic lone_line_sweep(int link);
+    int tags [$];
+    tags = pool[link];
+    pool[link].delete();
+    shuffle_tags(tags);
+    foreach (tags[index]) begin
+      queue_completion(link, tags[index], 4'b0000, 1'b1, 0);
+      wait_delivered(tags[index], 400);
+      queue_spurious(link, tags[index]);
+    end
+    while (link_queue[link].size() > 0)
+      next_cycle();
+  endtask
+
+  task automatic wait_links_empty(int timeout, string what);
+    int waited;
+    waited = 0;
+    while (link_queue[0].size() > 0 || link_queue[1].size() > 0
+           || link_queue[2].size() > 0 || link_queue[3].size() > 0) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: beats still queued after %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Two lines queued at the host port, the first on links 2 * lane and the
+  // second on link 2 * lane + 1, four edges later
+  task automatic start_pair(int first, int second, int lane, longint start_edge);
+    queue_completion(2 * lane, first, 4'b0000, 1'b1, start_edge);
+    queue_completion(2 * lane + 1, second, 4'b0000, 1'b1, start_edge + 4);
+  endtask
+
+  task automatic issue_relaxed_requests(int count, int timeout, string what);
+    int waited;
+    issued_tags.delete();
+    for (int request = 0; request < count; request++) begin
+      issue_t item;
+      item.host_id    = 16'($urandom());
+      item.domain     = 6'($urandom());
+      item.relaxed    = 1'b1;
+      item.pooled     = 1'b0;
+      item.not_before = 0;
+      issue_queue.push_back(item);
+    end
+    waited = 0;
+    while (issued_tags.size() < count) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: %0d of %0d requests taken in %0d cycles", what, issued_tags.size(),
+                       count, timeout));
+        finish_bench();
+      end
+    end
+    issued_tags.delete();
+  endtask
+
+  task automatic test_tags();
+    int     spurious;
+    int     pairs [$][2];
+    int     skipped;
+    longint next_start;
+
+    ahb_write(REG_CLEAR, 32'hFF);
+    spurious = 0;
+
+    // Relaxed sweep, one lone line per bank at a time
+    issue_every_tag(100, "relaxed sweep");
+    fork
+      lone_line_sweep(0);
+      lone_line_sweep(1);
+      lone_line_sweep(2);
+      lone_line_sweep(3);
+    join
+    spurious += NUM_TAGS;
+    step(40);
+    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "second completions after delivery");
+    check_quiet("relaxed sweep", 1'b0);
+
+    // Strict sweep: each bank completes its newest line first, so every line
+    // waits for its domain head. Then a second completion for every tag.
+    issue_every_tag(0, "strict sweep");
+    for (int bank = 0; bank < 4; bank++)
+      pool[bank].reverse();
+    gen_bank_mode   = BANKS_FIXED;
+    gen_pick_window = 1;
+    gen_complete    = 1'b1;
+    wait_until_drained(30000, "strict sweep");
+    gen_complete = 1'b0;
+    for (int tag = 0; tag < NUM_TAGS; tag++)
+      queue_spurious(tag / 256, tag);
+    wait_links_empty(4000, "second completions of the strict sweep");
+    spurious += NUM_TAGS;
+    step(40);
+    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "strict sweep");
+    check_quiet("strict sweep", 1'b0);
+
+    // Free vector neighbours. With no other tag free, the lines of two tags
+    // that differ in one bit leave on consecutive edges, so that the first is
+    // offered while the second becomes free. Both must be offered again.
+    issue_every_tag(100, "neighbour pairs");
+    for (int bank = 0; bank < 4; bank++)
+      pool[bank].delete();
+    // Both orders, one after the other, so that the pairs in flight together
+    // never share a tag
+    for (int order = 0; order < 2; order++) begin
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        for (int low = 0; low < NUM_TAGS; low++) begin
+          if (low[bit_index] == 1'b0) begin
+            if (order == 0)
+              pairs.push_back('{low | (1 << bit_index), low});
+            else
+              pairs.push_back('{low, low | (1 << bit_index)});
+          end
+        end
+      end
+    end
+    ready_mode = READY_COUNTED;
+    pop_budget = 0;
+    skipped    = 0;
+    start_pair(pairs[0][0], pairs[0][1], 0, edge_number + 2);
+    start_pair(pairs[1][0], pairs[1][1], 1, edge_number + 10);
+    next_start = edge_number + 18;
+    for (int index = 0; index < pairs.size(); index++) begin
+      int first;
+      int second;
+      first  = pairs[index][0];
+      second = pairs[index][1];
+      wait_sent(second, 200);
+      while (edge_number < model.sent_edge[second] + 12)
+        next_cycle();
+      pop_budget    = 2;
+      pop_from_edge = 0;
+      wait_delivered(second, 100);
+      if (model.outstanding[first] || model.delivered_edge[second] != model.delivered_edge[first] + 1)
+        skipped++;
+      if (index + 2 < pairs.size()) begin
+        if (next_start < edge_number + 1)
+          next_start = edge_number + 1;
+        start_pair(pairs[index + 2][0], pairs[index + 2][1], index % 2, next_start);
+        next_start += 8;
+      end
+      issue_relaxed_requests(2, 100, $sformatf("tags %0d and %0d freed on consecutive edges",
+                                               first, second));
+    end
+    $display("tags: %0d neighbour pairs, %0d not on consecutive edges", pairs.size(), skipped);
+    if (skipped * 20 > pairs.size())
+      fail($sformatf("only %0d of %0d neighbour pairs left on consecutive edges",
+                     pairs.size() - skipped, pairs.size()));
+
+    // Complete whatever is outstanding
+    ready_mode    = READY_PERCENT;
+    ready_percent = 100;
+    for (int tag = 0; tag < NUM_TAGS; tag++)
+      if (model.outstanding[tag])
+        pool[tag / 256].push_back(tag);
+    drain_pools("neighbour pairs drain");
+    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "after the neighbour pairs");
+    ahb_write(REG_CLEAR, 32'h04);
+    check_quiet("tags", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: malformed lines in every line slot
+  // ==========================================================================
+
+  task automatic expect_error_counters(int spurious, int duplicates, int malformed, string what);
+    expect_register(REG_ERR_CORRECTED, 32'd0, 32'hFFFF_FFFF, what);
+    expect_register(REG_ERR_UNCORRECTED, 32'd0, 32'hFFFF_FFFF, what);
+    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, what);
+    expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF, what);
+    expect_register(REG_ERR_MALFORMED, 32'(malformed), 32'hFFFF_FFFF, what);
+    expect_register(REG_ERR_PARITY, 32'd0, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic test_slots();
+    bit kinds [6] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0};
+
+    ahb_write(REG_CLEAR, 32'hFF);
+    malformed_sent = 0;
+
+    // Back-to-back groups of one link fill its two slots of a bank in turn,
+    // so each slot takes malformed and clean lines
+    issue_every_tag(50, "slots");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int link = 0; link < 4; link++) begin
+        for (int group = 0; group < 6; group++) begin
+          int tag;
+          tag = pool[bank].pop_front();
+          if (kinds[(group + link) % 6])
+            queue_malformed(link, tag, 1'($urandom()));
+          else
+            queue_completion(link, tag, 4'b0000, 1'b1, 0);
+        end
+        wait_links_empty(400, $sformatf("slots of link %0d in bank %0d", link, bank));
+      end
+    end
+
+    // Each link stops halfway through a clean line while the next link sends
+    // a malformed group to the same bank
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int link = 0; link < 4; link++) begin
+        int other;
+        other = (link + 1) % 4;
+        queue_completion(link, pool[bank].pop_front(), 4'b0000, 1'b1, 0);
+        split_last_group(link, 14, 2);
+        queue_malformed(other, pool[bank].pop_front(), 1'(bank % 2));
+        link_queue[other][link_queue[other].size() - 4].not_before = edge_number + 5;
+        wait_links_empty(400, $sformatf("interleave of link %0d in bank %0d", link, bank));
+        step(8);
+      end
+    end
+
+    // Four links into one bank at a time, malformed lines among clean ones,
+    // groups paused halfway so that other links' beats reach the bank while
+    // a slot holds part of a line, and the host port stalling
+    gen_bank_mode         = BANKS_SINGLE;
+    gen_pick_window       = 8;
+    gen_malformed_percent = 30;
+    gen_split_percent     = 40;
+    ready_percent         = 60;
+    gen_complete          = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      gen_single_bank = round % 4;
+      step(150);
+    end
+    gen_malformed_percent = 0;
+    gen_split_percent     = 0;
+    ready_percent         = 100;
+    drain_pools("slots drain");
+    $display("slots: %0d malformed lines", malformed_sent);
+    check_quiet("slots", 1'b0);
+    expect_error_counters(0, 0, malformed_sent, "malformed lines");
+    ahb_write(REG_CLEAR, 32'hFF);
+  endtask
+
+  // ==========================================================================
+  // Test: tag context write buffer filled to its depth
+  // ==========================================================================
+
+  // Banks 1 to 3 are full of relaxed tags that wait, and bank 0 holds strict
+  // tags in all sixteen domains. Each round first frees a few tags of bank 1,
+  // then writes a run of bank 0 lines while the host port is held. Once the
+  // port opens, bank 0 is read in every cycle, and strict issues alternate
+  // between the tags freed in banks 0 and 1, one per cycle, each to the next
+  // domain. Every tag context write is then the entry of an old tail of bank
+  // 0, which waits behind the reads.
+  task automatic test_wbuf();
+    fill_for_bank(0, 16, "wbuf");
+    gen_issue           = 1'b0;
+    gen_issue_limit     = -1;
+    gen_max_outstanding = NUM_TAGS;
+    gen_bank_mode       = BANKS_SINGLE;
+    gen_pick_window     = 1;
+    for (int round = 0; round < 16; round++) begin
+      int lines;
+      int freed [$];
+
+      // Relaxed tags of bank 1 leave and come free
+      ready_percent = 100;
+      freed.delete();
+      for (int index = 0; index < 8; index++) begin
+        freed.push_back(pool[1].pop_front());
+        queue_completion(index % 4, freed[index], 4'b0000, 1'b1, 0);
+      end
+      foreach (freed[index])
+        wait_delivered(freed[index], 400);
+
+      // A run of bank 0 lines written while the host port is held
+      ready_percent   = 0;
+      gen_single_bank = 0;
+      lines           = gen_completions + $urandom_range(64, 40);
+      gen_complete    = 1'b1;
+      while (gen_completions < lines && pool[0].size() > 0)
+        next_cycle();
+      gen_complete = 1'b0;
+      wait_links_empty(400, $sformatf("wbuf round %0d", round));
+      step(16);
+
+      // Reads of bank 0 in every cycle, strict issues as the tags come free
+      ready_percent     = 100;
+      policy_all_strict = 1'b1;
+      step($urandom_range(3, 0));
+      gen_issue = 1'b1;
+      step(100);
+      gen_issue         = 1'b0;
+      policy_all_strict = 1'b0;
+    end
+
+    policy_bank = -1;
+    drain_pools("wbuf drain");
+    check_quiet("wbuf", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Model findings: directed tests T1, T2, T3 and T6
+  // ==========================================================================
+
+  // Relaxed fillers until the tag offered is in the bank; the fillers go to the pools
+  task automatic offered_in_bank(int bank, output int tag);
+    int filler;
+    int waited;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      waited = 0;
+      while (host_issue_ready !== 1'b1) begin
+        next_cycle();
+        waited++;
+        if (waited > 200) begin
+          fail("no tag offered in 200 cycles");
+          finish_bench();
+        end
+      end
+      if (int'(host_issue_tag) / 256 == bank) begin
+        tag = int'(host_issue_tag);
+        return;
+      end
+      issue_one(6'($urandom()), 1'b1, 0, filler);
+      pool[filler / 256].push_back(filler);
+    end
+    fail($sformatf("no tag of bank %0d offered in 16 issues", bank));
+    finish_bench();
+  endtask
+
+  // Other banks full of relaxed tags that wait, and the bank strict in turn
+  // over the first domains, in issue order in its pool. The issue policy
+  // stays on.
+  task automatic fill_for_bank(int bank, int domains, string what);
+    generator_defaults();
+    policy_bank         = bank;
+    policy_domains      = domains;
+    policy_domain_base  = 0;
+    policy_strict_count = 0;
+    gen_max_outstanding = 2 * NUM_TAGS;
+    gen_issue_limit     = NUM_TAGS;
+    gen_issue           = 1'b1;
+    wait_issued(NUM_TAGS, 4000);
+    gen_issue = 1'b0;
+    step(10);
+    if (model.outstanding_count != NUM_TAGS)
+      fail($sformatf("%s: %0d tags outstanding, expected %0d", what, model.outstanding_count, NUM_TAGS));
+  endtask
+
+  // T1: lines of every link wait in their slots of one bank while the bank
+  // is read in every cycle, and each write then returns a slot credit while
+  // other lines of the same link still wait. Every line must leave once with
+  // its own data. Relaxed lines read a bank only every other cycle, which
+  // leaves each line a write cycle, so the reads come from strict lines of
+  // four domains. Holding the host port lets written lines pile up, and
+  // opening it reads them back to back. Groups paused halfway, a link
+  // stalled for a while in each round and a bursty host port vary the order
+  // in which the slots fill and are written.
+  task automatic test_slot_order();
+    for (int bank = 0; bank < 4; bank++) begin
+      fill_for_bank(bank, 4, "slot_order");
+      policy_bank     = -1;
+      gen_bank_mode   = BANKS_SINGLE;
+      gen_single_bank = bank;
+      gen_pick_window   = 1;
+      gen_split_percent = 30;
+      gen_complete      = 1'b1;
+      for (int round = 0; round < 8; round++) begin
+        int stalled;
+        stalled       = $urandom_range(3, 0);
+        ready_mode    = READY_PERCENT;
+        ready_percent = 0;
+        link_pause[stalled] = 1'b1;
+        step($urandom_range(60, 10));
+        link_pause[stalled] = 1'b0;
+        step(200);
+        ready_mode    = (round % 2) ? READY_BURSTS : READY_PERCENT;
+        ready_percent = 100;
+        step(100);
+      end
+      ready_mode    = READY_PERCENT;
+      ready_percent = 100;
+      gen_complete  = 1'b0;
+      drain_pools($sformatf("slot_order bank %0d drain", bank));
+    end
+    check_quiet("slot_order", 1'b1);
+  endtask
+
+  // T2: beat 0 of a completion reaches the bank while its tag is free, the
+  // tag is then issued and beats 1 to 3 follow. The group is discarded as
+  // spurious, and the real completion that follows is delivered.
+  task automatic test_early_beat();
+    int spurious;
+
+    generator_defaults();
+    spurious = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      int bank;
+      int link;
+      int tag;
+      int issued;
+
+      bank = trial % 4;
+      link = (trial / 4) % 4;
+      offered_in_bank(bank, tag);
+      queue_beats(link, tag, 0, 1);
+      wait_links_empty(100, "early beat");
+      step(4 + trial % 4);
+      issue_one(6'($urandom()), 1'(trial % 2), 0, issued);
+      if (issued != tag)
+        $display("note: early_beat trial %0d: tag %0d offered, %0d issued", trial, tag, issued);
+      queue_beats(link, tag, 1, 3);
+      spurious++;
+      wait_links_empty(100, "early beat");
+      step(30);
+      expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF,
+                      $sformatf("completion begun before the issue of tag %0d", tag));
+      queue_completion((link + 1) % 4, issued, 4'b0000, 1'b1, 0);
+      wait_delivered(issued, 300);
+    end
+    drain_pools("early_beat drain");
+    check_quiet("early_beat", 1'b0);
+    expect_error_counters(spurious, 0, 0, "early_beat");
+    ahb_write(REG_CLEAR, 32'hFF);
+  endtask
+
+  // T3: a second completion for a written tag is still in its slot when the
+  // tag is retired, and its last beat waits behind reads of the bank in every
+  // cycle until the tag is delivered and issued again. It is discarded, and
+  // the new request gets its own data. The retire cannot be seen at the
+  // ports, so the discard may count as duplicate or as spurious, but exactly
+  // one of the two counters advances.
+  task automatic test_late_duplicate();
+    int          duplicates;
+    int          spurious;
+    logic [31:0] value;
+
+    duplicates = 0;
+    spurious   = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      int bank;
+      int link;
+      int tag;
+      int issued;
+      int lines;
+      int fillers;
+      int filler;
+
+      bank = trial;
+      link = (trial + 1) % 4;
+      fill_for_bank(bank, 4, "late_duplicate");
+      policy_bank = -1;
+
+      // A run of 48 lines of the bank written while the host port is held.
+      // Five of them fill the output queue, and the tag is granted later.
+      ready_percent   = 0;
+      tag             = pool[bank][10];
+      gen_bank_mode   = BANKS_SINGLE;
+      gen_single_bank = bank;
+      gen_pick_window = 1;
+      lines           = gen_completions + 48;
+      gen_complete    = 1'b1;
+      while (gen_completions < lines)
+        next_cycle();
+      gen_complete = 1'b0;
+      wait_links_empty(400, "late_duplicate run");
+      step(20);
+
+      // Second completion begun before the retire
+      queue_beats(link, tag, 0, 3);
+      wait_links_empty(100, "late_duplicate first beats");
+      step(4);
+      ready_percent = 100;
+      queue_beats(link, tag, 3, 1);
+      wait_delivered(tag, 200);
+
+      // Strict fillers in domains of their own take the tags freed before it,
+      // until the tag is offered again
+      fillers = 0;
+      issued  = -1;
+      while (issued < 0) begin
+        int waited;
+        waited = 0;
+        while (host_issue_ready !== 1'b1) begin
+          next_cycle();
+          waited++;
+          if (waited > 400) begin
+            fail("late_duplicate: no tag offered");
+            finish_bench();
+          end
+        end
+        if (int'(host_issue_tag) == tag) begin
+          issue_one(6'd15, 1'b0, 0, issued);
+        end else if (fillers < 11) begin
+          issue_one(6'(4 + fillers), 1'b0, 0, filler);
+          pool[filler / 256].push_back(filler);
+          fillers++;
+        end else begin
+          issue_one(6'($urandom()), 1'b1, 0, filler);
+          pool[filler / 256].push_back(filler);
+        end
+      end
+      if (issued != tag)
+        fail($sformatf("late_duplicate: tag %0d offered, %0d issued", tag, issued));
+
+      step(120);
+      ahb_read(REG_ERR_DUPLICATE, value);
+      $display("late_duplicate: tag %0d delivered at edge %0d, issued again at edge %0d, discard counted %s",
+               tag, model.delivered_edge[tag], issue_edge_last,
+               (value == 32'(duplicates + 1)) ? "duplicate" : "spurious");
+      if (value == 32'(duplicates + 1))
+        duplicates++;
+      else
+        spurious++;
+      expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF,
+                      $sformatf("second completion of tag %0d held in its slot", tag));
+      expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF,
+                      $sformatf("second completion of tag %0d held in its slot", tag));
+      queue_completion((link + 1) % 4, issued, 4'b0000, 1'b1, 0);
+      drain_pools($sformatf("late_duplicate trial %0d drain", trial));
+    end
+    check_quiet("late_duplicate", 1'b0);
+    expect_error_counters(spurious, duplicates, 0, "late_duplicate");
+    ahb_write(REG_CLEAR, 32'hFF);
+  endtask
+
+  // T6: a domain head is granted after the issue of its successor while its
+  // bank is read in every cycle, so that the tag context entry written for
+  // the successor waits in the write buffer and the read of the head finds
+  // it there. The head and the successor must leave with their own host IDs.
+  task automatic test_buffer_hit();
+    for (int trial = 0; trial < 8; trial++) begin
+      int     bank;
+      int     head;
+      int     successor;
+      int     freed [2];
+      longint rise_edge;
+
+      bank = trial % 4;
+      fill_for_bank(bank, 4, "buffer_hit");
+      policy_bank = -1;
+
+      // Two tags of the bank come free
+      for (int index = 0; index < 2; index++) begin
+        freed[index] = pool[bank].pop_front();
+        queue_completion(index, freed[index], 4'b0000, 1'b1, 0);
+      end
+      for (int index = 0; index < 2; index++)
+        wait_delivered(freed[index], 400);
+
+      // A run of lines of the four domains written while the host port is
+      // held, then the head, alone in its domain
+      ready_mode = READY_COUNTED;
+      pop_budget = 0;
+      for (int index = 0; index < 40; index++)
+        queue_completion(index % 4, pool[bank].pop_front(), 4'b0000, 1'b1, 0);
+      wait_links_empty(400, "buffer_hit run");
+      issue_one(6'd15, 1'b0, 0, head);
+      if (head / 256 != bank)
+        fail($sformatf("buffer_hit: tag %0d offered with only bank %0d free", head, bank));
+      queue_completion(bank, head, 4'b0000, 1'b1, 0);
+      wait_sent(head, 200);
+      step(12);
+
+      // The host port opens and the successor is issued at a swept edge
+      rise_edge     = edge_number + 6;
+      pop_from_edge = rise_edge;
+      pop_budget    = 1000;
+      issue_one(6'd15, 1'b0, rise_edge + (trial / 2) % 4, successor);
+      queue_completion((bank + 1) % 4, successor, 4'b0000, 1'b1, 0);
+      $display("buffer_hit trial %0d: head %0d, successor %0d issued at edge %0d, host port open from edge %0d",
+               trial, head, successor, issue_edge_last, rise_edge);
+      wait_delivered(head, 400);
+      wait_delivered(successor, 400);
+      ready_mode    = READY_PERCENT;
+      ready_percent = 100;
+      drain_pools($sformatf("buffer_hit trial %0d drain", trial));
+    end
+    check_quiet("buffer_hit", 1'b1);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -2279,6 +3089,16 @@ module rob_tb;
     window_start     = 0;
     window_end       = 0;
     window_lines     = 0;
+    gen_completions  = 0;
+    malformed_sent   = 0;
+    pop_budget       = 0;
+    pop_from_edge    = 0;
+    policy_bank      = -1;
+    policy_all_strict = 1'b0;
+    policy_domains   = 1;
+    policy_domain_base  = 0;
+    policy_strict_count = 0;
+    bist_result_expected = 32'h0;
     edges_since_fall = 0;
     edges_since_rise = 0;
     for (int link = 0; link < 4; link++) begin
@@ -2309,7 +3129,11 @@ module rob_tb;
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    edge_limit = 60000;
+    read_fault();
+    case (test_name)
+      "tags":    edge_limit = 300000;
+      default:   edge_limit = 60000;
+    endcase
 
     // Power-on reset
     repeat (8)
@@ -2332,6 +3156,14 @@ module rob_tb;
       "domains":       test_domains();
       "errors":        test_errors();
       "regs":          test_regs();
+      "mbist_fault":   test_mbist_fault();
+      "tags":          test_tags();
+      "slots":         test_slots();
+      "wbuf":          test_wbuf();
+      "slot_order":    test_slot_order();
+      "early_beat":    test_early_beat();
+      "late_duplicate": test_late_duplicate();
+      "buffer_hit":    test_buffer_hit();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles", test_name, edge_number);
