@@ -96,27 +96,35 @@ signoff-block: $(BUILD)/final.gds
 # Every level from its sources to GDS, the partition first. The top is
 # repaired in ECO rounds on the parasitics of sign-off's own timing run
 # until that run passes, then signed off whole, and the own checks follow.
+# A failed partition run stops it, since the top would use its views.
 ECO_ROUNDS  ?= 6
 ECO_TIMING  := build/rob_top/eco_timing
+# For example --record, to write both levels' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+# The steps after the top's run all run, and those that failed are listed.
+SIGNOFF_MISSES := build/signoff_misses.txt
 
 signoff:
 	$(MAKE) gds views BLOCK=rob_bank
-	signoff run signoff/rob_bank.toml
+	signoff run signoff/rob_bank.toml $(SIGNOFF_FLAGS)
 	$(MAKE) gds BLOCK=rob_top
 	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml
 	for round in $$(seq $(ECO_ROUNDS)); do \
-	    if signoff run signoff/rob_top.toml --only slack,electrical --out $(ECO_TIMING); then break; fi; \
+	    if signoff run signoff/rob_top.toml --only slack,electrical,clocks --out $(ECO_TIMING); then break; fi; \
 	    ECO_SPEF_DIR=$(ECO_TIMING)/parasitics $(MAKE) eco BLOCK=rob_top; \
 	    $(MAKE) gds BLOCK=rob_top; \
 	done
-	signoff run signoff/rob_top.toml
-	$(MAKE) slvt-share BLOCK=rob_bank
-	$(MAKE) slvt-share BLOCK=rob_top
-	$(MAKE) scan-shift BLOCK=rob_bank
-	$(MAKE) scan-shift BLOCK=rob_top
-	$(MAKE) xcheck XCHECK_NETLISTS="build/rob_top/final.v build/rob_bank/final.v"
-	$(MAKE) flat-timing
-	$(MAKE) ir-instances
+	@rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/rob_top.toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top" >> $(SIGNOFF_MISSES)
+	$(MAKE) slvt-share BLOCK=rob_bank || echo slvt-share rob_bank >> $(SIGNOFF_MISSES)
+	$(MAKE) slvt-share BLOCK=rob_top || echo slvt-share rob_top >> $(SIGNOFF_MISSES)
+	$(MAKE) scan-shift BLOCK=rob_bank || echo scan-shift rob_bank >> $(SIGNOFF_MISSES)
+	$(MAKE) scan-shift BLOCK=rob_top || echo scan-shift rob_top >> $(SIGNOFF_MISSES)
+	$(MAKE) xcheck XCHECK_NETLISTS="build/rob_top/final.v build/rob_bank/final.v" || echo xcheck >> $(SIGNOFF_MISSES)
+	$(MAKE) flat-timing || echo flat-timing >> $(SIGNOFF_MISSES)
+	$(MAKE) ir-instances || echo ir-instances >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "signoff: every step passed"
 
 # The top level waits on the partition views.
 include flow/rob_top/rob_top.mk

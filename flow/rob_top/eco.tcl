@@ -53,16 +53,18 @@ remove_fillers
 global_route -start_incremental
 
 # ---- Register port read data -----------------------------------------------
-# The read data flops are clocked about 68 ps ahead of the mean arrival that
-# the register port's budget counts from, and the write data paths through
-# them stayed 2 ps short after four rounds. A buffer ahead of their clock
-# pins on each leaf moves them later; they drive only their ports, with
-# +152 ps to spare, and took +17 ps of hold at FF. Later rounds keep it.
-set read_data_flops      {u_regs.ahb_hrdata*}
-set read_data_clock_cell BUFx2_ASAP7_75t_R
-if {[get_cells -quiet read_data_clock*] eq ""} {
+# The write data paths into the read data flops stayed 2 ps short after four
+# rounds of R10. Where they still miss, a buffer ahead of their clock pins on
+# each leaf moves them later. They drive only their ports, with +152 ps to
+# spare, and took +17 ps of hold at FF. A BUFx2 put them 59 ps after the mean
+# arrival, over the 50 ps that port registers may stand from it, so the
+# buffer is a fast one.
+set read_data_flops      [get_cells -filter "ref_name =~ SDF*" {u_regs.ahb_hrdata*}]
+set read_data_clock_cell BUFx4_ASAP7_75t_SL
+set read_data_misses     [find_timing_paths -path_delay max -corner slow -slack_max 0 -to $read_data_flops]
+if {[get_cells -quiet read_data_clock*] eq "" && $read_data_misses ne ""} {
     set leaves {}
-    foreach flop [get_cells -filter "ref_name =~ SDF*" $read_data_flops] {
+    foreach flop $read_data_flops {
         set clock_pin [get_pins [get_name $flop]/CLK]
         dict lappend leaves [get_name [get_nets -of_objects $clock_pin]] $clock_pin
     }

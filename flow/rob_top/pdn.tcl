@@ -20,16 +20,19 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps run over the partitions. At a 10.8 um pitch a pair takes about 12%
-# of the M7 tracks, which leaves room for the lower banks' lines.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset 2.0
+# M7 straps run over the partitions. At a 5.4 um pitch a pair takes about 24%
+# of the M7 tracks, which leaves room for the lower banks' lines. At 10.8 um
+# the drop at the lower banks was 2.1% on VSS.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 5.4 -offset 2.0
 
-# M8 and M9 carry power only, in pairs every half bump pitch. A pair is centred
-# on each bump row and column, so every bump lands on a strap of its own net.
+# M8 and M9 carry power only, in pairs every eighth of the bump pitch. A pair
+# is centred on each bump row and column, so every bump lands on straps of
+# its own net. With pairs every half pitch, sign-off read 8.9% of static drop,
+# since M9 has 0.4 ohm a square; the straps stay under the 2 um width limit.
 lassign [bump_origin $die_w $die_h] bump_x bump_y
-set pair_pitch  [expr {$bump_pitch / 2}]
-set pair_width  1.6
-set pair_space  3.2
+set pair_pitch  [expr {$bump_pitch / 8}]
+set pair_width  1.8
+set pair_space  [expr {$pair_pitch / 2 - $pair_width}]
 set pair_offset [expr {($pair_width + $pair_space) / 2}]
 set m8_offset   [expr {fmod($bump_y - $pair_offset - $core_margin + 10 * $pair_pitch, $pair_pitch)}]
 set m9_offset   [expr {fmod($bump_x - $pair_offset - $core_margin + 10 * $pair_pitch, $pair_pitch)}]
