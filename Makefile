@@ -96,24 +96,27 @@ signoff-block: $(BUILD)/final.gds
 # Every level from its sources to GDS, the partition first. The top is
 # repaired in ECO rounds on the parasitics of sign-off's own timing run
 # until that run passes, then signed off whole, and the own checks follow.
-# A failed partition run stops it, since the top would use its views.
+# A failed partition run stops it before the top's run.
 ECO_ROUNDS  ?= 6
 ECO_TIMING  := build/rob_top/eco_timing
 # For example --record, to write both levels' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # The steps after the top's run all run, and those that failed are listed.
 SIGNOFF_MISSES := build/signoff_misses.txt
+# The partition's run goes on beside the top's layout and ECO rounds.
+BANK_SIGNOFF_LOG := build/rob_bank_signoff.log
 
 signoff:
 	$(MAKE) gds views BLOCK=rob_bank
-	signoff run signoff/rob_bank.toml $(SIGNOFF_FLAGS)
-	$(MAKE) gds BLOCK=rob_top
-	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml
+	signoff run signoff/rob_bank.toml $(SIGNOFF_FLAGS) > $(BANK_SIGNOFF_LOG) 2>&1 & bank=$$!; \
+	$(MAKE) gds BLOCK=rob_top && \
+	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml && \
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	    if signoff run signoff/rob_top.toml --only slack,electrical,clocks --out $(ECO_TIMING); then break; fi; \
 	    ECO_SPEF_DIR=$(ECO_TIMING)/parasitics $(MAKE) eco BLOCK=rob_top; \
 	    $(MAKE) gds BLOCK=rob_top; \
-	done
+	done; \
+	top=$$?; if wait $$bank; then bank=0; else bank=1; fi; cat $(BANK_SIGNOFF_LOG); test $$bank -eq 0 -a $$top -eq 0
 	@rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/rob_top.toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top" >> $(SIGNOFF_MISSES)
 	$(MAKE) slvt-share BLOCK=rob_bank || echo slvt-share rob_bank >> $(SIGNOFF_MISSES)
