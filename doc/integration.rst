@@ -50,7 +50,9 @@ right edge         ``scan_en``, ``test_mode``, ``scan_in``,          4
 
 The host and register pins lie on the long edge opposite the notch, with the
 host line pins above the bank cluster and the issue and register pins above
-the top-left region. Each data port is registered inside the block next to
+the top-left region. Each ``host_line_data`` bit stands above the same line
+pin of ``u_bank1``, and the line's control pins stand above the channel
+between ``u_bank0`` and ``u_bank1``. Each data port is registered inside the block next to
 its pins, and no output depends on an input in the same cycle.
 
 The port budgets count from the mean clock arrival at the port

@@ -422,10 +422,10 @@ One pin plan serves all four instances, as listed below.
 ======  ==================================================  =====  ======
 Edge    Ports                                               Pins   Layer
 ======  ==================================================  =====  ======
-left    ``xbar_*`` inputs, ``xbar_slot_free``               155    M4, M6
+left    ``xbar_*`` inputs, ``xbar_slot_free``               155    M4
 top     ``line_*``, ``done_*``, ``relaxed_*``               597    M5
         ``retire_*``, ``alloc_*``, ``err_*``, ``bist_*``
-bottom  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``      6      M5
+right   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``      6      M4
         ``scan_in``, ``scan_out``
 ======  ==================================================  =====  ======
 
@@ -486,28 +486,38 @@ The block area is 99,190 um². The pin sides of the top are given in
 7.4 As Built
 ------------
 
-The outline of run R06 differs from the plan above, as listed below.
+The outline of run R10 differs from the plan above, as listed below.
 
 =======================  ================  ================  =========================================
-Size                     Planned           Built (R05, R06)  Reason
+Size                     Planned           Built (R08, R10)  Reason
 =======================  ================  ================  =========================================
 Partition core           150.12 x 118.80   151.36 x 121.23   synthesized area at 53%, SRAM track grid
-Die rectangle            454.68 x 273.78   488.54 x 302.94   wider channels and host strip
-Notch                    112.32 x 225.18   125.33 x 235.71   20.0% of the rectangle
-Channels                 11.88             24.0              global route overflow at 12 um
+Die rectangle            454.68 x 273.78   474.93 x 291.06   larger partition, host strip
+Notch                    112.32 x 225.18   123.71 x 223.02   20.0% of the rectangle
+Channels                 11.88             12.0              as planned
 Host strip               24.30             30.0              line merge and output queue cells
 Column                   30.24             30.0              as planned
 =======================  ================  ================  =========================================
 
-The channels of 24 um break the limit of 12 um between partitions. With 12
-um, the output queue's line multiplexers were placed where the channels
-cross, since only M7 may cross a partition, and 35,963 gcell edges
-overflowed at global route. Bringing the channels back to 12 um needs the
-output queue moved out of the channel crossing, into the host strip or the
-top-left region, and is an open item. The region above the notch holds
-4,468 um² of cells, 8,430 um² at 53%, and the top as a whole fills about a
-fifth of the free area of the L, because the 2 x 2 partitions and their
-channels fix the outline.
+Channels of 12 um route once three causes of the overflow in run R06 are
+removed. The repairs buffered the lower banks' line outputs in the
+channels, the only rows on their way, and pulled about 1,000 line wires
+sideways through them, so these nets are kept unbuffered and rise about
+140 um on M7 to the host strip (their worst slew after extraction was 236
+ps against 320 ps). Synthesis merged each line bit in an AO32 feeding an
+AO221, with a left and a right bank in each gate, so every bit crossed the
+column channel twice. The placement stage exchanges the AND terms of the
+522 pairs so that the AO32 merges ``u_bank0`` and ``u_bank2`` and the AO221
+adds ``u_bank1`` and ``u_bank3``, which leaves one crossing per bit and the
+function unchanged. Finally each ``host_line_data`` pin stands above the same
+line pin of ``u_bank1``, where the merge of its bit ends, and the line's
+control pins stand over the column channel next to the output queue's clock
+gates. Global route then left 30 gcell edges over the derated capacity,
+against 21,117 before.
+
+The region above the notch holds 4,466 um² of cells, 8,427 um² at 53%, and
+the top as a whole fills well under half of the free area of the L, because
+the 2 x 2 partitions and their channels fix the outline.
 
 7.5 Routing and Tracks
 ----------------------
@@ -543,7 +553,8 @@ host strip (24.30 um)      horizontal  M2, M4, M6  1,560   about 670 (line merge
 A column of 12 um would offer 437 tracks on M5 and M7 for its 618 nets,
 which is why it is 30.24 um wide. In the host strip, bit i of ``u_bank0`` and
 bit i of ``u_bank1`` are 162 um apart because the banks share one pin plan,
-so each line bit crosses the strip horizontally once. The top grid's M7 straps
+so each line bit crosses the column channel once, after the left banks are
+merged (section 7.4). The top grid's M7 straps
 are planned to take at most 15% of the M7 tracks over a partition, which
 leaves about 2,000 for the 597 crossing nets.
 
@@ -589,9 +600,29 @@ are spaced to leave the crossing tracks of section 7.5. The supply sources
 are package bumps on a 50 um array over the whole outline, alternating VDD
 and VSS.
 
+The top's straps are listed below, as built in run R11. M8 and M9 carry
+power only, and their pairs are centred on the bump rows and columns, so
+every bump lands on straps of its own net.
+
+=====  ===========  =========  =======  ====================================
+Layer  Direction    Width      Pitch    Remark
+=====  ===========  =========  =======  ====================================
+M5     vertical     0.120 um   5.4 um   as in the partition
+M6     horizontal   0.288 um   5.4 um   as in the partition
+M7     vertical     0.544 um   5.4 um   about 24% of the M7 tracks
+M8     horizontal   1.8 um     6.25 um  one VDD and one VSS strap a pitch
+M9     vertical     1.8 um     6.25 um  one VDD and one VSS strap a pitch
+=====  ===========  =========  =======  ====================================
+
+M9 has 0.4 ohm a square in sign-off, and M8 and M9 may be at most 2 um wide.
+With pairs of 1.6 um every 25 um the static drop was 8.9%, so the pairs
+stand every eighth of the bump pitch.
+
 The bump array is planned centred on the rectangle, and sites whose pads
-would overhang the notch are left out. That leaves about 35 bumps over the
-block. Each lower bank lies under six bumps and each upper bank under nine,
+would overhang the notch are left out. That leaves 45 bumps over the
+block (22 VDD and 23 VSS). The bump in the top-left corner is a VSS bump,
+and the VDD site below it falls in the notch, so that corner is 50 um from
+its nearest VDD bump and has the largest VDD drop. Each lower bank lies under six bumps and each upper bank under nine,
 and the offset of the array differs between the instances. The SRAM clusters at the bottom of each bank draw the
 most concentrated current, so the IR drop is checked at all four instances.
 
@@ -652,3 +683,31 @@ transfer just accepted to show in the idle state, and then either runs the
 test or refuses it with an error status. The ports stay closed while the
 test runs. MBIST must pass in simulation of the final netlists. The register
 fields are given in *Timpanogos-ROB Interface Specification*, section 7.
+
+10 RTL Freeze
+=============
+
+The RTL of both levels is frozen at the state of commit ``325f469``, the
+reset synchronizer change, with ``NUM_DOMAINS`` = 16. Line and branch
+coverage is 99.2% and 99.1% at ``rob_bank`` and 99.8% and 99.1% at
+``rob_top``, against 90%, and CI judges coverage with the bench at every
+landing. A later change to ``rtl/`` needs a reason from a sign-off report,
+a review finding or a failing test, named in its commit and in the run
+record that follows it.
+
+The outline that the 53% starting utilization gives at freeze is listed
+below (runs R08 and R10).
+
+==========================  ======================================
+Size                        Value
+==========================  ======================================
+Partition core              151.36 x 121.23 um, 18,350 um²
+Partition die               153.52 x 123.39 um, 18,943 um²
+Top die rectangle           474.93 x 291.06 um
+Notch                       123.71 x 223.02 um, 20.0%
+Top die area (the L)        110,642 um²
+Top core area (the L)       108,993 um²
+==========================  ======================================
+
+The top outline is set by the partitions, the 12 um channels and the host
+strip (section 7.4), so the top logic fills well under 53% of its core.

@@ -17,10 +17,13 @@ R05   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,3
 R06   rob_top   ECO, timing  +0.4      0         +11.2     176 (1)   0      118,400     r06-top-route-eco.rst
 R07   rob_top   sign-off     +0.4      0         +11.2     n/a       0      118,400     r07-top-signoff.rst
 R07b  rob_top   rebuild      -73.8     n/a       n/a       n/a       n/a    118,400     r07-top-signoff.rst
+R08   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r08-bank-signoff-present.rst
+R09   rob_top   ECO, timing  -1.4      -1.4      pass      n/a       n/a    118,468     r09-top-rebuild-24um.rst
+R10   rob_top   ECO, timing  +1.4      0         +9.3      47 (1)    0      110,642     r10-top-12um-closed.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
 
-The area is the core area for rob_bank, the die area of the L for R06 and
-the synthesized cell area of the top for R01. R02 used a stand-in partition
+The area is the core area for rob_bank, the die area of the L for R06, R09
+and R10, and the synthesized cell area of the top for R01. R02 used a stand-in partition
 abstract.

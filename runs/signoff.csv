@@ -11,7 +11,7 @@ rob_bank,excepted_endpoints,0
 rob_bank,exceptions,4
 rob_bank,hold_slack_ns,0.007575
 rob_bank,period_ns,1
-rob_bank,power_mw,39.2674
+rob_bank,power_mw,39.2543
 rob_bank,setup_slack_ns,0.036496
 rob_bank,synth_cells,21405
 rob_bank,timed_endpoints,26868
