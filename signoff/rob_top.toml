@@ -94,681 +94,696 @@ mode = "func"
 # The bank SRAMs are counted by each partition's own run.
 macro_mw.fakeram7_256x34 = 1.5
 sources.VDD = [
-  ["M9", 217.152, 14.530],
-  ["M9", 217.152, 17.530],
-  ["M9", 217.152, 20.530],
-  ["M9", 217.152, 23.530],
-  ["M9", 217.152, 26.530],
-  ["M9", 210.902, 14.530],
-  ["M9", 210.902, 17.530],
-  ["M9", 210.902, 20.530],
-  ["M9", 210.902, 23.530],
-  ["M9", 210.902, 26.530],
-  ["M9", 204.652, 14.530],
-  ["M9", 204.652, 17.530],
-  ["M9", 204.652, 20.530],
-  ["M9", 204.652, 23.530],
-  ["M9", 204.652, 26.530],
-  ["M9", 317.152, 14.530],
-  ["M9", 317.152, 17.530],
-  ["M9", 317.152, 20.530],
-  ["M9", 317.152, 23.530],
-  ["M9", 317.152, 26.530],
-  ["M9", 310.902, 14.530],
-  ["M9", 310.902, 17.530],
-  ["M9", 310.902, 20.530],
-  ["M9", 310.902, 23.530],
-  ["M9", 310.902, 26.530],
-  ["M9", 304.652, 14.530],
-  ["M9", 304.652, 17.530],
-  ["M9", 304.652, 20.530],
-  ["M9", 304.652, 23.530],
-  ["M9", 304.652, 26.530],
-  ["M9", 417.152, 14.530],
-  ["M9", 417.152, 17.530],
-  ["M9", 417.152, 20.530],
-  ["M9", 417.152, 23.530],
-  ["M9", 417.152, 26.530],
-  ["M9", 410.902, 14.530],
-  ["M9", 410.902, 17.530],
-  ["M9", 410.902, 20.530],
-  ["M9", 410.902, 23.530],
-  ["M9", 410.902, 26.530],
-  ["M9", 404.652, 14.530],
-  ["M9", 404.652, 17.530],
-  ["M9", 404.652, 20.530],
-  ["M9", 404.652, 23.530],
-  ["M9", 404.652, 26.530],
-  ["M9", 167.152, 64.530],
-  ["M9", 167.152, 67.530],
-  ["M9", 167.152, 70.530],
-  ["M9", 167.152, 73.530],
-  ["M9", 167.152, 76.530],
-  ["M9", 160.902, 64.530],
-  ["M9", 160.902, 67.530],
-  ["M9", 160.902, 70.530],
-  ["M9", 160.902, 73.530],
-  ["M9", 160.902, 76.530],
-  ["M9", 154.652, 64.530],
-  ["M9", 154.652, 67.530],
-  ["M9", 154.652, 70.530],
-  ["M9", 154.652, 73.530],
-  ["M9", 154.652, 76.530],
-  ["M9", 267.152, 64.530],
-  ["M9", 267.152, 67.530],
-  ["M9", 267.152, 70.530],
-  ["M9", 267.152, 73.530],
-  ["M9", 267.152, 76.530],
-  ["M9", 260.902, 64.530],
-  ["M9", 260.902, 67.530],
-  ["M9", 260.902, 70.530],
-  ["M9", 260.902, 73.530],
-  ["M9", 260.902, 76.530],
-  ["M9", 254.652, 64.530],
-  ["M9", 254.652, 67.530],
-  ["M9", 254.652, 70.530],
-  ["M9", 254.652, 73.530],
-  ["M9", 254.652, 76.530],
-  ["M9", 367.152, 64.530],
-  ["M9", 367.152, 67.530],
-  ["M9", 367.152, 70.530],
-  ["M9", 367.152, 73.530],
-  ["M9", 367.152, 76.530],
-  ["M9", 360.902, 64.530],
-  ["M9", 360.902, 67.530],
-  ["M9", 360.902, 70.530],
-  ["M9", 360.902, 73.530],
-  ["M9", 360.902, 76.530],
-  ["M9", 354.652, 64.530],
-  ["M9", 354.652, 67.530],
-  ["M9", 354.652, 70.530],
-  ["M9", 354.652, 73.530],
-  ["M9", 354.652, 76.530],
-  ["M9", 467.152, 64.530],
-  ["M9", 467.152, 67.530],
-  ["M9", 467.152, 70.530],
-  ["M9", 467.152, 73.530],
-  ["M9", 467.152, 76.530],
-  ["M9", 460.902, 64.530],
-  ["M9", 460.902, 67.530],
-  ["M9", 460.902, 70.530],
-  ["M9", 460.902, 73.530],
-  ["M9", 460.902, 76.530],
-  ["M9", 454.652, 64.530],
-  ["M9", 454.652, 67.530],
-  ["M9", 454.652, 70.530],
-  ["M9", 454.652, 73.530],
-  ["M9", 454.652, 76.530],
-  ["M9", 217.152, 114.530],
-  ["M9", 217.152, 117.530],
-  ["M9", 217.152, 120.530],
-  ["M9", 217.152, 123.530],
-  ["M9", 217.152, 126.530],
-  ["M9", 210.902, 114.530],
-  ["M9", 210.902, 117.530],
-  ["M9", 210.902, 120.530],
-  ["M9", 210.902, 123.530],
-  ["M9", 210.902, 126.530],
-  ["M9", 204.652, 114.530],
-  ["M9", 204.652, 117.530],
-  ["M9", 204.652, 120.530],
-  ["M9", 204.652, 123.530],
-  ["M9", 204.652, 126.530],
-  ["M9", 317.152, 114.530],
-  ["M9", 317.152, 117.530],
-  ["M9", 317.152, 120.530],
-  ["M9", 317.152, 123.530],
-  ["M9", 317.152, 126.530],
-  ["M9", 310.902, 114.530],
-  ["M9", 310.902, 117.530],
-  ["M9", 310.902, 120.530],
-  ["M9", 310.902, 123.530],
-  ["M9", 310.902, 126.530],
-  ["M9", 304.652, 114.530],
-  ["M9", 304.652, 117.530],
-  ["M9", 304.652, 120.530],
-  ["M9", 304.652, 123.530],
-  ["M9", 304.652, 126.530],
-  ["M9", 417.152, 114.530],
-  ["M9", 417.152, 117.530],
-  ["M9", 417.152, 120.530],
-  ["M9", 417.152, 123.530],
-  ["M9", 417.152, 126.530],
-  ["M9", 410.902, 114.530],
-  ["M9", 410.902, 117.530],
-  ["M9", 410.902, 120.530],
-  ["M9", 410.902, 123.530],
-  ["M9", 410.902, 126.530],
-  ["M9", 404.652, 114.530],
-  ["M9", 404.652, 117.530],
-  ["M9", 404.652, 120.530],
-  ["M9", 404.652, 123.530],
-  ["M9", 404.652, 126.530],
-  ["M9", 167.152, 164.530],
-  ["M9", 167.152, 167.530],
-  ["M9", 167.152, 170.530],
-  ["M9", 167.152, 173.530],
-  ["M9", 167.152, 176.530],
-  ["M9", 160.902, 164.530],
-  ["M9", 160.902, 167.530],
-  ["M9", 160.902, 170.530],
-  ["M9", 160.902, 173.530],
-  ["M9", 160.902, 176.530],
-  ["M9", 154.652, 164.530],
-  ["M9", 154.652, 167.530],
-  ["M9", 154.652, 170.530],
-  ["M9", 154.652, 173.530],
-  ["M9", 154.652, 176.530],
-  ["M9", 267.152, 164.530],
-  ["M9", 267.152, 167.530],
-  ["M9", 267.152, 170.530],
-  ["M9", 267.152, 173.530],
-  ["M9", 267.152, 176.530],
-  ["M9", 260.902, 164.530],
-  ["M9", 260.902, 167.530],
-  ["M9", 260.902, 170.530],
-  ["M9", 260.902, 173.530],
-  ["M9", 260.902, 176.530],
-  ["M9", 254.652, 164.530],
-  ["M9", 254.652, 167.530],
-  ["M9", 254.652, 170.530],
-  ["M9", 254.652, 173.530],
-  ["M9", 254.652, 176.530],
-  ["M9", 367.152, 164.530],
-  ["M9", 367.152, 167.530],
-  ["M9", 367.152, 170.530],
-  ["M9", 367.152, 173.530],
-  ["M9", 367.152, 176.530],
-  ["M9", 360.902, 164.530],
-  ["M9", 360.902, 167.530],
-  ["M9", 360.902, 170.530],
-  ["M9", 360.902, 173.530],
-  ["M9", 360.902, 176.530],
-  ["M9", 354.652, 164.530],
-  ["M9", 354.652, 167.530],
-  ["M9", 354.652, 170.530],
-  ["M9", 354.652, 173.530],
-  ["M9", 354.652, 176.530],
-  ["M9", 467.152, 164.530],
-  ["M9", 467.152, 167.530],
-  ["M9", 467.152, 170.530],
-  ["M9", 467.152, 173.530],
-  ["M9", 467.152, 176.530],
-  ["M9", 460.902, 164.530],
-  ["M9", 460.902, 167.530],
-  ["M9", 460.902, 170.530],
-  ["M9", 460.902, 173.530],
-  ["M9", 460.902, 176.530],
-  ["M9", 454.652, 164.530],
-  ["M9", 454.652, 167.530],
-  ["M9", 454.652, 170.530],
-  ["M9", 454.652, 173.530],
-  ["M9", 454.652, 176.530],
-  ["M9", 217.152, 214.530],
-  ["M9", 217.152, 217.530],
-  ["M9", 217.152, 220.530],
-  ["M9", 217.152, 223.530],
-  ["M9", 217.152, 226.530],
-  ["M9", 210.902, 214.530],
-  ["M9", 210.902, 217.530],
-  ["M9", 210.902, 220.530],
-  ["M9", 210.902, 223.530],
-  ["M9", 210.902, 226.530],
-  ["M9", 204.652, 214.530],
-  ["M9", 204.652, 217.530],
-  ["M9", 204.652, 220.530],
-  ["M9", 204.652, 223.530],
-  ["M9", 204.652, 226.530],
-  ["M9", 317.152, 214.530],
-  ["M9", 317.152, 217.530],
-  ["M9", 317.152, 220.530],
-  ["M9", 317.152, 223.530],
-  ["M9", 317.152, 226.530],
-  ["M9", 310.902, 214.530],
-  ["M9", 310.902, 217.530],
-  ["M9", 310.902, 220.530],
-  ["M9", 310.902, 223.530],
-  ["M9", 310.902, 226.530],
-  ["M9", 304.652, 214.530],
-  ["M9", 304.652, 217.530],
-  ["M9", 304.652, 220.530],
-  ["M9", 304.652, 223.530],
-  ["M9", 304.652, 226.530],
-  ["M9", 417.152, 214.530],
-  ["M9", 417.152, 217.530],
-  ["M9", 417.152, 220.530],
-  ["M9", 417.152, 223.530],
-  ["M9", 417.152, 226.530],
-  ["M9", 410.902, 214.530],
-  ["M9", 410.902, 217.530],
-  ["M9", 410.902, 220.530],
-  ["M9", 410.902, 223.530],
-  ["M9", 410.902, 226.530],
-  ["M9", 404.652, 214.530],
-  ["M9", 404.652, 217.530],
-  ["M9", 404.652, 220.530],
-  ["M9", 404.652, 223.530],
-  ["M9", 404.652, 226.530],
-  ["M9", 67.152, 264.530],
-  ["M9", 67.152, 267.530],
-  ["M9", 67.152, 270.530],
-  ["M9", 67.152, 273.530],
-  ["M9", 67.152, 276.530],
-  ["M9", 60.902, 264.530],
-  ["M9", 60.902, 267.530],
-  ["M9", 60.902, 270.530],
-  ["M9", 60.902, 273.530],
-  ["M9", 60.902, 276.530],
-  ["M9", 54.652, 264.530],
-  ["M9", 54.652, 267.530],
-  ["M9", 54.652, 270.530],
-  ["M9", 54.652, 273.530],
-  ["M9", 54.652, 276.530],
-  ["M9", 167.152, 264.530],
-  ["M9", 167.152, 267.530],
-  ["M9", 167.152, 270.530],
-  ["M9", 167.152, 273.530],
-  ["M9", 167.152, 276.530],
-  ["M9", 160.902, 264.530],
-  ["M9", 160.902, 267.530],
-  ["M9", 160.902, 270.530],
-  ["M9", 160.902, 273.530],
-  ["M9", 160.902, 276.530],
-  ["M9", 154.652, 264.530],
-  ["M9", 154.652, 267.530],
-  ["M9", 154.652, 270.530],
-  ["M9", 154.652, 273.530],
-  ["M9", 154.652, 276.530],
-  ["M9", 267.152, 264.530],
-  ["M9", 267.152, 267.530],
-  ["M9", 267.152, 270.530],
-  ["M9", 267.152, 273.530],
-  ["M9", 267.152, 276.530],
-  ["M9", 260.902, 264.530],
-  ["M9", 260.902, 267.530],
-  ["M9", 260.902, 270.530],
-  ["M9", 260.902, 273.530],
-  ["M9", 260.902, 276.530],
-  ["M9", 254.652, 264.530],
-  ["M9", 254.652, 267.530],
-  ["M9", 254.652, 270.530],
-  ["M9", 254.652, 273.530],
-  ["M9", 254.652, 276.530],
-  ["M9", 367.152, 264.530],
-  ["M9", 367.152, 267.530],
-  ["M9", 367.152, 270.530],
-  ["M9", 367.152, 273.530],
-  ["M9", 367.152, 276.530],
-  ["M9", 360.902, 264.530],
-  ["M9", 360.902, 267.530],
-  ["M9", 360.902, 270.530],
-  ["M9", 360.902, 273.530],
-  ["M9", 360.902, 276.530],
-  ["M9", 354.652, 264.530],
-  ["M9", 354.652, 267.530],
-  ["M9", 354.652, 270.530],
-  ["M9", 354.652, 273.530],
-  ["M9", 354.652, 276.530],
-  ["M9", 467.152, 264.530],
-  ["M9", 467.152, 267.530],
-  ["M9", 467.152, 270.530],
-  ["M9", 467.152, 273.530],
-  ["M9", 467.152, 276.530],
-  ["M9", 460.902, 264.530],
-  ["M9", 460.902, 267.530],
-  ["M9", 460.902, 270.530],
-  ["M9", 460.902, 273.530],
-  ["M9", 460.902, 276.530],
-  ["M9", 454.652, 264.530],
-  ["M9", 454.652, 267.530],
-  ["M9", 454.652, 270.530],
-  ["M9", 454.652, 273.530],
-  ["M9", 454.652, 276.530],
+  ["M9", 217.152, 26.020],
+  ["M9", 217.152, 29.020],
+  ["M9", 217.152, 32.020],
+  ["M9", 217.152, 35.020],
+  ["M9", 217.152, 38.020],
+  ["M9", 210.902, 26.020],
+  ["M9", 210.902, 29.020],
+  ["M9", 210.902, 32.020],
+  ["M9", 210.902, 35.020],
+  ["M9", 210.902, 38.020],
+  ["M9", 204.652, 26.020],
+  ["M9", 204.652, 29.020],
+  ["M9", 204.652, 32.020],
+  ["M9", 204.652, 35.020],
+  ["M9", 204.652, 38.020],
+  ["M9", 317.152, 26.020],
+  ["M9", 317.152, 29.020],
+  ["M9", 317.152, 32.020],
+  ["M9", 317.152, 35.020],
+  ["M9", 317.152, 38.020],
+  ["M9", 310.902, 26.020],
+  ["M9", 310.902, 29.020],
+  ["M9", 310.902, 32.020],
+  ["M9", 310.902, 35.020],
+  ["M9", 310.902, 38.020],
+  ["M9", 304.652, 26.020],
+  ["M9", 304.652, 29.020],
+  ["M9", 304.652, 32.020],
+  ["M9", 304.652, 35.020],
+  ["M9", 304.652, 38.020],
+  ["M9", 417.152, 26.020],
+  ["M9", 417.152, 29.020],
+  ["M9", 417.152, 32.020],
+  ["M9", 417.152, 35.020],
+  ["M9", 417.152, 38.020],
+  ["M9", 410.902, 26.020],
+  ["M9", 410.902, 29.020],
+  ["M9", 410.902, 32.020],
+  ["M9", 410.902, 35.020],
+  ["M9", 410.902, 38.020],
+  ["M9", 404.652, 26.020],
+  ["M9", 404.652, 29.020],
+  ["M9", 404.652, 32.020],
+  ["M9", 404.652, 35.020],
+  ["M9", 404.652, 38.020],
+  ["M9", 167.152, 76.020],
+  ["M9", 167.152, 79.020],
+  ["M9", 167.152, 82.020],
+  ["M9", 167.152, 85.020],
+  ["M9", 167.152, 88.020],
+  ["M9", 160.902, 76.020],
+  ["M9", 160.902, 79.020],
+  ["M9", 160.902, 82.020],
+  ["M9", 160.902, 85.020],
+  ["M9", 160.902, 88.020],
+  ["M9", 154.652, 76.020],
+  ["M9", 154.652, 79.020],
+  ["M9", 154.652, 82.020],
+  ["M9", 154.652, 85.020],
+  ["M9", 154.652, 88.020],
+  ["M9", 267.152, 76.020],
+  ["M9", 267.152, 79.020],
+  ["M9", 267.152, 82.020],
+  ["M9", 267.152, 85.020],
+  ["M9", 267.152, 88.020],
+  ["M9", 260.902, 76.020],
+  ["M9", 260.902, 79.020],
+  ["M9", 260.902, 82.020],
+  ["M9", 260.902, 85.020],
+  ["M9", 260.902, 88.020],
+  ["M9", 254.652, 76.020],
+  ["M9", 254.652, 79.020],
+  ["M9", 254.652, 82.020],
+  ["M9", 254.652, 85.020],
+  ["M9", 254.652, 88.020],
+  ["M9", 367.152, 76.020],
+  ["M9", 367.152, 79.020],
+  ["M9", 367.152, 82.020],
+  ["M9", 367.152, 85.020],
+  ["M9", 367.152, 88.020],
+  ["M9", 360.902, 76.020],
+  ["M9", 360.902, 79.020],
+  ["M9", 360.902, 82.020],
+  ["M9", 360.902, 85.020],
+  ["M9", 360.902, 88.020],
+  ["M9", 354.652, 76.020],
+  ["M9", 354.652, 79.020],
+  ["M9", 354.652, 82.020],
+  ["M9", 354.652, 85.020],
+  ["M9", 354.652, 88.020],
+  ["M9", 467.152, 76.020],
+  ["M9", 467.152, 79.020],
+  ["M9", 467.152, 82.020],
+  ["M9", 467.152, 85.020],
+  ["M9", 467.152, 88.020],
+  ["M9", 460.902, 76.020],
+  ["M9", 460.902, 79.020],
+  ["M9", 460.902, 82.020],
+  ["M9", 460.902, 85.020],
+  ["M9", 460.902, 88.020],
+  ["M9", 454.652, 76.020],
+  ["M9", 454.652, 79.020],
+  ["M9", 454.652, 82.020],
+  ["M9", 454.652, 85.020],
+  ["M9", 454.652, 88.020],
+  ["M9", 217.152, 126.020],
+  ["M9", 217.152, 129.020],
+  ["M9", 217.152, 132.020],
+  ["M9", 217.152, 135.020],
+  ["M9", 217.152, 138.020],
+  ["M9", 210.902, 126.020],
+  ["M9", 210.902, 129.020],
+  ["M9", 210.902, 132.020],
+  ["M9", 210.902, 135.020],
+  ["M9", 210.902, 138.020],
+  ["M9", 204.652, 126.020],
+  ["M9", 204.652, 129.020],
+  ["M9", 204.652, 132.020],
+  ["M9", 204.652, 135.020],
+  ["M9", 204.652, 138.020],
+  ["M9", 317.152, 126.020],
+  ["M9", 317.152, 129.020],
+  ["M9", 317.152, 132.020],
+  ["M9", 317.152, 135.020],
+  ["M9", 317.152, 138.020],
+  ["M9", 310.902, 126.020],
+  ["M9", 310.902, 129.020],
+  ["M9", 310.902, 132.020],
+  ["M9", 310.902, 135.020],
+  ["M9", 310.902, 138.020],
+  ["M9", 304.652, 126.020],
+  ["M9", 304.652, 129.020],
+  ["M9", 304.652, 132.020],
+  ["M9", 304.652, 135.020],
+  ["M9", 304.652, 138.020],
+  ["M9", 417.152, 126.020],
+  ["M9", 417.152, 129.020],
+  ["M9", 417.152, 132.020],
+  ["M9", 417.152, 135.020],
+  ["M9", 417.152, 138.020],
+  ["M9", 410.902, 126.020],
+  ["M9", 410.902, 129.020],
+  ["M9", 410.902, 132.020],
+  ["M9", 410.902, 135.020],
+  ["M9", 410.902, 138.020],
+  ["M9", 404.652, 126.020],
+  ["M9", 404.652, 129.020],
+  ["M9", 404.652, 132.020],
+  ["M9", 404.652, 135.020],
+  ["M9", 404.652, 138.020],
+  ["M9", 167.152, 176.020],
+  ["M9", 167.152, 179.020],
+  ["M9", 167.152, 182.020],
+  ["M9", 167.152, 185.020],
+  ["M9", 167.152, 188.020],
+  ["M9", 160.902, 176.020],
+  ["M9", 160.902, 179.020],
+  ["M9", 160.902, 182.020],
+  ["M9", 160.902, 185.020],
+  ["M9", 160.902, 188.020],
+  ["M9", 154.652, 176.020],
+  ["M9", 154.652, 179.020],
+  ["M9", 154.652, 182.020],
+  ["M9", 154.652, 185.020],
+  ["M9", 154.652, 188.020],
+  ["M9", 267.152, 176.020],
+  ["M9", 267.152, 179.020],
+  ["M9", 267.152, 182.020],
+  ["M9", 267.152, 185.020],
+  ["M9", 267.152, 188.020],
+  ["M9", 260.902, 176.020],
+  ["M9", 260.902, 179.020],
+  ["M9", 260.902, 182.020],
+  ["M9", 260.902, 185.020],
+  ["M9", 260.902, 188.020],
+  ["M9", 254.652, 176.020],
+  ["M9", 254.652, 179.020],
+  ["M9", 254.652, 182.020],
+  ["M9", 254.652, 185.020],
+  ["M9", 254.652, 188.020],
+  ["M9", 367.152, 176.020],
+  ["M9", 367.152, 179.020],
+  ["M9", 367.152, 182.020],
+  ["M9", 367.152, 185.020],
+  ["M9", 367.152, 188.020],
+  ["M9", 360.902, 176.020],
+  ["M9", 360.902, 179.020],
+  ["M9", 360.902, 182.020],
+  ["M9", 360.902, 185.020],
+  ["M9", 360.902, 188.020],
+  ["M9", 354.652, 176.020],
+  ["M9", 354.652, 179.020],
+  ["M9", 354.652, 182.020],
+  ["M9", 354.652, 185.020],
+  ["M9", 354.652, 188.020],
+  ["M9", 467.152, 176.020],
+  ["M9", 467.152, 179.020],
+  ["M9", 467.152, 182.020],
+  ["M9", 467.152, 185.020],
+  ["M9", 467.152, 188.020],
+  ["M9", 460.902, 176.020],
+  ["M9", 460.902, 179.020],
+  ["M9", 460.902, 182.020],
+  ["M9", 460.902, 185.020],
+  ["M9", 460.902, 188.020],
+  ["M9", 454.652, 176.020],
+  ["M9", 454.652, 179.020],
+  ["M9", 454.652, 182.020],
+  ["M9", 454.652, 185.020],
+  ["M9", 454.652, 188.020],
+  ["M9", 17.152, 232.020],
+  ["M9", 17.152, 235.020],
+  ["M9", 17.152, 238.020],
+  ["M9", 10.902, 232.020],
+  ["M9", 10.902, 235.020],
+  ["M9", 10.902, 238.020],
+  ["M9", 4.652, 232.020],
+  ["M9", 4.652, 235.020],
+  ["M9", 4.652, 238.020],
+  ["M9", 117.152, 232.020],
+  ["M9", 117.152, 235.020],
+  ["M9", 117.152, 238.020],
+  ["M9", 110.902, 232.020],
+  ["M9", 110.902, 235.020],
+  ["M9", 110.902, 238.020],
+  ["M9", 104.652, 232.020],
+  ["M9", 104.652, 235.020],
+  ["M9", 104.652, 238.020],
+  ["M9", 217.152, 226.020],
+  ["M9", 217.152, 229.020],
+  ["M9", 217.152, 232.020],
+  ["M9", 217.152, 235.020],
+  ["M9", 217.152, 238.020],
+  ["M9", 210.902, 226.020],
+  ["M9", 210.902, 229.020],
+  ["M9", 210.902, 232.020],
+  ["M9", 210.902, 235.020],
+  ["M9", 210.902, 238.020],
+  ["M9", 204.652, 226.020],
+  ["M9", 204.652, 229.020],
+  ["M9", 204.652, 232.020],
+  ["M9", 204.652, 235.020],
+  ["M9", 204.652, 238.020],
+  ["M9", 317.152, 226.020],
+  ["M9", 317.152, 229.020],
+  ["M9", 317.152, 232.020],
+  ["M9", 317.152, 235.020],
+  ["M9", 317.152, 238.020],
+  ["M9", 310.902, 226.020],
+  ["M9", 310.902, 229.020],
+  ["M9", 310.902, 232.020],
+  ["M9", 310.902, 235.020],
+  ["M9", 310.902, 238.020],
+  ["M9", 304.652, 226.020],
+  ["M9", 304.652, 229.020],
+  ["M9", 304.652, 232.020],
+  ["M9", 304.652, 235.020],
+  ["M9", 304.652, 238.020],
+  ["M9", 417.152, 226.020],
+  ["M9", 417.152, 229.020],
+  ["M9", 417.152, 232.020],
+  ["M9", 417.152, 235.020],
+  ["M9", 417.152, 238.020],
+  ["M9", 410.902, 226.020],
+  ["M9", 410.902, 229.020],
+  ["M9", 410.902, 232.020],
+  ["M9", 410.902, 235.020],
+  ["M9", 410.902, 238.020],
+  ["M9", 404.652, 226.020],
+  ["M9", 404.652, 229.020],
+  ["M9", 404.652, 232.020],
+  ["M9", 404.652, 235.020],
+  ["M9", 404.652, 238.020],
+  ["M9", 67.152, 276.020],
+  ["M9", 67.152, 279.020],
+  ["M9", 67.152, 282.020],
+  ["M9", 67.152, 285.020],
+  ["M9", 60.902, 276.020],
+  ["M9", 60.902, 279.020],
+  ["M9", 60.902, 282.020],
+  ["M9", 60.902, 285.020],
+  ["M9", 54.652, 276.020],
+  ["M9", 54.652, 279.020],
+  ["M9", 54.652, 282.020],
+  ["M9", 54.652, 285.020],
+  ["M9", 167.152, 276.020],
+  ["M9", 167.152, 279.020],
+  ["M9", 167.152, 282.020],
+  ["M9", 167.152, 285.020],
+  ["M9", 160.902, 276.020],
+  ["M9", 160.902, 279.020],
+  ["M9", 160.902, 282.020],
+  ["M9", 160.902, 285.020],
+  ["M9", 154.652, 276.020],
+  ["M9", 154.652, 279.020],
+  ["M9", 154.652, 282.020],
+  ["M9", 154.652, 285.020],
+  ["M9", 267.152, 276.020],
+  ["M9", 267.152, 279.020],
+  ["M9", 267.152, 282.020],
+  ["M9", 267.152, 285.020],
+  ["M9", 260.902, 276.020],
+  ["M9", 260.902, 279.020],
+  ["M9", 260.902, 282.020],
+  ["M9", 260.902, 285.020],
+  ["M9", 254.652, 276.020],
+  ["M9", 254.652, 279.020],
+  ["M9", 254.652, 282.020],
+  ["M9", 254.652, 285.020],
+  ["M9", 367.152, 276.020],
+  ["M9", 367.152, 279.020],
+  ["M9", 367.152, 282.020],
+  ["M9", 367.152, 285.020],
+  ["M9", 360.902, 276.020],
+  ["M9", 360.902, 279.020],
+  ["M9", 360.902, 282.020],
+  ["M9", 360.902, 285.020],
+  ["M9", 354.652, 276.020],
+  ["M9", 354.652, 279.020],
+  ["M9", 354.652, 282.020],
+  ["M9", 354.652, 285.020],
+  ["M9", 467.152, 276.020],
+  ["M9", 467.152, 279.020],
+  ["M9", 467.152, 282.020],
+  ["M9", 467.152, 285.020],
+  ["M9", 460.902, 276.020],
+  ["M9", 460.902, 279.020],
+  ["M9", 460.902, 282.020],
+  ["M9", 460.902, 285.020],
+  ["M9", 454.652, 276.020],
+  ["M9", 454.652, 279.020],
+  ["M9", 454.652, 282.020],
+  ["M9", 454.652, 285.020],
 ]
 sources.VSS = [
-  ["M9", 170.277, 14.530],
-  ["M9", 170.277, 17.530],
-  ["M9", 170.277, 20.530],
-  ["M9", 170.277, 23.530],
-  ["M9", 170.277, 26.530],
-  ["M9", 164.027, 14.530],
-  ["M9", 164.027, 17.530],
-  ["M9", 164.027, 20.530],
-  ["M9", 164.027, 23.530],
-  ["M9", 164.027, 26.530],
-  ["M9", 157.777, 14.530],
-  ["M9", 157.777, 17.530],
-  ["M9", 157.777, 20.530],
-  ["M9", 157.777, 23.530],
-  ["M9", 157.777, 26.530],
-  ["M9", 270.277, 14.530],
-  ["M9", 270.277, 17.530],
-  ["M9", 270.277, 20.530],
-  ["M9", 270.277, 23.530],
-  ["M9", 270.277, 26.530],
-  ["M9", 264.027, 14.530],
-  ["M9", 264.027, 17.530],
-  ["M9", 264.027, 20.530],
-  ["M9", 264.027, 23.530],
-  ["M9", 264.027, 26.530],
-  ["M9", 257.777, 14.530],
-  ["M9", 257.777, 17.530],
-  ["M9", 257.777, 20.530],
-  ["M9", 257.777, 23.530],
-  ["M9", 257.777, 26.530],
-  ["M9", 370.277, 14.530],
-  ["M9", 370.277, 17.530],
-  ["M9", 370.277, 20.530],
-  ["M9", 370.277, 23.530],
-  ["M9", 370.277, 26.530],
-  ["M9", 364.027, 14.530],
-  ["M9", 364.027, 17.530],
-  ["M9", 364.027, 20.530],
-  ["M9", 364.027, 23.530],
-  ["M9", 364.027, 26.530],
-  ["M9", 357.777, 14.530],
-  ["M9", 357.777, 17.530],
-  ["M9", 357.777, 20.530],
-  ["M9", 357.777, 23.530],
-  ["M9", 357.777, 26.530],
-  ["M9", 470.277, 14.530],
-  ["M9", 470.277, 17.530],
-  ["M9", 470.277, 20.530],
-  ["M9", 470.277, 23.530],
-  ["M9", 470.277, 26.530],
-  ["M9", 464.027, 14.530],
-  ["M9", 464.027, 17.530],
-  ["M9", 464.027, 20.530],
-  ["M9", 464.027, 23.530],
-  ["M9", 464.027, 26.530],
-  ["M9", 457.777, 14.530],
-  ["M9", 457.777, 17.530],
-  ["M9", 457.777, 20.530],
-  ["M9", 457.777, 23.530],
-  ["M9", 457.777, 26.530],
-  ["M9", 220.277, 64.530],
-  ["M9", 220.277, 67.530],
-  ["M9", 220.277, 70.530],
-  ["M9", 220.277, 73.530],
-  ["M9", 220.277, 76.530],
-  ["M9", 214.027, 64.530],
-  ["M9", 214.027, 67.530],
-  ["M9", 214.027, 70.530],
-  ["M9", 214.027, 73.530],
-  ["M9", 214.027, 76.530],
-  ["M9", 207.777, 64.530],
-  ["M9", 207.777, 67.530],
-  ["M9", 207.777, 70.530],
-  ["M9", 207.777, 73.530],
-  ["M9", 207.777, 76.530],
-  ["M9", 320.277, 64.530],
-  ["M9", 320.277, 67.530],
-  ["M9", 320.277, 70.530],
-  ["M9", 320.277, 73.530],
-  ["M9", 320.277, 76.530],
-  ["M9", 314.027, 64.530],
-  ["M9", 314.027, 67.530],
-  ["M9", 314.027, 70.530],
-  ["M9", 314.027, 73.530],
-  ["M9", 314.027, 76.530],
-  ["M9", 307.777, 64.530],
-  ["M9", 307.777, 67.530],
-  ["M9", 307.777, 70.530],
-  ["M9", 307.777, 73.530],
-  ["M9", 307.777, 76.530],
-  ["M9", 420.277, 64.530],
-  ["M9", 420.277, 67.530],
-  ["M9", 420.277, 70.530],
-  ["M9", 420.277, 73.530],
-  ["M9", 420.277, 76.530],
-  ["M9", 414.027, 64.530],
-  ["M9", 414.027, 67.530],
-  ["M9", 414.027, 70.530],
-  ["M9", 414.027, 73.530],
-  ["M9", 414.027, 76.530],
-  ["M9", 407.777, 64.530],
-  ["M9", 407.777, 67.530],
-  ["M9", 407.777, 70.530],
-  ["M9", 407.777, 73.530],
-  ["M9", 407.777, 76.530],
-  ["M9", 170.277, 114.530],
-  ["M9", 170.277, 117.530],
-  ["M9", 170.277, 120.530],
-  ["M9", 170.277, 123.530],
-  ["M9", 170.277, 126.530],
-  ["M9", 164.027, 114.530],
-  ["M9", 164.027, 117.530],
-  ["M9", 164.027, 120.530],
-  ["M9", 164.027, 123.530],
-  ["M9", 164.027, 126.530],
-  ["M9", 157.777, 114.530],
-  ["M9", 157.777, 117.530],
-  ["M9", 157.777, 120.530],
-  ["M9", 157.777, 123.530],
-  ["M9", 157.777, 126.530],
-  ["M9", 270.277, 114.530],
-  ["M9", 270.277, 117.530],
-  ["M9", 270.277, 120.530],
-  ["M9", 270.277, 123.530],
-  ["M9", 270.277, 126.530],
-  ["M9", 264.027, 114.530],
-  ["M9", 264.027, 117.530],
-  ["M9", 264.027, 120.530],
-  ["M9", 264.027, 123.530],
-  ["M9", 264.027, 126.530],
-  ["M9", 257.777, 114.530],
-  ["M9", 257.777, 117.530],
-  ["M9", 257.777, 120.530],
-  ["M9", 257.777, 123.530],
-  ["M9", 257.777, 126.530],
-  ["M9", 370.277, 114.530],
-  ["M9", 370.277, 117.530],
-  ["M9", 370.277, 120.530],
-  ["M9", 370.277, 123.530],
-  ["M9", 370.277, 126.530],
-  ["M9", 364.027, 114.530],
-  ["M9", 364.027, 117.530],
-  ["M9", 364.027, 120.530],
-  ["M9", 364.027, 123.530],
-  ["M9", 364.027, 126.530],
-  ["M9", 357.777, 114.530],
-  ["M9", 357.777, 117.530],
-  ["M9", 357.777, 120.530],
-  ["M9", 357.777, 123.530],
-  ["M9", 357.777, 126.530],
-  ["M9", 470.277, 114.530],
-  ["M9", 470.277, 117.530],
-  ["M9", 470.277, 120.530],
-  ["M9", 470.277, 123.530],
-  ["M9", 470.277, 126.530],
-  ["M9", 464.027, 114.530],
-  ["M9", 464.027, 117.530],
-  ["M9", 464.027, 120.530],
-  ["M9", 464.027, 123.530],
-  ["M9", 464.027, 126.530],
-  ["M9", 457.777, 114.530],
-  ["M9", 457.777, 117.530],
-  ["M9", 457.777, 120.530],
-  ["M9", 457.777, 123.530],
-  ["M9", 457.777, 126.530],
-  ["M9", 220.277, 164.530],
-  ["M9", 220.277, 167.530],
-  ["M9", 220.277, 170.530],
-  ["M9", 220.277, 173.530],
-  ["M9", 220.277, 176.530],
-  ["M9", 214.027, 164.530],
-  ["M9", 214.027, 167.530],
-  ["M9", 214.027, 170.530],
-  ["M9", 214.027, 173.530],
-  ["M9", 214.027, 176.530],
-  ["M9", 207.777, 164.530],
-  ["M9", 207.777, 167.530],
-  ["M9", 207.777, 170.530],
-  ["M9", 207.777, 173.530],
-  ["M9", 207.777, 176.530],
-  ["M9", 320.277, 164.530],
-  ["M9", 320.277, 167.530],
-  ["M9", 320.277, 170.530],
-  ["M9", 320.277, 173.530],
-  ["M9", 320.277, 176.530],
-  ["M9", 314.027, 164.530],
-  ["M9", 314.027, 167.530],
-  ["M9", 314.027, 170.530],
-  ["M9", 314.027, 173.530],
-  ["M9", 314.027, 176.530],
-  ["M9", 307.777, 164.530],
-  ["M9", 307.777, 167.530],
-  ["M9", 307.777, 170.530],
-  ["M9", 307.777, 173.530],
-  ["M9", 307.777, 176.530],
-  ["M9", 420.277, 164.530],
-  ["M9", 420.277, 167.530],
-  ["M9", 420.277, 170.530],
-  ["M9", 420.277, 173.530],
-  ["M9", 420.277, 176.530],
-  ["M9", 414.027, 164.530],
-  ["M9", 414.027, 167.530],
-  ["M9", 414.027, 170.530],
-  ["M9", 414.027, 173.530],
-  ["M9", 414.027, 176.530],
-  ["M9", 407.777, 164.530],
-  ["M9", 407.777, 167.530],
-  ["M9", 407.777, 170.530],
-  ["M9", 407.777, 173.530],
-  ["M9", 407.777, 176.530],
-  ["M9", 170.277, 214.530],
-  ["M9", 170.277, 217.530],
-  ["M9", 170.277, 220.530],
-  ["M9", 170.277, 223.530],
-  ["M9", 170.277, 226.530],
-  ["M9", 164.027, 214.530],
-  ["M9", 164.027, 217.530],
-  ["M9", 164.027, 220.530],
-  ["M9", 164.027, 223.530],
-  ["M9", 164.027, 226.530],
-  ["M9", 157.777, 214.530],
-  ["M9", 157.777, 217.530],
-  ["M9", 157.777, 220.530],
-  ["M9", 157.777, 223.530],
-  ["M9", 157.777, 226.530],
-  ["M9", 270.277, 214.530],
-  ["M9", 270.277, 217.530],
-  ["M9", 270.277, 220.530],
-  ["M9", 270.277, 223.530],
-  ["M9", 270.277, 226.530],
-  ["M9", 264.027, 214.530],
-  ["M9", 264.027, 217.530],
-  ["M9", 264.027, 220.530],
-  ["M9", 264.027, 223.530],
-  ["M9", 264.027, 226.530],
-  ["M9", 257.777, 214.530],
-  ["M9", 257.777, 217.530],
-  ["M9", 257.777, 220.530],
-  ["M9", 257.777, 223.530],
-  ["M9", 257.777, 226.530],
-  ["M9", 370.277, 214.530],
-  ["M9", 370.277, 217.530],
-  ["M9", 370.277, 220.530],
-  ["M9", 370.277, 223.530],
-  ["M9", 370.277, 226.530],
-  ["M9", 364.027, 214.530],
-  ["M9", 364.027, 217.530],
-  ["M9", 364.027, 220.530],
-  ["M9", 364.027, 223.530],
-  ["M9", 364.027, 226.530],
-  ["M9", 357.777, 214.530],
-  ["M9", 357.777, 217.530],
-  ["M9", 357.777, 220.530],
-  ["M9", 357.777, 223.530],
-  ["M9", 357.777, 226.530],
-  ["M9", 470.277, 214.530],
-  ["M9", 470.277, 217.530],
-  ["M9", 470.277, 220.530],
-  ["M9", 470.277, 223.530],
-  ["M9", 470.277, 226.530],
-  ["M9", 464.027, 214.530],
-  ["M9", 464.027, 217.530],
-  ["M9", 464.027, 220.530],
-  ["M9", 464.027, 223.530],
-  ["M9", 464.027, 226.530],
-  ["M9", 457.777, 214.530],
-  ["M9", 457.777, 217.530],
-  ["M9", 457.777, 220.530],
-  ["M9", 457.777, 223.530],
-  ["M9", 457.777, 226.530],
-  ["M9", 20.277, 264.530],
-  ["M9", 20.277, 267.530],
-  ["M9", 20.277, 270.530],
-  ["M9", 20.277, 273.530],
-  ["M9", 20.277, 276.530],
-  ["M9", 14.027, 264.530],
-  ["M9", 14.027, 267.530],
-  ["M9", 14.027, 270.530],
-  ["M9", 14.027, 273.530],
-  ["M9", 14.027, 276.530],
-  ["M9", 7.777, 264.530],
-  ["M9", 7.777, 267.530],
-  ["M9", 7.777, 270.530],
-  ["M9", 7.777, 273.530],
-  ["M9", 7.777, 276.530],
-  ["M9", 120.277, 264.530],
-  ["M9", 120.277, 267.530],
-  ["M9", 120.277, 270.530],
-  ["M9", 120.277, 273.530],
-  ["M9", 120.277, 276.530],
-  ["M9", 114.027, 264.530],
-  ["M9", 114.027, 267.530],
-  ["M9", 114.027, 270.530],
-  ["M9", 114.027, 273.530],
-  ["M9", 114.027, 276.530],
-  ["M9", 107.777, 264.530],
-  ["M9", 107.777, 267.530],
-  ["M9", 107.777, 270.530],
-  ["M9", 107.777, 273.530],
-  ["M9", 107.777, 276.530],
-  ["M9", 220.277, 264.530],
-  ["M9", 220.277, 267.530],
-  ["M9", 220.277, 270.530],
-  ["M9", 220.277, 273.530],
-  ["M9", 220.277, 276.530],
-  ["M9", 214.027, 264.530],
-  ["M9", 214.027, 267.530],
-  ["M9", 214.027, 270.530],
-  ["M9", 214.027, 273.530],
-  ["M9", 214.027, 276.530],
-  ["M9", 207.777, 264.530],
-  ["M9", 207.777, 267.530],
-  ["M9", 207.777, 270.530],
-  ["M9", 207.777, 273.530],
-  ["M9", 207.777, 276.530],
-  ["M9", 320.277, 264.530],
-  ["M9", 320.277, 267.530],
-  ["M9", 320.277, 270.530],
-  ["M9", 320.277, 273.530],
-  ["M9", 320.277, 276.530],
-  ["M9", 314.027, 264.530],
-  ["M9", 314.027, 267.530],
-  ["M9", 314.027, 270.530],
-  ["M9", 314.027, 273.530],
-  ["M9", 314.027, 276.530],
-  ["M9", 307.777, 264.530],
-  ["M9", 307.777, 267.530],
-  ["M9", 307.777, 270.530],
-  ["M9", 307.777, 273.530],
-  ["M9", 307.777, 276.530],
-  ["M9", 420.277, 264.530],
-  ["M9", 420.277, 267.530],
-  ["M9", 420.277, 270.530],
-  ["M9", 420.277, 273.530],
-  ["M9", 420.277, 276.530],
-  ["M9", 414.027, 264.530],
-  ["M9", 414.027, 267.530],
-  ["M9", 414.027, 270.530],
-  ["M9", 414.027, 273.530],
-  ["M9", 414.027, 276.530],
-  ["M9", 407.777, 264.530],
-  ["M9", 407.777, 267.530],
-  ["M9", 407.777, 270.530],
-  ["M9", 407.777, 273.530],
-  ["M9", 407.777, 276.530],
+  ["M9", 170.277, 26.020],
+  ["M9", 170.277, 29.020],
+  ["M9", 170.277, 32.020],
+  ["M9", 170.277, 35.020],
+  ["M9", 170.277, 38.020],
+  ["M9", 164.027, 26.020],
+  ["M9", 164.027, 29.020],
+  ["M9", 164.027, 32.020],
+  ["M9", 164.027, 35.020],
+  ["M9", 164.027, 38.020],
+  ["M9", 157.777, 26.020],
+  ["M9", 157.777, 29.020],
+  ["M9", 157.777, 32.020],
+  ["M9", 157.777, 35.020],
+  ["M9", 157.777, 38.020],
+  ["M9", 270.277, 26.020],
+  ["M9", 270.277, 29.020],
+  ["M9", 270.277, 32.020],
+  ["M9", 270.277, 35.020],
+  ["M9", 270.277, 38.020],
+  ["M9", 264.027, 26.020],
+  ["M9", 264.027, 29.020],
+  ["M9", 264.027, 32.020],
+  ["M9", 264.027, 35.020],
+  ["M9", 264.027, 38.020],
+  ["M9", 257.777, 26.020],
+  ["M9", 257.777, 29.020],
+  ["M9", 257.777, 32.020],
+  ["M9", 257.777, 35.020],
+  ["M9", 257.777, 38.020],
+  ["M9", 370.277, 26.020],
+  ["M9", 370.277, 29.020],
+  ["M9", 370.277, 32.020],
+  ["M9", 370.277, 35.020],
+  ["M9", 370.277, 38.020],
+  ["M9", 364.027, 26.020],
+  ["M9", 364.027, 29.020],
+  ["M9", 364.027, 32.020],
+  ["M9", 364.027, 35.020],
+  ["M9", 364.027, 38.020],
+  ["M9", 357.777, 26.020],
+  ["M9", 357.777, 29.020],
+  ["M9", 357.777, 32.020],
+  ["M9", 357.777, 35.020],
+  ["M9", 357.777, 38.020],
+  ["M9", 470.277, 26.020],
+  ["M9", 470.277, 29.020],
+  ["M9", 470.277, 32.020],
+  ["M9", 470.277, 35.020],
+  ["M9", 470.277, 38.020],
+  ["M9", 464.027, 26.020],
+  ["M9", 464.027, 29.020],
+  ["M9", 464.027, 32.020],
+  ["M9", 464.027, 35.020],
+  ["M9", 464.027, 38.020],
+  ["M9", 457.777, 26.020],
+  ["M9", 457.777, 29.020],
+  ["M9", 457.777, 32.020],
+  ["M9", 457.777, 35.020],
+  ["M9", 457.777, 38.020],
+  ["M9", 220.277, 76.020],
+  ["M9", 220.277, 79.020],
+  ["M9", 220.277, 82.020],
+  ["M9", 220.277, 85.020],
+  ["M9", 220.277, 88.020],
+  ["M9", 214.027, 76.020],
+  ["M9", 214.027, 79.020],
+  ["M9", 214.027, 82.020],
+  ["M9", 214.027, 85.020],
+  ["M9", 214.027, 88.020],
+  ["M9", 207.777, 76.020],
+  ["M9", 207.777, 79.020],
+  ["M9", 207.777, 82.020],
+  ["M9", 207.777, 85.020],
+  ["M9", 207.777, 88.020],
+  ["M9", 320.277, 76.020],
+  ["M9", 320.277, 79.020],
+  ["M9", 320.277, 82.020],
+  ["M9", 320.277, 85.020],
+  ["M9", 320.277, 88.020],
+  ["M9", 314.027, 76.020],
+  ["M9", 314.027, 79.020],
+  ["M9", 314.027, 82.020],
+  ["M9", 314.027, 85.020],
+  ["M9", 314.027, 88.020],
+  ["M9", 307.777, 76.020],
+  ["M9", 307.777, 79.020],
+  ["M9", 307.777, 82.020],
+  ["M9", 307.777, 85.020],
+  ["M9", 307.777, 88.020],
+  ["M9", 420.277, 76.020],
+  ["M9", 420.277, 79.020],
+  ["M9", 420.277, 82.020],
+  ["M9", 420.277, 85.020],
+  ["M9", 420.277, 88.020],
+  ["M9", 414.027, 76.020],
+  ["M9", 414.027, 79.020],
+  ["M9", 414.027, 82.020],
+  ["M9", 414.027, 85.020],
+  ["M9", 414.027, 88.020],
+  ["M9", 407.777, 76.020],
+  ["M9", 407.777, 79.020],
+  ["M9", 407.777, 82.020],
+  ["M9", 407.777, 85.020],
+  ["M9", 407.777, 88.020],
+  ["M9", 170.277, 126.020],
+  ["M9", 170.277, 129.020],
+  ["M9", 170.277, 132.020],
+  ["M9", 170.277, 135.020],
+  ["M9", 170.277, 138.020],
+  ["M9", 164.027, 126.020],
+  ["M9", 164.027, 129.020],
+  ["M9", 164.027, 132.020],
+  ["M9", 164.027, 135.020],
+  ["M9", 164.027, 138.020],
+  ["M9", 157.777, 126.020],
+  ["M9", 157.777, 129.020],
+  ["M9", 157.777, 132.020],
+  ["M9", 157.777, 135.020],
+  ["M9", 157.777, 138.020],
+  ["M9", 270.277, 126.020],
+  ["M9", 270.277, 129.020],
+  ["M9", 270.277, 132.020],
+  ["M9", 270.277, 135.020],
+  ["M9", 270.277, 138.020],
+  ["M9", 264.027, 126.020],
+  ["M9", 264.027, 129.020],
+  ["M9", 264.027, 132.020],
+  ["M9", 264.027, 135.020],
+  ["M9", 264.027, 138.020],
+  ["M9", 257.777, 126.020],
+  ["M9", 257.777, 129.020],
+  ["M9", 257.777, 132.020],
+  ["M9", 257.777, 135.020],
+  ["M9", 257.777, 138.020],
+  ["M9", 370.277, 126.020],
+  ["M9", 370.277, 129.020],
+  ["M9", 370.277, 132.020],
+  ["M9", 370.277, 135.020],
+  ["M9", 370.277, 138.020],
+  ["M9", 364.027, 126.020],
+  ["M9", 364.027, 129.020],
+  ["M9", 364.027, 132.020],
+  ["M9", 364.027, 135.020],
+  ["M9", 364.027, 138.020],
+  ["M9", 357.777, 126.020],
+  ["M9", 357.777, 129.020],
+  ["M9", 357.777, 132.020],
+  ["M9", 357.777, 135.020],
+  ["M9", 357.777, 138.020],
+  ["M9", 470.277, 126.020],
+  ["M9", 470.277, 129.020],
+  ["M9", 470.277, 132.020],
+  ["M9", 470.277, 135.020],
+  ["M9", 470.277, 138.020],
+  ["M9", 464.027, 126.020],
+  ["M9", 464.027, 129.020],
+  ["M9", 464.027, 132.020],
+  ["M9", 464.027, 135.020],
+  ["M9", 464.027, 138.020],
+  ["M9", 457.777, 126.020],
+  ["M9", 457.777, 129.020],
+  ["M9", 457.777, 132.020],
+  ["M9", 457.777, 135.020],
+  ["M9", 457.777, 138.020],
+  ["M9", 220.277, 176.020],
+  ["M9", 220.277, 179.020],
+  ["M9", 220.277, 182.020],
+  ["M9", 220.277, 185.020],
+  ["M9", 220.277, 188.020],
+  ["M9", 214.027, 176.020],
+  ["M9", 214.027, 179.020],
+  ["M9", 214.027, 182.020],
+  ["M9", 214.027, 185.020],
+  ["M9", 214.027, 188.020],
+  ["M9", 207.777, 176.020],
+  ["M9", 207.777, 179.020],
+  ["M9", 207.777, 182.020],
+  ["M9", 207.777, 185.020],
+  ["M9", 207.777, 188.020],
+  ["M9", 320.277, 176.020],
+  ["M9", 320.277, 179.020],
+  ["M9", 320.277, 182.020],
+  ["M9", 320.277, 185.020],
+  ["M9", 320.277, 188.020],
+  ["M9", 314.027, 176.020],
+  ["M9", 314.027, 179.020],
+  ["M9", 314.027, 182.020],
+  ["M9", 314.027, 185.020],
+  ["M9", 314.027, 188.020],
+  ["M9", 307.777, 176.020],
+  ["M9", 307.777, 179.020],
+  ["M9", 307.777, 182.020],
+  ["M9", 307.777, 185.020],
+  ["M9", 307.777, 188.020],
+  ["M9", 420.277, 176.020],
+  ["M9", 420.277, 179.020],
+  ["M9", 420.277, 182.020],
+  ["M9", 420.277, 185.020],
+  ["M9", 420.277, 188.020],
+  ["M9", 414.027, 176.020],
+  ["M9", 414.027, 179.020],
+  ["M9", 414.027, 182.020],
+  ["M9", 414.027, 185.020],
+  ["M9", 414.027, 188.020],
+  ["M9", 407.777, 176.020],
+  ["M9", 407.777, 179.020],
+  ["M9", 407.777, 182.020],
+  ["M9", 407.777, 185.020],
+  ["M9", 407.777, 188.020],
+  ["M9", 70.277, 229.020],
+  ["M9", 70.277, 232.020],
+  ["M9", 70.277, 235.020],
+  ["M9", 70.277, 238.020],
+  ["M9", 64.027, 229.020],
+  ["M9", 64.027, 232.020],
+  ["M9", 64.027, 235.020],
+  ["M9", 64.027, 238.020],
+  ["M9", 57.777, 229.020],
+  ["M9", 57.777, 232.020],
+  ["M9", 57.777, 235.020],
+  ["M9", 57.777, 238.020],
+  ["M9", 170.277, 226.020],
+  ["M9", 170.277, 229.020],
+  ["M9", 170.277, 232.020],
+  ["M9", 170.277, 235.020],
+  ["M9", 170.277, 238.020],
+  ["M9", 164.027, 226.020],
+  ["M9", 164.027, 229.020],
+  ["M9", 164.027, 232.020],
+  ["M9", 164.027, 235.020],
+  ["M9", 164.027, 238.020],
+  ["M9", 157.777, 226.020],
+  ["M9", 157.777, 229.020],
+  ["M9", 157.777, 232.020],
+  ["M9", 157.777, 235.020],
+  ["M9", 157.777, 238.020],
+  ["M9", 270.277, 226.020],
+  ["M9", 270.277, 229.020],
+  ["M9", 270.277, 232.020],
+  ["M9", 270.277, 235.020],
+  ["M9", 270.277, 238.020],
+  ["M9", 264.027, 226.020],
+  ["M9", 264.027, 229.020],
+  ["M9", 264.027, 232.020],
+  ["M9", 264.027, 235.020],
+  ["M9", 264.027, 238.020],
+  ["M9", 257.777, 226.020],
+  ["M9", 257.777, 229.020],
+  ["M9", 257.777, 232.020],
+  ["M9", 257.777, 235.020],
+  ["M9", 257.777, 238.020],
+  ["M9", 370.277, 226.020],
+  ["M9", 370.277, 229.020],
+  ["M9", 370.277, 232.020],
+  ["M9", 370.277, 235.020],
+  ["M9", 370.277, 238.020],
+  ["M9", 364.027, 226.020],
+  ["M9", 364.027, 229.020],
+  ["M9", 364.027, 232.020],
+  ["M9", 364.027, 235.020],
+  ["M9", 364.027, 238.020],
+  ["M9", 357.777, 226.020],
+  ["M9", 357.777, 229.020],
+  ["M9", 357.777, 232.020],
+  ["M9", 357.777, 235.020],
+  ["M9", 357.777, 238.020],
+  ["M9", 470.277, 226.020],
+  ["M9", 470.277, 229.020],
+  ["M9", 470.277, 232.020],
+  ["M9", 470.277, 235.020],
+  ["M9", 470.277, 238.020],
+  ["M9", 464.027, 226.020],
+  ["M9", 464.027, 229.020],
+  ["M9", 464.027, 232.020],
+  ["M9", 464.027, 235.020],
+  ["M9", 464.027, 238.020],
+  ["M9", 457.777, 226.020],
+  ["M9", 457.777, 229.020],
+  ["M9", 457.777, 232.020],
+  ["M9", 457.777, 235.020],
+  ["M9", 457.777, 238.020],
+  ["M9", 20.277, 276.020],
+  ["M9", 20.277, 279.020],
+  ["M9", 20.277, 282.020],
+  ["M9", 20.277, 285.020],
+  ["M9", 20.277, 288.020],
+  ["M9", 14.027, 276.020],
+  ["M9", 14.027, 279.020],
+  ["M9", 14.027, 282.020],
+  ["M9", 14.027, 285.020],
+  ["M9", 14.027, 288.020],
+  ["M9", 7.777, 276.020],
+  ["M9", 7.777, 279.020],
+  ["M9", 7.777, 282.020],
+  ["M9", 7.777, 285.020],
+  ["M9", 7.777, 288.020],
+  ["M9", 120.277, 276.020],
+  ["M9", 120.277, 279.020],
+  ["M9", 120.277, 282.020],
+  ["M9", 120.277, 285.020],
+  ["M9", 120.277, 288.020],
+  ["M9", 114.027, 276.020],
+  ["M9", 114.027, 279.020],
+  ["M9", 114.027, 282.020],
+  ["M9", 114.027, 285.020],
+  ["M9", 114.027, 288.020],
+  ["M9", 107.777, 276.020],
+  ["M9", 107.777, 279.020],
+  ["M9", 107.777, 282.020],
+  ["M9", 107.777, 285.020],
+  ["M9", 107.777, 288.020],
+  ["M9", 220.277, 276.020],
+  ["M9", 220.277, 279.020],
+  ["M9", 220.277, 282.020],
+  ["M9", 220.277, 285.020],
+  ["M9", 220.277, 288.020],
+  ["M9", 214.027, 276.020],
+  ["M9", 214.027, 279.020],
+  ["M9", 214.027, 282.020],
+  ["M9", 214.027, 285.020],
+  ["M9", 214.027, 288.020],
+  ["M9", 207.777, 276.020],
+  ["M9", 207.777, 279.020],
+  ["M9", 207.777, 282.020],
+  ["M9", 207.777, 285.020],
+  ["M9", 207.777, 288.020],
+  ["M9", 320.277, 276.020],
+  ["M9", 320.277, 279.020],
+  ["M9", 320.277, 282.020],
+  ["M9", 320.277, 285.020],
+  ["M9", 320.277, 288.020],
+  ["M9", 314.027, 276.020],
+  ["M9", 314.027, 279.020],
+  ["M9", 314.027, 282.020],
+  ["M9", 314.027, 285.020],
+  ["M9", 314.027, 288.020],
+  ["M9", 307.777, 276.020],
+  ["M9", 307.777, 279.020],
+  ["M9", 307.777, 282.020],
+  ["M9", 307.777, 285.020],
+  ["M9", 307.777, 288.020],
+  ["M9", 420.277, 276.020],
+  ["M9", 420.277, 279.020],
+  ["M9", 420.277, 282.020],
+  ["M9", 420.277, 285.020],
+  ["M9", 420.277, 288.020],
+  ["M9", 414.027, 276.020],
+  ["M9", 414.027, 279.020],
+  ["M9", 414.027, 282.020],
+  ["M9", 414.027, 285.020],
+  ["M9", 414.027, 288.020],
+  ["M9", 407.777, 276.020],
+  ["M9", 407.777, 279.020],
+  ["M9", 407.777, 282.020],
+  ["M9", 407.777, 285.020],
+  ["M9", 407.777, 288.020],
 ]

@@ -5,16 +5,32 @@
 set bump_pitch 50.0
 set bump_pad   16.0
 
-# Bumps on a 50 um array centred on the die, VDD and VSS alternating in both
-# directions. A bump whose pad would overhang the notch or the die edge is left
-# out. Returns a list of {net x y}.
+# Origin of the bump array, which the top straps are aligned to. The columns
+# are centred on the die. The rows start so that one row clears the notch by
+# 1 um, which gives the arm above the notch a row of each net's bumps; with
+# the rows centred, the row there fell into the notch and the top-left corner
+# was 53 um from its nearest VDD bump (2.15% of static drop on VDD).
+proc bump_origin {die_w die_h notch_h} {
+    global bump_pitch bump_pad
+    set half    [expr {$bump_pad / 2}]
+    set columns [expr {int(floor(($die_w - $bump_pad) / $bump_pitch)) + 1}]
+    set x0      [expr {($die_w - ($columns - 1) * $bump_pitch) / 2}]
+    set y0      [expr {fmod($notch_h + $half + 1.0, $bump_pitch)}]
+    if {$y0 < $half} {
+        set y0 [expr {$y0 + $bump_pitch}]
+    }
+    list $x0 $y0
+}
+
+# Bumps on a 50 um array, VDD and VSS alternating in both directions. A bump
+# whose pad would overhang the notch or the die edge is left out. Returns a
+# list of {net x y}.
 proc bump_sites {die_w die_h notch_w notch_h} {
     global bump_pitch bump_pad
-    set columns [expr {int(floor(($die_w - $bump_pad) / $bump_pitch)) + 1}]
-    set rows    [expr {int(floor(($die_h - $bump_pad) / $bump_pitch)) + 1}]
-    set x0 [expr {($die_w - ($columns - 1) * $bump_pitch) / 2}]
-    set y0 [expr {($die_h - ($rows - 1) * $bump_pitch) / 2}]
-    set half [expr {$bump_pad / 2}]
+    lassign [bump_origin $die_w $die_h $notch_h] x0 y0
+    set half    [expr {$bump_pad / 2}]
+    set columns [expr {int(floor(($die_w - $half - $x0) / $bump_pitch)) + 1}]
+    set rows    [expr {int(floor(($die_h - $half - $y0) / $bump_pitch)) + 1}]
     set sites {}
     for {set j 0} {$j < $rows} {incr j} {
         for {set i 0} {$i < $columns} {incr i} {
@@ -26,14 +42,6 @@ proc bump_sites {die_w die_h notch_w notch_h} {
         }
     }
     return $sites
-}
-
-# Origin of the bump array, for aligning the top straps to it
-proc bump_origin {die_w die_h} {
-    global bump_pitch bump_pad
-    set columns [expr {int(floor(($die_w - $bump_pad) / $bump_pitch)) + 1}]
-    set rows    [expr {int(floor(($die_h - $bump_pad) / $bump_pitch)) + 1}]
-    list [expr {($die_w - ($columns - 1) * $bump_pitch) / 2}] [expr {($die_h - ($rows - 1) * $bump_pitch) / 2}]
 }
 
 # ---- Sources for sign-off --------------------------------------------------

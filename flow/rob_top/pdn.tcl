@@ -29,7 +29,7 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 5.4 -offset 
 # is centred on each bump row and column, so every bump lands on straps of
 # its own net. With pairs every half pitch, sign-off read 8.9% of static drop,
 # since M9 has 0.4 ohm a square; the straps stay under the 2 um width limit.
-lassign [bump_origin $die_w $die_h] bump_x bump_y
+lassign [bump_origin $die_w $die_h $notch_h] bump_x bump_y
 set pair_pitch  [expr {$bump_pitch / 8}]
 set pair_width  1.8
 set pair_space  [expr {$pair_pitch / 2 - $pair_width}]
