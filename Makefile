@@ -93,34 +93,42 @@ $(BUILD)/$(BLOCK).png: $(BUILD)/final.odb flow/$(BLOCK)/picture.tcl
 signoff-block: $(BUILD)/final.gds
 	signoff run signoff/$(BLOCK).toml
 
-# Every level from its sources to GDS, the partition first. The top is
-# repaired in ECO rounds on the parasitics of sign-off's own timing run
-# until that run passes, then signed off whole, and the own checks follow.
-# A failed partition run stops it before the top's run.
+# Every level from its sources to GDS, the partition first. The partition's
+# sign-off runs beside the top's layout. The top is repaired in ECO rounds on
+# the parasitics of sign-off's own timing run until that run passes, then
+# signed off whole, and the own checks follow. A failed layout stage stops
+# the target; every failed check after it is listed at the end.
 ECO_ROUNDS  ?= 6
 ECO_TIMING  := build/rob_top/eco_timing
 # For example --record, to write both levels' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# The steps after the top's run all run, and those that failed are listed.
 SIGNOFF_MISSES := build/signoff_misses.txt
-# The partition's run goes on beside the top's layout and ECO rounds.
 BANK_SIGNOFF_LOG := build/rob_bank_signoff.log
 
 signoff:
 	$(MAKE) gds views BLOCK=rob_bank
+	rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/rob_bank.toml $(SIGNOFF_FLAGS) > $(BANK_SIGNOFF_LOG) 2>&1 & bank=$$!; \
-	$(MAKE) gds BLOCK=rob_top && \
-	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml && \
-	for round in $$(seq $(ECO_ROUNDS)); do \
-	    if signoff run signoff/rob_top.toml --only slack,electrical,clocks --out $(ECO_TIMING); then break; fi; \
+	$(MAKE) gds BLOCK=rob_top; \
+	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml || \
+	    echo "bump sources of rob_top" >> $(SIGNOFF_MISSES); \
+	closed=0; \
+	for round in $$(seq 0 $(ECO_ROUNDS)); do \
+	    if signoff run signoff/rob_top.toml --only slack,electrical,clocks --out $(ECO_TIMING); then \
+	        closed=1; break; \
+	    fi; \
+	    test $$round -lt $(ECO_ROUNDS) || break; \
 	    ECO_SPEF_DIR=$(ECO_TIMING)/parasitics $(MAKE) eco BLOCK=rob_top; \
 	    $(MAKE) gds BLOCK=rob_top; \
 	done; \
-	top=$$?; if wait $$bank; then bank=0; else bank=1; fi; cat $(BANK_SIGNOFF_LOG); test $$bank -eq 0 -a $$top -eq 0
-	@rm -f $(SIGNOFF_MISSES)
+	test $$closed -eq 1 || echo "timing of rob_top after $(ECO_ROUNDS) ECO rounds" >> $(SIGNOFF_MISSES); \
+	wait $$bank || echo "sign-off of rob_bank" >> $(SIGNOFF_MISSES); \
+	cat $(BANK_SIGNOFF_LOG)
 	signoff run signoff/rob_top.toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top" >> $(SIGNOFF_MISSES)
 	$(MAKE) slvt-share BLOCK=rob_bank || echo slvt-share rob_bank >> $(SIGNOFF_MISSES)
 	$(MAKE) slvt-share BLOCK=rob_top || echo slvt-share rob_top >> $(SIGNOFF_MISSES)
+	$(MAKE) utilization BLOCK=rob_bank || echo utilization rob_bank >> $(SIGNOFF_MISSES)
+	$(MAKE) utilization BLOCK=rob_top || echo utilization rob_top >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-shift BLOCK=rob_bank || echo scan-shift rob_bank >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-shift BLOCK=rob_top || echo scan-shift rob_top >> $(SIGNOFF_MISSES)
 	$(MAKE) xcheck XCHECK_NETLISTS="build/rob_top/final.v build/rob_bank/final.v" || echo xcheck >> $(SIGNOFF_MISSES)

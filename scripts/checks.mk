@@ -4,7 +4,7 @@
 
 CHECKS_DIR ?= build/checks
 
-.PHONY: xcheck scan-shift slvt-share flat-timing ir-instances check-cases
+.PHONY: xcheck scan-shift slvt-share utilization flat-timing ir-instances check-cases
 
 # Last layout netlist of a level: route, else clock tree, else placement
 layout_netlist = $(or $(lastword $(wildcard $(addprefix build/$(1)/,place.v cts.v route.v final.v))),build/$(1)/place.v)
@@ -30,6 +30,14 @@ scan-shift:
 # ---- Threshold flavours ----------------------------------------------------
 slvt-share:
 	scripts/slvt_share $(call layout_netlist,$(BLOCK))
+
+# ---- Utilization -----------------------------------------------------------
+UTILIZATION_DIR ?= $(CHECKS_DIR)/utilization
+export UTILIZATION_DIR
+
+utilization:
+	UTILIZATION_STAGE=floorplan $(PNR_RUN) scripts/utilization.tcl
+	UTILIZATION_STAGE=final $(PNR_RUN) scripts/utilization.tcl
 
 # ---- Flat timing -----------------------------------------------------------
 # Reads both levels' sign-off netlists and parasitics. For a pre-route
@@ -68,6 +76,8 @@ check-cases:
 	run scripts/xcheck $(CHECKS_DIR)/cases/xcheck --patch tests/cases/xcheck_host_line_valid.patch; \
 	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_chain_cut.v; \
 	run scripts/slvt_share tests/cases/slvt_heavy.v; \
+	run env CHECK_CASE=tests/cases/utilization_core_shrunk.tcl UTILIZATION_DIR=$(CHECKS_DIR)/cases/utilization \
+	    $(MAKE) --no-print-directory utilization BLOCK=rob_bank; \
 	run scripts/bump_sources.py --check tests/cases/bump_points_moved.toml signoff/rob_top.toml; \
 	run scripts/ir_instances tests/cases/ir_over/rob_top tests/cases/ir_over/rob_bank; \
 	run env FLAT_TOP_DIR=$(CHECKS_DIR)/cases/no_parasitics FLAT_ESTIMATE= \
