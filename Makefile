@@ -29,7 +29,7 @@ STAGE_DEPS   = flow/$(BLOCK)/setup.tcl $(FLOW_LIB) $(SDC_FILES)
 BLACKBOX_rob_top := rob_bank
 export SYNTH_BLACKBOXES := $(BLACKBOX_$(BLOCK))
 
-.PHONY: all synth floorplan place cts route finish views gds picture signoff signoff-block \
+.PHONY: all synth floorplan place cts route finish views gds picture ir-map signoff signoff-block \
         equiv early early-synth check-floorplan bench ci clean-block tool-versions
 all: place
 
@@ -88,6 +88,13 @@ picture: $(BUILD)/$(BLOCK).png
 $(BUILD)/$(BLOCK).png: $(BUILD)/final.odb flow/$(BLOCK)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    -log $(BUILD)/picture.log flow/$(BLOCK)/picture.tcl
+
+# Static drop of each supply net, from the level's last whole sign-off run
+ir-map:
+	for net in VDD VSS; do \
+	    $(PYTHON) scripts/ir_map.py build/signoff/$(BLOCK)/ir/$$net.voltage.csv \
+	        signoff/$(BLOCK).limits.toml $(BUILD)/ir_$$net.png; \
+	done
 
 # ---- Sign-off --------------------------------------------------------------
 signoff-block: $(BUILD)/final.gds
