@@ -600,7 +600,7 @@ are spaced to leave the crossing tracks of section 7.5. The supply sources
 are package bumps on a 50 um array over the whole outline, alternating VDD
 and VSS.
 
-The top's straps are listed below, as built in run R11. M8 and M9 carry
+The top's straps are listed below, as built in runs R11 and R12. M8 and M9 carry
 power only, and their pairs are centred on the bump rows and columns, so
 every bump lands on straps of its own net.
 
@@ -618,13 +618,16 @@ M9 has 0.4 ohm a square in sign-off, and M8 and M9 may be at most 2 um wide.
 With pairs of 1.6 um every 25 um the static drop was 8.9%, so the pairs
 stand every eighth of the bump pitch.
 
-The bump array is planned centred on the rectangle, and sites whose pads
-would overhang the notch are left out. That leaves 45 bumps over the
-block (22 VDD and 23 VSS). The bump in the top-left corner is a VSS bump,
-and the VDD site below it falls in the notch, so that corner is 50 um from
-its nearest VDD bump and has the largest VDD drop. Each lower bank lies under six bumps and each upper bank under nine,
-and the offset of the array differs between the instances. The SRAM clusters at the bottom of each bank draw the
-most concentrated current, so the IR drop is checked at all four instances.
+The bump columns are centred on the rectangle. The rows start 32.02 um
+above the bottom edge, so that one row clears the notch by 1 um and the arm
+above the notch holds a row of each net's bumps. Sites whose pads would
+overhang the notch or the die edge are left out, which leaves 48 bumps over
+the block (24 VDD and 24 VSS). With the rows centred instead, the row over
+the arm fell into the notch, and the top-left corner was 53 um from its
+nearest VDD bump (run R11). Each bank instance lies under six bumps, at
+offsets that differ between the upper and lower row and between the left and
+right column. The SRAM clusters at the bottom of each bank draw the most
+concentrated current, so the IR drop is checked at all four instances.
 
 8.3 IR Drop Budget
 ------------------

@@ -20,6 +20,7 @@ R07b  rob_top   rebuild      -73.8     n/a       n/a       n/a       n/a    118,
 R08   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r08-bank-signoff-present.rst
 R09   rob_top   ECO, timing  -1.4      -1.4      pass      n/a       n/a    118,468     r09-top-rebuild-24um.rst
 R10   rob_top   ECO, timing  +1.4      0         +9.3      47 (1)    0      110,642     r10-top-12um-closed.rst
+R11   rob_top   IR, no ECO   -25.5     -745      pass      n/a       n/a    110,642     r11-top-bump-rows.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
