@@ -75,6 +75,31 @@ if {[get_cells -quiet read_data_clock*] eq "" && $read_data_misses ne ""} {
     puts "eco: read data clock delayed on [dict size $leaves] leaves"
 }
 
+# ---- Clock gate enables from input ports -----------------------------------
+# The output queue's control flops are placed near the ordering logic, so the
+# path from host_line_ready ran about 150 um to the enable logic beside them
+# and 150 um back to the clock gates under its own pin, and repair left it
+# 13 to 26 ps short. The gates on each such path are moved to the clock gates
+# they enable. Their other inputs come from flops, which have the cycle to
+# cover the same wire. The paths are found on sign-off's parasitics, and
+# the gates are moved after the repair, which could not see the new wires.
+# The nets of a moved gate are routed again.
+set enable_paths [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                      -from [all_inputs] -group_path_count 200 -endpoint_path_count 1]
+set enable_cells [dict create]
+foreach path $enable_paths {
+    set endpoint [get_property $path endpoint]
+    if {[get_full_name $endpoint] eq "" || ![string match */ENA [get_full_name $endpoint]]} continue
+    set gate [[ord::get_db_block] findInst [get_name [get_cells -of_objects $endpoint]]]
+    lassign [$gate getLocation] gate_x gate_y
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
+        set name [get_name [get_cells -of_objects $pin]]
+        dict lappend enable_cells $name [list $gate_x $gate_y]
+    }
+}
+
 # ---- Hold pads on setup misses ---------------------------------------------
 # Earlier stages padded hold on estimates and on their own reference pin for
 # the port budgets, and on sign-off's parasitics many of those pads sit on
@@ -140,6 +165,36 @@ set_case_analysis 1 [get_ports $scan_en_port]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_en_port]
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# ---- Enable gates to their clock gates -------------------------------------
+set moved_nets [dict create]
+dict for {name places} $enable_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst isFixed] || [$inst isDoNotTouch]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+        set sum_x [expr {$sum_x + [lindex $place 0]}]
+        set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+    $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set moved_nets [$net getName] $net
+        }
+    }
+}
+if {[dict size $enable_cells]} {
+    detailed_placement
+    dict for {name net} $moved_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $enable_cells] gates on clock gate enable paths moved, [dict size $moved_nets] nets routed again"
+}
+
 detailed_placement
 check_placement
 
