@@ -103,7 +103,8 @@ signoff-block: $(BUILD)/final.gds
 # Every level from its sources to GDS, the partition first. The partition's
 # sign-off runs beside the top's layout. The top is repaired in ECO rounds on
 # the parasitics of sign-off's own timing run until that run passes, then
-# signed off whole, and the own checks follow. A failed layout stage stops
+# signed off whole, and the own checks follow. The rounds leave out the
+# clock check, which takes ten minutes and which no round repairs. A failed layout stage stops
 # the target; every failed check after it is listed at the end.
 ECO_ROUNDS  ?= 6
 ECO_TIMING  := build/rob_top/eco_timing
@@ -121,7 +122,7 @@ signoff:
 	    echo "bump sources of rob_top" >> $(SIGNOFF_MISSES); \
 	closed=0; \
 	for round in $$(seq 0 $(ECO_ROUNDS)); do \
-	    if signoff run signoff/rob_top.toml --only slack,electrical,clocks --out $(ECO_TIMING); then \
+	    if signoff run signoff/rob_top.toml --only slack,electrical --out $(ECO_TIMING); then \
 	        closed=1; break; \
 	    fi; \
 	    test $$round -lt $(ECO_ROUNDS) || break; \
