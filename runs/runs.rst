@@ -21,10 +21,14 @@ R08   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,3
 R09   rob_top   ECO, timing  -1.4      -1.4      pass      n/a       n/a    118,468     r09-top-rebuild-24um.rst
 R10   rob_top   ECO, timing  +1.4      0         +9.3      47 (1)    0      110,642     r10-top-12um-closed.rst
 R11   rob_top   IR, no ECO   -25.5     -745      pass      n/a       n/a    110,642     r11-top-bump-rows.rst
+R12   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r12-release-signoff.rst
+R12   rob_top   sign-off     +1.2      0         +2.4      10 (2)    0      110,642     r12-release-signoff.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
+(2) Gcells over capacity in the global route map of the layout stage, before
+the ECO rounds. Detailed routing ended with no violation.
 
-The area is the core area for rob_bank, the die area of the L for R06, R09
-and R10, and the synthesized cell area of the top for R01. R02 used a stand-in partition
-abstract.
+The area is the core area for rob_bank, the die area of the L for R06 and
+R09 to R12, and the synthesized cell area of the top for R01. R02 used a
+stand-in partition abstract.
