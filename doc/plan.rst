@@ -691,10 +691,11 @@ fields are given in *Timpanogos-ROB Interface Specification*, section 7.
 =============
 
 The RTL of both levels is frozen at the state of commit ``325f469``, the
-reset synchronizer change, with ``NUM_DOMAINS`` = 16. Line and branch
-coverage is 99.2% and 99.1% at ``rob_bank`` and 99.8% and 99.1% at
-``rob_top``, against 90%, and CI judges coverage with the bench at every
-landing. A later change to ``rtl/`` needs a reason from a sign-off report,
+reset synchronizer change, with ``NUM_DOMAINS`` = 16. In run R12 the
+bench alone covered 99.2% of lines and 99.1% of branches at ``rob_bank`` and
+99.8% and 99.4% at ``rob_top``, against 90%. With the directed runs the
+figures are 100% and 100% at ``rob_bank`` and 100% and 99.7% at ``rob_top``.
+CI judges coverage with the bench at every landing. A later change to ``rtl/`` needs a reason from a sign-off report,
 a review finding or a failing test, named in its commit and in the run
 record that follows it.
 

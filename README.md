@@ -12,44 +12,55 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 
 ![rob_top, routed, with its four partitions](doc/images/rob_top.png)
 
-The design is not signed off. rob_bank gave SIGNOFF PASS on its own (run
-R05). The top's whole sign-off run (R07) passed bench, coverage, mutants,
-gate simulation, equivalence, timing, DRC and LVS, and failed on the
-crossing and structure checks; the synchronizer change that fixes the
-crossing has been rebuilt but not yet closed (R07b). The open items, with
-their figures, stand in `signoff/pending`. The table below gives the
-targets of the specification against the figures measured so far, with
-the run that made each figure (records in `runs/`).
+Both levels are signed off. `make signoff` from a clean checkout of commit
+`ce27030` (run R12, record in `runs/r12-release-signoff.rst`) gave
+`SIGNOFF PASS rob_bank: 27 passed` and `SIGNOFF PASS rob_top: 29 passed`,
+and every own check passed except flat timing, which misses by 0.28 ps in
+one of its twelve runs. The open items, with their figures, stand in
+`signoff/pending`. The RTL is frozen at commit `325f469` (section 10 of
+`doc/plan.rst`), and a later change to `rtl/` needs a reason from a
+sign-off report, a review finding or a failing test.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Fabric clock at SS, rob_bank | 1.0 ns | setup +36.5 ps, hold +7.6 ps (sign-off) | R05 |
-| Fabric clock at SS, rob_top | 1.0 ns | setup +0.4 ps, hold +11.2 ps after three ECO rounds; -73.8 ps after the synchronizer change, before ECO | R07, R07b |
-| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | R05 |
-| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | R05 |
-| SLVT share | 25% of cells | rob_bank 8.8%, rob_top 12.2% (`make slvt-share`) | R05, R07 |
-| Static IR drop, rob_bank alone at peak | 0.6% | 0.45% | R05 |
-| Static IR drop at 1.25 x peak, each instance | 3% | not measured | open |
-| Channels between partitions | 12 um | 24 um | R06, open |
-| Notch | about a fifth | 20.0% of the rectangle | R06 |
-| rob_bank cells (limit 48,000) | 72,000 synthesized | 21,405 synthesized | R05 |
-| rob_top cells (limit 34,000) | 51,000 synthesized | 33,177 synthesized | R06 |
-| DRC and LVS | clean | clean at both levels | R05, R07 |
-| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both levels' final netlists (gate simulation) | R05, R07 |
-| Scan shift through every chain | passes | one chain of 33,942 flops (`make scan-shift`) | R07 |
-| Coverage, lines and branches | 90% | 99.8% and 99.1% at the top | R07 |
+The table below gives the targets of the specification against the
+figures measured, with the run and commit that made each figure. Figures
+that rest on the typical-only timing view of the tag context SRAMs or on
+the SRAM power of the configuration are estimates, as sign-off notes.
 
-`make signoff` has not yet been run end to end from a clean checkout. The
-figures come from the runs named, which were made stage by stage with the
-same scripts. The top's closure rests on its ECO stage, which `make
-signoff` repeats on sign-off's parasitics.
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Fabric clock at SS, rob_bank | 1.0 ns | setup +36.5 ps, hold +7.6 ps at FF | R12, `ce27030` | closed |
+| Fabric clock at SS, rob_top | 1.0 ns | setup +1.2 ps, hold +2.4 ps at FF, after three ECO rounds | R12, `ce27030` | closed |
+| Flat timing, both modes, SS and FF | no miss | 11 of 12 runs pass; flat func SS -0.28 ps on one register port input | R12, `ce27030` | open |
+| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | R12, `ce27030` | closed |
+| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | R12, `ce27030` | closed |
+| SLVT share | 25% of cells | rob_bank 8.8%, rob_top 5.7% | R12, `ce27030` | closed |
+| Static IR drop, rob_bank alone | 0.6% | 0.45% | R12, `ce27030` | closed |
+| Static IR drop, rob_top | 1.8% | 1.63% (VSS), 1.62% (VDD) from the 48 bumps | R12, `ce27030` | closed |
+| Static IR drop at 1.25 x peak, each instance | 3% | worst 2.89% (u_bank3, VSS) | R12, `ce27030` | closed |
+| Channels between partitions | 12 um | 12 um | R10 to R12, `ce27030` | closed |
+| Notch | about a fifth | 20.0% of the rectangle | R12, `ce27030` | closed |
+| Partition starting utilization | 53% | 53.4% at the floorplan, 58.9% final | R12, `ce27030` | closed |
+| rob_bank cells | 48,000 planned, at most 72,000 synthesized | 21,405 synthesized, 27,884 placed | R12, `ce27030` | closed |
+| rob_top cells | 34,000 planned, at most 51,000 synthesized | 33,048 synthesized, 51,470 placed | R12, `ce27030` | closed |
+| DRC and LVS | clean | clean at both levels | R12, `ce27030` | closed |
+| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists (gate simulation); on the RTL it finds each planted SRAM fault | R12, `ce27030` | closed |
+| Scan shift through every chain | passes | 6,106 flops in rob_bank, 33,942 through all four banks at the top | R12, `ce27030` | closed |
+| Control outputs known after reset | all | 12 of 12, RTL and final netlist | R12, `ce27030` | closed |
+| Coverage, lines and branches | 90% | bench alone: 99.2% and 99.1% (rob_bank), 99.8% and 99.4% (rob_top) | R12, `ce27030` | closed |
+
+The top's layout picture, its congestion map and the IR maps of both levels
+(`make picture`, `make congestion`, `make ir-map`) are in `doc/images/`, all
+from run R12. The verdict lines of both sign-off runs and the own checks are
+kept in `runs/r12/`. The timing margins of the top are thin, and the drop at
+u_bank3 is within 0.11 points of its limit.
 
 ## Use
 
-The project needs the installed `signoff` command (the project's sign-off),
-the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, KLayout, Verilator and, for `make model`,
-Debian's `rumur`. The test command that CI runs is
+The project needs the installed `signoff` command, which is the project's
+sign-off, the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst` (versions, and which tool runs each step), OpenROAD,
+KLayout, Verilator and, for `make model`, Debian's `rumur`. The test
+command that CI runs is
 
     make ci
 
@@ -60,7 +71,11 @@ scan targets. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels to GDS, the top's ECO rounds, both sign-off runs and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the top's ECO rounds, both whole sign-off runs and the own checks, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); about 31 minutes at eight threads |
+| `make flat-timing` | both levels and the flat design, in both modes at SS and FF, with skew and insertion delay |
+| `make ir-instances` | static drop at each bank instance at 1.25 times the power, the bank's own drop added |
+| `make utilization BLOCK=...` | utilization over the real outline, the top's L included |
+| `make scan-shift BLOCK=...`, `make xcheck`, `make slvt-share BLOCK=...` | scan shift, four-state reset check, SLVT share |
 | `make route BLOCK=rob_bank` | synthesis, floorplan, grid, scan, placement, clock tree, routing |
 | `make views BLOCK=rob_bank` | abstract LEF and a Liberty view per corner for the top |
 | `make gds BLOCK=rob_bank` | fill, final database and merged GDS |
@@ -80,4 +95,9 @@ scan targets. Other targets:
 | `tools/README.rst` | tool versions and which tool runs each step |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
 
-Open items stand in `signoff/pending` and `tb/pending`.
+Open items stand in `signoff/pending`, one row each with its figure.
+
+The SDC sets no transition limit on clock paths, so no clock-pin slew check
+of the project's own is run. The kit has no antenna rules, so sign-off's
+antenna check is not applicable. The SRAMs are empty cells in the GDS, since
+the kit ships no layout for them.
