@@ -160,7 +160,7 @@ foreach name [dict keys $slew_drivers] {
 }
 
 # ---- Repair ----------------------------------------------------------------
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 set_case_analysis 1 [get_ports $scan_en_port]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_en_port]

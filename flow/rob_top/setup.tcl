@@ -90,4 +90,8 @@ set route_hold_margin 0
 # ---- Timing round ----------------------------------------------------------
 set eco_spef_dir      build/signoff/rob_top/parasitics
 set eco_hold_margin   2
+# Flat timing counts the register port's input budgets from a clock arrival
+# about 0.4 ps later than the top on the bank views does, and R12 ended
+# 0.28 ps short there with +1.2 ps at sign-off, so setup is repaired to 3 ps.
+set eco_setup_margin  3
 set eco_pad_keep      20
