@@ -89,7 +89,7 @@ The flat run of the function mode at SS misses setup by 0.28 ps on
 ``ahb_hwdata[4]`` to ``u_regs.counter[73]``. Its input budget counts from a
 mean clock arrival of 619.96 ps in the flat netlist, against 619.61 ps on the
 bank views, where the same path has +0.07 ps in this script and +1.2 ps in
-sign-off. It is listed in ``signoff/pending``.
+sign-off. It stood in ``signoff/pending`` until run R13 closed it.
 
 The margins are thin: +1.2 ps of setup and +2.4 ps of hold at the top, and
 the drop at u_bank3 is 2.89% against 3%. Sign-off's closing notes (``signoff

@@ -23,6 +23,8 @@ R10   rob_top   ECO, timing  +1.4      0         +9.3      47 (1)    0      110,
 R11   rob_top   IR, no ECO   -25.5     -745      pass      n/a       n/a    110,642     r11-top-bump-rows.rst
 R12   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r12-release-signoff.rst
 R12   rob_top   sign-off     +1.2      0         +2.4      10 (2)    0      110,642     r12-release-signoff.rst
+R13   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r13-release-margin.rst
+R13   rob_top   sign-off     +0.17     0         +2.3      10 (2)    0      110,642     r13-release-margin.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
@@ -30,5 +32,5 @@ R12   rob_top   sign-off     +1.2      0         +2.4      10 (2)    0      110,
 the ECO rounds. Detailed routing ended with no violation.
 
 The area is the core area for rob_bank, the die area of the L for R06 and
-R09 to R12, and the synthesized cell area of the top for R01. R02 used a
+R09 to R13, and the synthesized cell area of the top for R01. R02 used a
 stand-in partition abstract.

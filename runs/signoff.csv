@@ -21,16 +21,16 @@ rob_top,bench_line_gbps,64
 rob_top,bench_strict_latency_cycles,10
 rob_top,bench_workload_end_ns,2935.5
 rob_top,bench_workload_start_ns,935.5
-rob_top,cell_area_um2,7504.63
+rob_top,cell_area_um2,7514.07
 rob_top,core_area_um2,136583
 rob_top,die_area_um2,138233
 rob_top,excepted_endpoints,8
 rob_top,exceptions,8
-rob_top,hold_slack_ns,0.002406
+rob_top,hold_slack_ns,0.002279
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,198.403
-rob_top,setup_slack_ns,0.001233
+rob_top,power_mw,198.433
+rob_top,setup_slack_ns,0.000171
 rob_top,synth_cells,33048
 rob_top,timed_endpoints,41227
-rob_top,wire_length_um,781719
+rob_top,wire_length_um,782415
