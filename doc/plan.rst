@@ -600,7 +600,7 @@ are spaced to leave the crossing tracks of section 7.5. The supply sources
 are package bumps on a 50 um array over the whole outline, alternating VDD
 and VSS.
 
-The top's straps are listed below, as built in runs R11 and R12. M8 and M9 carry
+The top's straps are listed below, as built in runs R11 to R13. M8 and M9 carry
 power only, and their pairs are centred on the bump rows and columns, so
 every bump lands on straps of its own net.
 
@@ -691,7 +691,7 @@ fields are given in *Timpanogos-ROB Interface Specification*, section 7.
 =============
 
 The RTL of both levels is frozen at the state of commit ``325f469``, the
-reset synchronizer change, with ``NUM_DOMAINS`` = 16. In run R12 the
+reset synchronizer change, with ``NUM_DOMAINS`` = 16. In run R13 the
 bench alone covered 99.2% of lines and 99.1% of branches at ``rob_bank`` and
 99.8% and 99.4% at ``rob_top``, against 90%. With the directed runs the
 figures are 100% and 100% at ``rob_bank`` and 100% and 99.7% at ``rob_top``.

@@ -13,13 +13,13 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 ![rob_top, routed, with its four partitions](doc/images/rob_top.png)
 
 Both levels are signed off. `make signoff` from a clean checkout of commit
-`ce27030` (run R12, record in `runs/r12-release-signoff.rst`) gave
+`9f71524` (run R13, record in `runs/r13-release-margin.rst`) gave
 `SIGNOFF PASS rob_bank: 27 passed` and `SIGNOFF PASS rob_top: 29 passed`,
-and every own check passed except flat timing, which misses by 0.28 ps in
-one of its twelve runs. The open items, with their figures, stand in
-`signoff/pending`. The RTL is frozen at commit `325f469` (section 10 of
-`doc/plan.rst`), and a later change to `rtl/` needs a reason from a
-sign-off report, a review finding or a failing test.
+and every own check passed (`signoff: every step passed`). What remains in
+`signoff/pending` are the mutant survivors and known weaknesses of the
+bench, none of which fails a check. The RTL is frozen at commit `325f469`
+(section 10 of `doc/plan.rst`), and a later change to `rtl/` needs a reason
+from a sign-off report, a review finding or a failing test.
 
 The table below gives the targets of the specification against the
 figures measured, with the run and commit that made each figure. Figures
@@ -28,31 +28,32 @@ the SRAM power of the configuration are estimates, as sign-off notes.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Fabric clock at SS, rob_bank | 1.0 ns | setup +36.5 ps, hold +7.6 ps at FF | R12, `ce27030` | closed |
-| Fabric clock at SS, rob_top | 1.0 ns | setup +1.2 ps, hold +2.4 ps at FF, after three ECO rounds | R12, `ce27030` | closed |
-| Flat timing, both modes, SS and FF | no miss | 11 of 12 runs pass; flat func SS -0.28 ps on one register port input | R12, `ce27030` | open |
-| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | R12, `ce27030` | closed |
-| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | R12, `ce27030` | closed |
-| SLVT share | 25% of cells | rob_bank 8.8%, rob_top 5.7% | R12, `ce27030` | closed |
-| Static IR drop, rob_bank alone | 0.6% | 0.45% | R12, `ce27030` | closed |
-| Static IR drop, rob_top | 1.8% | 1.63% (VSS), 1.62% (VDD) from the 48 bumps | R12, `ce27030` | closed |
-| Static IR drop at 1.25 x peak, each instance | 3% | worst 2.89% (u_bank3, VSS) | R12, `ce27030` | closed |
-| Channels between partitions | 12 um | 12 um | R10 to R12, `ce27030` | closed |
-| Notch | about a fifth | 20.0% of the rectangle | R12, `ce27030` | closed |
-| Partition starting utilization | 53% | 53.4% at the floorplan, 58.9% final | R12, `ce27030` | closed |
-| rob_bank cells | 48,000 planned, at most 72,000 synthesized | 21,405 synthesized, 27,884 placed | R12, `ce27030` | closed |
-| rob_top cells | 34,000 planned, at most 51,000 synthesized | 33,048 synthesized, 51,470 placed | R12, `ce27030` | closed |
-| DRC and LVS | clean | clean at both levels | R12, `ce27030` | closed |
-| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists (gate simulation); on the RTL it finds each planted SRAM fault | R12, `ce27030` | closed |
-| Scan shift through every chain | passes | 6,106 flops in rob_bank, 33,942 through all four banks at the top | R12, `ce27030` | closed |
-| Control outputs known after reset | all | 12 of 12, RTL and final netlist | R12, `ce27030` | closed |
-| Coverage, lines and branches | 90% | bench alone: 99.2% and 99.1% (rob_bank), 99.8% and 99.4% (rob_top) | R12, `ce27030` | closed |
+| Fabric clock at SS, rob_bank | 1.0 ns | setup +36.5 ps, hold +7.6 ps at FF | R13, `9f71524` | closed |
+| Fabric clock at SS, rob_top | 1.0 ns | setup +0.17 ps, hold +2.3 ps at FF, after three ECO rounds | R13, `9f71524` | closed |
+| Flat timing, both modes, SS and FF | no miss | 12 of 12 runs pass; flat func SS setup +0.2 ps, flat FF hold +1.5 ps | R13, `9f71524` | closed |
+| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | R13, `9f71524` | closed |
+| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | R13, `9f71524` | closed |
+| SLVT share | 25% of cells | rob_bank 8.8%, rob_top 7.0% | R13, `9f71524` | closed |
+| Static IR drop, rob_bank alone | 0.6% | 0.45% | R13, `9f71524` | closed |
+| Static IR drop, rob_top | 1.8% | 1.63% (VSS), 1.62% (VDD) from the 48 bumps | R13, `9f71524` | closed |
+| Static IR drop at 1.25 x peak, each instance | 3% | worst 2.89% (u_bank3, VSS) | R13, `9f71524` | closed |
+| Channels between partitions | 12 um | 12 um | R10 to R13, `9f71524` | closed |
+| Notch | about a fifth | 20.0% of the rectangle | R13, `9f71524` | closed |
+| Partition starting utilization | 53% | 53.4% at the floorplan, 58.9% final | R13, `9f71524` | closed |
+| rob_bank cells | 48,000 planned, at most 72,000 synthesized | 21,405 synthesized, 27,884 placed | R13, `9f71524` | closed |
+| rob_top cells | 34,000 planned, at most 51,000 synthesized | 33,048 synthesized, 51,584 placed | R13, `9f71524` | closed |
+| DRC and LVS | clean | clean at both levels | R13, `9f71524` | closed |
+| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists (gate simulation); on the RTL it finds each planted SRAM fault | R13, `9f71524` | closed |
+| Scan shift through every chain | passes | 6,106 flops in rob_bank, 33,942 through all four banks at the top | R13, `9f71524` | closed |
+| Control outputs known after reset | all | 12 of 12, RTL and final netlist | R13, `9f71524` | closed |
+| Coverage, lines and branches | 90% | bench alone: 99.2% and 99.1% (rob_bank), 99.8% and 99.4% (rob_top) | R13, `9f71524` | closed |
 
 The top's layout picture, its congestion map and the IR maps of both levels
 (`make picture`, `make congestion`, `make ir-map`) are in `doc/images/`, all
-from run R12. The verdict lines of both sign-off runs and the own checks are
-kept in `runs/r12/`. The timing margins of the top are thin, and the drop at
-u_bank3 is within 0.11 points of its limit.
+from run R13. The verdict lines of both sign-off runs and the own checks are
+kept in `runs/r13/`. The timing margins of the top are thin (+0.17 ps of
+setup in sign-off), and the drop at u_bank3 is within 0.11 points of its
+limit.
 
 ## Use
 
@@ -71,7 +72,7 @@ scan targets. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the top's ECO rounds, both whole sign-off runs and the own checks, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); about 31 minutes at eight threads |
+| `make signoff` | both levels from a clean checkout to GDS, the top's ECO rounds, both whole sign-off runs and the own checks, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); about 34 minutes at eight threads |
 | `make flat-timing` | both levels and the flat design, in both modes at SS and FF, with skew and insertion delay |
 | `make ir-instances` | static drop at each bank instance at 1.25 times the power, the bank's own drop added |
 | `make utilization BLOCK=...` | utilization over the real outline, the top's L included |
