@@ -63,3 +63,8 @@ min = 64.0
 [[goal]]
 figure = "bench_strict_latency_cycles"
 max = 11
+
+# Outline at RTL freeze: the bounding rectangle of the L, 474.93 x 291.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 138240
