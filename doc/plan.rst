@@ -715,3 +715,11 @@ Top core area (the L)       108,993 um²
 
 The top outline is set by the partitions, the 12 um channels and the host
 strip (section 7.4), so the top logic fills well under 53% of its core.
+
+Both floorplans keep this outline and the partition's pin plan as fixed
+settings, so a netlist change cannot move the die or a pin. The partition
+core is given as 2,803 sites by 449 rows and the notch as 2,291 sites by 826
+rows. The partition's pin plan is written once from the floorplan of run
+R13 into the layout settings, and the floorplan check holds it to the sides
+and layers of section 7.2. The top's pins follow from the outline and the
+partition's pins.

@@ -10,8 +10,8 @@ link_design $block
 read_constraints
 
 # ---- Core size -------------------------------------------------------------
-# The core is sized from the synthesized cell and SRAM area at the starting
-# utilization, with the plan's aspect ratio, then snapped to rows and sites.
+# The core is the outline frozen with the RTL (53% starting utilization of
+# the synthesized cells and SRAMs), so a netlist change cannot move the die.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -23,20 +23,18 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
     if {[set site [$lib findSite $site_name]] ne "NULL"} break
 }
-set row_height [microns [$site getHeight]]
-set site_width [microns [$site getWidth]]
-set core_rows  [expr {int(ceil(sqrt($core_area * $core_aspect) / $row_height))}]
-set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
+set row_height  [microns [$site getHeight]]
+set site_width  [microns [$site getWidth]]
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um, %.1f%% utilization" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
@@ -77,23 +75,9 @@ tapcell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ---- Pins ------------------------------------------------------------------
-# Clock, reset and scan pins use the right edge above the SRAM row, since the
-# last SRAM stands against that edge.
-set sram_top 0.0
-foreach inst [insts_of_master fakeram*] {
-    set sram_top [expr {max($sram_top, [microns [[$inst getBBox] yMax]])}]
-}
-set die_height [expr {$core_height + 2 * $core_margin}]
-dict for {side patterns} $pin_sides {
-    set pins [ports_matching $patterns]
-    switch $side {
-        right   { set region right:[expr {$sram_top + $macro_halo}]-[expr {$die_height - $core_margin}] }
-        default { set region $side:* }
-    }
-    set_io_pin_constraint -pin_names $pins -region $region
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance [expr {2 * $core_margin}]
+# The pin plan is frozen with the outline, since the top's floorplan and every
+# bank feed are laid out against it.
+source flow/$block/pins.tcl
 
 # ---- Power grid ------------------------------------------------------------
 source flow/$block/pdn.tcl

@@ -3,8 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # ---- Floorplan -------------------------------------------------------------
+# Outline frozen with the RTL at the starting utilization: 2,803 sites by
+# 449 rows, 151.36 x 121.23 um
 set core_utilization 0.53
-set core_aspect      0.80
+set core_sites       2803
+set core_rows        449
 # Four rows of margin put the core edge on an odd multiple of 24 nm, so the
 # M4 pins of SRAMs flipped top to bottom land on M4 tracks.
 set core_margin      1.08
@@ -28,6 +31,8 @@ set sram_row {
 }
 
 # ---- Pins ------------------------------------------------------------------
+# The plan itself is frozen in pins.tcl, and the floorplan check holds it to
+# these sides and layers.
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set pin_sides {

@@ -45,7 +45,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set upper_left_area [expr {$cell_area * $upper_left_reg / $register_area + $sram_area}]
-set upper_left_need [expr {$upper_left_area / $core_utilization}]
 set other_area      [expr {$cell_area + $sram_area - $upper_left_area}]
 
 set partition [[ord::get_db] findMaster rob_bank]
@@ -54,13 +53,9 @@ set bank_h [microns [$partition getHeight]]
 
 # Die height and the width right of the notch follow from the partitions.
 set die_h   [snap [expr {2 * $bank_h + $channel_width + $strip_height + 2 * $core_margin}] $row_height]
-set right_w [expr {$column_width + 2 * $bank_w + $channel_width + $core_margin}]
 
-# Notch width n and region height h solve n * h = need and
-# n * (die_h - h) = share * (n + right_w) * die_h.
-set notch_w [expr {($upper_left_need + $notch_share * $right_w * $die_h) / ((1 - $notch_share) * $die_h)}]
-set notch_w [snap $notch_w $site_width]
-set notch_h [snap [expr {$die_h - $upper_left_need / $notch_w}] $row_height]
+set notch_w [expr {$notch_sites * $site_width}]
+set notch_h [expr {$notch_rows * $row_height}]
 
 set bank_x0 [snap [expr {$notch_w + $core_margin + $column_width}] $macro_step]
 set bank_x1 [snap [expr {$bank_x0 + $bank_w + $channel_width}] $macro_step]
@@ -70,8 +65,8 @@ set core_x  [expr {$core_margin + ceil(($bank_x1 + $bank_w - $core_margin) / $si
 set core_y  [expr {$die_h - $core_margin}]
 set die_w   [expr {$core_x + $core_margin}]
 
-puts [format "floorplan: upper left units %.1f um2 (%.1f um2 at %.0f%%), other cells %.1f um2" \
-    $upper_left_area $upper_left_need [expr {100 * $core_utilization}] $other_area]
+puts [format "floorplan: upper left units %.1f um2, %.1f%% of the region above the notch, other cells %.1f um2" \
+    $upper_left_area [expr {100 * $upper_left_area / ($notch_w * ($die_h - $notch_h))}] $other_area]
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um (%.1f%% of the rectangle)" \
     $die_w $die_h $notch_w $notch_h [expr {100 * $notch_w * $notch_h / ($die_w * $die_h)}]]
 

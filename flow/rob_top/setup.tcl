@@ -13,11 +13,12 @@ proc block_liberty_files {corner} {
 
 # ---- Outline ---------------------------------------------------------------
 # The L is the smallest rectangle around the 2 x 2 partitions, the column, the
-# channels and the host strip, less a notch at the lower left. The region above
-# the notch holds the units below at the starting utilization, and the notch
-# takes about a fifth of the rectangle.
+# channels and the host strip, less a notch at the lower left. The notch is
+# frozen with the RTL: 2,291 sites by 826 rows, 123.71 x 223.02 um, which
+# gave the units below 53% above it and the notch a fifth of the rectangle.
 set core_utilization 0.53
-set notch_share      0.20
+set notch_sites      2291
+set notch_rows       826
 set core_margin      1.08
 # Only M7 crosses a partition. The row channel carries the crossbar feeds of
 # u_bank1 and u_bank3, and every line bit crosses the column channel once, in
