@@ -23,20 +23,31 @@ RTL          = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 SDC_FUNC    := constraints/$(BLOCK)_func.sdc
 SDC_FILES   := $(wildcard constraints/$(BLOCK)_*.sdc)
 FLOW_LIB    := $(wildcard flow/lib/*.tcl)
-STAGE_DEPS   = flow/$(BLOCK)/setup.tcl $(FLOW_LIB) $(SDC_FILES)
+
+# ---- Content stamps --------------------------------------------------------
+# A checkout dates every file anew, so the stages depend on a stamp of each
+# source rather than on the source. The stamps are brought up to date while
+# make reads this file, before it compares dates, and a stamp is rewritten
+# only when its file's hash changes. A stamp made for the first time takes
+# its file's own date, so that outputs older than the file are redone once.
+STAMP_DIR   ?= build/stamps
+STAMPED     :=
+stamps       = $(eval STAMPED += $(1))$(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+STAGE_DEPS   = $(call stamps,flow/$(BLOCK)/setup.tcl $(FLOW_LIB) $(SDC_FILES))
 
 # Hardened partitions stay black boxes in the netlist of the level above.
 BLACKBOX_rob_top := rob_bank
 export SYNTH_BLACKBOXES := $(BLACKBOX_$(BLOCK))
 
-.PHONY: all synth floorplan place cts route finish views gds picture ir-map signoff signoff-block \
+.PHONY: all synth floorplan place cts route finish views gds picture floorplan-picture ir-map signoff signoff-block \
         equiv early early-synth check-floorplan bench ci clean-block tool-versions
 all: place
 
 # ---- Synthesis -------------------------------------------------------------
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(DESIGN) $(RTL) $(SDC_FILES) tools/synth.tcl flow/lib/platform.tcl
+$(BUILD)/synth.v: $(call stamps,$(DESIGN) $(RTL) $(SDC_FILES) tools/synth.tcl flow/lib/platform.tcl)
 	mkdir -p $(BUILD)
 	$(SYNTH_RUN) $(BLOCK) $(BUILD) $(SDC_FUNC) $(RTL) 2>&1 | tee $(BUILD)/synth.log
 
@@ -48,10 +59,10 @@ place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl $(STAGE_DEPS)
-$(BUILD)/place.odb:     $(BUILD)/floorplan.odb flow/$(BLOCK)/place.tcl $(STAGE_DEPS)
-$(BUILD)/cts.odb:       $(BUILD)/place.odb flow/$(BLOCK)/cts.tcl $(STAGE_DEPS)
-$(BUILD)/route.odb:     $(BUILD)/cts.odb flow/$(BLOCK)/route.tcl $(STAGE_DEPS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(call stamps,flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl $(wildcard flow/$(BLOCK)/pins.tcl)) $(STAGE_DEPS)
+$(BUILD)/place.odb:     $(BUILD)/floorplan.odb $(call stamps,flow/$(BLOCK)/place.tcl) $(STAGE_DEPS)
+$(BUILD)/cts.odb:       $(BUILD)/place.odb $(call stamps,flow/$(BLOCK)/cts.tcl) $(STAGE_DEPS)
+$(BUILD)/route.odb:     $(BUILD)/cts.odb $(call stamps,flow/$(BLOCK)/route.tcl) $(STAGE_DEPS)
 
 $(BUILD)/%.odb:
 	$(PNR_RUN) -log $(BUILD)/$*.log flow/$(BLOCK)/$*.tcl
@@ -59,7 +70,7 @@ $(BUILD)/%.odb:
 # ---- Fill and final database -----------------------------------------------
 finish: $(BUILD)/final.odb
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/$(BLOCK)/finish.tcl $(STAGE_DEPS)
+$(BUILD)/final.odb: $(BUILD)/route.odb $(call stamps,flow/$(BLOCK)/finish.tcl) $(STAGE_DEPS)
 	$(PNR_RUN) -log $(BUILD)/finish.log flow/$(BLOCK)/finish.tcl
 
 # ---- Partition views -------------------------------------------------------
@@ -69,10 +80,10 @@ VIEW_CORNERS := SS TT FF
 
 views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib)
 
-$(VIEWS)/$(BLOCK).lef: $(BUILD)/final.odb flow/$(BLOCK)/abstract.tcl
+$(VIEWS)/$(BLOCK).lef: $(BUILD)/final.odb $(call stamps,flow/$(BLOCK)/abstract.tcl)
 	$(PNR_RUN) -log $(BUILD)/abstract.log flow/$(BLOCK)/abstract.tcl
 
-$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb flow/$(BLOCK)/views.tcl $(STAGE_DEPS)
+$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(call stamps,flow/$(BLOCK)/views.tcl) $(STAGE_DEPS)
 	VIEW_CORNER=$* $(PNR_RUN) -log $(BUILD)/views_$*.log flow/$(BLOCK)/views.tcl
 
 # ---- GDS and picture -------------------------------------------------------
@@ -80,14 +91,21 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/merge_gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb $(call stamps,flow/lib/merge_gds.py)
 	$(PYTHON) flow/lib/merge_gds.py --def $(BUILD)/final.def --out $@ $(GDS_INPUTS) 2>&1 | tee $(BUILD)/gds.log
 
 picture: $(BUILD)/$(BLOCK).png
 
-$(BUILD)/$(BLOCK).png: $(BUILD)/final.odb flow/$(BLOCK)/picture.tcl
+$(BUILD)/$(BLOCK).png: $(BUILD)/final.odb $(call stamps,flow/$(BLOCK)/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    -log $(BUILD)/picture.log flow/$(BLOCK)/picture.tcl
+
+# Placement with straps, macros and port markers, without signal wires
+floorplan-picture: $(BUILD)/$(BLOCK)_floorplan.png
+
+$(BUILD)/$(BLOCK)_floorplan.png: $(BUILD)/place.odb $(call stamps,flow/$(BLOCK)/picture_floorplan.tcl)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	    -log $(BUILD)/picture_floorplan.log flow/$(BLOCK)/picture_floorplan.tcl
 
 # Static drop of each supply net, from the level's last whole sign-off run
 ir-map:
@@ -141,6 +159,8 @@ signoff:
 	$(MAKE) scan-shift BLOCK=rob_top || echo scan-shift rob_top >> $(SIGNOFF_MISSES)
 	$(MAKE) xcheck XCHECK_NETLISTS="build/rob_top/final.v build/rob_bank/final.v" || echo xcheck >> $(SIGNOFF_MISSES)
 	$(MAKE) flat-timing || echo flat-timing >> $(SIGNOFF_MISSES)
+	$(MAKE) clock-slew BLOCK=rob_bank || echo clock-slew rob_bank >> $(SIGNOFF_MISSES)
+	$(MAKE) clock-slew BLOCK=rob_top || echo clock-slew rob_top >> $(SIGNOFF_MISSES)
 	$(MAKE) ir-instances || echo ir-instances >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every step passed"
@@ -194,3 +214,23 @@ ci:
 # ---- Housekeeping ----------------------------------------------------------
 clean-block:
 	rm -rf $(BUILD)
+
+# ---- Stamp update ----------------------------------------------------------
+# Runs after every rule above has named its stamps. A rule of the other
+# level can name a source that this level lacks, so only existing files are
+# stamped, and a stage that needs a missing one is stopped by the rule below
+# with the source's name.
+STAMPED := $(sort $(STAMPED))
+
+$(patsubst %,$(STAMP_DIR)/%.sha256,$(STAMPED)): $(STAMP_DIR)/%.sha256: | %
+
+STAMP_SOURCES := $(wildcard $(STAMPED))
+STAMP_UPDATE  := $(if $(STAMP_SOURCES),$(shell \
+    sha256sum $(STAMP_SOURCES) | while read -r sum file; do \
+        stamp=$(STAMP_DIR)/$$file.sha256; \
+        test "$$(cat $$stamp 2>/dev/null)" != "$$sum" || continue; \
+        mkdir -p $$(dirname $$stamp); \
+        echo "$$sum" > $$stamp.$$$$; \
+        test -e $$stamp || touch -r $$file $$stamp.$$$$; \
+        mv $$stamp.$$$$ $$stamp; \
+    done))

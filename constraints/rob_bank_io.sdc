@@ -7,6 +7,10 @@
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
+# Clock pins are held to 60 ps at TT in sign-off. Cell transitions are 1.35
+# to 1.5 times as long at SS, so 80 ps at every corner keeps TT under 60.
+set_max_transition 80 -clock_path [all_clocks]
+
 # ---- Derates ---------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

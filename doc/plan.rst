@@ -296,6 +296,12 @@ and nets are derated by 5% early and late, and the SRAMs by 10% because their
 views have typical timing only. There are no other clocks and no clock
 crossings.
 
+Transitions on clock paths are limited to 80 ps at every corner, in both
+modes and at both levels. Sign-off holds clock pins to 60 ps at the typical
+corner, and the clock buffers' output transitions are 1.35 to 1.5 times as
+long at SS as at TT for the same load. A tree that meets 80 ps at SS
+therefore stays under 60 ps at TT.
+
 6.2 Port Budgets
 ----------------
 

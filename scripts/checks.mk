@@ -4,7 +4,7 @@
 
 CHECKS_DIR ?= build/checks
 
-.PHONY: xcheck scan-shift slvt-share utilization flat-timing ir-instances check-cases
+.PHONY: xcheck scan-shift slvt-share utilization flat-timing clock-slew ir-instances check-cases
 
 # Last layout netlist of a level: route, else clock tree, else placement
 layout_netlist = $(or $(lastword $(wildcard $(addprefix build/$(1)/,place.v cts.v route.v final.v))),build/$(1)/place.v)
@@ -63,13 +63,37 @@ flat-timing:
 	done; \
 	test $$failed -eq 0
 
+# ---- Clock slew ------------------------------------------------------------
+# Slew at every clock network pin of the level's final layout against the
+# SDC's clock path limit, one session for each mode and corner. Parasitics
+# are extracted in each session unless CLOCK_SLEW_SPEF_DIR names a folder of
+# CORNER.spef files, such as a sign-off run's parasitics.
+CLOCK_SLEW_MODES   := func shift
+CLOCK_SLEW_CORNERS := SS TT FF
+export CLOCK_SLEW_SPEF_DIR
+
+clock-slew:
+	@mkdir -p $(CHECKS_DIR)/clock_slew
+	@failed=0; \
+	for mode in $(CLOCK_SLEW_MODES); do \
+	    for corner in $(CLOCK_SLEW_CORNERS); do \
+	        log=$(CHECKS_DIR)/clock_slew/$(BLOCK)_$${mode}_$$corner.log; \
+	        if CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_WORK=$(CHECKS_DIR)/clock_slew \
+	            $(PNR_RUN) scripts/clock_slew.tcl > $$log 2>&1 && grep -q '^PASS  clock_slew' $$log; then :; \
+	        else failed=$$((failed + 1)); fi; \
+	        grep -E '^(PASS|FAIL)  clock_slew' $$log || echo "FAIL  clock_slew  $(BLOCK) $$mode $$corner: no result, see $$log"; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
 # ---- IR drop at the bank instances -----------------------------------------
 ir-instances:
 	scripts/ir_instances build/signoff/rob_top build/signoff/rob_bank
 
 # ---- Bad inputs ------------------------------------------------------------
 # Every check must fail on its case, so this target passes only when all of
-# them fail. The flat timing case is a top without parasitics.
+# them fail. The flat timing case is a top without parasitics, and the clock
+# slew case holds the partition's clock network to 5 ps.
 check-cases:
 	@failed=0; \
 	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
@@ -82,5 +106,8 @@ check-cases:
 	run scripts/ir_instances tests/cases/ir_over/rob_top tests/cases/ir_over/rob_bank; \
 	run env FLAT_TOP_DIR=$(CHECKS_DIR)/cases/no_parasitics FLAT_ESTIMATE= \
 	    $(PNR_RUN) scripts/flat_timing.tcl; \
+	run env BLOCK=rob_bank BUILD=build/rob_bank CLOCK_SLEW_SDC=tests/cases/clock_slew_limit_low.sdc \
+	    CLOCK_SLEW_CORNER=FF CLOCK_SLEW_SPEF_DIR= CLOCK_SLEW_WORK=$(CHECKS_DIR)/cases/clock_slew \
+	    $(PNR_RUN) scripts/clock_slew.tcl; \
 	echo "$$failed cases passed"; \
 	test $$failed -eq 0

@@ -17,7 +17,7 @@ $(BUILD)/synth.v: export SYNTH_PARTITION_LIBERTY := $(PARTITION_VIEWS)/rob_bank_
 
 # The outline is sized from the partition abstract, and the grid is aligned
 # to the bump array.
-$(BUILD)/floorplan.odb: $(PARTITION_LEF) $(PARTITION_LIB) flow/rob_top/bumps.tcl
+$(BUILD)/floorplan.odb: $(PARTITION_LEF) $(PARTITION_LIB) $(call stamps,flow/rob_top/bumps.tcl)
 $(BUILD)/place.odb:     $(PARTITION_LEF) $(PARTITION_LIB)
 $(BUILD)/cts.odb:       $(PARTITION_LEF) $(PARTITION_LIB)
 $(BUILD)/route.odb:     $(PARTITION_LEF) $(PARTITION_LIB)
@@ -27,10 +27,10 @@ $(BUILD)/route.odb:     $(PARTITION_LEF) $(PARTITION_LIB)
 grt: $(BUILD)/grt.odb
 congestion: $(BUILD)/congestion.png
 
-$(BUILD)/grt.odb:   $(BUILD)/cts.odb flow/rob_top/grt.tcl $(STAGE_DEPS) $(PARTITION_LEF) $(PARTITION_LIB)
+$(BUILD)/grt.odb:   $(BUILD)/cts.odb $(call stamps,flow/rob_top/grt.tcl) $(STAGE_DEPS) $(PARTITION_LEF) $(PARTITION_LIB)
 $(BUILD)/route.odb: $(BUILD)/grt.odb
 
-$(BUILD)/congestion.png: $(BUILD)/grt.odb flow/rob_top/congestion.py
+$(BUILD)/congestion.png: $(BUILD)/grt.odb $(call stamps,flow/rob_top/congestion.py)
 	python3 flow/rob_top/congestion.py $(BUILD)/congestion_map.txt $@
 
 # The merged GDS takes the partition's abstract and layout beside the kit's
