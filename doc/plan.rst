@@ -141,6 +141,12 @@ Bits     Field
 [33]     even parity over [32:0]
 =======  ===================================
 
+The allocator offers the lowest free tag of the next bank in turn. An offered
+tag leaves the free vector one edge after the offer, from the offer register,
+and the search masks it out for that cycle. The issue handshake therefore
+reaches only the offer, issue and allocation registers, not the 1,024
+flops of the free vector.
+
 The issue fields are registered at the pins, and the ordering control acts
 on an issue one edge after its handshake. The entry of a strict tag can only
 be written once its successor is known. Until then the tail entry of each
@@ -241,7 +247,10 @@ link for a whole completion, which keeps four links on four banks once they
 have settled. The host line register is the head of the output queue, an
 empty queue is bypassed into it, and ``host_line_ready`` pops it in the same
 cycle, so the host port runs at full rate and can stop in any cycle without
-loss.
+loss. The line merge selects the bank that the returning tag names, a top
+register, and not the banks' ``line_valid`` outputs, which would reach 2,765
+queue and head flops. The bank reads that line at the grant that returns the
+tag, so its line is always valid then, and an assertion in the RTL holds it.
 
 The path from the SRAM read data through correction to the line register is
 estimated at 0.9 ns in LVT and over 1 ns in RVT. It is the first path to read
@@ -317,6 +326,13 @@ Ports                      Outside budget
 all other ports            50% of the period
 =========================  ===============
 
+The register port registers its read data at the end of the address phase,
+from the values that the registers take at that edge. The address inputs
+select the word through a decode and an AND-OR tree. Each read bit depends on
+at most one write data bit of a write completing at the same edge, so the
+word is formed for write data of all zeros and of all ones, and that bit
+selects between them at the read data flop.
+
 Partition budgets follow from the longest top routes to a bank. The retire
 request runs about 600 um from the grant register to the farthest SRAM of
 ``u_bank3``, about 350 um at the top and 240 um inside the bank. At an
@@ -360,10 +376,18 @@ section 8.
 
 Clock gates are the PDK's ICGx1 cell behind ``rob_clock_gate``, with the test
 enable tied to ``scan_en``. They gate data registers only (the beat positions
-of the line slots in the banks and the entries of the output queue at the
-top), which need no reset. Each partition builds its own clock tree, and the
-top tree balances the top registers against the insertion delay of the
-partitions.
+of the line slots in the banks, and the entries of the output queue and the
+host line register at the top), which need no reset. Each partition builds
+its own clock tree, and the top tree balances the top registers against the
+insertion delay of the partitions.
+
+A gate that drives a whole 553-bit line is clocked far ahead of its flops,
+which shortens the cycle left to its enable. The output queue's entry gates
+therefore take their enables from registers only: an entry is written
+whenever a line returns, and the write pointer moves only on a push, so a
+line that bypasses the empty queue leaves an unused copy in the free entry.
+The host line register, whose enable follows ``host_line_ready`` in the same
+cycle, has eight gates, each driving about 70 flops and placed with them.
 
 7 Floorplan
 ===========

@@ -75,9 +75,15 @@ module rob_alloc
   // Free vector
   // ---------------------------------------------------------------------------
 
-  // A tag leaves the free vector when it is offered, not when it is issued.
+  // A tag leaves the free vector one edge after it is offered, from the offer
+  // register, so the 1,024-way decode stays off the issue handshake. For
+  // that cycle the search masks the offered tag out, and so sees the vector
+  // as if the tag had left at the offer edge. An offered tag is free, so no
+  // release of the same tag can meet its clear.
   logic [NUM_TAGS-1:0] free_q;
+  logic [NUM_TAGS-1:0] search_free;
   logic                load_offer;
+  logic                offer_loaded_q;
   logic [TAG_W-1:0]    pick_tag;
 
   always_ff @(posedge clk) begin
@@ -86,9 +92,15 @@ module rob_alloc
         free_q[tag] <= 1'b1;
       end else if (free_valid && (free_tag == TAG_W'(tag))) begin
         free_q[tag] <= 1'b1;
-      end else if (load_offer && (pick_tag == TAG_W'(tag))) begin
+      end else if (offer_loaded_q && (offer_tag_q == TAG_W'(tag))) begin
         free_q[tag] <= 1'b0;
       end
+    end
+  end
+
+  always_comb begin
+    for (int tag = 0; tag < NUM_TAGS; tag++) begin
+      search_free[tag] = free_q[tag] && !(offer_loaded_q && offer_tag_q == TAG_W'(tag));
     end
   end
 
@@ -137,7 +149,7 @@ module rob_alloc
       candidate_found[bank]  = 1'b0;
       candidate_lowest[bank] = '0;
       for (int local_tag = BANK_TAGS - 1; local_tag >= 0; local_tag--) begin
-        if (free_q[bank * BANK_TAGS + local_tag]) begin
+        if (search_free[bank * BANK_TAGS + local_tag]) begin
           candidate_found[bank]  = 1'b1;
           candidate_lowest[bank] = BANK_TAG_W'(local_tag);
         end
@@ -172,7 +184,9 @@ module rob_alloc
     if (reset) begin
       candidate_valid_q <= '0;
       candidate_stale_q <= '0;
+      offer_loaded_q    <= 1'b0;
     end else begin
+      offer_loaded_q    <= load_offer;
       candidate_valid_q <= candidate_found;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         candidate_stale_q[bank] <= load_offer && (pick_bank == BANK_W'(bank));

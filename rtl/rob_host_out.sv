@@ -63,6 +63,12 @@ module rob_host_out
   logic [LENGTH_W-1:0]     in_length;
   logic [LINK_W-1:0]       in_link;
 
+  // The line of a returning tag is always valid in its bank, since the bank
+  // reads it at the grant that returns the tag. The merge therefore selects by
+  // the returning tag's bank alone, a register, and line_valid stays off the
+  // 2,765 queue and head flops.
+  assert property (@(posedge clk) disable iff (reset) return_valid |-> line_valid[return_bank]);
+
   always_comb begin
     in_data        = '0;
     in_poison      = 1'b0;
@@ -71,7 +77,7 @@ module rob_host_out
     in_length      = '0;
     in_link        = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_select[bank] = line_valid[bank] && return_bank == 2'(bank);
+      bank_select[bank] = return_bank == 2'(bank);
       if (bank_select[bank]) begin
         in_data        = in_data | line_data[bank];
         in_poison      = in_poison | line_poison[bank];
@@ -160,13 +166,16 @@ module rob_host_out
   assign incoming.error   = in_error;
   assign incoming.length  = in_length;
 
+  // An entry is written whenever a line returns and the pointer moves only on
+  // a push. A line that bypasses into the head register leaves a copy in the
+  // free entry at write_ptr, so the gate enables do not see host_line_ready.
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
     logic  entry_clk;
     line_t stored;
 
     rob_clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_push && write_ptr == PTR_W'(index)),
+      .enable      (return_valid && write_ptr == PTR_W'(index)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -183,20 +192,41 @@ module rob_host_out
   // ==========================================================================
 
   // The data select depends on the queue count only. host_line_ready reaches
-  // just the gate enable and the control flops, to keep the pin path short.
-  logic  head_clk;
-  line_t head;
+  // just the gate enables and the control flops, to keep the pin path short.
+  // Each group of head flops has its own gate, placed with the group, so the
+  // gate is clocked about when its flops are and the enable keeps the cycle.
+  localparam int LINE_BITS   = $bits(line_t);
+  localparam int HEAD_GROUPS = 8;
+  localparam int GROUP_BITS  = (LINE_BITS + HEAD_GROUPS - 1) / HEAD_GROUPS;
 
-  rob_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  line_t                 head;
+  line_t                 head_next;
+  logic [LINE_BITS-1:0]  head_bits;
 
-  always_ff @(posedge head_clk) begin
-    head <= queue_filled ? entry[read_ptr] : incoming;
+  assign head_next = queue_filled ? entry[read_ptr] : incoming;
+
+  for (genvar group = 0; group < HEAD_GROUPS; group++) begin : g_head
+    localparam int LOW   = group * GROUP_BITS;
+    localparam int WIDTH = LOW + GROUP_BITS > LINE_BITS ? LINE_BITS - LOW : GROUP_BITS;
+
+    logic             group_clk;
+    logic [WIDTH-1:0] stored;
+
+    rob_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      stored <= head_next[LOW +: WIDTH];
+    end
+
+    assign head_bits[LOW +: WIDTH] = stored;
   end
+
+  assign head = line_t'(head_bits);
 
   assign host_line_data    = head.data;
   assign host_line_tag     = head.tag;

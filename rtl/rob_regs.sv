@@ -83,7 +83,6 @@ module rob_regs
   logic       pending;
   logic       pending_write;
   logic [5:0] pending_addr;
-  logic [5:0] read_addr;
   logic       write_commit;
 
   always_ff @(posedge clk) begin
@@ -99,7 +98,6 @@ module rob_regs
   assign ahb_hreadyout = !(pending && reset);
   assign ahb_hresp     = 1'b0;
   assign write_commit  = pending && pending_write && !reset;
-  assign read_addr     = ahb_hready ? ahb_haddr[7:2] : pending_addr;
 
   logic write_bist;
   logic write_inject;
@@ -109,6 +107,15 @@ module rob_regs
   assign write_inject = write_commit && pending_addr == ADDR_INJECT;
   assign write_clear  = write_commit && pending_addr == ADDR_CLEAR;
 
+  // Next values are formed for three views of the write data: the bus itself
+  // for the registers, and all zeros and all ones for the read data (see
+  // Read data below).
+  localparam int VIEWS = 3;
+
+  logic [VIEWS-1:0][AHB_DATA_W-1:0] write_view;
+
+  assign write_view = {{AHB_DATA_W{1'b1}}, {AHB_DATA_W{1'b0}}, ahb_hwdata};
+
   // ==========================================================================
   // MBIST start
   // ==========================================================================
@@ -116,16 +123,18 @@ module rob_regs
   // A start closes the ports first and checks idle only after START_WAIT
   // cycles, so an issue or beat accepted just before the ports closed shows
   // in idle and the start is refused instead of testing under live state.
-  logic                           start_pending;
-  logic                           start_pending_next;
-  logic [$clog2(START_WAIT+1)-1:0] start_wait;
-  logic [$clog2(START_WAIT+1)-1:0] start_wait_next;
-  logic                           bist_start_next;
-  logic                           bist_refused;
-  logic                           bist_refused_next;
-  logic                           bist_busy;
-  logic                           bist_done;
-  logic                           bist_fail;
+  localparam int WAIT_W = $clog2(START_WAIT + 1);
+
+  logic                         start_pending;
+  logic [VIEWS-1:0]             start_pending_next;
+  logic [WAIT_W-1:0]            start_wait;
+  logic [VIEWS-1:0][WAIT_W-1:0] start_wait_next;
+  logic [VIEWS-1:0]             bist_start_next;
+  logic                         bist_refused;
+  logic [VIEWS-1:0]             bist_refused_next;
+  logic                         bist_busy;
+  logic                         bist_done;
+  logic                         bist_fail;
 
   assign bist_busy  = |bank_bist_busy || ctx_bist_busy || start_pending || bist_start;
   assign bist_done  = &bank_bist_done && ctx_bist_done;
@@ -133,42 +142,44 @@ module rob_regs
   assign hold_ports = start_pending || bist_start;
 
   always_comb begin
-    start_pending_next = start_pending;
-    start_wait_next    = start_wait;
-    bist_start_next    = 1'b0;
-    bist_refused_next  = bist_refused;
-    if (write_clear && ahb_hwdata[NUM_COUNTERS]) begin
-      bist_refused_next = 1'b0;
-    end
-    if (start_pending) begin
-      if (start_wait != '0) begin
-        start_wait_next = start_wait - 1'b1;
-      end else begin
-        start_pending_next = 1'b0;
-        bist_start_next    = idle;
-        bist_refused_next  = bist_refused_next || !idle;
+    for (int view = 0; view < VIEWS; view++) begin
+      start_pending_next[view] = start_pending;
+      start_wait_next[view]    = start_wait;
+      bist_start_next[view]    = 1'b0;
+      bist_refused_next[view]  = bist_refused;
+      if (write_clear && write_view[view][NUM_COUNTERS]) begin
+        bist_refused_next[view] = 1'b0;
       end
-    end else if (write_bist && ahb_hwdata[0]) begin
-      if (bist_busy) begin
-        bist_refused_next = 1'b1;
-      end else begin
-        start_pending_next = 1'b1;
-        start_wait_next    = ($clog2(START_WAIT+1))'(START_WAIT);
+      if (start_pending) begin
+        if (start_wait != '0) begin
+          start_wait_next[view] = start_wait - 1'b1;
+        end else begin
+          start_pending_next[view] = 1'b0;
+          bist_start_next[view]    = idle;
+          bist_refused_next[view]  = bist_refused_next[view] || !idle;
+        end
+      end else if (write_bist && write_view[view][0]) begin
+        if (bist_busy) begin
+          bist_refused_next[view] = 1'b1;
+        end else begin
+          start_pending_next[view] = 1'b1;
+          start_wait_next[view]    = WAIT_W'(START_WAIT);
+        end
       end
-    end
-    if (reset) begin
-      start_pending_next = 1'b0;
-      start_wait_next    = '0;
-      bist_start_next    = 1'b0;
-      bist_refused_next  = 1'b0;
+      if (reset) begin
+        start_pending_next[view] = 1'b0;
+        start_wait_next[view]    = '0;
+        bist_start_next[view]    = 1'b0;
+        bist_refused_next[view]  = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    start_pending <= start_pending_next;
-    start_wait    <= start_wait_next;
-    bist_start    <= bist_start_next;
-    bist_refused  <= bist_refused_next;
+    start_pending <= start_pending_next[0];
+    start_wait    <= start_wait_next[0];
+    bist_start    <= bist_start_next[0];
+    bist_refused  <= bist_refused_next[0];
   end
 
   // ==========================================================================
@@ -177,62 +188,64 @@ module rob_regs
 
   // Writes to INJECT are ignored while an injection is armed, so the fields
   // seen by the bank or tag context stay fixed until it is taken.
-  logic       inject_armed;
-  logic       inject_armed_next;
-  logic       inject_ctx;
-  logic       inject_ctx_next;
-  logic [1:0] inject_bank;
-  logic [1:0] inject_bank_next;
-  logic       inject_double_next;
-  logic [1:0] inject_beat_next;
-  logic [7:0] inject_bit_a_next;
-  logic [7:0] inject_bit_b_next;
-  logic       arm_pulse;
-  logic       arm_pulse_next;
+  logic                  inject_armed;
+  logic [VIEWS-1:0]      inject_armed_next;
+  logic                  inject_ctx;
+  logic [VIEWS-1:0]      inject_ctx_next;
+  logic [1:0]            inject_bank;
+  logic [VIEWS-1:0][1:0] inject_bank_next;
+  logic [VIEWS-1:0]      inject_double_next;
+  logic [VIEWS-1:0][1:0] inject_beat_next;
+  logic [VIEWS-1:0][7:0] inject_bit_a_next;
+  logic [VIEWS-1:0][7:0] inject_bit_b_next;
+  logic                  arm_pulse;
+  logic [VIEWS-1:0]      arm_pulse_next;
 
   always_comb begin
-    inject_armed_next  = inject_armed;
-    inject_ctx_next    = inject_ctx;
-    inject_bank_next   = inject_bank;
-    inject_double_next = inject_double;
-    inject_beat_next   = inject_beat;
-    inject_bit_a_next  = inject_bit_a;
-    inject_bit_b_next  = inject_bit_b;
-    arm_pulse_next     = 1'b0;
-    if (|bank_inject_taken || ctx_inject_taken) begin
-      inject_armed_next = 1'b0;
-    end
-    if (write_inject && !inject_armed) begin
-      inject_armed_next  = ahb_hwdata[0];
-      inject_double_next = ahb_hwdata[1];
-      inject_beat_next   = ahb_hwdata[3:2];
-      inject_bank_next   = ahb_hwdata[5:4];
-      inject_ctx_next    = ahb_hwdata[6];
-      inject_bit_a_next  = ahb_hwdata[15:8];
-      inject_bit_b_next  = ahb_hwdata[23:16];
-      arm_pulse_next     = ahb_hwdata[0];
-    end
-    if (reset) begin
-      inject_armed_next  = 1'b0;
-      inject_ctx_next    = 1'b0;
-      inject_bank_next   = '0;
-      inject_double_next = 1'b0;
-      inject_beat_next   = '0;
-      inject_bit_a_next  = '0;
-      inject_bit_b_next  = '0;
-      arm_pulse_next     = 1'b0;
+    for (int view = 0; view < VIEWS; view++) begin
+      inject_armed_next[view]  = inject_armed;
+      inject_ctx_next[view]    = inject_ctx;
+      inject_bank_next[view]   = inject_bank;
+      inject_double_next[view] = inject_double;
+      inject_beat_next[view]   = inject_beat;
+      inject_bit_a_next[view]  = inject_bit_a;
+      inject_bit_b_next[view]  = inject_bit_b;
+      arm_pulse_next[view]     = 1'b0;
+      if (|bank_inject_taken || ctx_inject_taken) begin
+        inject_armed_next[view] = 1'b0;
+      end
+      if (write_inject && !inject_armed) begin
+        inject_armed_next[view]  = write_view[view][0];
+        inject_double_next[view] = write_view[view][1];
+        inject_beat_next[view]   = write_view[view][3:2];
+        inject_bank_next[view]   = write_view[view][5:4];
+        inject_ctx_next[view]    = write_view[view][6];
+        inject_bit_a_next[view]  = write_view[view][15:8];
+        inject_bit_b_next[view]  = write_view[view][23:16];
+        arm_pulse_next[view]     = write_view[view][0];
+      end
+      if (reset) begin
+        inject_armed_next[view]  = 1'b0;
+        inject_ctx_next[view]    = 1'b0;
+        inject_bank_next[view]   = '0;
+        inject_double_next[view] = 1'b0;
+        inject_beat_next[view]   = '0;
+        inject_bit_a_next[view]  = '0;
+        inject_bit_b_next[view]  = '0;
+        arm_pulse_next[view]     = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    inject_armed  <= inject_armed_next;
-    inject_ctx    <= inject_ctx_next;
-    inject_bank   <= inject_bank_next;
-    inject_double <= inject_double_next;
-    inject_beat   <= inject_beat_next;
-    inject_bit_a  <= inject_bit_a_next;
-    inject_bit_b  <= inject_bit_b_next;
-    arm_pulse     <= arm_pulse_next;
+    inject_armed  <= inject_armed_next[0];
+    inject_ctx    <= inject_ctx_next[0];
+    inject_bank   <= inject_bank_next[0];
+    inject_double <= inject_double_next[0];
+    inject_beat   <= inject_beat_next[0];
+    inject_bit_a  <= inject_bit_a_next[0];
+    inject_bit_b  <= inject_bit_b_next[0];
+    arm_pulse     <= arm_pulse_next[0];
   end
 
   always_comb begin
@@ -250,7 +263,7 @@ module rob_regs
   logic [NUM_COUNTERS-1:0][EVENT_W-1:0] events;
   logic [NUM_COUNTERS-1:0][EVENT_W-1:0] events_next;
   logic [NUM_COUNTERS-1:0][COUNT_W-1:0] counter;
-  logic [NUM_COUNTERS-1:0][COUNT_W-1:0] counter_next;
+  logic [VIEWS-1:0][NUM_COUNTERS-1:0][COUNT_W-1:0] counter_next;
 
   function automatic logic [EVENT_W-1:0] ones(input logic [3:0] pulses);
     ones = EVENT_W'(pulses[0]) + EVENT_W'(pulses[1]) + EVENT_W'(pulses[2]) + EVENT_W'(pulses[3]);
@@ -272,69 +285,73 @@ module rob_regs
 
   // Saturating counters, cleared before the same cycle's events are added
   always_comb begin
-    for (int index = 0; index < NUM_COUNTERS; index++) begin
-      logic [COUNT_W-1:0] base;
-      logic [COUNT_W:0]   sum;
+    for (int view = 0; view < VIEWS; view++) begin
+      for (int index = 0; index < NUM_COUNTERS; index++) begin
+        logic [COUNT_W-1:0] base;
+        logic [COUNT_W:0]   sum;
 
-      base = counter[index];
-      if (write_clear && ahb_hwdata[index]) begin
-        base = '0;
-      end
-      sum = {1'b0, base} + (COUNT_W+1)'(events[index]);
-      counter_next[index] = sum[COUNT_W] ? '1 : sum[COUNT_W-1:0];
-      if (reset) begin
-        counter_next[index] = '0;
+        base = counter[index];
+        if (write_clear && write_view[view][index]) begin
+          base = '0;
+        end
+        sum = {1'b0, base} + (COUNT_W+1)'(events[index]);
+        counter_next[view][index] = sum[COUNT_W] ? '1 : sum[COUNT_W-1:0];
+        if (reset) begin
+          counter_next[view][index] = '0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     events  <= events_next;
-    counter <= counter_next;
+    counter <= counter_next[0];
   end
 
   // ==========================================================================
   // Error log
   // ==========================================================================
 
-  logic              log_held;
-  logic              log_held_next;
-  logic [TAG_W-1:0]  log_held_tag;
-  logic [TAG_W-1:0]  log_held_tag_next;
-  logic [LINK_W-1:0] log_held_link;
-  logic [LINK_W-1:0] log_held_link_next;
-  logic              log_held_parity;
-  logic              log_held_parity_next;
+  logic                         log_held;
+  logic [VIEWS-1:0]             log_held_next;
+  logic [TAG_W-1:0]             log_held_tag;
+  logic [VIEWS-1:0][TAG_W-1:0]  log_held_tag_next;
+  logic [LINK_W-1:0]            log_held_link;
+  logic [VIEWS-1:0][LINK_W-1:0] log_held_link_next;
+  logic                         log_held_parity;
+  logic [VIEWS-1:0]             log_held_parity_next;
 
   always_comb begin
-    log_held_next        = log_held;
-    log_held_tag_next    = log_held_tag;
-    log_held_link_next   = log_held_link;
-    log_held_parity_next = log_held_parity;
-    if (log_valid) begin
-      log_held_next        = 1'b1;
-      log_held_tag_next    = log_tag;
-      log_held_link_next   = log_link;
-      log_held_parity_next = log_parity;
-    end else if (write_clear && ahb_hwdata[NUM_COUNTERS]) begin
-      log_held_next        = 1'b0;
-      log_held_tag_next    = '0;
-      log_held_link_next   = '0;
-      log_held_parity_next = 1'b0;
-    end
-    if (reset) begin
-      log_held_next        = 1'b0;
-      log_held_tag_next    = '0;
-      log_held_link_next   = '0;
-      log_held_parity_next = 1'b0;
+    for (int view = 0; view < VIEWS; view++) begin
+      log_held_next[view]        = log_held;
+      log_held_tag_next[view]    = log_held_tag;
+      log_held_link_next[view]   = log_held_link;
+      log_held_parity_next[view] = log_held_parity;
+      if (log_valid) begin
+        log_held_next[view]        = 1'b1;
+        log_held_tag_next[view]    = log_tag;
+        log_held_link_next[view]   = log_link;
+        log_held_parity_next[view] = log_parity;
+      end else if (write_clear && write_view[view][NUM_COUNTERS]) begin
+        log_held_next[view]        = 1'b0;
+        log_held_tag_next[view]    = '0;
+        log_held_link_next[view]   = '0;
+        log_held_parity_next[view] = 1'b0;
+      end
+      if (reset) begin
+        log_held_next[view]        = 1'b0;
+        log_held_tag_next[view]    = '0;
+        log_held_link_next[view]   = '0;
+        log_held_parity_next[view] = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    log_held        <= log_held_next;
-    log_held_tag    <= log_held_tag_next;
-    log_held_link   <= log_held_link_next;
-    log_held_parity <= log_held_parity_next;
+    log_held        <= log_held_next[0];
+    log_held_tag    <= log_held_tag_next[0];
+    log_held_link   <= log_held_link_next[0];
+    log_held_parity <= log_held_parity_next[0];
   end
 
   // ==========================================================================
@@ -343,57 +360,99 @@ module rob_regs
 
   // Read data is registered at the end of the address phase from the values
   // the registers take at that edge, which include a write completing then.
-  logic [AHB_DATA_W-1:0] read_value;
-  logic                  bist_busy_next;
+  // A read bit depends on one write data bit at most, chosen by the address
+  // and the pending write. The word is formed for write data of all zeros
+  // and of all ones, and that bit picks between them, so the write data
+  // passes only the last multiplexers on its way to the read data flops.
+  // The word is also formed for the bus address and for the held address,
+  // and ahb_hready picks between them last.
+  localparam int BUS     = 0;
+  localparam int HELD    = 1;
+  localparam int SOURCES = 2;
 
-  assign bist_busy_next = |bank_bist_busy || ctx_bist_busy || start_pending_next || bist_start_next;
+  logic [VIEWS-1:0][AHB_DATA_W-1:0]              status_word;
+  logic [AHB_DATA_W-1:0]                         result_word;
+  logic [VIEWS-1:0][AHB_DATA_W-1:0]              inject_word;
+  logic [VIEWS-1:0][AHB_DATA_W-1:0]              log_word;
+  logic [VIEWS-1:0]                              bist_busy_next;
+  logic [SOURCES-1:0][VIEWS-1:0][AHB_DATA_W-1:0] read_value;
+  logic [SOURCES-1:0][AHB_DATA_W-1:0]            read_select;
+  logic [SOURCES-1:0][AHB_DATA_W-1:0]            read_word;
 
   always_comb begin
-    read_value = '0;
-    case (read_addr)
-      ADDR_ID: begin
-        read_value = ID_VALUE;
-      end
-      ADDR_STATUS: begin
-        read_value[0] = idle;
-        read_value[1] = fatal;
-        read_value[2] = bist_busy_next;
-        read_value[3] = bist_done;
-        read_value[4] = bist_fail;
-        read_value[5] = bist_refused_next;
-        read_value[6] = inject_armed_next;
-      end
-      ADDR_BIST_RESULT: begin
-        read_value[5*NUM_BANKS-1:0]          = bank_bist_fail;
-        read_value[5*NUM_BANKS +: NUM_BANKS] = ctx_bist_fail;
-      end
-      ADDR_INJECT: begin
-        read_value[0]     = inject_armed_next;
-        read_value[1]     = inject_double_next;
-        read_value[3:2]   = inject_beat_next;
-        read_value[5:4]   = inject_bank_next;
-        read_value[6]     = inject_ctx_next;
-        read_value[15:8]  = inject_bit_a_next;
-        read_value[23:16] = inject_bit_b_next;
-      end
-      ADDR_ERR_LOG: begin
-        read_value[TAG_W-1:0]       = log_held_tag_next;
-        read_value[TAG_W +: LINK_W] = log_held_link_next;
-        read_value[TAG_W+LINK_W]    = log_held_parity_next;
-        read_value[AHB_DATA_W-1]    = log_held_next;
-      end
-      default: begin
+    result_word                           = '0;
+    result_word[5*NUM_BANKS-1:0]          = bank_bist_fail;
+    result_word[5*NUM_BANKS +: NUM_BANKS] = ctx_bist_fail;
+
+    for (int view = 0; view < VIEWS; view++) begin
+      bist_busy_next[view] = |bank_bist_busy || ctx_bist_busy || start_pending_next[view] || bist_start_next[view];
+
+      status_word[view]    = '0;
+      status_word[view][0] = idle;
+      status_word[view][1] = fatal;
+      status_word[view][2] = bist_busy_next[view];
+      status_word[view][3] = bist_done;
+      status_word[view][4] = bist_fail;
+      status_word[view][5] = bist_refused_next[view];
+      status_word[view][6] = inject_armed_next[view];
+
+      inject_word[view]        = '0;
+      inject_word[view][0]     = inject_armed_next[view];
+      inject_word[view][1]     = inject_double_next[view];
+      inject_word[view][3:2]   = inject_beat_next[view];
+      inject_word[view][5:4]   = inject_bank_next[view];
+      inject_word[view][6]     = inject_ctx_next[view];
+      inject_word[view][15:8]  = inject_bit_a_next[view];
+      inject_word[view][23:16] = inject_bit_b_next[view];
+
+      log_word[view]                  = '0;
+      log_word[view][TAG_W-1:0]       = log_held_tag_next[view];
+      log_word[view][TAG_W +: LINK_W] = log_held_link_next[view];
+      log_word[view][TAG_W+LINK_W]    = log_held_parity_next[view];
+      log_word[view][AHB_DATA_W-1]    = log_held_next[view];
+    end
+  end
+
+  // Each word is an OR of every register under a one-hot address, so the
+  // address inputs pass a decode and an AND-OR tree.
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      logic [5:0]            addr;
+      logic [AHB_DATA_W-1:0] status_select;
+
+      addr = source == BUS ? ahb_haddr[7:2] : pending_addr;
+
+      for (int view = 0; view < VIEWS; view++) begin
+        read_value[source][view] = ({AHB_DATA_W{addr == ADDR_ID}}          & ID_VALUE)
+                                 | ({AHB_DATA_W{addr == ADDR_STATUS}}      & status_word[view])
+                                 | ({AHB_DATA_W{addr == ADDR_BIST_RESULT}} & result_word)
+                                 | ({AHB_DATA_W{addr == ADDR_INJECT}}      & inject_word[view])
+                                 | ({AHB_DATA_W{addr == ADDR_ERR_LOG}}     & log_word[view]);
         for (int index = 0; index < NUM_COUNTERS; index++) begin
-          if (read_addr == ADDR_COUNTER + 6'(index)) begin
-            read_value[COUNT_W-1:0] = counter_next[index];
-          end
+          read_value[source][view] = read_value[source][view]
+                                   | ({AHB_DATA_W{addr == ADDR_COUNTER + 6'(index)}}
+                                      & AHB_DATA_W'(counter_next[view][index]));
         end
       end
-    endcase
+
+      // Write data bit behind each read bit
+      status_select    = {AHB_DATA_W{ahb_hwdata[0]}};
+      status_select[5] = write_clear ? ahb_hwdata[NUM_COUNTERS] : ahb_hwdata[0];
+      read_select[source] = ({AHB_DATA_W{addr == ADDR_STATUS}}  & status_select)
+                          | ({AHB_DATA_W{addr == ADDR_INJECT}}  & ahb_hwdata)
+                          | ({AHB_DATA_W{addr == ADDR_ERR_LOG}} & {AHB_DATA_W{ahb_hwdata[NUM_COUNTERS]}});
+      for (int index = 0; index < NUM_COUNTERS; index++) begin
+        read_select[source] = read_select[source]
+                            | ({AHB_DATA_W{addr == ADDR_COUNTER + 6'(index)}} & {AHB_DATA_W{ahb_hwdata[index]}});
+      end
+
+      read_word[source] = (read_select[source] & read_value[source][2])
+                        | (~read_select[source] & read_value[source][1]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    ahb_hrdata <= read_value;
+    ahb_hrdata <= ahb_hready ? read_word[BUS] : read_word[HELD];
   end
 
 endmodule

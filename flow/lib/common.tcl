@@ -113,3 +113,44 @@ proc report_cell_mix {} {
         [expr {100.0 * [dict get $counts SL] / $total}] \
         [expr {100.0 * [dict get $counts R] / $total}]]
 }
+
+# Setup slack of each path class named in the level's setup, for the record
+# of each stage. A path belongs to the first class whose pattern matches its
+# startpoint, endpoint or a pin on its way.
+proc report_path_classes {{corner slow}} {
+    if {![info exists ::path_classes]} return
+    set worst  [dict create]
+    set total  [dict create]
+    set misses [dict create]
+    foreach class [concat [dict keys $::path_classes] other] {
+        dict set total  $class 0.0
+        dict set misses $class 0
+    }
+    foreach path [find_timing_paths -path_delay max -corner $corner -slack_max 100 \
+                      -group_path_count 20000 -endpoint_path_count 1] {
+        set pins [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]
+        set class other
+        foreach {name pattern} $::path_classes {
+            if {[lsearch -glob $pins $pattern] >= 0} {
+                set class $name
+                break
+            }
+        }
+        set slack [get_property $path slack]
+        if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+            dict set worst $class $slack
+        }
+        if {$slack < 0} {
+            dict set total $class [expr {[dict get $total $class] + $slack}]
+            dict incr misses $class
+        }
+    }
+    foreach class [concat [dict keys $::path_classes] other] {
+        if {![dict exists $worst $class]} {
+            puts [format "class: %-16s no path under +100 ps" $class]
+            continue
+        }
+        puts [format "class: %-16s wns %8.2f ps  tns %10.2f ps  failing %5d" $class \
+            [dict get $worst $class] [dict get $total $class] [dict get $misses $class]]
+    }
+}

@@ -63,4 +63,6 @@ set place_density 0.60
 set clock_wire_layer  M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin       5
+# Flat timing reads hold inside a partition a few ps worse than the partition
+# alone, so hold is repaired to 10 ps here.
+set hold_margin       10

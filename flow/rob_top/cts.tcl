@@ -75,18 +75,6 @@ foreach iterm $sram_clock_pins {
         $sram_clock_pin [$parent getName] [$nearest getName] [microns $span]]
 }
 
-# ---- Output queue gates ----------------------------------------------------
-# Each queue entry's gate feeds about 560 flops, so the tree clocks the gate
-# about 260 ps ahead of the mean arrival that the host budget counts from,
-# and host_line_ready reached the enables 23 ps late after every repair.
-# Buffers ahead of each gate move it and its entry later. The entries had
-# +128 ps of setup in, +589 ps out, and +34 ps of hold from the banks at FF.
-foreach gate [get_cells $queue_gate_pattern] {
-    foreach cell $queue_gate_delay {
-        insert_buffer -buffer_cell $cell -load_pins [get_pins [get_name $gate]/CLK] \
-            -buffer_name queue_gate_delay -net_name queue_gate_delay
-    }
-}
 detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -128,6 +116,7 @@ foreach iterm $sram_clock_pins {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_path_classes
 report_design_area
 report_cell_mix
 

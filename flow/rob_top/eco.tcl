@@ -26,6 +26,7 @@ read_sdc $flow_sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_path_classes
 
 # ---- Slew -------------------------------------------------------------------
 # No repair_design here: against its own margins it buffered 3,200 nets that
@@ -51,54 +52,6 @@ proc next_drive {master} {
 
 remove_fillers
 global_route -start_incremental
-
-# ---- Register port read data -----------------------------------------------
-# The write data paths into the read data flops stayed 2 ps short after four
-# rounds of R10. Where they still miss, a buffer ahead of their clock pins on
-# each leaf moves them later. They drive only their ports, with +152 ps to
-# spare, and took +17 ps of hold at FF. A BUFx2 put them 59 ps after the mean
-# arrival, over the 50 ps that port registers may stand from it, so the
-# buffer is a fast one.
-set read_data_flops      [get_cells -filter "ref_name =~ SDF*" {u_regs.ahb_hrdata*}]
-set read_data_clock_cell BUFx4_ASAP7_75t_SL
-set read_data_misses     [find_timing_paths -path_delay max -corner slow -slack_max 0 -to $read_data_flops]
-if {[get_cells -quiet read_data_clock*] eq "" && $read_data_misses ne ""} {
-    set leaves {}
-    foreach flop $read_data_flops {
-        set clock_pin [get_pins [get_name $flop]/CLK]
-        dict lappend leaves [get_name [get_nets -of_objects $clock_pin]] $clock_pin
-    }
-    dict for {leaf pins} $leaves {
-        insert_buffer -buffer_cell $read_data_clock_cell -load_pins $pins \
-            -buffer_name read_data_clock -net_name read_data_clock
-    }
-    puts "eco: read data clock delayed on [dict size $leaves] leaves"
-}
-
-# ---- Clock gate enables from input ports -----------------------------------
-# The output queue's control flops are placed near the ordering logic, so the
-# path from host_line_ready ran about 150 um to the enable logic beside them
-# and 150 um back to the clock gates under its own pin, and repair left it
-# 13 to 26 ps short. The gates on each such path are moved to the clock gates
-# they enable. Their other inputs come from flops, which have the cycle to
-# cover the same wire. The paths are found on sign-off's parasitics, and
-# the gates are moved after the repair, which could not see the new wires.
-# The nets of a moved gate are routed again.
-set enable_paths [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                      -from [all_inputs] -group_path_count 200 -endpoint_path_count 1]
-set enable_cells [dict create]
-foreach path $enable_paths {
-    set endpoint [get_property $path endpoint]
-    if {[get_full_name $endpoint] eq "" || ![string match */ENA [get_full_name $endpoint]]} continue
-    set gate [[ord::get_db_block] findInst [get_name [get_cells -of_objects $endpoint]]]
-    lassign [$gate getLocation] gate_x gate_y
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
-        set name [get_name [get_cells -of_objects $pin]]
-        dict lappend enable_cells $name [list $gate_x $gate_y]
-    }
-}
 
 # ---- Hold pads on setup misses ---------------------------------------------
 # Earlier stages padded hold on estimates and on their own reference pin for
@@ -166,35 +119,6 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_en_port]
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# ---- Enable gates to their clock gates -------------------------------------
-set moved_nets [dict create]
-dict for {name places} $enable_cells {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL" || [$inst isFixed] || [$inst isDoNotTouch]} continue
-    set sum_x 0
-    set sum_y 0
-    foreach place $places {
-        set sum_x [expr {$sum_x + [lindex $place 0]}]
-        set sum_y [expr {$sum_y + [lindex $place 1]}]
-    }
-    $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set moved_nets [$net getName] $net
-        }
-    }
-}
-if {[dict size $enable_cells]} {
-    detailed_placement
-    dict for {name net} $moved_nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [dict size $enable_cells] gates on clock gate enable paths moved, [dict size $moved_nets] nets routed again"
-}
-
 detailed_placement
 check_placement
 
@@ -215,5 +139,6 @@ save_stage final
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_path_classes
 report_design_area
 report_cell_mix

@@ -16,10 +16,10 @@ global_connect
 
 # ---- Line merge by column --------------------------------------------------
 # Synthesis merges each line bit in an AO32 that feeds the C input of an
-# AO221, and each gate pairs a left bank with a right one, so every bit
-# crossed the column channel twice. The AND terms are exchanged so that the
-# AO32 merges u_bank0 and u_bank2 and the AO221 adds u_bank1 and u_bank3.
-# Each bit then crosses once, and the function is unchanged.
+# AO221 or AO331, and each gate pairs a left bank with a right one, so every
+# bit crossed the column channel twice. The AND terms are exchanged so that
+# the AO32 merges u_bank0 and u_bank2 and the second gate adds u_bank1 and
+# u_bank3. Each bit then crosses once, and the function is unchanged.
 set line_side [dict create]
 foreach {name side} {u_bank0 left u_bank1 right u_bank2 left u_bank3 right} {
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
@@ -45,29 +45,49 @@ proc merge_term {inst pins} {
     list $side $nets
 }
 
+# Terms into slots of one gate, the widest term into the widest slot
+proc fill_slots {slots terms} {
+    set slots [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $slots]
+    set terms [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $terms]
+    foreach slot $slots term $terms {
+        if {[llength [lindex $term 1]] > [llength [lindex $slot 1]]} { return {} }
+    }
+    list $slots $terms
+}
+
+set second_slots {AO221x* {{A1 A2} {B1 B2}} AO331x* {{A1 A2 A3} {B1 B2 B3}}}
 set rewired 0
-foreach second [insts_of_master AO221x*] {
+foreach second [concat [insts_of_master AO221x*] [insts_of_master AO331x*]] {
     set link [[$second findITerm C] getNet]
     if {$link eq "NULL" || [llength [$link getITerms]] != 2} continue
     set driver [$link getFirstOutput]
     if {$driver eq "NULL"} continue
     set first [$driver getInst]
     if {![string match AO32x* [[$first getMaster] getName]]} continue
-    set slots [list $first {A1 A2 A3} $first {B1 B2} $second {A1 A2} $second {B1 B2}]
-    set terms  [lmap {inst pins} $slots { merge_term $inst $pins }]
-    set sides  [lmap term $terms { lindex $term 0 }]
-    set widths [lmap term $terms { llength [lindex $term 1] }]
+    dict for {pattern pin_sets} $second_slots {
+        if {[string match $pattern [[$second getMaster] getName]]} break
+    }
+    set slots [list [list $first {A1 A2 A3}] [list $first {B1 B2}]]
+    foreach pins $pin_sets {
+        lappend slots [list $second $pins]
+    }
+    set terms [lmap slot $slots { merge_term {*}$slot }]
+    set sides [lmap term $terms { lindex $term 0 }]
     if {[lsort $sides] ne {left left right right} || [lrange $sides 0 1] eq {left left}} continue
-    if {[tcl::mathfunc::max {*}$widths] > 2} continue
-    set order [concat [lsearch -all -inline -index 0 $terms left] [lsearch -all -inline -index 0 $terms right]]
-    foreach {inst pins} $slots term $order {
-        set nets [lindex $term 1]
-        set index 0
-        foreach pin $pins {
-            set iterm [$inst findITerm $pin]
-            $iterm disconnect
-            $iterm connect [lindex $nets [expr {min($index, [llength $nets] - 1)}]]
-            incr index
+    set left  [fill_slots [lrange $slots 0 1] [lsearch -all -inline -index 0 $terms left]]
+    set right [fill_slots [lrange $slots 2 3] [lsearch -all -inline -index 0 $terms right]]
+    if {$left eq {} || $right eq {}} continue
+    foreach {placed} [list $left $right] {
+        foreach slot [lindex $placed 0] term [lindex $placed 1] {
+            lassign $slot inst pins
+            set nets [lindex $term 1]
+            set index 0
+            foreach pin $pins {
+                set iterm [$inst findITerm $pin]
+                $iterm disconnect
+                $iterm connect [lindex $nets [expr {min($index, [llength $nets] - 1)}]]
+                incr index
+            }
         }
     }
     incr rewired
@@ -183,6 +203,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3
 report_wns
 report_tns
+report_path_classes
 report_worst_slack -min
 report_design_area
 report_cell_mix

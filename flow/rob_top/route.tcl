@@ -51,5 +51,6 @@ report_checks -path_delay min -group_path_count 5
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_path_classes
 report_design_area
 report_cell_mix

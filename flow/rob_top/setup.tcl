@@ -80,9 +80,16 @@ set sram_clock_pin    clk
 set sram_clock_offset 3.0
 set sram_clock_levels 2
 
-# Delay ahead of each output queue clock gate, about 45 ps at SS
-set queue_gate_pattern {u_host_out.g_entry*.u_gate.u_icg}
-set queue_gate_delay   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# ---- Path classes ----------------------------------------------------------
+# Setup classes reported at every stage, matched on a path's pins in order
+set path_classes {
+    host_ready     host_line_ready
+    register_port  ahb_*
+    issue_port     host_issue_*
+    allocator      u_alloc.*
+    tag_context    u_tagctx.g_ram*
+    bank_lines     u_bank*/line_*
+}
 
 # ---- Global route ----------------------------------------------------------
 set route_adjustment  0.25
@@ -90,9 +97,9 @@ set route_hold_margin 0
 
 # ---- Timing round ----------------------------------------------------------
 set eco_spef_dir      build/signoff/rob_top/parasitics
-set eco_hold_margin   2
-# Flat timing counts the register port's input budgets from a clock arrival
-# about 0.4 ps later than the top on the bank views does, and R12 ended
-# 0.28 ps short there with +1.2 ps at sign-off, so setup is repaired to 3 ps.
-set eco_setup_margin  3
+# The round aims 2 ps past the release margins of 10 ps setup and 5 ps hold,
+# since its own timing lies about a picosecond from sign-off's and flat
+# timing counts the register port's budgets from a slightly later clock.
+set eco_setup_margin  12
+set eco_hold_margin   7
 set eco_pad_keep      20
