@@ -120,10 +120,11 @@ signoff-block: $(BUILD)/final.gds
 
 # Every level from its sources to GDS, the partition first. The partition's
 # sign-off runs beside the top's layout. The top is repaired in ECO rounds on
-# the parasitics of sign-off's own timing run until that run passes, then
-# signed off whole, and the own checks follow. The rounds leave out the
-# clock check, which takes ten minutes and which no round repairs. A failed layout stage stops
-# the target; every failed check after it is listed at the end.
+# the parasitics of sign-off's own timing run until that run passes with
+# 10 ps of setup and 5 ps of hold in hand, then signed off whole, and the own
+# checks follow. The rounds leave out the clock check, which takes ten
+# minutes and which no round repairs. A failed layout stage stops the
+# target; every failed check after it is listed at the end.
 ECO_ROUNDS  ?= 6
 ECO_TIMING  := build/rob_top/eco_timing
 # For example --record, to write both levels' figures to runs/signoff.csv
@@ -140,7 +141,8 @@ signoff:
 	    echo "bump sources of rob_top" >> $(SIGNOFF_MISSES); \
 	closed=0; \
 	for round in $$(seq 0 $(ECO_ROUNDS)); do \
-	    if signoff run signoff/rob_top.toml --only slack,electrical --out $(ECO_TIMING); then \
+	    if signoff run signoff/rob_top.toml --only slack,electrical --out $(ECO_TIMING) && \
+	        scripts/margins $(ECO_TIMING); then \
 	        closed=1; break; \
 	    fi; \
 	    test $$round -lt $(ECO_ROUNDS) || break; \
@@ -162,6 +164,8 @@ signoff:
 	$(MAKE) clock-slew BLOCK=rob_bank || echo clock-slew rob_bank >> $(SIGNOFF_MISSES)
 	$(MAKE) clock-slew BLOCK=rob_top || echo clock-slew rob_top >> $(SIGNOFF_MISSES)
 	$(MAKE) ir-instances || echo ir-instances >> $(SIGNOFF_MISSES)
+	scripts/margins build/signoff/rob_bank || echo margins rob_bank >> $(SIGNOFF_MISSES)
+	scripts/margins build/signoff/rob_top || echo margins rob_top >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 

@@ -92,8 +92,9 @@ ir-instances:
 
 # ---- Bad inputs ------------------------------------------------------------
 # Every check must fail on its case, so this target passes only when all of
-# them fail. The flat timing case is a top without parasitics, and the clock
-# slew case holds the partition's clock network to 5 ps.
+# them fail. The flat timing case is a top without parasitics, the clock
+# slew case holds the partition's clock network to 5 ps, and the margins case
+# holds the top's slack figures of run R13.
 check-cases:
 	@failed=0; \
 	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
@@ -106,6 +107,7 @@ check-cases:
 	run scripts/ir_instances tests/cases/ir_over/rob_top tests/cases/ir_over/rob_bank; \
 	run env FLAT_TOP_DIR=$(CHECKS_DIR)/cases/no_parasitics FLAT_ESTIMATE= \
 	    $(PNR_RUN) scripts/flat_timing.tcl; \
+	run scripts/margins tests/cases/margins_short; \
 	run env BLOCK=rob_bank BUILD=build/rob_bank CLOCK_SLEW_SDC=tests/cases/clock_slew_limit_low.sdc \
 	    CLOCK_SLEW_CORNER=FF CLOCK_SLEW_SPEF_DIR= CLOCK_SLEW_WORK=$(CHECKS_DIR)/cases/clock_slew \
 	    $(PNR_RUN) scripts/clock_slew.tcl; \

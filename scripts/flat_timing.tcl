@@ -151,8 +151,11 @@ if {[llength $missing]} {
     puts "note: estimate without parasitics from [join $missing {, }]"
     set figures "$figures (estimate)"
 }
-if {$setup_wns < 0 || $hold_wns < 0} {
-    verdict FAIL $figures
+# The release keeps 10 ps of setup and 5 ps of hold in hand at every level.
+set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 10.0}]
+set hold_margin  [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 5.0}]
+if {$setup_wns < $setup_margin || $hold_wns < $hold_margin} {
+    verdict FAIL "$figures, under the margins of $setup_margin ps setup and $hold_margin ps hold"
 }
 if {[llength $missing]} {
     verdict FAIL "$figures, incomplete without parasitics"

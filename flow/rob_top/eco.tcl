@@ -112,12 +112,34 @@ foreach name [dict keys $slew_drivers] {
     if {$kept} { set_dont_touch $inst }
 }
 
+# ---- Capture flops ---------------------------------------------------------
+# The scan flops are RVT, whose setup time at SS is 10 to 15 ps longer than
+# that of the SLVT cell of the same layout. A flop that ends a path under the
+# setup margin takes the SLVT cell, which needs no new wires.
+set swapped 0
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if {$cell eq ""} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(SDF\w+)_ASAP7_75t_R$} $master -> stem]} continue
+    replace_cell $cell ${stem}_ASAP7_75t_SL
+    incr swapped
+}
+puts "eco: $swapped capture flops under the setup margin swapped to SLVT"
+
 # ---- Repair ----------------------------------------------------------------
+# Hold is repaired only where sign-off's parasitics read it under the margin.
+# Run on a block that meets it, the repair pads a couple of thousand ends
+# against coupling that sign-off does not count.
 repair_timing -setup -setup_margin $eco_setup_margin
-set_case_analysis 1 [get_ports $scan_en_port]
-repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports $scan_en_port]
-repair_timing -hold -hold_margin $eco_hold_margin
+foreach scan_en {1 0} {
+    set_case_analysis $scan_en [get_ports $scan_en_port]
+    if {[sta::worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+}
 
 detailed_placement
 check_placement
