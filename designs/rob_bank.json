@@ -48,7 +48,7 @@
       "+test=mbist",
       "+test=ecc",
       "+test=domains",
-      "+test=errors",
+      "+test=errors,slots",
       "+test=regs"
     ]
   },

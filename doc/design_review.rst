@@ -131,3 +131,20 @@ The review also confirmed the following figures, which need no fix:
 - The pin counts fit the track pitches of their edges, and each lower bank
   takes about a quarter of the M7 tracks over the bank above it.
 - The IR split adds to 3.0% at 1.25 times peak power.
+
+3 Open
+======
+
+The following weaknesses were found by the bench and are not fixed.
+
+- The relaxed candidate pointer of a bank moves every cycle, not at a grant.
+  An offer that meets a cycle in which the bank is not granted (the masked
+  cycle after a grant, a full output queue, or another requester winning the
+  round robin) is lost, and the line waits for the next pass. The bound of
+  *Timpanogos-ROB Specification*, section 3, holds within one pass only, so
+  a steady grant pattern could hold back one relaxed line for many passes.
+  The bench limits the wait to 8 passes (2,040 grants), and on the RTL a
+  watched line waited behind 21 to 455 grants in 18 samples.
+- The ``slot_late`` term of the bank's slot discard never decides the
+  outcome, since a retire clears the allocated flag and a reissue sets the
+  early flag, so mutants on it cannot be caught.

@@ -532,11 +532,19 @@ tag context parity error           line delivered       beats   1      ERR_PARIT
 =================================  ===================  ======  =====  ===============  =======
 
 In the table "beats" means the OR of the poison bits of the beats. A tag is
-retired when it is granted for delivery, which cannot be seen at the ports.
-A second completion for a tag that arrives between its first line and the
-delivery of that line is therefore counted in ERR_DUPLICATE or in
-ERR_SPURIOUS, and the verifier must accept either. Exactly one of the two
-counters advances, and the first line is delivered unchanged.
+retired when it is granted for delivery. A second completion for a tag is
+counted in ERR_DUPLICATE only if it is written before that retire. It is
+counted in ERR_SPURIOUS if it is written after the retire, and also if its
+first beat already holds a slot in the bank when the tag is retired, even
+when the tag has been issued again by the time of the write (section 10.1,
+case 21). Exactly one of the two counters advances, and the first line is
+delivered unchanged.
+
+The retire itself cannot be seen at the ports, but a line that is presented
+on ``host_line_valid`` has been retired. A second completion whose four
+beats are all accepted while its tag's line waits on the host line port is
+therefore spurious. For one whose write may fall on either side of the
+retire, the verifier must accept either counter.
 
 A malformed line holds valid codewords, so it causes no ECC event by itself.
 Its data and length are not specified.
@@ -582,7 +590,7 @@ No.  Case                                                    Outcome
 2    two completions for one tag, on one or two links        The first written is kept and the second is discarded as
                                                              in section 9.1. Which of two racing ones is first is free.
 3    a completion written in the cycle its tag is read       The read goes first. The completion is then discarded
-     for retire                                              and counted as duplicate or spurious.
+     for retire                                              as spurious, as in case 21.
 4    a completion whose last beat is accepted before the     Free. It is discarded as spurious or taken as the
      issue handshake of its tag and written after it         completion of the new request.
 5    a completion for a tag after its line was delivered     It is taken as the completion of the new request, which
@@ -611,7 +619,7 @@ No.  Case                                                    Outcome
 19   an uncorrectable error and a parity error on one line   Logged once in ERR_LOG, as parity.
 20   several requesters ready in one cycle                   One grant per cycle, round robin. The order between
                                                              domains and relaxed lines is free.
-21   a second completion for a tag that is still being       Discarded as duplicate at its write, even when the tag
+21   a second completion for a tag that is still being       Discarded as spurious at its write, even when the tag
      assembled or waits in a slot when the tag is retired    has been issued again by then.
 22   a completion whose first beat reaches the bank before   Discarded as spurious at its write, even though the tag
      the allocation of its tag                               is allocated by then.

@@ -289,16 +289,18 @@ table.
 =====  ======================================================================
 Test   Stimulus and check
 =====  ======================================================================
-T1     Keep bank 0 reading (relaxed lines granted every other cycle) while
-       link 0 completes two lines for bank 0. Then send a third completion
-       for bank 0 on link 0. Every line must be delivered once with its own
-       data.
+T1     Hold the host port while one bank writes a run of strict lines of
+       four domains, then one or two lines of link L and one of link L+1.
+       Open the port, so that the bank is read in every cycle, while link L
+       completes lines A and B and queues C. Drop ``host_line_ready`` for one
+       cycle. Every line must be delivered once with its own data, for each
+       link and either number of leading lines.
 T2     Send beat 0 of a completion for a free tag T. Issue a request that
        receives T, then send beats 1 to 3. Expect ``err_spurious`` and no
        line, then send the real completion and expect its data.
 T3     Send a completion for a held tag twice, the second while bank reads
        hold off its write, until the tag is delivered and issued again.
-       Expect ``err_duplicate`` and the new request's own data.
+       Expect ``err_spurious`` and the new request's own data.
 T4     Relaxed traffic into one bank only, with no strict requester. The
        scoreboard fails on any line delivered twice.
 T5     Retire a single-entry domain while a strict issue to the same domain

@@ -186,9 +186,19 @@ The tail flops take precedence over the buffer, and the buffer over the
 SRAM.
 
 A bank offers one relaxed candidate at a time, chosen round robin from its
-written, relaxed and allocated tags. The candidate register lags the grant by
+written, relaxed and allocated tags. In every cycle the pointer moves to the
+tag above the one picked, and the next pick is the first candidate at or
+above the pointer, wrapping from 255 to 0. One pass of the pointer thus
+offers each waiting relaxed line of the bank once, in tag order. Under
+contention from the other relaxed lines of its bank, a ready relaxed line
+therefore waits behind at most one grant of each other tag of its bank, 255
+grants in all, before each offer. The candidate register lags the grant by
 one cycle, so a bank is masked for the cycle after its candidate is granted
-to avoid granting the same line twice.
+to avoid granting the same line twice. An offer in a cycle in which the
+retire grant does not take the bank, the masked cycle among them, is lost,
+and the line waits for its offer in the next pass. The picker does not
+bound the number of such passes, so the wait of a relaxed line also depends
+on how often its bank is granted.
 
 A tag goes back to the free vector only at the host line handshake that
 delivers its line. A tag is therefore not reissued while its line waits in

@@ -99,6 +99,7 @@ check-cases:
 	@failed=0; \
 	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
 	run scripts/xcheck $(CHECKS_DIR)/cases/xcheck --patch tests/cases/xcheck_host_line_valid.patch; \
+	run tests/cases/bench_fill_pointer_toggle.sh $(CHECKS_DIR)/cases/bench_fill_pointer_toggle; \
 	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_chain_cut.v; \
 	run scripts/slvt_share tests/cases/slvt_heavy.v; \
 	run env CHECK_CASE=tests/cases/utilization_core_shrunk.tcl UTILIZATION_DIR=$(CHECKS_DIR)/cases/utilization \

@@ -42,9 +42,9 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.v"]
 
-# Directed runs beyond the bench's twelve: every tag, every line slot, the
-# tag context write buffer at its depth, slot and tag races, and MBIST on
-# faulty SRAM cells
+# Directed runs beyond the bench's twelve: every tag, the tag context write
+# buffer at its depth, slot and tag races, and MBIST on a faulty cell in one
+# named SRAM, with traffic over it afterwards
 [[extra_bench]]
 top = "rob_tb"
 files = [
@@ -63,16 +63,16 @@ files = [
 ]
 plusargs = [
   "+test=tags",
-  "+test=slots",
   "+test=wbuf",
   "+test=slot_order",
   "+test=early_beat",
   "+test=late_duplicate",
   "+test=buffer_hit",
-  "+test=mbist_fault +sram_fault=256x64,stuck0,200,63",
-  "+test=mbist_fault +sram_fault=256x34,stuck0,77,12",
-  "+test=mbist_fault +sram_fault=256x128,couple,140,100",
-  "+test=mbist_fault +sram_fault=256x128,stuck1,5,127",
+  "+test=mbist_fault +sram_fault=256x64,stuck0,200,63,bank2.4",
+  "+test=mbist_fault +sram_fault=256x34,stuck0,77,12,ctx.1",
+  "+test=mbist_fault +sram_fault=256x34,stuck1,200,33,ctx.3",
+  "+test=mbist_fault +sram_fault=256x128,couple,140,100,bank0.1",
+  "+test=mbist_fault +sram_fault=256x128,stuck1,5,127,bank3.2",
 ]
 
 [[inserted]]

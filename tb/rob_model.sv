@@ -42,6 +42,8 @@ package rob_model_pkg;
 
     int     outstanding_count;
     int     stuck_count;
+    int     spurious_count;
+    int     duplicate_count;
     int     bank_outstanding [NUM_BANKS];
     longint delivered_count;
     longint last_latency;
@@ -73,6 +75,12 @@ package rob_model_pkg;
         bank_outstanding[bank] = 0;
       outstanding_count = 0;
       stuck_count       = 0;
+      clear_discards();
+    endfunction
+
+    function void clear_discards();
+      spurious_count  = 0;
+      duplicate_count = 0;
     endfunction
 
     function int ordering_domain(logic [5:0] domain);
@@ -133,6 +141,21 @@ package rob_model_pkg;
       line[tag].error         = 1'b1;
       line[tag].check_context = 1'b0;
       line[tag].fails_domain  = 1'b1;
+    endfunction
+
+    // Completion discarded at its bank write. It is a duplicate only while
+    // the first line of its tag is written and not retired. A completion for
+    // a free tag is spurious, and so is one that held its slot when the tag
+    // was issued or retired, even if the tag is issued again before the
+    // write. The bench states whether the tag was retired, as only the line
+    // on the host port shows it.
+    function bit discard(int tag, bit retired);
+      if (outstanding[tag] && sent[tag] && !retired) begin
+        duplicate_count++;
+        return 1'b1;
+      end
+      spurious_count++;
+      return 1'b0;
     endfunction
 
     function void mark_sent(longint edge_number, int tag);

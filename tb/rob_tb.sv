@@ -48,6 +48,13 @@ module rob_tb;
   localparam int READY_BURSTS    = 2;
   localparam int READY_COUNTED   = 3;
 
+  // Grants of other relaxed lines of its bank that a ready relaxed line may
+  // wait behind: at most 255 before each offer, and a pass of the candidate
+  // pointer for each offer that finds the bank without a grant. A pass of
+  // the contention run holds about 20 grants and loses the offer about four
+  // times in five, so the limit leaves room for some 100 lost offers.
+  localparam int RELAXED_WAIT_LIMIT = 8 * 255;
+
   // AHB-Lite transfer kinds
   localparam int AHB_OURS  = 0;
   localparam int AHB_OTHER = 1;
@@ -308,13 +315,24 @@ module rob_tb;
   int     pop_budget;
   longint pop_from_edge;
 
+  // Relaxed line watched for its wait, and the other relaxed lines of its
+  // bank delivered after its last beat
+  int     watch_tag;
+  int     watch_overtakes;
+
   // Faulty SRAM cells of the run (+sram_fault) and the MBIST result expected
   string       fault_view;
   string       fault_kind;
   int          fault_address;
   int          fault_bit;
-  bit          fault_silent;
+  string       fault_sram;
+  int          fault_bank;
+  int          fault_ram;
   logic [31:0] fault_result;
+
+  // Tag context entry of the faulty word, steered at its issue
+  int          fault_entry_tag;
+  bit          fault_entry_error;
   logic [31:0] bist_result_expected;
 
   // ==========================================================================
@@ -646,6 +664,9 @@ module rob_tb;
       issue_queue[0].relaxed = !policy_all_strict && (int'(host_issue_tag) / 256 != policy_bank);
       issue_queue[0].domain  = 6'(policy_domain_base + policy_strict_count % policy_domains);
     end
+    if (issue_presenting && fault_entry_tag >= 0 && issue_queue[0].pooled
+        && host_issue_ready === 1'b1 && int'(host_issue_tag) == fault_entry_tag)
+      steer_fault_entry();
     if (issue_presenting) begin
       host_issue_valid   = 1'b1;
       host_issue_host_id = issue_queue[0].host_id;
@@ -832,6 +853,9 @@ module rob_tb;
         fail($sformatf("host line of tag %0d changed without a handshake (now tag %0d)",
                        held_tag, host_line_tag));
       if (host_line_ready) begin
+        if (watch_tag >= 0 && model.sent[watch_tag] && int'(host_line_tag) != watch_tag
+            && int'(host_line_tag) / 256 == watch_tag / 256 && model.line[int'(host_line_tag)].relaxed)
+          watch_overtakes++;
         model.deliver(edge_number + 1, int'(host_line_tag), host_line_data, host_line_host_id,
                       host_line_domain, host_line_poison, host_line_error, host_line_length);
         line_waiting  = 1'b0;
@@ -1499,6 +1523,74 @@ module rob_tb;
     step(300);
     drain_pools("relaxed drain");
     check_quiet("relaxed_bank", 1'b1);
+
+    relaxed_contention(2, 71);
+    check_quiet("relaxed contention", 1'b1);
+  endtask
+
+  // Every tag issued relaxed. The top tag of the bank is written behind a
+  // backlog of a hundred lower ones, and lower tags then keep arriving
+  // faster than the host port takes lines, up to a hundred waiting, so the
+  // bank always holds other candidates. The tags below the given one stay
+  // outstanding, so the allocator, which offers the lowest free tag, hands
+  // the given tag back as soon as it is delivered, and the stream completes
+  // its lowest tags first. A picker that favours low tags, or the given tag
+  // alone, never reaches the top tag.
+  task automatic relaxed_contention(int bank, int lowest);
+    int top_tag;
+    int waiting;
+    int held [$];
+
+    issue_every_tag(100, "relaxed contention");
+    top_tag = bank * 256 + 255;
+    for (int index = pool[bank].size() - 1; index >= 0; index--) begin
+      if (pool[bank][index] % 256 < lowest)
+        held.push_back(pool[bank][index]);
+      if (pool[bank][index] % 256 < lowest || pool[bank][index] == top_tag)
+        pool[bank].delete(index);
+    end
+    pool[bank].sort();
+
+    // Backlog of the highest tags with the host port held
+    ready_percent = 0;
+    for (int index = 0; index < 100; index++)
+      queue_completion(index % 4, pool[bank].pop_back(), 4'b0000, 1'b1, 0);
+    queue_completion(0, top_tag, 4'b0000, 1'b1, 0);
+    watch_tag       = top_tag;
+    watch_overtakes = 0;
+    wait_links_empty(1000, "contention backlog");
+    step(20);
+
+    // About one line in five cycles leaves, one in four can arrive
+    ready_percent   = 20;
+    gen_issue_limit = -1;
+    gen_issue       = 1'b1;
+    while (model.outstanding[top_tag] && watch_overtakes <= RELAXED_WAIT_LIMIT) begin
+      waiting = 0;
+      for (int tag = bank * 256; tag < bank * 256 + 256; tag++)
+        if (model.outstanding[tag] && model.sent[tag])
+          waiting++;
+      for (int link = 0; link < 4; link++) begin
+        if (link_queue[link].size() <= 4 && pool[bank].size() > 0 && waiting < 100) begin
+          pool[bank].sort();
+          queue_completion(link, pool[bank].pop_front(), 4'b0000, 1'b1, 0);
+          waiting++;
+        end
+      end
+      next_cycle();
+    end
+    $display("relaxed contention: tag %0d waited behind %0d relaxed lines of bank %0d",
+             top_tag, watch_overtakes, bank);
+    if (model.outstanding[top_tag])
+      fail($sformatf("relaxed tag %0d still waits behind %0d lines of its bank, at most %0d allowed",
+                     top_tag, watch_overtakes, RELAXED_WAIT_LIMIT));
+    watch_tag = -1;
+
+    ready_percent = 100;
+    gen_issue     = 1'b0;
+    foreach (held[index])
+      pool[bank].push_back(held[index]);
+    drain_pools("relaxed contention drain");
   endtask
 
   // ==========================================================================
@@ -2077,17 +2169,15 @@ module rob_tb;
     int tag_b;
     int tags [4];
     int beats [4];
-    int spurious;
-    int duplicates;
     logic [31:0] value;
 
     generator_defaults();
     ahb_write(REG_CLEAR, 32'hFF);
+    model.clear_discards();
     for (int link = 0; link < 4; link++)
       link_overrun_cycles[link] = 0;
 
     // Spurious: tags never issued
-    spurious = 0;
     for (int trial = 0; trial < 3; trial++) begin
       tag = random_free_tag(trial);
       for (int index = 0; index < 4; index++) begin
@@ -2095,10 +2185,10 @@ module rob_tb;
         beats[index] = (index + trial) % 4;
       end
       queue_raw(trial, tags, beats, -1);
-      spurious++;
+      void'(model.discard(tag, 1'b0));
       step(40);
     end
-    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "spurious");
+    expect_register(REG_ERR_SPURIOUS, 32'(model.spurious_count), 32'hFFFF_FFFF, "spurious");
 
     // Duplicate of a strict line held behind its domain head
     issue_one(6'd20, 1'b0, 0, tag_a);
@@ -2111,8 +2201,10 @@ module rob_tb;
       beats[index] = index;
     end
     queue_raw(1, tags, beats, -1);
+    if (!model.discard(tag_b, 1'b0))
+      fail($sformatf("model counts the second completion of tag %0d as spurious", tag_b));
     step(40);
-    expect_register(REG_ERR_DUPLICATE, 32'd1, 32'hFFFF_FFFF, "duplicate");
+    expect_register(REG_ERR_DUPLICATE, 32'(model.duplicate_count), 32'hFFFF_FFFF, "duplicate");
     queue_completion(2, tag_a, 4'b0000, 1'b0, 0);
     wait_delivered(tag_b, 300);
 
@@ -2142,27 +2234,24 @@ module rob_tb;
     queue_raw(2, tags, beats, tag);
     wait_delivered(tag, 300);
 
-    // Second completion while the line waits at the host port: duplicate or spurious
-    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "before late second completion");
+    // Second completion while the line waits at the host port. The line on
+    // the port has been retired, so the completion is spurious.
+    expect_register(REG_ERR_SPURIOUS, 32'(model.spurious_count), 32'hFFFF_FFFF,
+                    "before late second completion");
     issue_one(6'd24, 1'b1, 0, tag);
     ready_percent = 0;
     queue_completion(0, tag, 4'b0000, 1'b1, 0);
     wait_sent(tag, 100);
     step(30);
+    if (!line_waiting || int'(held_tag) != tag)
+      fail($sformatf("line of tag %0d not waiting at the host port", tag));
     queue_spurious(1, tag);
+    void'(model.discard(tag, 1'b1));
     step(40);
     ready_percent = 100;
     wait_delivered(tag, 300);
-    ahb_read(REG_ERR_SPURIOUS, value);
-    duplicates = 1;
-    if (value == 32'(spurious + 1)) begin
-      spurious++;
-    end else begin
-      duplicates++;
-      if (value != 32'(spurious))
-        fail($sformatf("ERR_SPURIOUS %0d after a late second completion", value));
-    end
-    expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF, "late second completion");
+    expect_register(REG_ERR_SPURIOUS, 32'(model.spurious_count), 32'hFFFF_FFFF, "late second completion");
+    expect_register(REG_ERR_DUPLICATE, 32'(model.duplicate_count), 32'hFFFF_FFFF, "late second completion");
 
     // Beats out of index order with poison on the last index only
     issue_one(6'd23, 1'b0, 0, tag);
@@ -2193,8 +2282,8 @@ module rob_tb;
                     32'hFFFF_FFFF, "credit overrun");
 
     // Counters and per-counter clear
-    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "spurious at end");
-    expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF, "duplicate at end");
+    expect_register(REG_ERR_SPURIOUS, 32'(model.spurious_count), 32'hFFFF_FFFF, "spurious at end");
+    expect_register(REG_ERR_DUPLICATE, 32'(model.duplicate_count), 32'hFFFF_FFFF, "duplicate at end");
     expect_register(REG_ERR_MALFORMED, 32'd2, 32'hFFFF_FFFF, "malformed at end");
     expect_register(REG_ERR_CORRECTED, 32'd0, 32'hFFFF_FFFF, "corrected at end");
     expect_register(REG_ERR_UNCORRECTED, 32'd0, 32'hFFFF_FFFF, "uncorrected at end");
@@ -2205,7 +2294,7 @@ module rob_tb;
       fail($sformatf("errors made the block fatal: STATUS %h", value));
     ahb_write(REG_CLEAR, 32'h04);
     expect_register(REG_ERR_SPURIOUS, 32'd0, 32'hFFFF_FFFF, "CLEAR spurious");
-    expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF, "CLEAR spurious only");
+    expect_register(REG_ERR_DUPLICATE, 32'(model.duplicate_count), 32'hFFFF_FFFF, "CLEAR spurious only");
     ahb_write(REG_CLEAR, 32'h08);
     expect_register(REG_ERR_DUPLICATE, 32'd0, 32'hFFFF_FFFF, "CLEAR duplicate");
     expect_register(REG_ERR_MALFORMED, 32'd2, 32'hFFFF_FFFF, "CLEAR duplicate only");
@@ -2364,18 +2453,21 @@ module rob_tb;
   // Test: MBIST on faulty SRAM cells
   // ==========================================================================
 
-  // +sram_fault=VIEW,KIND,ADDRESS,BIT, as the SRAM models take it. Every SRAM
-  // of the view holds the faulty cell, so each of them must be reported.
+  // +sram_fault=VIEW,KIND,ADDRESS,BIT,SRAM, as the SRAM models take it. SRAM
+  // is bankK.M for SRAM M of bank K (M 0 to 3 data, 4 check) or ctx.J for
+  // tag context SRAM J, and only that SRAM must be reported.
   function automatic void read_fault();
     string text;
-    string field [4];
+    string field [5];
     int    count;
     int    start;
 
-    fault_view   = "";
-    fault_kind   = "";
-    fault_result = 32'h0;
-    fault_silent = 1'b0;
+    fault_view      = "";
+    fault_kind      = "";
+    fault_result    = 32'h0;
+    fault_bank      = -1;
+    fault_ram       = -1;
+    fault_entry_tag = -1;
     if (!$value$plusargs("sram_fault=%s", text))
       return;
 
@@ -2383,49 +2475,199 @@ module rob_tb;
     start = 0;
     for (int index = 0; index <= text.len(); index++) begin
       if (index == text.len() || text.getc(index) == ",") begin
-        if (count < 4)
+        if (count < 5)
           field[count] = text.substr(start, index - 1);
         count++;
         start = index + 1;
       end
     end
-    if (count != 4) begin
-      fail($sformatf("+sram_fault=%s: expected VIEW,KIND,ADDRESS,BIT", text));
+    if (count != 5) begin
+      fail($sformatf("+sram_fault=%s: expected VIEW,KIND,ADDRESS,BIT,SRAM", text));
       return;
     end
     fault_view    = field[0];
     fault_kind    = field[1];
     fault_address = field[2].atoi();
     fault_bit     = field[3].atoi();
+    fault_sram    = field[4];
     if (fault_kind != "stuck0" && fault_kind != "stuck1" && fault_kind != "couple")
       fail($sformatf("+sram_fault=%s: unknown kind %s", text, fault_kind));
+    if (fault_address < 0 || fault_address > 255)
+      fail($sformatf("+sram_fault=%s: address out of range", text));
 
     // BIST_RESULT: bank k SRAM m at bit 5k+m, tag context SRAM j at bit 20+j
+    if (fault_sram.len() == 7 && fault_sram.substr(0, 3) == "bank" && fault_sram.getc(5) == ".") begin
+      fault_bank = fault_sram.getc(4) - 8'h30;
+      fault_ram  = fault_sram.getc(6) - 8'h30;
+    end else if (fault_sram.len() == 5 && fault_sram.substr(0, 3) == "ctx.") begin
+      fault_ram = fault_sram.getc(4) - 8'h30;
+    end
     case (fault_view)
-      "256x128": fault_result = 32'h0007_BDEF;
-      "256x64":  fault_result = 32'h0008_4210;
-      "256x34":  fault_result = 32'h00F0_0000;
+      "256x128": if (fault_bank >= 0 && fault_bank < 4 && fault_ram >= 0 && fault_ram < 4)
+                   fault_result = 32'(1) << (5 * fault_bank + fault_ram);
+      "256x64":  if (fault_bank >= 0 && fault_bank < 4 && fault_ram == 4)
+                   fault_result = 32'(1) << (5 * fault_bank + 4);
+      "256x34":  if (fault_bank < 0 && fault_ram >= 0 && fault_ram < 4)
+                   fault_result = 32'(1) << (20 + fault_ram);
       default:   fail($sformatf("+sram_fault=%s: unknown view %s", text, fault_view));
     endcase
-
-    // Check word bits 47 to 63 are written as zero, so a cell stuck at 0
-    // there never changes a line
-    fault_silent = (fault_view == "256x64" && fault_kind == "stuck0" && fault_bit >= 47);
+    if (fault_result == 32'h0)
+      fail($sformatf("+sram_fault=%s: no %s SRAM named %s", text, fault_view, fault_sram));
   endfunction
+
+  // The relaxed entry of the faulty tag context word, written at the issue,
+  // gets the faulty bit opposite to the stuck value where the request sets
+  // it. The parity bit follows a host ID bit. Other bits of a relaxed entry
+  // are fixed, and decide alone whether the read sees an error.
+  function automatic void steer_fault_entry();
+    logic [15:0] host_id;
+    logic [5:0]  domain;
+    logic [32:0] entry;
+    logic [33:0] word;
+    logic        stuck;
+
+    stuck   = (fault_kind == "stuck1");
+    host_id = issue_queue[0].host_id;
+    domain  = issue_queue[0].domain;
+    if (fault_bit < 16)
+      host_id[fault_bit] = !stuck;
+    else if (fault_bit < 22)
+      domain[fault_bit - 16] = !stuck;
+    entry = {10'h0, 1'b1, domain, host_id};
+    if (fault_bit == 33 && ^entry == stuck)
+      host_id[0] = !host_id[0];
+    entry = {10'h0, 1'b1, domain, host_id};
+    word  = {^entry, entry};
+    fault_entry_error      = (word[fault_bit] != stuck);
+    issue_queue[0].host_id = host_id;
+    issue_queue[0].domain  = domain;
+    issue_queue[0].relaxed = 1'b1;
+  endfunction
+
+  // Set one data bit of the line last queued for the tag on the link
+  function automatic void force_data_bit(int link, int tag, int beat, int bit_index, logic value);
+    logic [127:0] data;
+    logic [511:0] line;
+
+    for (int index = link_queue[link].size() - 4; index < link_queue[link].size(); index++) begin
+      if (link_queue[link][index].tag == 10'(tag) && link_queue[link][index].beat == 2'(beat)) begin
+        data            = link_queue[link][index].data;
+        data[bit_index] = value;
+        link_queue[link][index].data = data;
+      end
+    end
+    line = model.line[tag].data;
+    line[128 * beat + bit_index] = value;
+    model.line[tag].data = line;
+  endfunction
+
+  function automatic void take_from_pool(int tag);
+    for (int index = 0; index < pool[tag / 256].size(); index++)
+      if (pool[tag / 256][index] == tag) begin
+        pool[tag / 256].delete(index);
+        return;
+      end
+    fail($sformatf("tag %0d not pooled", tag));
+  endfunction
+
+  // Every tag issued and completed over the faulty cell, with the lines that
+  // use it completed first. A stuck data bit opposite to the line's own bit
+  // is corrected. A coupling fault is raised by the aggressor's line while
+  // the victim's line waits behind a full output queue, and the victim's
+  // line is corrected. A faulty tag context bit that differs from the entry
+  // is a parity error on the line of its tag.
+  task automatic fault_traffic();
+    int          corrected;
+    int          parity;
+    int          tag;
+    int          victim;
+    logic [31:0] value;
+
+    ahb_write(REG_CLEAR, 32'hFF);
+    corrected         = 0;
+    parity            = 0;
+    fault_entry_error = 1'b0;
+    if (fault_view == "256x34") begin
+      if (fault_kind == "couple") begin
+        fail("traffic over a faulty tag context cell takes stuck cells only");
+        return;
+      end
+      fault_entry_tag = 256 * fault_ram + fault_address;
+    end
+    issue_every_tag(100, "traffic over the faulty cell");
+    fault_entry_tag = -1;
+
+    case (fault_view)
+      "256x128": begin
+        tag = 256 * fault_bank + fault_address;
+        take_from_pool(tag);
+        if (fault_kind == "couple") begin
+          victim = 256 * fault_bank + (fault_address + 1) % 256;
+          take_from_pool(victim);
+          ready_percent = 0;
+          for (int index = 0; index < 5; index++)
+            queue_completion(index % 4, pool[(fault_bank + 1) % 4].pop_front(), 4'b0000, 1'b1, 0);
+          wait_links_empty(100, "output queue filled");
+          step(20);
+          queue_completion(0, victim, 4'b0000, 1'b1, 0);
+          wait_links_empty(100, "victim line");
+          step(20);
+          queue_completion(1, tag, 4'b0000, 1'b1, 0);
+          force_data_bit(1, tag, fault_ram, fault_bit, 1'b1);
+          wait_links_empty(100, "aggressor line");
+          step(20);
+          ready_percent = 100;
+        end else begin
+          queue_completion(1, tag, 4'b0000, 1'b1, 0);
+          force_data_bit(1, tag, fault_ram, fault_bit, fault_kind != "stuck1");
+        end
+        corrected = 1;
+      end
+      "256x64": begin
+        if (fault_bit < 47) begin
+          fail("traffic over a faulty check SRAM cell takes bits 47 to 63 only, which no line uses");
+          return;
+        end
+      end
+      default: begin
+        tag = 256 * fault_ram + fault_address;
+        take_from_pool(tag);
+        queue_completion(2, tag, 4'b0000, 1'b1, 0);
+        if (fault_entry_error) begin
+          model.expect_context_fault(tag);
+          parity = 1;
+        end
+      end
+    endcase
+    drain_pools("traffic over the faulty cell");
+    $display("mbist_fault: traffic over the faulty cell, %0d corrected and %0d parity errors expected",
+             corrected, parity);
+
+    check_quiet("traffic over the faulty cell", 1'b0);
+    expect_register(REG_ERR_CORRECTED, 32'(corrected), 32'hFFFF_FFFF, "traffic over the faulty cell");
+    expect_register(REG_ERR_UNCORRECTED, 32'd0, 32'hFFFF_FFFF, "traffic over the faulty cell");
+    expect_register(REG_ERR_PARITY, 32'(parity), 32'hFFFF_FFFF, "traffic over the faulty cell");
+    read_status(value);
+    if (value[STATUS_FATAL] !== 1'(parity))
+      fail($sformatf("traffic over the faulty cell: STATUS %h, fatal expected %0d", value, parity));
+    if (parity)
+      expect_register(REG_ERR_LOG, {1'b1, 18'h0, 1'b1, 2'b00, 10'(tag)}, 32'h8000_13FF,
+                      "parity error of the faulty entry");
+  endtask
 
   task automatic test_mbist_fault();
     logic [31:0] status;
     longint      cycles;
 
     generator_defaults();
-    if (fault_view == "") begin
-      fail("test mbist_fault needs +sram_fault=VIEW,KIND,ADDRESS,BIT");
+    if (fault_view == "" || fault_result == 32'h0) begin
+      fail("test mbist_fault needs +sram_fault=VIEW,KIND,ADDRESS,BIT,SRAM");
       return;
     end
-    $display("mbist_fault: %s cell %0d of word %0d in every %s SRAM",
-             fault_kind, fault_bit, fault_address, fault_view);
+    $display("mbist_fault: %s cell %0d of word %0d in %s SRAM %s",
+             fault_kind, fault_bit, fault_address, fault_view, fault_sram);
 
-    // Every SRAM of the view fails and no other, in a second test as well
+    // The named SRAM fails and no other, in a second test as well
     for (int run = 0; run < 2; run++) begin
       bist_run(0, status, cycles);
       $display("mbist_fault: test %0d finished after %0d cycles", run, cycles);
@@ -2438,17 +2680,7 @@ module rob_tb;
       bist_result_expected = fault_result;
     end
 
-    // A cell that no line uses leaves the function intact, and the result
-    // holds through traffic
-    if (fault_silent) begin
-      gen_issue       = 1'b1;
-      gen_complete    = 1'b1;
-      gen_issue_limit = 600;
-      gen_bank_mode   = BANKS_RANDOM;
-      wait_issued(600, 2000);
-      drain_pools("traffic over faulty cells");
-      check_quiet("traffic over faulty cells", 1'b1);
-    end
+    fault_traffic();
 
     // Reset clears the result
     assert_reset(4);
@@ -2837,6 +3069,74 @@ module rob_tb;
       fail($sformatf("%s: %0d tags outstanding, expected %0d", what, model.outstanding_count, NUM_TAGS));
   endtask
 
+  // T1 trace, in one bank that holds strict tags of four domains in issue
+  // order. With the host port held, a run of lines is written, then one or
+  // two lines of the link, then a line of the next link, which leaves the
+  // write arbiter pointing past the link's slots. The host port then opens,
+  // and the bank is read in every cycle while the link completes lines A and
+  // B and queues C. One cycle with host_line_ready low leaves the bank one
+  // write cycle, and the arbiter writes one of A and B. C takes the slot so
+  // freed while the other line still waits. A fill pointer that alternates
+  // between the link's two slots writes B first and sends C into A's slot
+  // after either one or two leading lines, so both are run.
+  task automatic slot_order_trace(int bank, int link, int leading);
+    int     line_a;
+    int     line_b;
+    int     line_c;
+    int     earlier [$];
+    longint open_edge;
+    longint stop_edge;
+
+    ready_mode    = READY_PERCENT;
+    ready_percent = 0;
+    for (int index = 0; index < 32 + leading + 1; index++)
+      earlier.push_back(pool[bank].pop_front());
+    for (int index = 0; index < 32; index++)
+      queue_completion((link + 2 + index % 2) % 4, earlier[index], 4'b0000, 1'b1, 0);
+    wait_links_empty(400, "slot_order run");
+    step(12);
+    for (int index = 0; index < leading; index++)
+      queue_completion(link, earlier[32 + index], 4'b0000, 1'b1, 0);
+    wait_links_empty(100, "slot_order leading lines");
+    step(12);
+    queue_completion((link + 1) % 4, earlier[32 + leading], 4'b0000, 1'b1, 0);
+    wait_links_empty(100, "slot_order line of the next link");
+    step(12);
+
+    // Reads in every cycle from here, but for one
+    line_a        = pool[bank].pop_front();
+    line_b        = pool[bank].pop_front();
+    line_c        = pool[bank].pop_front();
+    ready_percent = 100;
+    open_edge     = edge_number;
+    queue_completion(link, line_a, 4'b0000, 1'b1, open_edge + 2);
+    queue_completion(link, line_b, 4'b0000, 1'b1, 0);
+    queue_completion(link, line_c, 4'b0000, 1'b1, 0);
+    wait_sent(line_b, 100);
+    while (edge_number < model.sent_edge[line_b] + 4)
+      next_cycle();
+    ready_percent = 0;
+    stop_edge     = edge_number + 1;
+    next_cycle();
+    ready_percent = 100;
+    wait_delivered(line_a, 400);
+    wait_delivered(line_b, 400);
+    wait_delivered(line_c, 400);
+    $display("slot_order: bank %0d link %0d after %0d leading lines: A %0d, B %0d, C %0d, host port stopped at edge %0d",
+             bank, link, leading, line_a, line_b, line_c, stop_edge);
+    foreach (earlier[index])
+      wait_delivered(earlier[index], 400);
+
+    // The freed tags return as strict tags of the bank
+    gen_issue_limit     = -1;
+    gen_max_outstanding = NUM_TAGS;
+    gen_issue           = 1'b1;
+    while (model.outstanding_count < NUM_TAGS)
+      next_cycle();
+    gen_issue = 1'b0;
+    step(10);
+  endtask
+
   // T1: lines of every link wait in their slots of one bank while the bank
   // is read in every cycle, and each write then returns a slot credit while
   // other lines of the same link still wait. Every line must leave once with
@@ -2845,8 +3145,16 @@ module rob_tb;
   // four domains. Holding the host port lets written lines pile up, and
   // opening it reads them back to back. Groups paused halfway, a link
   // stalled for a while in each round and a bursty host port vary the order
-  // in which the slots fill and are written.
+  // in which the slots fill and are written. The T1 trace runs first, for
+  // every link of bank 1.
   task automatic test_slot_order();
+    fill_for_bank(1, 4, "slot_order trace");
+    for (int link = 0; link < 4; link++)
+      for (int leading = 1; leading <= 2; leading++)
+        slot_order_trace(1, link, leading);
+    policy_bank = -1;
+    drain_pools("slot_order trace drain");
+
     for (int bank = 0; bank < 4; bank++) begin
       fill_for_bank(bank, 4, "slot_order");
       policy_bank     = -1;
@@ -2916,17 +3224,11 @@ module rob_tb;
 
   // T3: a second completion for a written tag is still in its slot when the
   // tag is retired, and its last beat waits behind reads of the bank in every
-  // cycle until the tag is delivered and issued again. It is discarded, and
-  // the new request gets its own data. The retire cannot be seen at the
-  // ports, so the discard may count as duplicate or as spurious, but exactly
-  // one of the two counters advances.
+  // cycle until the tag is delivered and issued again. It is discarded as
+  // spurious, and the new request gets its own data.
   task automatic test_late_duplicate();
-    int          duplicates;
-    int          spurious;
-    logic [31:0] value;
-
-    duplicates = 0;
-    spurious   = 0;
+    ahb_write(REG_CLEAR, 32'hFF);
+    model.clear_discards();
     for (int trial = 0; trial < 4; trial++) begin
       int bank;
       int link;
@@ -2956,10 +3258,14 @@ module rob_tb;
       wait_links_empty(400, "late_duplicate run");
       step(20);
 
-      // Second completion begun before the retire
+      // Second completion begun before the retire, which the held host port
+      // keeps back
       queue_beats(link, tag, 0, 3);
       wait_links_empty(100, "late_duplicate first beats");
       step(4);
+      if (!model.outstanding[tag])
+        fail($sformatf("late_duplicate: tag %0d delivered with the host port held", tag));
+      void'(model.discard(tag, 1'b1));
       ready_percent = 100;
       queue_beats(link, tag, 3, 1);
       wait_delivered(tag, 200);
@@ -2994,23 +3300,17 @@ module rob_tb;
         fail($sformatf("late_duplicate: tag %0d offered, %0d issued", tag, issued));
 
       step(120);
-      ahb_read(REG_ERR_DUPLICATE, value);
-      $display("late_duplicate: tag %0d delivered at edge %0d, issued again at edge %0d, discard counted %s",
-               tag, model.delivered_edge[tag], issue_edge_last,
-               (value == 32'(duplicates + 1)) ? "duplicate" : "spurious");
-      if (value == 32'(duplicates + 1))
-        duplicates++;
-      else
-        spurious++;
-      expect_register(REG_ERR_DUPLICATE, 32'(duplicates), 32'hFFFF_FFFF,
+      $display("late_duplicate: tag %0d delivered at edge %0d, issued again at edge %0d",
+               tag, model.delivered_edge[tag], issue_edge_last);
+      expect_register(REG_ERR_DUPLICATE, 32'(model.duplicate_count), 32'hFFFF_FFFF,
                       $sformatf("second completion of tag %0d held in its slot", tag));
-      expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF,
+      expect_register(REG_ERR_SPURIOUS, 32'(model.spurious_count), 32'hFFFF_FFFF,
                       $sformatf("second completion of tag %0d held in its slot", tag));
       queue_completion((link + 1) % 4, issued, 4'b0000, 1'b1, 0);
       drain_pools($sformatf("late_duplicate trial %0d drain", trial));
     end
     check_quiet("late_duplicate", 1'b0);
-    expect_error_counters(spurious, duplicates, 0, "late_duplicate");
+    expect_error_counters(model.spurious_count, model.duplicate_count, 0, "late_duplicate");
     ahb_write(REG_CLEAR, 32'hFF);
   endtask
 
@@ -3073,7 +3373,35 @@ module rob_tb;
   // Main sequence
   // ==========================================================================
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "backpressure":  test_backpressure();
+      "single_append": test_single_append();
+      "relaxed_bank":  test_relaxed_bank();
+      "inorder":       test_inorder();
+      "reset":         test_reset();
+      "mbist":         test_mbist();
+      "ecc":           test_ecc();
+      "domains":       test_domains();
+      "errors":        test_errors();
+      "regs":          test_regs();
+      "mbist_fault":   test_mbist_fault();
+      "tags":          test_tags();
+      "slots":         test_slots();
+      "wbuf":          test_wbuf();
+      "slot_order":    test_slot_order();
+      "early_beat":    test_early_beat();
+      "late_duplicate": test_late_duplicate();
+      "buffer_hit":    test_buffer_hit();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : main
+    int start;
+
     model            = new();
     edge_number      = 0;
     progress_edge    = 0;
@@ -3093,6 +3421,8 @@ module rob_tb;
     malformed_sent   = 0;
     pop_budget       = 0;
     pop_from_edge    = 0;
+    watch_tag        = -1;
+    watch_overtakes  = 0;
     policy_bank      = -1;
     policy_all_strict = 1'b0;
     policy_domains   = 1;
@@ -3143,29 +3473,20 @@ module rob_tb;
     wait_open();
     read_id();
 
-    case (test_name)
-      "workload":      test_workload();
-      "latency":       test_latency();
-      "backpressure":  test_backpressure();
-      "single_append": test_single_append();
-      "relaxed_bank":  test_relaxed_bank();
-      "inorder":       test_inorder();
-      "reset":         test_reset();
-      "mbist":         test_mbist();
-      "ecc":           test_ecc();
-      "domains":       test_domains();
-      "errors":        test_errors();
-      "regs":          test_regs();
-      "mbist_fault":   test_mbist_fault();
-      "tags":          test_tags();
-      "slots":         test_slots();
-      "wbuf":          test_wbuf();
-      "slot_order":    test_slot_order();
-      "early_beat":    test_early_beat();
-      "late_duplicate": test_late_duplicate();
-      "buffer_hit":    test_buffer_hit();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests of one run, separated by commas, with a reset between them
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name.getc(index) == ",") begin
+        if (start > 0) begin
+          assert_reset(4);
+          release_reset();
+          wait_open();
+          read_id();
+        end
+        run_test(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
     $display("test %s: %0d cycles", test_name, edge_number);
     finish_bench();
   end
