@@ -25,6 +25,7 @@ R12   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,3
 R12   rob_top   sign-off     +1.2      0         +2.4      10 (2)    0      110,642     r12-release-signoff.rst
 R13   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r13-release-margin.rst
 R13   rob_top   sign-off     +0.17     0         +2.3      10 (2)    0      110,642     r13-release-margin.rst
+R14   rob_top   ECO, timing  +12.0     0         +8.4      31 (2)    0      110,642     r14-top-port-paths.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
