@@ -93,8 +93,9 @@ ir-instances:
 # ---- Bad inputs ------------------------------------------------------------
 # Every check must fail on its case, so this target passes only when all of
 # them fail. The flat timing case is a top without parasitics, the clock
-# slew case holds the partition's clock network to 5 ps, and the margins case
-# holds the top's slack figures of run R13.
+# slew case holds the partition's clock network to 5 ps, the margins case
+# holds the top's slack figures of run R13, and the hand-off case moves a pin
+# of the top's abstract and turns an input of its slow model into an output.
 check-cases:
 	@failed=0; \
 	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
@@ -112,5 +113,6 @@ check-cases:
 	run env BLOCK=rob_bank BUILD=build/rob_bank CLOCK_SLEW_SDC=tests/cases/clock_slew_limit_low.sdc \
 	    CLOCK_SLEW_CORNER=FF CLOCK_SLEW_SPEF_DIR= CLOCK_SLEW_WORK=$(CHECKS_DIR)/cases/clock_slew \
 	    $(PNR_RUN) scripts/clock_slew.tcl; \
+	run $(MAKE) --no-print-directory handoff-case; \
 	echo "$$failed cases passed"; \
 	test $$failed -eq 0

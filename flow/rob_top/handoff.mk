@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# handoff.mk : rob_top views for the integrator
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR      := build/handoff
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_MODES    := func shift
+HANDOFF_TOP      := build/rob_top
+HANDOFF_BANK     := build/rob_bank
+HANDOFF_BANK_LIB := build/rob_bank/views
+HANDOFF_SIGNOFF  := build/signoff
+HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
+HANDOFF_TOP_ENV  := BLOCK=rob_top BUILD=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_DIR) PARTITION_VIEWS=$(HANDOFF_BANK_LIB)
+HANDOFF_TOP_DEPS  = $(HANDOFF_TOP)/final.odb $(HANDOFF_BANK_LIB)/rob_bank.lef \
+                    $(call stamps,flow/rob_top/setup.tcl $(FLOW_LIB) constraints/rob_top_func.sdc constraints/rob_top_shift.sdc)
+
+HANDOFF_SPEF  := $(foreach level,rob_top rob_bank,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/README.txt $(HANDOFF_DIR)/rob_top.gds $(HANDOFF_DIR)/rob_top.lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rob_top_$(corner).lib) \
+                 $(HANDOFF_DIR)/rob_top.v $(HANDOFF_DIR)/rob_bank.v $(HANDOFF_SPEF) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rob_top_$(mode).sdc)
+HANDOFF_CHECKS := $(HANDOFF_DIR)/handoff_check.txt $(HANDOFF_DIR)/model_vs_flat.txt
+
+.PHONY: handoff handoff-case
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+
+# ---- Layout ----------------------------------------------------------------
+$(HANDOFF_DIR)/rob_top.gds: $(HANDOFF_TOP)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/README.txt: $(call stamps,flow/rob_top/handoff.mk)
+	mkdir -p $(@D)
+	{ echo "rob_top hand-off views"; echo; \
+	  echo "rob_top.gds holds rob_top merged with the four rob_bank partitions and the"; \
+	  echo "ASAP7 standard cells. The four tag context SRAMs (fakeram7_256x34) are"; \
+	  echo "empty abstract cells in it, with no layout of their own."; echo; \
+	  echo "rob_top.lef is the abstract of the L-shaped outline. Its blockages leave"; \
+	  echo "the notch at the lower left free, and VDD and VSS are pins on the M9 straps."; \
+	  echo "rob_top_SS.lib, rob_top_TT.lib and rob_top_FF.lib are the timing models of"; \
+	  echo "the functional mode, without port drivers."; echo; \
+	  echo "rob_top.v and rob_bank.v are the final netlists of both levels, in two"; \
+	  echo "files. rob_top.v instantiates rob_bank four times and does not define it."; \
+	  echo "spef/ holds the parasitics of each level at each corner. ASAP7 has one"; \
+	  echo "set of extraction rules, so the three corners of a level are alike."; echo; \
+	  echo "rob_top_func.sdc and rob_top_shift.sdc are the constraints of each mode"; \
+	  echo "with every command resolved. Times are in ps and loads in fF. Each port"; \
+	  echo "budget counts from the clock pin of the register nearest the mean clock"; \
+	  echo "arrival (-reference_pin), so the constraints need rob_top.v."; } > $@
+
+# ---- Abstract --------------------------------------------------------------
+$(HANDOFF_DIR)/rob_top.lef: $(HANDOFF_TOP_DEPS) $(call stamps,flow/rob_top/abstract.tcl)
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_TOP_ENV) $(PNR_RUN) -log $(HANDOFF_LOGS)/abstract.log flow/rob_top/abstract.tcl
+
+# ---- Parasitics ------------------------------------------------------------
+# Sign-off's parasitics of a level are taken only while its layout copy is
+# the final DEF. Else the partition's own extraction is taken, and the top is
+# extracted in its model session.
+handoff_signoff_current = test -f $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef && \
+    cmp -s $(HANDOFF_SIGNOFF)/$(1)/layout/final.def build/$(1)/final.def
+
+$(HANDOFF_DIR)/spef/rob_bank_%.spef: $(HANDOFF_BANK)/final.odb
+	mkdir -p $(@D)
+	if $(call handoff_signoff_current,rob_bank,$*); then \
+	    cp $(HANDOFF_SIGNOFF)/rob_bank/parasitics/$*.spef $@; \
+	elif test $(HANDOFF_BANK)/views_$*.spef -nt $(HANDOFF_BANK)/final.odb; then \
+	    cp $(HANDOFF_BANK)/views_$*.spef $@; \
+	else \
+	    echo "handoff: no parasitics of rob_bank at $*, run make views BLOCK=rob_bank"; exit 1; \
+	fi
+
+$(HANDOFF_DIR)/spef/rob_top_%.spef: $(HANDOFF_DIR)/rob_top_%.lib ;
+
+# ---- Timing models ---------------------------------------------------------
+$(HANDOFF_DIR)/rob_top_%.lib: $(HANDOFF_TOP_DEPS) $(HANDOFF_BANK_LIB)/rob_bank_%.lib $(call stamps,flow/rob_top/views.tcl)
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/spef
+	rm -f $(HANDOFF_DIR)/spef/rob_top_$*.spef
+	if $(call handoff_signoff_current,rob_top,$*); then \
+	    cp $(HANDOFF_SIGNOFF)/rob_top/parasitics/$*.spef $(HANDOFF_DIR)/spef/rob_top_$*.spef; \
+	fi
+	VIEW_CORNER=$* $(HANDOFF_TOP_ENV) $(PNR_RUN) -log $(HANDOFF_LOGS)/views_$*.log flow/rob_top/views.tcl
+
+# ---- Netlists --------------------------------------------------------------
+$(HANDOFF_DIR)/rob_top.v: $(HANDOFF_TOP)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/rob_bank.v: $(HANDOFF_BANK)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# ---- Constraints -----------------------------------------------------------
+$(HANDOFF_DIR)/rob_top_%.sdc: $(HANDOFF_TOP_DEPS) $(HANDOFF_DIR)/spef/rob_top_SS.spef \
+                              $(HANDOFF_BANK_LIB)/rob_bank_SS.lib $(call stamps,flow/rob_top/handoff.tcl)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_MODE=$* $(HANDOFF_TOP_ENV) $(PNR_RUN) -log $(HANDOFF_LOGS)/sdc_$*.log flow/rob_top/handoff.tcl
+
+# ---- Checks ----------------------------------------------------------------
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rob_top_$(corner).lib)
+
+$(HANDOFF_DIR)/handoff_check.txt: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rob_top.v \
+                                  $(HANDOFF_TOP)/final.def $(call stamps,scripts/handoff_check.py)
+	scripts/handoff_check.py views --lef $(HANDOFF_DIR)/rob_top.lef --def $(HANDOFF_TOP)/final.def \
+	    --netlist $(HANDOFF_DIR)/rob_top.v --lib $(HANDOFF_LIBS) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+# Flat timing of the ports, with and without derates, beside the slow model
+HANDOFF_FLAT_DEPS := $(HANDOFF_DIR)/rob_top.v $(HANDOFF_DIR)/rob_bank.v $(HANDOFF_DIR)/spef/rob_top_SS.spef \
+                     $(HANDOFF_DIR)/spef/rob_bank_SS.spef $(call stamps,scripts/handoff_check.tcl)
+
+$(HANDOFF_DIR)/flat_ports_SS.txt: $(HANDOFF_FLAT_DEPS)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_FLAT_OUT=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_LOGS)/flat_SS.log scripts/handoff_check.tcl
+
+$(HANDOFF_DIR)/flat_ports_SS_without_derates.txt: $(HANDOFF_FLAT_DEPS)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_FLAT_OUT=$@ HANDOFF_FLAT_DERATE=0 \
+	    $(PNR_RUN) -log $(HANDOFF_LOGS)/flat_SS_without_derates.log scripts/handoff_check.tcl
+
+$(HANDOFF_DIR)/model_vs_flat.txt: $(HANDOFF_DIR)/rob_top_SS.lib $(HANDOFF_DIR)/rob_top_func.sdc \
+                                  $(HANDOFF_DIR)/flat_ports_SS.txt $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt \
+                                  $(call stamps,scripts/handoff_check.py)
+	scripts/handoff_check.py compare --lib $(HANDOFF_DIR)/rob_top_SS.lib --sdc $(HANDOFF_DIR)/rob_top_func.sdc \
+	    --flat $(HANDOFF_DIR)/flat_ports_SS.txt \
+	    --flat-without-derates $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt --out $@.part
+	mv $@.part $@
+
+# ---- Bad inputs ------------------------------------------------------------
+# One pin of the abstract moved by a track, and one input of the slow model
+# turned into an output. This target fails only when the check fails on both.
+# Bad inputs that could not be made, or came out unchanged, let it pass, so
+# that check-cases lists the case.
+HANDOFF_CASE_DIR := $(or $(CHECKS_DIR),build/checks)/cases/handoff
+
+handoff-case: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rob_top.v
+	mkdir -p $(HANDOFF_CASE_DIR)
+	sed -f tests/cases/handoff_pin_moved.sed $(HANDOFF_DIR)/rob_top.lef > $(HANDOFF_CASE_DIR)/rob_top.lef && \
+	sed -f tests/cases/handoff_input_flipped.sed $(HANDOFF_DIR)/rob_top_SS.lib > $(HANDOFF_CASE_DIR)/rob_top_SS.lib || \
+	    { echo "handoff-case: bad inputs not made"; exit 0; }; \
+	for view in rob_top.lef rob_top_SS.lib; do \
+	    if cmp -s $(HANDOFF_DIR)/$$view $(HANDOFF_CASE_DIR)/$$view; then \
+	        echo "handoff-case: $$view unchanged by its case"; exit 0; \
+	    fi; \
+	done; \
+	caught=0; \
+	scripts/handoff_check.py views --lef $(HANDOFF_CASE_DIR)/rob_top.lef --def $(HANDOFF_TOP)/final.def \
+	    --netlist $(HANDOFF_DIR)/rob_top.v --lib $(HANDOFF_DIR)/rob_top_SS.lib || caught=$$((caught + 1)); \
+	scripts/handoff_check.py views --lef $(HANDOFF_DIR)/rob_top.lef --def $(HANDOFF_TOP)/final.def \
+	    --netlist $(HANDOFF_DIR)/rob_top.v --lib $(HANDOFF_CASE_DIR)/rob_top_SS.lib || caught=$$((caught + 1)); \
+	test $$caught -ne 2
