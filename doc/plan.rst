@@ -689,6 +689,38 @@ The top takes the larger share because it carries the current of all
 instances from the bumps through M9, M8 and M7 down to the partition pins. A
 partition grid only spreads its own current over 150 um.
 
+8.4 As Built
+------------
+
+The drop at each partition instance in run R15 is listed below, at 1.25
+times peak power, with the partition's own drop of 3.53 mV added.
+
+==========  =========  =========  ===========
+Instance    VDD        VSS        Worst net
+==========  =========  =========  ===========
+u_bank0     2.79%      2.22%      VDD
+u_bank1     2.01%      2.77%      VSS
+u_bank2     2.95%      2.37%      VDD
+u_bank3     2.16%      2.96%      VSS
+==========  =========  =========  ===========
+
+Every instance is within the 3% limit, but not within the 2.7% that the
+release aims at. Sign-off takes each partition's current at its centre, on
+the M6 straps that are its supply pins, so most of the top's part is the run
+along those straps from the nearest M7 strap of each net to the centre line.
+At u_bank2 a VSS strap lies on the centre line and the nearest VDD strap
+1.7 um from it, and at u_bank3 the other way round, since the partitions do
+not stand on a whole number of M7 pitches. M8 and M9 carry the current
+sideways to that line, and the vias add under 1 mV.
+
+Three changes were tried in run R16 and not kept. Straps of 0.48 um on M9
+at 48 pairs a bump pitch read 2.80% in sign-off, but their 41 nm spacing breaks the
+design rule manual's 120 nm rule for M9. An M7 pair centred on each
+partition with 2 um M8 and M9 straps was estimated at 2.2%, but global route
+overflowed on 88 gcell edges against 10. Partition M6 straps at half the
+pitch overflowed the top's global route on 2,898 edges and took the
+partition's setup slack from 45 to 19 ps.
+
 9 Test
 ======
 
@@ -735,9 +767,12 @@ reset synchronizer change, with ``NUM_DOMAINS`` = 16. In run R13 the
 bench alone covered 99.2% of lines and 99.1% of branches at ``rob_bank`` and
 99.8% and 99.4% at ``rob_top``, against 90%. With the directed runs the
 figures are 100% and 100% at ``rob_bank`` and 100% and 99.7% at ``rob_top``.
-CI judges coverage with the bench at every landing. A later change to ``rtl/`` needs a reason from a sign-off report,
-a review finding or a failing test, named in its commit and in the run
-record that follows it.
+CI judges coverage with the bench at every landing. A later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, named in its commit and in the run record that follows it. The changes
+of commit ``43de2b9`` to the output queue, the allocator and the register
+port take the top's port paths off their long logic (run R14), and in run
+R15 the figures above were again 99.2%, 99.1%, 99.8% and 99.4%.
 
 The outline that the 53% starting utilization gives at freeze is listed
 below (runs R08 and R10).

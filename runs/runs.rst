@@ -26,6 +26,9 @@ R12   rob_top   sign-off     +1.2      0         +2.4      10 (2)    0      110,
 R13   rob_bank  sign-off     +36.5     0         +7.6      0         0      18,350      r13-release-margin.rst
 R13   rob_top   sign-off     +0.17     0         +2.3      10 (2)    0      110,642     r13-release-margin.rst
 R14   rob_top   ECO, timing  +12.0     0         +8.4      31 (2)    0      110,642     r14-top-port-paths.rst
+R15   rob_bank  sign-off     +45.2     0         +8.6      0         0      18,350      r15-release-signoff.rst
+R15   rob_top   sign-off     +12.0     0         +8.4      31 (2)    0      110,642     r15-release-signoff.rst
+R16   rob_top   IR, grid     n/a       n/a       n/a       88 (2)    n/a    110,642     r16-ir-grid-trials.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.

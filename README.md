@@ -12,48 +12,62 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 
 ![rob_top, routed, with its four partitions](doc/images/rob_top.png)
 
-Both levels are signed off. `make signoff` from a clean checkout of commit
-`9f71524` (run R13, record in `runs/r13-release-margin.rst`) gave
-`SIGNOFF PASS rob_bank: 27 passed` and `SIGNOFF PASS rob_top: 29 passed`,
-and every own check passed (`signoff: every step passed`). What remains in
-`signoff/pending` are the mutant survivors and known weaknesses of the
-bench, none of which fails a check. The RTL is frozen at commit `325f469`
-(section 10 of `doc/plan.rst`), and a later change to `rtl/` needs a reason
-from a sign-off report, a review finding or a failing test.
+Both levels are signed off with margin. `make signoff` from a clean
+checkout of commit `720ead8` (run R15, record in
+`runs/r15-release-signoff.rst`) gave `SIGNOFF PASS rob_bank: 27 passed` and
+`SIGNOFF PASS rob_top: 28 passed`, and every own check passed (`signoff:
+every step passed`), the margins of 10 ps setup and 5 ps hold included.
+`signoff run --release` on the same build passed at both levels (29 and 30
+checks, the lock compared, the bench alone meeting the coverage and mutant
+bars). The
+top closed in one ECO round, which swapped 20 capture flops to SLVT. The
+outline and the partition's pin plan are fixed settings, within the locked
+die area goals. `signoff/pending` keeps two mutant survivors whose reason no
+test can answer.
 
-The table below gives the targets of the specification against the
-figures measured, with the run and commit that made each figure. Figures
-that rest on the typical-only timing view of the tag context SRAMs or on
-the SRAM power of the configuration are estimates, as sign-off notes.
+The table below gives the targets of the specification against the figures
+measured, with the run and commit that made each figure. Figures that rest
+on the typical-only timing view of the tag context SRAMs or on the SRAM power
+of the configuration are estimates, as sign-off notes.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Fabric clock at SS, rob_bank | 1.0 ns | setup +36.5 ps, hold +7.6 ps at FF | R13, `9f71524` | closed |
-| Fabric clock at SS, rob_top | 1.0 ns | setup +0.17 ps, hold +2.3 ps at FF, after three ECO rounds | R13, `9f71524` | closed |
-| Flat timing, both modes, SS and FF | no miss | 12 of 12 runs pass; flat func SS setup +0.2 ps, flat FF hold +1.5 ps | R13, `9f71524` | closed |
-| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | R13, `9f71524` | closed |
-| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | R13, `9f71524` | closed |
-| SLVT share | 25% of cells | rob_bank 8.8%, rob_top 7.0% | R13, `9f71524` | closed |
-| Static IR drop, rob_bank alone | 0.6% | 0.45% | R13, `9f71524` | closed |
-| Static IR drop, rob_top | 1.8% | 1.63% (VSS), 1.62% (VDD) from the 48 bumps | R13, `9f71524` | closed |
-| Static IR drop at 1.25 x peak, each instance | 3% | worst 2.89% (u_bank3, VSS) | R13, `9f71524` | closed |
-| Channels between partitions | 12 um | 12 um | R10 to R13, `9f71524` | closed |
-| Notch | about a fifth | 20.0% of the rectangle | R13, `9f71524` | closed |
-| Partition starting utilization | 53% | 53.4% at the floorplan, 58.9% final | R13, `9f71524` | closed |
-| rob_bank cells | 48,000 planned, at most 72,000 synthesized | 21,405 synthesized, 27,884 placed | R13, `9f71524` | closed |
-| rob_top cells | 34,000 planned, at most 51,000 synthesized | 33,048 synthesized, 51,584 placed | R13, `9f71524` | closed |
-| DRC and LVS | clean | clean at both levels | R13, `9f71524` | closed |
-| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists (gate simulation); on the RTL it finds each planted SRAM fault | R13, `9f71524` | closed |
-| Scan shift through every chain | passes | 6,106 flops in rob_bank, 33,942 through all four banks at the top | R13, `9f71524` | closed |
-| Control outputs known after reset | all | 12 of 12, RTL and final netlist | R13, `9f71524` | closed |
-| Coverage, lines and branches | 90% | bench alone: 99.2% and 99.1% (rob_bank), 99.8% and 99.4% (rob_top) | R13, `9f71524` | closed |
+| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +45.2 ps, hold +8.6 ps at FF | R15, `720ead8` | closed |
+| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +12.0 ps, hold +8.4 ps at FF, after one ECO round | R15, `720ead8` | closed |
+| Flat timing, both modes, SS and FF | 10 ps setup, 5 ps hold | 12 of 12 runs pass; worst flat setup +11.8 ps (top, func SS), worst flat hold +7.6 ps (flat, FF) | R15, `720ead8` | closed |
+| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 75.7 ps at SS, 65.9 ps at TT on a top buffer input; register pins 46.3 ps at TT | R15, `720ead8` | closed |
+| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | R15, `720ead8` | closed |
+| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | R15, `720ead8` | closed |
+| SLVT share | 25% of cells | rob_bank 8.6%, rob_top 9.7% | R15, `720ead8` | closed |
+| Static IR drop, rob_bank alone | 0.6% | 0.50% | R15, `720ead8` | closed |
+| Static IR drop, rob_top | 1.8% | 1.62% from the 48 bumps | R15, `720ead8` | closed |
+| Static IR drop at 1.25 x peak, each instance | 3%, release aim 2.7% | worst 2.96% (u_bank3 VSS), 2.95% (u_bank2 VDD) | R15, `720ead8` | within the limit, aim missed (section 8.4 of `doc/plan.rst`) |
+| Die area | rob_bank 18,950 um2, rob_top 138,240 um2 | 18,943 um2 and 138,233 um2 | R15, `720ead8` | closed |
+| Channels between partitions | 12 um | 12 um | R15, `720ead8` | closed |
+| Notch | about a fifth | 20.0% of the rectangle | R15, `720ead8` | closed |
+| Partition starting utilization | 53% | 53.4% at the floorplan, 58.9% final | R15, `720ead8` | closed |
+| rob_bank cells | about 24,000 | 21,405 synthesized, 28,012 placed | R15, `720ead8` | closed |
+| rob_top cells | about 17,000 | 35,006 synthesized, 60,737 placed | R15, `720ead8` | over the estimate, see below |
+| Cells placed in all | about 113,000 | 172,785 (top and four partitions) | R15, `720ead8` | over the estimate, see below |
+| DRC and LVS | clean | clean at both levels | R15, `720ead8` | closed |
+| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists; on the RTL it finds each planted SRAM fault, named by instance | R15, `720ead8` | closed |
+| Scan shift through every chain | passes | 6,106 flops in rob_bank, 33,943 through all four banks at the top | R15, `720ead8` | closed |
+| Control outputs known after reset | all | 12 of 12, RTL and final netlist | R15, `720ead8` | closed |
+| Coverage, lines and branches, bench alone | 90% | 99.2% and 99.1% (rob_bank), 99.8% and 99.4% (rob_top) | R15, `720ead8` | closed |
+| Mutants, bench alone | 85% of 30, 70% of 20 | 90% and 90% (rob_bank), 93.3% and 90% (rob_top) | R15, `720ead8` | closed |
 
-The top's layout picture, its congestion map and the IR maps of both levels
-(`make picture`, `make congestion`, `make ir-map`) are in `doc/images/`, all
-from run R13. The verdict lines of both sign-off runs and the own checks are
-kept in `runs/r13/`. The timing margins of the top are thin (+0.17 ps of
-setup in sign-off), and the drop at u_bank3 is within 0.11 points of its
-limit.
+The top holds 9,526 flops even at the smallest NUM_DOMAINS, because the
+output queue and host line register (2,765 bits), the link FIFOs, the free
+and complete vectors (1,024 bits each) and the register port do not shrink
+with the domains, so with their multiplexers, scan and repair it comes to
+about twice the 17,000 cells of the first estimate.
+
+The layout pictures, the placement pictures with straps, SRAMs and pins
+(`make floorplan-picture`), the top's congestion map and the IR maps of
+both levels are in `doc/images/`, all from run R15. The verdict lines of
+both sign-off runs and the own checks are kept in `runs/r15/`.
+
+![rob_bank placement with its straps, SRAMs and pins](doc/images/rob_bank_floorplan.png)
 
 ## Use
 
@@ -72,7 +86,9 @@ scan targets. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the top's ECO rounds, both whole sign-off runs and the own checks, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); about 34 minutes at eight threads |
+| `make signoff` | both levels from a clean checkout to GDS, the top's ECO rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, both whole sign-off runs and the own checks, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); about 36 minutes at eight threads |
+| `make handoff` | the integrator's views of rob_top under `build/handoff`, held to the layout by their own check |
+| `make clock-slew BLOCK=...` | slew at every clock pin of the final layout, both modes, SS, TT and FF |
 | `make flat-timing` | both levels and the flat design, in both modes at SS and FF, with skew and insertion delay |
 | `make ir-instances` | static drop at each bank instance at 1.25 times the power, the bank's own drop added |
 | `make utilization BLOCK=...` | utilization over the real outline, the top's L included |
@@ -98,7 +114,13 @@ scan targets. Other targets:
 
 Open items stand in `signoff/pending`, one row each with its figure.
 
-The SDC sets no transition limit on clock paths, so no clock-pin slew check
-of the project's own is run. The kit has no antenna rules, so sign-off's
-antenna check is not applicable. The SRAMs are empty cells in the GDS, since
-the kit ships no layout for them.
+Stages are redone when the content of their sources changes (stamps under
+`build/stamps`), not their dates. The kit has no antenna rules, so
+sign-off's antenna check is not applicable. The SRAMs are empty cells in the
+GDS, since the kit ships no layout for them. Known weaknesses, each in
+`doc/design_review.rst` section 3 or in `signoff/pending`: a bank's relaxed
+candidate pointer moves every cycle, so the wait of a relaxed line is bound
+within one pass only; the counter saturation of the register port is never
+reached by the bench, and mutant 4 of rob_top survives there; the RTL
+assertion on the line merge can fire at the first edge of a simulation that
+starts from random register values, before reset.
