@@ -40,7 +40,7 @@ STAGE_DEPS   = $(call stamps,flow/$(BLOCK)/setup.tcl $(FLOW_LIB) $(SDC_FILES))
 BLACKBOX_rob_top := rob_bank
 export SYNTH_BLACKBOXES := $(BLACKBOX_$(BLOCK))
 
-.PHONY: all synth floorplan place cts route finish views gds picture floorplan-picture ir-map signoff signoff-block \
+.PHONY: all synth floorplan place cts route finish views gds picture floorplan-picture ir-map ir-map-instances datasheet signoff signoff-block \
         equiv early early-synth check-floorplan bench ci clean-block tool-versions
 all: place
 
@@ -113,6 +113,17 @@ ir-map:
 	    $(PYTHON) scripts/ir_map.py build/signoff/$(BLOCK)/ir/$$net.voltage.csv \
 	        signoff/$(BLOCK).limits.toml $(BUILD)/ir_$$net.png; \
 	done
+
+# Drop at each bank instance, both levels' last sign-off runs added
+ir-map-instances:
+	$(PYTHON) scripts/ir_map.py --instances build/signoff/rob_top build/signoff/rob_bank \
+	    build/rob_top/ir_instances --width 300
+
+# Figure tables of the integration notes, from the last sign-off runs and the
+# hand-off abstract, for example RUN=R17 COMMIT=abc1234
+datasheet:
+	test -n "$(RUN)" -a -n "$(COMMIT)"
+	$(PYTHON) scripts/datasheet.py --run $(RUN) --commit $(COMMIT) doc/integration.rst
 
 # ---- Sign-off --------------------------------------------------------------
 signoff-block: $(BUILD)/final.gds

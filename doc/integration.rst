@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst : notes for chip integration of the block
+.. integration.rst : datasheet of the block for chip integration
 .. ---------------------------------------------------------------------------
 
 ===================================
@@ -10,10 +10,26 @@ Timpanogos-ROB Integration Notes
 =======
 
 Timpanogos-ROB is delivered as one hard block, ``rob_top``, which contains
-its four bank partitions and its 24 SRAMs. The processor has four host
-bridges and places one block in each. The block has one clock, one
-asynchronous reset and one supply pair, and it is built in the ASAP7 PDK for
-1.0 GHz at SS, 0.63 V, 100 C.
+its four bank partitions (``u_bank0`` to ``u_bank3``, each a ``rob_bank``)
+and its 24 SRAMs. The processor has four host bridges and places one block
+in each. The block has one clock, one asynchronous reset and one supply
+pair, and it is built in the ASAP7 PDK for 1.0 GHz at SS, 0.63 V, 100 C.
+Every figure of this datasheet is from the release run named in section 12.
+
+The main figures are listed below.
+
+=============================  ===========================================
+Item                           Value
+=============================  ===========================================
+clock                          ``clk``, 1.0 GHz (100 MHz in scan shift)
+supply                         VDD and VSS, 0.63 V at SS, no power domain
+outline                        an L, 474.93 x 291.06 um with a notch cut away
+signal pins                    1,306 on M4 and M5
+supply pins                    VDD and VSS straps on M9
+routing inside the block       M1 to M7, with M8 and M9 for the grid
+SRAMs                          24, with typical timing views only
+scan                           one chain, ``scan_in`` to ``scan_out``
+=============================  ===========================================
 
 2 Outline
 =========
@@ -21,47 +37,66 @@ asynchronous reset and one supply pair, and it is built in the ASAP7 PDK for
 The block is an L, a rectangle with its lower-left corner cut away. The notch
 is reserved for the link controller of the bridge, which abuts the two inner
 edges of the notch. The block places no cells, wires or pins in the notch,
-and its power grid does not extend over it. The sizes and coordinates are
-derived in *Timpanogos-ROB Specification*, section 7.3, and the LEF of the
-hand-off gives the final outline. The block is built and checked in R0. A
-mirrored placement also mirrors the pin sides and moves the bumps relative
-to the banks, so it needs the link controller mirrored with it and a new IR
-check (section 7).
+and its power grid does not extend over it. The outline of the final layout
+is listed below, with the origin at the lower-left corner of the rectangle.
 
-No chip signal may cross the block. M7 and the layers below carry the
-wiring of the block, and M8 and M9 carry its power grid.
+.. datasheet outline
+.. end datasheet outline
+
+The block is built and checked in R0. A mirrored placement also mirrors the
+pin sides and moves the bumps relative to the banks, so it needs the link
+controller mirrored with it and a new IR check (section 8). No chip signal
+may cross the block.
 
 3 Pins
 ======
 
-The pins are placed on the edges listed below. The positions and layers are
-given by the LEF.
+The host and register pins lie on the long top edge, the link pins on the
+two edges of the notch, the clock and reset on the bottom edge right of the
+notch and the test pins on the right edge. Each ``host_line_data`` bit
+stands above the same line pin of ``u_bank1``, and the line's control pins
+stand above the channel between ``u_bank0`` and ``u_bank1``. The pins of the
+final layout are listed below by edge, layer and port group. The positions
+of single pins are given by the abstract LEF.
 
-=================  ================================================  =====
-Edge               Ports                                             Pins
-=================  ================================================  =====
-top (long edge)    ``host_issue_*``, ``host_line_*``, ``ahb_*``      696
-notch top edge     ``link0_*`` (outer part), ``link1_*`` (inner)     302
-notch right edge   ``link2_*`` (upper part), ``link3_*`` (lower)     302
-bottom edge        ``clk``, ``rst_n``                                2
-right edge         ``scan_en``, ``test_mode``, ``scan_in``,          4
-                   ``scan_out``
-=================  ================================================  =====
+.. datasheet pins
+.. end datasheet pins
 
-The host and register pins lie on the long edge opposite the notch, with the
-host line pins above the bank cluster and the issue and register pins above
-the top-left region. Each ``host_line_data`` bit stands above the same line
-pin of ``u_bank1``, and the line's control pins stand above the channel
-between ``u_bank0`` and ``u_bank1``. Each data port is registered inside the block next to
-its pins, and no output depends on an input in the same cycle.
+Each data port is registered inside the block next to its pins, and no
+output depends on an input in the same cycle. The ports and their meaning
+are given in *Timpanogos-ROB Interface Specification*, section 2.
 
-The port budgets count from the mean clock arrival at the port
-registers of the block. They are 350 ps outside for the link ports, 500 ps for the host
-ports and 550 ps for the register port. The block is timed with a BUFx4
-driver on each input and loads of 4 fF on the link ports and 10 fF on the
-host and register ports.
+4 Port Budgets
+==============
 
-4 Link Controller
+The port budgets count from the mean clock arrival at the port registers of
+the block (section 6), and give the part of the cycle used outside the
+block. The block was timed with the drivers and loads listed below, in both
+modes.
+
+=========================  ===========================  ============  ===========
+Ports                      Outside budget               Input driver  Output load
+=========================  ===========================  ============  ===========
+``link*``                  350 ps                       BUFx4         4 fF
+``host_*``                 500 ps                       BUFx4         10 fF
+``ahb_*``                  550 ps                       BUFx4         10 fF
+``scan_*``, ``test_mode``  half the period of the mode  BUFx4         4 fF
+``rst_n``                  asynchronous, see below      BUFx4         none
+=========================  ===========================  ============  ===========
+
+The period is 1.0 ns in the func mode and 10 ns in the shift mode. ``rst_n``
+has no budget: its wire to the synchronizer is bounded to 1.0 ns from the
+pin, and it has no hold or removal check. The drivers are the PDK's RVT
+BUFx4.
+
+The minimum input and output delays are zero, so a chip path that leaves a
+register on the same clock edge as the block's port register must hold by
+itself. The clock uncertainty is 30 ps for setup and 8 ps for hold, and
+cells and nets are derated by 5% early and late (10% for the tag context
+SRAMs). A driver weaker than BUFx4 or a load above the one listed takes
+time from the chip's side of the budget.
+
+5 Link Controller
 =================
 
 The link controller abuts the notch edges with its pins facing those of the
@@ -88,78 +123,217 @@ The credit rule is the following:
 The full rules are given in *Timpanogos-ROB Interface Specification*,
 section 4.
 
-5 Clock and Reset
-=================
+6 Clock
+=======
 
 ``clk`` runs at 1.0 GHz in normal operation and at 100 MHz in scan shift.
-There is no other clock and no clock crossing. The block balances its own
-tree against the insertion delay of its partitions, and its Liberty view
-gives the insertion delay seen at the ``clk`` pin.
+There is no other clock and no clock crossing. The block builds its own
+tree from the ``clk`` pin and balances it against the insertion delay of its
+partitions. The mean clock arrival at the registers, counted from the
+``clk`` pin, is listed below for each corner. The partition's own arrival
+from its clock pin is part of the figure of ``rob_top``.
 
-The reset rule is the following:
+.. datasheet clock-arrival
+.. end datasheet clock-arrival
+
+The skew and clock transition figures of both levels are listed below.
+
+.. datasheet clock-skew
+.. end datasheet clock-skew
+
+The chip's tree must drive ``clk`` so that the mean arrival at the block's
+port registers equals the arrival at the link controller's and the host
+bridge's registers that face them, within the clock uncertainty above. The
+chip tree therefore reaches ``clk`` earlier than those registers by the
+block's mean arrival of the corner, listed above, and the Liberty models
+carry that delay in their arcs. The
+clock pin takes a transition of up to 80 ps, the limit that the block's
+tree keeps at every corner.
+
+7 Reset
+=======
+
+The reset rules are the following:
 
 - ``rst_n`` is asynchronous and active low, and may come from any source,
-  because the block synchronizes it.
+  because the block synchronizes it with two flops.
 - ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for
-  at least 4 rising edges of ``clk``.
+  at least 4 rising edges of ``clk``, so that the top logic (reset at the
+  second edge) and the banks (reset at the fourth) are both reset.
 - The link controllers, the host side and the AHB-Lite master must be reset
-  with the block. A reset of one of them alone is not supported.
-- The AHB-Lite master must drive IDLE while ``rst_n`` is low. A transfer
-  started in the first cycles after the release is held until the register
-  logic is out of reset, and then completed.
-- The first transfer on a link or the issue port can be accepted at the
-  ninth rising edge at which ``rst_n`` is high.
+  with the block. A reset of one of them alone is not supported, because the
+  credit count and the open requests cannot survive it.
+- The AHB-Lite master must drive IDLE while ``rst_n`` is low, and must be
+  reset from ``rst_n`` through its own synchronizer of two or more stages,
+  so that it starts no transfer before the third rising edge at which
+  ``rst_n`` is sampled high. An address phase at the first or second edge
+  is not taken: a write in it has no effect and its read data is undefined.
+- The first handshake on a link or the issue port can be at the eighth rising
+  edge at which ``rst_n`` is high. Each ready output is high by the twelfth
+  when its own conditions hold.
 
 The edges of assertion and release are given in *Timpanogos-ROB Interface
 Specification*, section 8. With ``test_mode`` high the synchronizer output
-is held high, so the internal reset stays released while the chains shift.
+is held high, so the internal reset stays released while the chain shifts.
 
-6 Scan
-======
+8 Power
+=======
 
-The block has one scan chain from ``scan_in`` to ``scan_out``, which runs
-through ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3`` and then the
-top's own registers. In shift mode ``scan_en`` and ``test_mode`` are both
-high and ``clk`` runs at 100 MHz. In normal operation both are low. The
-clock gates are open while ``scan_en`` is high. The two flops of the reset
-synchronizer are not on the chain. The scan flop of the PDK has an inverting
-output, so the chain length and whether the chain inverts are reported with
-the hand-off views.
-
-7 Supplies and Bumps
-====================
+8.1 Supply Pins and Bumps
+-------------------------
 
 The block has one supply, VDD, and its ground, VSS, with no power domain and
-no power switch. The grid ends in M8 and M9 straps over the whole outline,
-and the supply sources are package bumps on a 50 um array over the whole
-outline, alternating VDD and VSS. The chip must place bumps over the block on
-that array, at the offset given in *Timpanogos-ROB Specification*,
-section 8.2. The IR drop of each bank instance depends on where the bumps
-land, so another offset needs the IR check repeated.
+no power switch. Its grid ends in M8 and M9 straps over the whole outline,
+and the M9 straps are the supply pins of the abstract, as listed below.
 
-The static IR drop is within 3% per rail at 1.25 times peak power, at every
-bank instance, counted from the bumps. The drop in the package and the bumps
-themselves is outside this budget. The split between the levels and the
-planned peak power are given in *Timpanogos-ROB Specification*, section 8.
+.. datasheet supply-pins
+.. end datasheet supply-pins
 
-8 Hand-off Views
+The supply sources are package bumps on a 50 um array over the block,
+alternating VDD and VSS, with a 16 um pad each. The bumps that the block was
+signed off with are listed below. The chip must place its bumps at these
+centres, or repeat the IR check of the block with its own.
+
+.. datasheet bumps
+.. end datasheet bumps
+
+8.2 Power and Current
+---------------------
+
+The power at peak is that of the sustained workload, with every link and
+the host port at full rate, from the power analysis of the final layout at
+the typical corner. The power and the current of each rail are listed
+below, with the 1.25 times margin that the IR limit is judged at.
+
+.. datasheet power
+.. end datasheet power
+
+The SRAM power is taken from the configuration at one access per cycle
+(4.0, 2.5 and 1.5 mW for the three SRAM types), since the SRAM views carry
+no power data. The power figures rest on it and are estimates.
+
+8.3 IR Drop at Each Instance
+----------------------------
+
+The static IR limit is 3% of 0.63 V per rail at 1.25 times peak power, at
+every bank instance, counted from the bumps. The drop at each instance is
+listed below. The drop in the package and in the bumps is outside this
+budget.
+
+.. datasheet drop
+.. end datasheet drop
+
+The maps below show the drop over each instance, colored from none (green)
+to the 3% limit (red), with the partition's own map and the top's drop at
+the instance added. The top's drop is taken where sign-off feeds the
+partition's current, at its centre.
+
+The two worst rails are shown below.
+
+=================  =================
+|u_bank2 VDD|      |u_bank3 VSS|
+=================  =================
+
+.. |u_bank2 VDD| image:: images/instances/u_bank2_ir_VDD.png
+.. |u_bank3 VSS| image:: images/instances/u_bank3_ir_VSS.png
+
+The maps of all eight instance rails are in ``doc/images/instances``, and
+those of both levels alone in ``doc/images``.
+
+9 Scan and MBIST
 ================
 
-The Makefile builds the hand-off views from a clean checkout. They are listed
-below.
+9.1 Scan
+--------
 
-========  =============================================================  ===========================
-View      Content                                                        Use
-========  =============================================================  ===========================
-GDS       full layout, with the partitions and SRAMs merged              chip assembly, DRC, LVS
-LEF       outline, pins and obstructions                                 chip floorplan and routing
-Liberty   timing model at the slow and fast corners                      chip timing
-netlist   gate-level Verilog, with ``rob_bank`` as a level of hierarchy   chip simulation, LVS
-SPEF      parasitics of the block at each corner                         flat chip timing
-SDC       constraints of the func and shift modes                        chip timing, port budgets
-========  =============================================================  ===========================
+The block has one scan chain, listed below. It runs through ``u_bank0``,
+``u_bank1``, ``u_bank2`` and ``u_bank3`` and then the top's own registers.
 
-The SRAM views of the PDK have typical timing only, so each arc of the
-Liberty model that passes through an SRAM is an estimate. The
-register sequences for bring-up (MBIST start, error counters, error
-injection) are given in *Timpanogos-ROB Interface Specification*, section 7.
+=================  =========================================================
+Item               Value
+=================  =========================================================
+ports              ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+chain length       33,942 flops (6,106 in each bank)
+polarity           not inverting (an even count of inversions along it)
+shift              ``scan_en`` and ``test_mode`` high, ``clk`` at 100 MHz
+capture            ``scan_en`` low, ``test_mode`` high
+normal operation   ``scan_en`` and ``test_mode`` low
+=================  =========================================================
+
+The clock gates are open while ``scan_en`` is high. The two flops of the
+reset synchronizer and the reset distribution flops are not on the chain,
+so that shifting never resets the logic.
+
+9.2 MBIST
+---------
+
+Every SRAM has MBIST, started over AHB-Lite. A write of 1 to ``BIST_CTRL[0]``
+closes the issue and link ports and, if the block is idle eight cycles
+later, starts March C- on all 24 SRAMs. The test ends within 3,000 cycles
+of the write. ``STATUS.bist_done`` is then set and ``BIST_RESULT`` holds one
+bit per failing SRAM. A start while tags are in use is refused with
+``STATUS.bist_refused``. The SRAM contents after a test are not specified.
+The register fields are given in *Timpanogos-ROB Interface Specification*,
+section 7.5.
+
+10 Hand-off Views
+=================
+
+``make handoff`` builds the views listed below under ``build/handoff`` from
+a clean checkout, after ``make signoff`` has built the final layout of both
+levels. It also holds the abstract to the final layout and the Liberty
+models to the netlist's ports, and compares the slow model with flat timing
+of the top.
+
+========  ===========================================================  ===========================
+View      Content                                                      Use
+========  ===========================================================  ===========================
+GDS       ``rob_top`` merged with its partitions and the PDK's cells   chip assembly, DRC, LVS
+LEF       L outline, pins, blockages and the M9 supply pins            chip floorplan and routing
+Liberty   timing model at SS, TT and FF, functional mode               chip timing
+netlist   ``rob_top.v`` and ``rob_bank.v``, final                      chip simulation, LVS
+SPEF      parasitics of each level at each corner                      flat chip timing
+SDC       constraints of the func and shift modes, resolved            chip timing, port budgets
+========  ===========================================================  ===========================
+
+Each Liberty model is written in a session that loads only its own corner,
+from the constraints without port drivers. Its input setup and hold arcs
+carry the block's derates. Its clock-to-output arcs do not, so the chip
+must apply its own 5% cell delay derates to the model's cell as to any
+other. The resolved SDC names, for each port budget, the clock pin of the
+register nearest the mean clock arrival at SS as its reference pin, so it
+needs ``rob_top.v``.
+
+.. datasheet model
+.. end datasheet model
+
+11 Known Limits
+===============
+
+The limits of the views and of the sign-off are listed below.
+
+- The SRAM views of the PDK have typical timing only. Every figure that
+  rests on an SRAM's timing is an estimate, and the models' arcs through the
+  tag context SRAMs with it. The SRAMs are derated by 10% to allow for it.
+- The SRAMs are empty abstract cells in the GDS, since the PDK ships no
+  layout for them, and the chip's DRC and LVS see them as black boxes.
+- The SRAM power is a configured figure, so the power, the currents and the
+  IR drop are estimates.
+- The IR drop at the instances meets the 3% limit, but not the 2.7% that the
+  release aims at (section 8.3).
+- The resolved SDC picks its reference pins at SS only.
+- A bank's relaxed candidate pointer moves every cycle, so the wait of a
+  relaxed line is bound within one pass of the pointer only.
+- Two mutants of the bench survive, with the reasons that no test answers
+  (MBIST gating of a bank's read during a test, which the top never makes,
+  and an inverted MBIST address bit, which only permutes March C- order).
+  A third, a counter saturation of the register port, survives because no
+  test saturates a counter.
+- The RTL assertion on the line merge can fire at the first edge of a
+  simulation that starts from random register values, before reset.
+
+12 Release
+==========
+
+.. datasheet source
+.. end datasheet source

@@ -4,7 +4,7 @@
 
 CHECKS_DIR ?= build/checks
 
-.PHONY: xcheck scan-shift slvt-share utilization flat-timing clock-slew ir-instances check-cases
+.PHONY: xcheck scan-shift slvt-share utilization flat-timing clock-slew ir-instances datasheet-check check-cases
 
 # Last layout netlist of a level: route, else clock tree, else placement
 layout_netlist = $(or $(lastword $(wildcard $(addprefix build/$(1)/,place.v cts.v route.v final.v))),build/$(1)/place.v)
@@ -90,12 +90,18 @@ clock-slew:
 ir-instances:
 	scripts/ir_instances build/signoff/rob_top build/signoff/rob_bank
 
+# ---- Integration notes -----------------------------------------------------
+# The figure tables of the integration notes against the build
+datasheet-check:
+	$(PYTHON) scripts/datasheet.py --check doc/integration.rst
+
 # ---- Bad inputs ------------------------------------------------------------
 # Every check must fail on its case, so this target passes only when all of
 # them fail. The flat timing case is a top without parasitics, the clock
 # slew case holds the partition's clock network to 5 ps, the margins case
-# holds the top's slack figures of run R13, and the hand-off case moves a pin
-# of the top's abstract and turns an input of its slow model into an output.
+# holds the top's slack figures of run R13, the hand-off case moves a pin of
+# the top's abstract and turns an input of its slow model into an output, and
+# the datasheet case raises a drop figure of the integration notes.
 check-cases:
 	@failed=0; \
 	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
@@ -114,5 +120,12 @@ check-cases:
 	    CLOCK_SLEW_CORNER=FF CLOCK_SLEW_SPEF_DIR= CLOCK_SLEW_WORK=$(CHECKS_DIR)/cases/clock_slew \
 	    $(PNR_RUN) scripts/clock_slew.tcl; \
 	run $(MAKE) --no-print-directory handoff-case; \
+	mkdir -p $(CHECKS_DIR)/cases; \
+	sed -f tests/cases/datasheet_drop_changed.sed doc/integration.rst > $(CHECKS_DIR)/cases/integration.rst; \
+	if cmp -s doc/integration.rst $(CHECKS_DIR)/cases/integration.rst; then \
+	    echo "case passed: datasheet figure left unchanged by its case"; failed=$$((failed + 1)); \
+	else \
+	    run $(PYTHON) scripts/datasheet.py --check $(CHECKS_DIR)/cases/integration.rst; \
+	fi; \
 	echo "$$failed cases passed"; \
 	test $$failed -eq 0
