@@ -532,8 +532,17 @@ def model_figures(library, cell, loads):
             elif kind == "rising_edge":
                 if name not in loads:
                     raise Unparsed(f"no load for output {name}")
-                values = [lookup(library, tables[edge], 0.0, loads[name])
-                          for edge in ("cell_rise", "cell_fall") if edge in tables]
+                # The output pin's own capacitance is part of the load that
+                # indexes its tables, as static timing reads them. Without it
+                # a 4 fF port falls below the first index and reads 22 ps short.
+                values = []
+                for edge, side in (("cell_rise", "rise"), ("cell_fall", "fall")):
+                    if edge not in tables:
+                        continue
+                    own = pin.attributes.get(f"{side}_capacitance", pin.attributes.get("capacitance"))
+                    if own is None:
+                        raise Unparsed(f"output {name} has no capacitance")
+                    values.append(lookup(library, tables[edge], 0.0, loads[name] + float(own)))
                 if "sdf_cond" in timing.attributes:
                     figures[name]["early"] = min(values)
                 else:
@@ -541,7 +550,21 @@ def model_figures(library, cell, loads):
     return figures
 
 
-def flat_figures(path):
+def model_port_names(library, cell, path):
+    names = set()
+    for name, (direction, msb, lsb) in liberty_ports(library, cell, path).items():
+        if name == "clk":
+            continue
+        if msb is None:
+            names.add(name)
+        else:
+            names.update(f"{name}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1))
+    return names
+
+
+def port_table(path):
+    """Ports listed and their figures, from one table of handoff_check.tcl."""
+    ports = set()
     figures = defaultdict(dict)
     with open(path) as stream:
         header = stream.readline().split()
@@ -552,11 +575,16 @@ def flat_figures(path):
             if len(words) != 4 or words[1] not in ("input", "output"):
                 raise Unparsed(f"{path}: unparsed line {line.strip()!r}")
             port, kind, late, early = words
+            if port in ports:
+                raise Unparsed(f"{path}: port {port} listed twice")
+            ports.add(port)
             names = ("setup", "hold") if kind == "input" else ("late", "early")
             for name, value in zip(names, (late, early)):
                 if value != "-":
                     figures[port][name] = float(value)
-    return figures
+    if not ports:
+        raise Unparsed(f"{path}: no ports")
+    return ports, figures
 
 
 def port_group(port):
@@ -570,19 +598,22 @@ LABELS = {"setup": "setup (input)", "hold": "hold (input)",
           "late": "clock to output, late", "early": "clock to output, early"}
 
 
-def difference_table(model, flat):
-    """Table lines, the number of figures compared and the unmatched ones."""
+def difference_table(model, flat, names=("the model", "flat timing")):
+    """Table lines, the differences by port and figure, and the unmatched figures."""
     differences = defaultdict(list)
     unmatched = []
     for port in sorted(set(model) | set(flat)):
+        if not model.get(port) or not flat.get(port):
+            unmatched.append(f"port without a figure in {names[0] if not model.get(port) else names[1]}: {port}")
+            continue
         for figure in LABELS:
-            in_model = figure in model.get(port, {})
-            in_flat = figure in flat.get(port, {})
+            in_model = figure in model[port]
+            in_flat = figure in flat[port]
             if in_model and in_flat:
                 difference = model[port][figure] - flat[port][figure]
                 differences[(port_group(port), figure)].append((difference, port))
             elif in_model or in_flat:
-                unmatched.append(f"{port} {figure}: only in the {'model' if in_model else 'flat timing'}")
+                unmatched.append(f"{port} {figure}: only in {names[0] if in_model else names[1]}")
     lines = [f"{'group':8} {'arc':24} {'ports':>5} {'worst':>8} {'mean':>8}  worst at"]
     for group in ("link*", "host_*", "ahb_*", "others"):
         for figure in LABELS:
@@ -593,7 +624,39 @@ def difference_table(model, flat):
             worst, port = max(values, key=lambda item: abs(item[0]))
             mean = sum(value for value, _ in values) / len(values)
             lines.append(f"{group:8} {LABELS[figure]:24} {len(values):>5} {worst:8.2f} {mean:8.2f}  {port}")
-    return lines, sum(len(values) for values in differences.values()), unmatched
+    found = [(difference, port, figure) for (group, figure), values in differences.items()
+             for difference, port in values]
+    for side, figures in (("inputs", ("setup", "hold")), ("outputs", ("late", "early"))):
+        values = [(difference, port) for difference, port, figure in found
+                  if figure in figures and port != "rst_n"]
+        if values:
+            worst, port = max(values, key=lambda item: abs(item[0]))
+            lines.append(f"Worst difference of the {side} without rst_n: {worst:.2f} ps at {port}")
+    return lines, found, unmatched
+
+
+def derate_table(timed, tables):
+    """Ratio of the model in static timing to its own tables, by arc."""
+    lines = [f"{'arc':24} {'ports':>5} {'ratio':>7} {'lowest':>7} {'highest':>7}"]
+    for figure in LABELS:
+        pairs = [(timed[port][figure], tables[port][figure]) for port in sorted(set(timed) & set(tables))
+                 if figure in timed[port] and figure in tables[port]]
+        # Single ratios are taken only where rounding to 0.01 ps cannot move them.
+        ratios = [value_timed / value_table for value_timed, value_table in pairs if abs(value_table) >= 50]
+        if not pairs or not ratios:
+            lines.append(f"{LABELS[figure]:24} {len(pairs):>5} {'-':>7} {'-':>7} {'-':>7}")
+            continue
+        total = sum(value for value, _ in pairs) / sum(value for _, value in pairs)
+        lines.append(f"{LABELS[figure]:24} {len(pairs):>5} {total:7.4f} {min(ratios):7.4f} {max(ratios):7.4f}")
+    return lines
+
+
+RESET_NOTE = [
+    "rst_n differs by the early clock insertion delay to the reset synchronizer,",
+    "because the model holds the synchronizer's recovery check as a setup arc",
+    "against clk less that delay, while flat timing bounds the rst_n wire by",
+    "set_max_delay -ignore_clock_latency and counts no clock latency.",
+]
 
 
 def run_compare(args):
@@ -603,37 +666,81 @@ def run_compare(args):
     for match in re.finditer(r"set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]", open(args.sdc).read()):
         loads[match.group(2)] = float(match.group(1))
     model = model_figures(library, cell, loads)
+    ports = model_port_names(library, cell, args.lib)
+
+    tables = {}
+    missing = []
+    for option, path in (("--flat", args.flat), ("--flat-without-derates", args.flat_without_derates),
+                         ("--model-timing", args.model_timing)):
+        listed, figures = port_table(path)
+        tables[option] = figures
+        missing.extend(f"port {port} of the model not in {path}" for port in sorted(ports - listed))
+        missing.extend(f"port {port} in {path} not in the model" for port in sorted(listed - ports))
 
     lines = [
         f"Model {args.lib} against flat timing {args.flat}",
         "",
         "Each figure counts from the clock edge at the clk port, with ideal port",
         "transitions and without clock uncertainty. The model is read at zero",
-        "transition and at each output's set_load. A difference is the model's",
-        "figure less flat timing's, in ps. Setup and hold are the constraint",
-        "arcs of the inputs, late and early the clock-to-output arcs.",
+        "transition and at each output's set_load plus the pin's own capacitance.",
+        "A difference is the model's figure less flat timing's, in ps. Setup and",
+        "hold are the constraint arcs of the inputs, late and early the",
+        "clock-to-output arcs.",
         "",
     ]
-    table, compared, unmatched = difference_table(model, flat_figures(args.flat))
+    table, found, unmatched = difference_table(model, tables["--flat"])
     lines.extend(table)
+    compared = len(found)
+
+    plain, plain_found, plain_unmatched = difference_table(model, tables["--flat-without-derates"])
+    lines.extend(["", f"The same against flat timing without derates, {args.flat_without_derates}:", ""])
+    lines.extend(plain)
+    compared += len(plain_found)
+    unmatched += plain_unmatched
+
+    timed, timed_found, timed_unmatched = difference_table(
+        tables["--model-timing"], tables["--flat"], ("the model in static timing", "flat timing"))
+    lines.extend(["", f"The model in static timing with the derates of the constraints, {args.model_timing},",
+                  "against flat timing with derates:", ""])
+    lines.extend(timed)
+    compared += len(timed_found)
+    unmatched += timed_unmatched
+
+    # The chip reads the model in static timing with its own derates, so that
+    # reading must stand for flat timing. rst_n is set apart, as noted below.
+    over = [f"{port} {figure}: model in static timing {difference:+.2f} ps from flat timing, "
+            f"more than {args.tolerance:g} ps" for difference, port, figure in timed_found
+            if port != "rst_n" and abs(difference) > args.tolerance]
+    lines.append(f"Each difference of this table but rst_n's is held to {args.tolerance:g} ps: "
+                 f"{len(over)} over it.")
+
+    lines.extend(["", "The model in static timing with derates against the model's own tables,",
+                  "as the ratio of the sums of each arc's figures and its lowest and highest",
+                  "ratio of one port:", ""])
+    lines.extend(derate_table(tables["--model-timing"], model))
+
+    reset = [figures.get("rst_n", {}).get("setup") for figures in (model, tables["--flat"])]
+    if None not in reset:
+        lines.extend([""] + RESET_NOTE)
+
+    untimed = sorted(ports - set(model) - set(tables["--flat"]) - set(tables["--model-timing"]))
     lines.append("")
-    if unmatched:
-        lines.append(f"{len(unmatched)} figures in one of the two only:")
-        lines.extend(f"  {item}" for item in unmatched)
+    if untimed:
+        lines.append(f"{len(untimed)} ports have no arc in the model and no path in either timing:")
+        lines.extend(f"  {' '.join(untimed[index:index + 6])}" for index in range(0, len(untimed), 6))
+    problems = missing + unmatched + over
+    if problems:
+        lines.append(f"{len(problems)} faults:")
+        lines.extend(f"  {item}" for item in problems)
     else:
-        lines.append("Every port arc of the model has a flat figure, and the reverse.")
-    if args.flat_without_derates:
-        plain, plain_compared, plain_unmatched = difference_table(model, flat_figures(args.flat_without_derates))
-        lines.extend(["", f"The same against flat timing without derates, {args.flat_without_derates}:", ""])
-        lines.extend(plain)
-        compared += plain_compared
-        unmatched += plain_unmatched
+        lines.append("Every port arc of the model has a flat figure and a figure in static timing,")
+        lines.append("and the reverse, and the model in static timing is within the tolerance.")
     if args.out:
         with open(args.out, "w") as stream:
             stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if compared == 0 or unmatched:
-        print(f"FAIL  handoff_compare: {compared} figures compared, {len(unmatched)} unmatched")
+    if compared == 0 or problems:
+        print(f"FAIL  handoff_compare: {compared} figures compared, {len(problems)} faults")
         return 1
     print(f"PASS  handoff_compare: {compared} figures compared")
     return 0
@@ -650,12 +757,14 @@ def main():
     views.add_argument("--cell", default="rob_top")
     views.add_argument("--supply-layer", default="M9")
     views.add_argument("--limit", type=int, default=20)
-    compare = commands.add_parser("compare", help="the slow model's port arcs against flat timing")
+    compare = commands.add_parser("compare", help="the slow model's port arcs against flat timing and static timing")
     compare.add_argument("--lib", required=True)
     compare.add_argument("--flat", required=True)
-    compare.add_argument("--flat-without-derates")
+    compare.add_argument("--flat-without-derates", required=True)
+    compare.add_argument("--model-timing", required=True)
     compare.add_argument("--sdc", required=True)
     compare.add_argument("--cell", default="rob_top")
+    compare.add_argument("--tolerance", type=float, default=5.0)
     compare.add_argument("--out")
     args = parser.parse_args()
     try:

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# handoff_check.tcl : flat port timing beside the top's model
+# handoff_check.tcl : port timing of the top, flat or as its model
 # ----------------------------------------------------------------------------
 # Writes one line a port with the figures that the model's arcs stand for,
-# from flat timing of both netlists and their parasitics at one corner.
+# from flat timing of both netlists and their parasitics at one corner, or
+# from the model itself with HANDOFF_MODEL=1.
 
 source flow/lib/platform.tcl
 
@@ -14,19 +15,27 @@ proc setting {name default} {
 }
 
 proc refuse {text} {
-    puts "FAIL  handoff_flat: $text"
+    puts "FAIL  handoff_ports: $text"
     exit 1
 }
 
 set corner      [setting HANDOFF_CORNER SS]
 set handoff_dir [setting HANDOFF_DIR build/handoff]
-set out_file    [setting HANDOFF_FLAT_OUT $handoff_dir/flat_ports_$corner.txt]
+set model       [expr {[setting HANDOFF_MODEL 0] eq "1"}]
+set view        [expr {$model ? "model" : "flat"}]
+set out_file    [setting HANDOFF_OUT $handoff_dir/${view}_ports_$corner.txt]
 
-set top_netlist  $handoff_dir/rob_top.v
-set bank_netlist $handoff_dir/rob_bank.v
-set top_spef     $handoff_dir/spef/rob_top_$corner.spef
-set bank_spef    $handoff_dir/spef/rob_bank_$corner.spef
-foreach file [list $top_netlist $bank_netlist $top_spef $bank_spef] {
+if {$model} {
+    set model_lib $handoff_dir/rob_top_$corner.lib
+    set inputs_needed [list $model_lib]
+} else {
+    set top_netlist  $handoff_dir/rob_top.v
+    set bank_netlist $handoff_dir/rob_bank.v
+    set top_spef     $handoff_dir/spef/rob_top_$corner.spef
+    set bank_spef    $handoff_dir/spef/rob_bank_$corner.spef
+    set inputs_needed [list $top_netlist $bank_netlist $top_spef $bank_spef]
+}
+foreach file $inputs_needed {
     if {![file exists $file]} {
         refuse "no $file"
     }
@@ -36,19 +45,72 @@ foreach file [list $top_netlist $bank_netlist $top_spef $bank_spef] {
 foreach library [liberty_files $corner] {
     read_liberty $library
 }
-read_verilog $bank_netlist
-read_verilog $top_netlist
-link_design rob_top
 
-set stream [open $top_netlist]
-set banks [lmap {line name} [regexp -all -inline -line {^\s*rob_bank\s+(\S+)\s*\(} [read $stream]] { set name }]
-close $stream
-if {[llength $banks] != 4} {
-    refuse "$top_netlist holds [llength $banks] rob_bank instances, not 4"
-}
-read_spef $top_spef
-foreach bank $banks {
-    read_spef -path $bank $bank_spef
+if {$model} {
+    # Wrapper around the model cell, each port on a net of its own name
+    read_liberty $model_lib
+    set model_cell [get_lib_cells -quiet */rob_top]
+    if {[llength $model_cell] != 1} {
+        refuse "$model_lib holds [llength $model_cell] rob_top cells, not 1"
+    }
+    set buses [dict create]
+    foreach pin [get_lib_pins -of_objects $model_cell] {
+        set name [get_name $pin]
+        set direction [get_property $pin direction]
+        if {$direction ni {input output}} {
+            refuse "$model_lib: port $name is $direction"
+        }
+        if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
+            dict lappend buses $base $bit
+            dict set directions $base $direction
+        } else {
+            dict set buses $name {}
+            dict set directions $name $direction
+        }
+    }
+    set wrapper_file $handoff_dir/rob_top_model_wrapper.v
+    set declarations {}
+    set connections {}
+    foreach name [lsort [dict keys $buses]] {
+        set bits [lsort -integer [dict get $buses $name]]
+        set range [expr {[llength $bits] ? "\[[lindex $bits end]:[lindex $bits 0]\] " : ""}]
+        if {[llength $bits] && [llength $bits] != [lindex $bits end] - [lindex $bits 0] + 1} {
+            refuse "$model_lib: bus $name has gaps"
+        }
+        lappend declarations "  [dict get $directions $name] $range$name;"
+        lappend connections "    .$name\($name\)"
+    }
+    set stream [open $wrapper_file w]
+    puts $stream "module rob_top_model_wrapper ([join [lsort [dict keys $buses]] {, }]);"
+    puts $stream [join $declarations \n]
+    puts $stream "  rob_top model (\n[join $connections ,\n]\n  );"
+    puts $stream "endmodule"
+    close $stream
+    read_verilog $wrapper_file
+    link_design rob_top_model_wrapper
+
+    foreach pin [get_pins model/*] {
+        set port [lindex [split [get_name $pin] /] end]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1 || [get_name $net] ne $port} {
+            refuse "model pin $port is not on a net of its own name"
+        }
+    }
+} else {
+    read_verilog $bank_netlist
+    read_verilog $top_netlist
+    link_design rob_top
+
+    set stream [open $top_netlist]
+    set banks [lmap {line name} [regexp -all -inline -line {^\s*rob_bank\s+(\S+)\s*\(} [read $stream]] { set name }]
+    close $stream
+    if {[llength $banks] != 4} {
+        refuse "$top_netlist holds [llength $banks] rob_bank instances, not 4"
+    }
+    read_spef $top_spef
+    foreach bank $banks {
+        read_spef -path $bank $bank_spef
+    }
 }
 
 # ---- Constraints -----------------------------------------------------------
@@ -68,7 +130,7 @@ foreach command {set_driving_cell set_input_delay set_output_delay} {
 set_propagated_clock [all_clocks]
 
 # Without derates on request, to tell how much of a difference they make.
-if {[setting HANDOFF_FLAT_DERATE 1] eq "0"} {
+if {[setting HANDOFF_DERATE 1] eq "0"} {
     unset_timing_derate
 }
 
@@ -120,4 +182,4 @@ foreach port [concat $inputs $outputs] {
     }
 }
 close $table
-puts "PASS  handoff_flat: $counted of [expr {[llength $inputs] + [llength $outputs]}] ports timed, $out_file"
+puts "PASS  handoff_ports: $view, $counted of [expr {[llength $inputs] + [llength $outputs]}] ports timed, $out_file"

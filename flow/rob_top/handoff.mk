@@ -39,6 +39,15 @@ $(HANDOFF_DIR)/README.txt: $(call stamps,flow/rob_top/handoff.mk)
 	  echo "the notch at the lower left free, and VDD and VSS are pins on the M9 straps."; \
 	  echo "rob_top_SS.lib, rob_top_TT.lib and rob_top_FF.lib are the timing models of"; \
 	  echo "the functional mode, without port drivers."; echo; \
+	  echo "The setup and hold arcs of the models hold the 5% on-chip variation"; \
+	  echo "derates of the block, and the clock-to-output arcs hold none. The chip's"; \
+	  echo "own cell-delay derates (set_timing_derate -cell_delay) must therefore"; \
+	  echo "apply to the rob_top cell, and a -cell_check derate must not. With them"; \
+	  echo "the SS model agrees with flat timing of both netlists within the 5 ps"; \
+	  echo "that the hand-off check holds it to (model_vs_flat.txt). rst_n is the"; \
+	  echo "exception, because its arc is the recovery check of the reset"; \
+	  echo "synchronizer against clk, and the set_max_delay bound of its wire does"; \
+	  echo "not carry over to the model."; echo; \
 	  echo "rob_top.v and rob_bank.v are the final netlists of both levels, in two"; \
 	  echo "files. rob_top.v instantiates rob_bank four times and does not define it."; \
 	  echo "spef/ holds the parasitics of each level at each corner. ASAP7 has one"; \
@@ -106,48 +115,76 @@ $(HANDOFF_DIR)/handoff_check.txt: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(H
 	mv $@.part $@
 	cat $@
 
-# Flat timing of the ports, with and without derates, beside the slow model
+# Port timing at SS: flat with and without derates, and the slow model
+# itself in a wrapper with the derates of the constraints
+HANDOFF_PORT_DEPS := $(call stamps,scripts/handoff_check.tcl constraints/rob_top_func.sdc flow/lib/platform.tcl)
 HANDOFF_FLAT_DEPS := $(HANDOFF_DIR)/rob_top.v $(HANDOFF_DIR)/rob_bank.v $(HANDOFF_DIR)/spef/rob_top_SS.spef \
-                     $(HANDOFF_DIR)/spef/rob_bank_SS.spef $(call stamps,scripts/handoff_check.tcl)
+                     $(HANDOFF_DIR)/spef/rob_bank_SS.spef $(HANDOFF_PORT_DEPS)
+HANDOFF_PORTS     := $(HANDOFF_DIR)/flat_ports_SS.txt $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt \
+                     $(HANDOFF_DIR)/model_ports_SS.txt
 
 $(HANDOFF_DIR)/flat_ports_SS.txt: $(HANDOFF_FLAT_DEPS)
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_FLAT_OUT=$@ \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_OUT=$@ \
 	    $(PNR_RUN) -log $(HANDOFF_LOGS)/flat_SS.log scripts/handoff_check.tcl
 
 $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt: $(HANDOFF_FLAT_DEPS)
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_FLAT_OUT=$@ HANDOFF_FLAT_DERATE=0 \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_OUT=$@ HANDOFF_DERATE=0 \
 	    $(PNR_RUN) -log $(HANDOFF_LOGS)/flat_SS_without_derates.log scripts/handoff_check.tcl
 
-$(HANDOFF_DIR)/model_vs_flat.txt: $(HANDOFF_DIR)/rob_top_SS.lib $(HANDOFF_DIR)/rob_top_func.sdc \
-                                  $(HANDOFF_DIR)/flat_ports_SS.txt $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt \
+$(HANDOFF_DIR)/model_ports_SS.txt: $(HANDOFF_DIR)/rob_top_SS.lib $(HANDOFF_PORT_DEPS)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_MODEL=1 HANDOFF_OUT=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_LOGS)/model_SS.log scripts/handoff_check.tcl
+
+handoff_compare = scripts/handoff_check.py compare --lib $(1) --sdc $(HANDOFF_DIR)/rob_top_func.sdc \
+    --flat $(HANDOFF_DIR)/flat_ports_SS.txt --flat-without-derates $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt \
+    --model-timing $(2)
+
+$(HANDOFF_DIR)/model_vs_flat.txt: $(HANDOFF_DIR)/rob_top_SS.lib $(HANDOFF_DIR)/rob_top_func.sdc $(HANDOFF_PORTS) \
                                   $(call stamps,scripts/handoff_check.py)
-	scripts/handoff_check.py compare --lib $(HANDOFF_DIR)/rob_top_SS.lib --sdc $(HANDOFF_DIR)/rob_top_func.sdc \
-	    --flat $(HANDOFF_DIR)/flat_ports_SS.txt \
-	    --flat-without-derates $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt --out $@.part
+	$(call handoff_compare,$(HANDOFF_DIR)/rob_top_SS.lib,$(HANDOFF_DIR)/model_ports_SS.txt) --out $@.part
 	mv $@.part $@
 
 # ---- Bad inputs ------------------------------------------------------------
-# One pin of the abstract moved by a track, and one input of the slow model
-# turned into an output. This target fails only when the check fails on both.
-# Bad inputs that could not be made, or came out unchanged, let it pass, so
-# that check-cases lists the case.
+# One pin of the abstract moved by a track, one input of the slow model
+# turned into an output, and every arc of scan_out taken out of the slow
+# model, which its port timing must then miss. This target fails only when
+# the check fails on all three. Bad inputs that could not be made, or came
+# out unchanged, let it pass, so that check-cases lists the case.
 HANDOFF_CASE_DIR := $(or $(CHECKS_DIR),build/checks)/cases/handoff
+HANDOFF_CASE_CUT := $(HANDOFF_CASE_DIR)/arcs_removed
 
-handoff-case: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rob_top.v
-	mkdir -p $(HANDOFF_CASE_DIR)
+# The timing groups of one pin are dropped by counting braces.
+handoff_drop_arcs = awk '/^ *pin\("$(1)"\)/ { inside = 1; level = 0 } \
+    inside && /^ *timing\(\)/ { skip = 1; depth = 0 } \
+    skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+    inside { level += gsub(/\{/, "{") - gsub(/\}/, "}"); if (level == 0) inside = 0 } \
+    { print }' $(2)
+
+handoff-case: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rob_top.v $(HANDOFF_DIR)/rob_top_func.sdc \
+              $(HANDOFF_DIR)/flat_ports_SS.txt $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt
+	mkdir -p $(HANDOFF_CASE_CUT)
 	sed -f tests/cases/handoff_pin_moved.sed $(HANDOFF_DIR)/rob_top.lef > $(HANDOFF_CASE_DIR)/rob_top.lef && \
-	sed -f tests/cases/handoff_input_flipped.sed $(HANDOFF_DIR)/rob_top_SS.lib > $(HANDOFF_CASE_DIR)/rob_top_SS.lib || \
+	sed -f tests/cases/handoff_input_flipped.sed $(HANDOFF_DIR)/rob_top_SS.lib > $(HANDOFF_CASE_DIR)/rob_top_SS.lib && \
+	$(call handoff_drop_arcs,scan_out,$(HANDOFF_DIR)/rob_top_SS.lib) > $(HANDOFF_CASE_CUT)/rob_top_SS.lib || \
 	    { echo "handoff-case: bad inputs not made"; exit 0; }; \
-	for view in rob_top.lef rob_top_SS.lib; do \
-	    if cmp -s $(HANDOFF_DIR)/$$view $(HANDOFF_CASE_DIR)/$$view; then \
+	for view in rob_top.lef rob_top_SS.lib arcs_removed/rob_top_SS.lib; do \
+	    if cmp -s $(HANDOFF_DIR)/$${view##*/} $(HANDOFF_CASE_DIR)/$$view; then \
 	        echo "handoff-case: $$view unchanged by its case"; exit 0; \
 	    fi; \
 	done; \
+	HANDOFF_DIR=$(HANDOFF_CASE_CUT) HANDOFF_CORNER=SS HANDOFF_MODEL=1 HANDOFF_OUT=$(HANDOFF_CASE_CUT)/model_ports_SS.txt \
+	    $(PNR_RUN) -log $(HANDOFF_CASE_CUT)/model_SS.log scripts/handoff_check.tcl || \
+	    { echo "handoff-case: the model without scan_out arcs was not timed"; exit 0; }; \
 	caught=0; \
 	scripts/handoff_check.py views --lef $(HANDOFF_CASE_DIR)/rob_top.lef --def $(HANDOFF_TOP)/final.def \
 	    --netlist $(HANDOFF_DIR)/rob_top.v --lib $(HANDOFF_DIR)/rob_top_SS.lib || caught=$$((caught + 1)); \
 	scripts/handoff_check.py views --lef $(HANDOFF_DIR)/rob_top.lef --def $(HANDOFF_TOP)/final.def \
 	    --netlist $(HANDOFF_DIR)/rob_top.v --lib $(HANDOFF_CASE_DIR)/rob_top_SS.lib || caught=$$((caught + 1)); \
-	test $$caught -ne 2
+	if ! $(call handoff_compare,$(HANDOFF_CASE_CUT)/rob_top_SS.lib,$(HANDOFF_CASE_CUT)/model_ports_SS.txt) \
+	    > $(HANDOFF_CASE_CUT)/model_vs_flat.txt; then \
+	    if grep "port without a figure" $(HANDOFF_CASE_CUT)/model_vs_flat.txt; then caught=$$((caught + 1)); fi; \
+	fi; \
+	test $$caught -ne 3
