@@ -298,14 +298,24 @@ SDC       constraints of the func and shift modes, resolved            chip timi
 
 Each Liberty model is written in a session that loads only its own corner,
 from the constraints without port drivers. Its input setup and hold arcs
-carry the block's derates. Its clock-to-output arcs do not, so the chip
-must apply its own 5% cell delay derates to the model's cell as to any
-other. The resolved SDC names, for each port budget, the clock pin of the
-register nearest the mean clock arrival at SS as its reference pin, so it
-needs ``rob_top.v``.
+carry the block's derates, and its clock-to-output arcs do not, so the chip
+must apply its own 5% cell delay derates (``set_timing_derate
+-cell_delay``) to the model's cell as to any other cell, and no check
+derate. The slow model is compared with flat timing of both netlists at the
+same ports, each figure counted from the clock edge at ``clk``. The worst
+difference (model less flat, over every port but ``rst_n``) of three
+readings is listed below. The hand-off check holds the last one to 5 ps.
 
 .. datasheet model
 .. end datasheet model
+
+The model holds ``rst_n`` as the recovery check of the reset synchronizer,
+a setup arc against ``clk`` less the clock's insertion delay to the
+synchronizer, while the block bounds the ``rst_n`` wire to 1.0 ns with no
+clock latency. The chip must bound its own reset wire up to the pin. The
+resolved SDC names, for each port budget, the clock pin of the register
+nearest the mean clock arrival at SS as its reference pin, so it needs
+``rob_top.v``.
 
 11 Known Limits
 ===============

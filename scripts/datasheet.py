@@ -314,6 +314,30 @@ def clock_table(top, bank):
 
 
 # ============================================================================
+# Hand-off model
+# ============================================================================
+
+MODEL_READINGS = (
+    "model's tables against flat timing with derates",
+    "model's tables against flat timing without derates",
+    "model in static timing with derates against flat timing with derates",
+)
+
+
+def model_table(path):
+    text = need(path).read_text()
+    worst = re.findall(r"^Worst difference of the (inputs|outputs) without rst_n: (-?[\d.]+) ps at (\S+)$", text, re.M)
+    if [side for side, _, _ in worst] != ["inputs", "outputs"] * len(MODEL_READINGS):
+        raise Missing(f"{path} does not give the worst input and output difference of each comparison")
+    if not re.search(r"^PASS|^Every port arc of the model", text, re.M):
+        raise Missing(f"{path} lists faults")
+    rows = [[reading, f"{float(worst[2 * index][1]):+.2f} ({worst[2 * index][2]})",
+             f"{float(worst[2 * index + 1][1]):+.2f} ({worst[2 * index + 1][2]})"]
+            for index, reading in enumerate(MODEL_READINGS)]
+    return table(["Comparison", "Inputs, worst (ps)", "Outputs, worst (ps)"], rows)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -338,6 +362,7 @@ def tables(run, commit):
         "power": power + f"\n\nCurrents are at sign-off's {supply:.2f} V.",
         "clock-arrival": arrival,
         "clock-skew": skew,
+        "model": model_table(ABSTRACT.parent / "model_vs_flat.txt"),
         "source": f"The figures of this section are from {source}.",
     }
 
