@@ -2170,6 +2170,7 @@ module rob_tb;
     int tags [4];
     int beats [4];
     logic [31:0] value;
+    ahb_t        transfers [$];
 
     generator_defaults();
     ahb_write(REG_CLEAR, 32'hFF);
@@ -2205,6 +2206,37 @@ module rob_tb;
       fail($sformatf("model counts the second completion of tag %0d as spurious", tag_b));
     step(40);
     expect_register(REG_ERR_DUPLICATE, 32'(model.duplicate_count), 32'hFFFF_FFFF, "duplicate");
+
+    // More duplicates of the held line, up to a count of ten
+    for (int trial = 0; trial < 9; trial++) begin
+      queue_raw(trial % 4, tags, beats, -1);
+      if (!model.discard(tag_b, 1'b0))
+        fail($sformatf("model counts completion %0d of tag %0d as spurious", trial + 3, tag_b));
+      step(40);
+    end
+
+    // The read word of a counter takes the write data bit of the same index
+    // from the transfer ahead of it, so each read follows a write that leaves
+    // ERR_DUPLICATE alone, with bit 3 set and clear. Back-to-back reads see
+    // random write data.
+    transfers.delete();
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_ID, 32'hFFFF_FFFF));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ERR_DUPLICATE, 32'h0));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_ERR_DUPLICATE, 32'hFFFF_FFFF));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ERR_DUPLICATE, 32'h0));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_BIST_CTRL, 32'hFFFF_FFFE));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ERR_DUPLICATE, 32'h0));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_CLEAR, 32'hFFFF_FFF3));
+    transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ERR_DUPLICATE, 32'h0));
+    for (int index = 0; index < 8; index++)
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ERR_DUPLICATE, 32'h0));
+    ahb_run(transfers);
+    foreach (transfers[index])
+      if (!transfers[index].write && transfers[index].rdata !== 32'(model.duplicate_count))
+        fail($sformatf("duplicate: read %0d of ERR_DUPLICATE gives %h, expected %h",
+                       index, transfers[index].rdata, 32'(model.duplicate_count)));
+    expect_register(REG_ERR_SPURIOUS, 32'(model.spurious_count), 32'hFFFF_FFFF,
+                    "CLEAR of other counters");
     queue_completion(2, tag_a, 4'b0000, 1'b0, 0);
     wait_delivered(tag_b, 300);
 
@@ -2289,6 +2321,25 @@ module rob_tb;
     expect_register(REG_ERR_UNCORRECTED, 32'd0, 32'hFFFF_FFFF, "uncorrected at end");
     expect_register(REG_ERR_PARITY, 32'd0, 32'hFFFF_FFFF, "parity at end");
     expect_register(REG_ERR_LOG, 32'd0, 32'h8000_0000, "log at end");
+
+    // Every counter read right after a write of all ones to ID
+    transfers.delete();
+    for (logic [31:0] addr = REG_ERR_CORRECTED; addr <= REG_ERR_PARITY; addr += 4) begin
+      transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_ID, 32'hFFFF_FFFF));
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, addr, 32'h0));
+    end
+    ahb_run(transfers);
+    begin
+      logic [31:0] counts [7];
+      counts = '{32'd0, 32'd0, 32'(model.spurious_count), 32'(model.duplicate_count), 32'd2,
+                 32'(link_overrun_cycles[0] + link_overrun_cycles[2]), 32'd0};
+      for (int index = 0; index < 7; index++)
+        if (transfers[2 * index + 1].rdata !== counts[index])
+          fail($sformatf("counter 0x%02h reads %h after a write to ID, expected %h",
+                         transfers[2 * index + 1].addr, transfers[2 * index + 1].rdata,
+                         counts[index]));
+    end
+
     read_status(value);
     if (value[STATUS_FATAL] !== 1'b0)
       fail($sformatf("errors made the block fatal: STATUS %h", value));
