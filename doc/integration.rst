@@ -24,7 +24,7 @@ Item                           Value
 clock                          ``clk``, 1.0 GHz (100 MHz in scan shift)
 supply                         VDD and VSS, 0.63 V at SS, no power domain
 outline                        an L, 474.93 x 291.06 um with a notch cut away
-signal pins                    1,306 on M4 and M5
+signal pins                    on M4 and M5 (section 3)
 supply pins                    VDD and VSS straps on M9
 routing inside the block       M1 to M7, with M8 and M9 for the grid
 SRAMs                          24, with typical timing views only
@@ -89,9 +89,10 @@ has no budget: its wire to the synchronizer is bounded to 1.0 ns from the
 pin, and it has no hold or removal check. The drivers are the PDK's RVT
 BUFx4.
 
-The minimum input and output delays are zero, so a chip path that leaves a
-register on the same clock edge as the block's port register must hold by
-itself. The clock uncertainty is 30 ps for setup and 8 ps for hold, and
+The minimum input and output delays are zero. The block holds its input
+registers against an input that changes right at the clock edge, and the
+chip times hold at its own registers with the model's clock-to-output
+figures. The clock uncertainty is 30 ps for setup and 8 ps for hold, and
 cells and nets are derated by 5% early and late (10% for the tag context
 SRAMs). A driver weaker than BUFx4 or a load above the one listed takes
 time from the chip's side of the budget.
@@ -146,9 +147,8 @@ port registers equals the arrival at the link controller's and the host
 bridge's registers that face them, within the clock uncertainty above. The
 chip tree therefore reaches ``clk`` earlier than those registers by the
 block's mean arrival of the corner, listed above, and the Liberty models
-carry that delay in their arcs. The
-clock pin takes a transition of up to 80 ps, the limit that the block's
-tree keeps at every corner.
+carry that delay in their arcs. The clock pin takes a transition of up to
+80 ps, the limit that the block's tree keeps at every corner.
 
 7 Reset
 =======
@@ -223,12 +223,11 @@ budget.
 .. datasheet drop
 .. end datasheet drop
 
-The maps below show the drop over each instance, colored from none (green)
-to the 3% limit (red), with the partition's own map and the top's drop at
-the instance added. The top's drop is taken where sign-off feeds the
-partition's current, at its centre.
-
-The two worst rails are shown below.
+The maps of the two worst rails are shown below. Each adds the partition's
+own map of that rail to the top's drop at the instance, taken where
+sign-off feeds the partition's current, at its centre, both at 1.25 times
+the power. The colors run from dark blue (no drop) through green to red
+at the 3% limit.
 
 =================  =================
 |u_bank2 VDD|      |u_bank3 VSS|
@@ -253,8 +252,8 @@ The block has one scan chain, listed below. It runs through ``u_bank0``,
 Item               Value
 =================  =========================================================
 ports              ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-chain length       33,942 flops (6,106 in each bank)
-polarity           not inverting (an even count of inversions along it)
+chain length       33,943 flops (6,106 in each bank, 9,519 in the top)
+polarity           inverting (an odd count of inversions along it)
 shift              ``scan_en`` and ``test_mode`` high, ``clk`` at 100 MHz
 capture            ``scan_en`` low, ``test_mode`` high
 normal operation   ``scan_en`` and ``test_mode`` low

@@ -286,7 +286,7 @@ def power_table(top, bank):
         rows.append([level, f"{power:.1f}", f"{figure(values, 'macro_power_mw', folder):.1f}",
                      f"{figure(values, 'leakage_power_mw', folder):.2f}", f"{power / supply:.0f}",
                      f"{1.25 * power / supply:.0f}", f"{figure(values, 'ir_drop_pct', folder):.2f}%"])
-    return supply, table(["Level", "Power (mW)", "Macros (mW)", "Leakage (mW)", "Rail current (mA)",
+    return supply, table(["Level", "Power (mW)", "Hard macros (mW)", "Leakage (mW)", "Rail current (mA)",
                           "At 1.25 x (mA)", "Own drop"], rows)
 
 
@@ -307,7 +307,7 @@ def clock_table(top, bank):
          f"{1000 * figure(bank, 'clock_skew_ns', BANK_SIGNOFF):.1f}"],
         ["skew at the port registers", f"{1000 * figure(top, 'port_skew_ns', TOP_SIGNOFF):.1f}",
          f"{1000 * figure(bank, 'port_skew_ns', BANK_SIGNOFF):.1f}"],
-        ["worst clock pin transition, TT", f"{figure(top, 'clock_slew_ps', TOP_SIGNOFF):.1f}",
+        ["clock transition at the registers, TT", f"{figure(top, 'clock_slew_ps', TOP_SIGNOFF):.1f}",
          f"{figure(bank, 'clock_slew_ps', BANK_SIGNOFF):.1f}"],
     ])
     return text, skew
@@ -359,7 +359,10 @@ def tables(run, commit):
         "drop": drops + f"\n\nEach figure adds the partition's own worst drop of {1000 * bank_drop:.2f} mV "
                         f"to the top's drop at the instance, takes {ir.PEAK_SCALE:g} times the sum, "
                         f"and gives it as a share of {ir.SUPPLY_V} V.",
-        "power": power + f"\n\nCurrents are at sign-off's {supply:.2f} V.",
+        "power": power + f"\n\nSign-off analyses power and drop at the typical corner, so the currents are at "
+                         f"{supply:.2f} V. The hard macros are the partitions and the tag context SRAMs "
+                         f"at the top, and the SRAMs in a partition. The own drop is each level's drop "
+                         f"at peak from its own supply points.",
         "clock-arrival": arrival,
         "clock-skew": skew,
         "model": model_table(ABSTRACT.parent / "model_vs_flat.txt"),
