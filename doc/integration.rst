@@ -336,8 +336,6 @@ The limits of the views and of the sign-off are listed below.
 - Two mutants of the bench survive, with the reasons that no test answers
   (MBIST gating of a bank's read during a test, which the top never makes,
   and an inverted MBIST address bit, which only permutes March C- order).
-  A third, a counter saturation of the register port, survives because no
-  test saturates a counter.
 - The RTL assertion on the line merge can fire at the first edge of a
   simulation that starts from random register values, before reset.
 
