@@ -41,6 +41,17 @@ and its power grid does not extend over it. The outline of the final layout
 is listed below, with the origin at the lower-left corner of the rectangle.
 
 .. datasheet outline
+
+=======================  ==========  ===========  ==========
+Part                     Width (um)  Height (um)  Area (um2)
+=======================  ==========  ===========  ==========
+rectangle                474.930     291.060      138,233
+notch at the lower left  123.714     223.020      27,591
+block (L)                                         110,642
+=======================  ==========  ===========  ==========
+
+The notch takes 20.0% of the rectangle.
+
 .. end datasheet outline
 
 The block is built and checked in R0. A mirrored placement also mirrors the
@@ -60,6 +71,27 @@ final layout are listed below by edge, layer and port group. The positions
 of single pins are given by the abstract LEF.
 
 .. datasheet pins
+
+===========  =====  ================  ====  ================
+Edge         Layer  Ports             Pins  Span (um)
+===========  =====  ================  ====  ================
+top          M5     ``ahb_*``         106   x 2.3 to 67.7
+top          M5     ``host_issue_*``  35    x 69.3 to 153.6
+top          M5     ``host_line_*``   555   x 308.7 to 462.6
+right        M4     ``scan_in``       1     y 129.0 to 129.0
+right        M4     ``scan_en``       1     y 130.0 to 130.0
+right        M4     ``test_mode``     1     y 131.0 to 131.0
+right        M4     ``scan_out``      1     y 132.0 to 132.0
+bottom       M5     ``clk``           1     x 139.3 to 139.3
+bottom       M5     ``rst_n``         1     x 140.3 to 140.3
+notch top    M5     ``link0_*``       151   x 2.2 to 61.6
+notch top    M5     ``link1_*``       151   x 62.1 to 121.5
+notch right  M4     ``link3_*``       151   y 2.4 to 111.1
+notch right  M4     ``link2_*``       151   y 111.9 to 220.7
+===========  =====  ================  ====  ================
+
+1306 pins in all.
+
 .. end datasheet pins
 
 Each data port is registered inside the block next to its pins, and no
@@ -135,11 +167,29 @@ partitions. The mean clock arrival at the registers, counted from the
 from its clock pin is part of the figure of ``rob_top``.
 
 .. datasheet clock-arrival
+
+======  =====================  ==============================
+Corner  rob_top from clk (ps)  rob_bank from its clk pin (ps)
+======  =====================  ==============================
+SS      650.4                  288.7
+TT      494.2                  214.2
+FF      403.9                  171.9
+======  =====================  ==============================
+
 .. end datasheet clock-arrival
 
 The skew and clock transition figures of both levels are listed below.
 
 .. datasheet clock-skew
+
+=====================================  ============  =============
+Figure                                 rob_top (ps)  rob_bank (ps)
+=====================================  ============  =============
+skew at the registers                  45.8          28.7
+skew at the port registers             22.3          9.0
+clock transition at the registers, TT  46.3          45.9
+=====================================  ============  =============
+
 .. end datasheet clock-skew
 
 The chip's tree must drive ``clk`` so that the mean arrival at the block's
@@ -187,6 +237,14 @@ no power switch. Its grid ends in M8 and M9 straps over the whole outline,
 and the M9 straps are the supply pins of the abstract, as listed below.
 
 .. datasheet supply-pins
+
+===  =====  ======  ==========  ==========  ============
+Net  Layer  Straps  Width (um)  Pitch (um)  y span (um)
+===  =====  ======  ==========  ==========  ============
+VDD  M9     76      1.800       6.25        4.6 to 287.6
+VSS  M9     75      1.800       6.25        7.7 to 290.7
+===  =====  ======  ==========  ==========  ============
+
 .. end datasheet supply-pins
 
 The supply sources are package bumps on a 50 um array over the block,
@@ -195,6 +253,20 @@ signed off with are listed below. The chip must place its bumps at these
 centres, or repeat the IR check of the block with its own.
 
 .. datasheet bumps
+
+==========  ====  ====  =====  =====  =====  =====  =====  =====  =====  =====
+Row y (um)  12.5  62.5  112.5  162.5  212.5  262.5  312.5  362.5  412.5  462.5
+==========  ====  ====  =====  =====  =====  =====  =====  =====  =====  =====
+282.0       VSS   VDD   VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+232.0       VDD   VSS   VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+182.0                          VDD    VSS    VDD    VSS    VDD    VSS    VDD
+132.0                          VSS    VDD    VSS    VDD    VSS    VDD    VSS
+82.0                           VDD    VSS    VDD    VSS    VDD    VSS    VDD
+32.0                           VSS    VDD    VSS    VDD    VSS    VDD    VSS
+==========  ====  ====  =====  =====  =====  =====  =====  =====  =====  =====
+
+48 bumps (24 VDD, 24 VSS) by pad centre in um. Sign-off feeds each at 9/12/15 points on the M9 straps of its net under the 16 um pad.
+
 .. end datasheet bumps
 
 8.2 Power and Current
@@ -206,6 +278,16 @@ the typical corner. The power and the current of each rail are listed
 below, with the 1.25 times margin that the IR limit is judged at.
 
 .. datasheet power
+
+======================  ==========  ================  ============  =================  ==============  ========
+Level                   Power (mW)  Hard macros (mW)  Leakage (mW)  Rail current (mA)  At 1.25 x (mA)  Own drop
+======================  ==========  ================  ============  =================  ==============  ========
+rob_top, whole block    201.6       174.1             0.61          288                360             1.62%
+rob_bank, one instance  39.2        32.8              0.69          56                 70              0.50%
+======================  ==========  ================  ============  =================  ==============  ========
+
+Sign-off analyses power and drop at the typical corner, so the currents are at 0.70 V. The hard macros are the partitions and the tag context SRAMs at the top, and the SRAMs in a partition. The own drop is each level's drop at peak from its own supply points.
+
 .. end datasheet power
 
 The SRAM power is taken from the configuration at one access per cycle
@@ -221,6 +303,18 @@ listed below. The drop in the package and in the bumps is outside this
 budget.
 
 .. datasheet drop
+
+========  ============  ============  =========  ============  =========
+Instance  Origin (um)   VDD top (mV)  VDD x1.25  VSS top (mV)  VSS x1.25
+========  ============  ============  =========  ============  =========
+u_bank0   154.8, 136.5  10.55         2.79%      7.65          2.22%
+u_bank1   320.3, 136.5  6.61          2.01%      10.45         2.77%
+u_bank2   154.8, 1.1    11.36         2.95%      8.42          2.37%
+u_bank3   320.3, 1.1    7.38          2.16%      11.37         2.96%
+========  ============  ============  =========  ============  =========
+
+Each figure adds the partition's own worst drop of 3.53 mV to the top's drop at the instance, takes 1.25 times the sum, and gives it as a share of 0.63 V.
+
 .. end datasheet drop
 
 The maps of the two worst rails are shown below. Each adds the partition's
@@ -306,6 +400,15 @@ difference (model less flat, over every port but ``rst_n``) of three
 readings is listed below. The hand-off check holds the last one to 5 ps.
 
 .. datasheet model
+
+====================================================================  ========================  ========================
+Comparison                                                            Inputs, worst (ps)        Outputs, worst (ps)
+====================================================================  ========================  ========================
+model's tables against flat timing with derates                       +3.10 (ahb_hwdata[23])    -52.90 (link0_credit)
+model's tables against flat timing without derates                    +51.20 (link2_data[124])  -1.06 (host_line_tag[2])
+model in static timing with derates against flat timing with derates  +3.10 (ahb_hwdata[23])    -1.00 (host_line_tag[2])
+====================================================================  ========================  ========================
+
 .. end datasheet model
 
 The model holds ``rst_n`` as the recovery check of the reset synchronizer,
@@ -343,4 +446,7 @@ The limits of the views and of the sign-off are listed below.
 ==========
 
 .. datasheet source
+
+The figures of this section are from run R18, commit ``a64559f``.
+
 .. end datasheet source

@@ -798,3 +798,16 @@ rows. The partition's pin plan is written once from the floorplan of run
 R13 into the layout settings, and the floorplan check holds it to the sides
 and layers of section 7.2. The top's pins follow from the outline and the
 partition's pins.
+
+11 Release
+==========
+
+Release 1.0 of Timpanogos-ROB is commit ``a64559f``. It holds the RTL frozen
+as in section 10, the outline and pin plan of section 10 as fixed settings,
+and the hand-off views of *Timpanogos-ROB Integration Notes*, section 10. Run R18 signed it off from a
+clean clone, at both levels and with the release bars, and built the
+hand-off views on the same layout. The figures of the release stand in the
+README and in the integration notes, and what was left open is listed in
+*Timpanogos-ROB Design Review*, section 3, and in the sign-off's pending
+list. A later change to ``rtl/``, the constraints or the layout settings
+makes a new release, with a run of its own.

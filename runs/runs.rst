@@ -29,6 +29,8 @@ R14   rob_top   ECO, timing  +12.0     0         +8.4      31 (2)    0      110,
 R15   rob_bank  sign-off     +45.2     0         +8.6      0         0      18,350      r15-release-signoff.rst
 R15   rob_top   sign-off     +12.0     0         +8.4      31 (2)    0      110,642     r15-release-signoff.rst
 R16   rob_top   IR, grid     n/a       n/a       n/a       88 (2)    n/a    110,642     r16-ir-grid-trials.rst
+R18   rob_bank  release 1.0  +45.2     0         +8.6      0         0      18,350      r18-release-1.0.rst
+R18   rob_top   release 1.0  +12.0     0         +8.4      31 (2)    0      110,642     r18-release-1.0.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
