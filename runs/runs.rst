@@ -35,7 +35,7 @@ R18   rob_top   release 1.0  +12.0     0         +8.4      31 (2)    0      110,
 
 (1) Global route edges over the derated capacity, all with free tracks.
 (2) Gcells over capacity in the global route map of the layout stage, before
-the ECO rounds. Detailed routing ended with no violation.
+    the ECO rounds. Detailed routing ended with no violation.
 
 The area is the core area for rob_bank, the die area of the L for R06 and
 R09 to R13, and the synthesized cell area of the top for R01. R02 used a
