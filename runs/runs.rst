@@ -31,6 +31,8 @@ R15   rob_top   sign-off     +12.0     0         +8.4      31 (2)    0      110,
 R16   rob_top   IR, grid     n/a       n/a       n/a       88 (2)    n/a    110,642     r16-ir-grid-trials.rst
 R18   rob_bank  release 1.0  +45.2     0         +8.6      0         0      18,350      r18-release-1.0.rst
 R18   rob_top   release 1.0  +12.0     0         +8.4      31 (2)    0      110,642     r18-release-1.0.rst
+R19   rob_bank  rebuild      +45.2     0         +8.6      0         0      18,350      r19-release-rebuild.rst
+R19   rob_top   rebuild      +12.0     0         +8.4      31 (2)    0      110,642     r19-release-rebuild.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.

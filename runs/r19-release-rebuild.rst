@@ -1,0 +1,64 @@
+==================================================
+R19 Release 1.0 Rebuilt on a Replaced Machine
+==================================================
+
+1. Run
+======
+
+The machine that ran R18 was replaced. A clean clone of commit ``a64559f``,
+release 1.0, then ran ``make signoff`` on the new machine at eight threads,
+with ``build/`` and HOME empty and without ``--record``, in 33 minutes. The
+same build was judged by ``signoff run --release`` at each level, each with
+an output folder of its own and the lock compared, while ``make handoff``,
+the pictures, the IR maps and the congestion map ran on it. ``make
+check-cases`` followed, first at ``a64559f`` and then with the notes and
+records of commit ``e5faf93``, which change no source of the layout.
+
+2. Results
+==========
+
+Every figure came out as in R18. Without ``--record`` the sign-off compares
+the run's main figures with ``runs/signoff.csv`` as written by R18, and that
+check passed at both levels, so each verdict counts one check more than R18's
+make signoff.
+
+::
+
+    SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       20 of 20 items passed, 0 s
+    signoff: every step passed
+
+The comparison with R18 is listed below.
+
+=================================  =====================  =====================
+Figure                             R18                    R19
+=================================  =====================  =====================
+rob_bank verdict, make signoff     PASS, 28 passed        PASS, 29 passed
+rob_top verdict, make signoff      PASS, 29 passed        PASS, 30 passed
+rob_bank verdict, --release        PASS, 29 passed        PASS, 29 passed
+rob_top verdict, --release         PASS, 30 passed        PASS, 30 passed
+rob_top ECO rounds                 1                      1
+rob_top setup, func SS             +12.0 ps               +12.0 ps
+rob_top hold, func FF              +8.4 ps                +8.4 ps
+rob_bank setup, func SS            +45.2 ps               +45.2 ps
+Flat, worst hold at FF             +7.6 ps                +7.6 ps
+Clock pin slew, worst at SS        75.7 ps of 80          75.7 ps of 80
+Worst drop at an instance          2.96% (u_bank3 VSS)    2.96% (u_bank3 VSS)
+rob_top power                      201.57 mW              201.57 mW
+=================================  =====================  =====================
+
+The layout pictures, the congestion map and the IR maps of both levels and
+of each instance are byte for byte those in ``doc/images/``. The hand-off
+check output and the model comparison are the same as those kept in
+``runs/r18/``. ``make datasheet-check`` passed with the notes as written from
+R18. ``make check-cases`` listed one case as passed at ``a64559f``, the
+datasheet case as in R18, and ``0 cases passed`` with the notes of
+``e5faf93``.
+
+3. Open
+=======
+
+Nothing changed in what R18 left open. The run shows that the release
+rebuilds from its committed files on another machine at the same thread
+count. It does not show that other thread counts give the same layout.

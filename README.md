@@ -26,6 +26,10 @@ the integrator's views of rob_top on it and their own checks passed, and
 hand-off views and how to use them are given in `doc/integration.rst`, the
 datasheet of the block.
 
+Run R19 (`runs/r19-release-rebuild.rst`) rebuilt the same commit from a clean
+clone on a replaced machine and gave the same verdicts, figures, pictures and
+hand-off checks.
+
 The table below gives the targets of the specification against the figures
 of the release run. Figures that rest on the typical-only timing view of the
 SRAMs or on the SRAM power of the configuration are estimates, as sign-off
