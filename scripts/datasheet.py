@@ -317,6 +317,7 @@ def clock_table(top, bank):
 # Hand-off model
 # ============================================================================
 
+MODEL_CORNERS = ("SS", "TT", "FF")
 MODEL_READINGS = (
     "model's tables against flat timing with derates",
     "model's tables against flat timing without derates",
@@ -324,17 +325,20 @@ MODEL_READINGS = (
 )
 
 
-def model_table(path):
-    text = need(path).read_text()
-    worst = re.findall(r"^Worst difference of the (inputs|outputs) without rst_n: (-?[\d.]+) ps at (\S+)$", text, re.M)
-    if [side for side, _, _ in worst] != ["inputs", "outputs"] * len(MODEL_READINGS):
-        raise Missing(f"{path} does not give the worst input and output difference of each comparison")
-    if not re.search(r"^PASS|^Every port arc of the model", text, re.M):
-        raise Missing(f"{path} lists faults")
-    rows = [[reading, f"{float(worst[2 * index][1]):+.2f} ({worst[2 * index][2]})",
-             f"{float(worst[2 * index + 1][1]):+.2f} ({worst[2 * index + 1][2]})"]
-            for index, reading in enumerate(MODEL_READINGS)]
-    return table(["Comparison", "Inputs, worst (ps)", "Outputs, worst (ps)"], rows)
+def model_table(folder):
+    rows = []
+    for corner in MODEL_CORNERS:
+        path = folder / f"model_vs_flat_{corner}.txt"
+        text = need(path).read_text()
+        worst = re.findall(r"^Worst difference of the (inputs|outputs) without rst_n: (-?[\d.]+) ps at (\S+)$", text, re.M)
+        if [side for side, _, _ in worst] != ["inputs", "outputs"] * len(MODEL_READINGS):
+            raise Missing(f"{path} does not give the worst input and output difference of each comparison")
+        if not re.search(r"^PASS|^Every port arc of the model", text, re.M):
+            raise Missing(f"{path} lists faults")
+        rows += [[corner, reading, f"{float(worst[2 * index][1]):+.2f} ({worst[2 * index][2]})",
+                  f"{float(worst[2 * index + 1][1]):+.2f} ({worst[2 * index + 1][2]})"]
+                 for index, reading in enumerate(MODEL_READINGS)]
+    return table(["Corner", "Comparison", "Inputs, worst (ps)", "Outputs, worst (ps)"], rows)
 
 
 # ============================================================================
@@ -365,8 +369,8 @@ def tables(run, commit):
                          f"at peak from its own supply points.",
         "clock-arrival": arrival,
         "clock-skew": skew,
-        "model": model_table(ABSTRACT.parent / "model_vs_flat.txt"),
-        "source": f"The figures of this section are from {source}.",
+        "model": model_table(ABSTRACT.parent),
+        "source": f"The figures of these notes are from {source}.",
     }
 
 

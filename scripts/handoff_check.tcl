@@ -68,7 +68,7 @@ if {$model} {
             dict set directions $name $direction
         }
     }
-    set wrapper_file $handoff_dir/rob_top_model_wrapper.v
+    set wrapper_file $handoff_dir/rob_top_model_wrapper_$corner.v
     set declarations {}
     set connections {}
     foreach name [lsort [dict keys $buses]] {

@@ -19,7 +19,8 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/README.txt $(HANDOFF_DIR)/rob_top.gds $(HANDOFF_
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rob_top_$(corner).lib) \
                  $(HANDOFF_DIR)/rob_top.v $(HANDOFF_DIR)/rob_bank.v $(HANDOFF_SPEF) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rob_top_$(mode).sdc)
-HANDOFF_CHECKS := $(HANDOFF_DIR)/handoff_check.txt $(HANDOFF_DIR)/model_vs_flat.txt
+HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_vs_flat_$(corner).txt)
+HANDOFF_CHECKS  := $(HANDOFF_DIR)/handoff_check.txt $(HANDOFF_COMPARE)
 
 .PHONY: handoff handoff-case
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
@@ -43,8 +44,9 @@ $(HANDOFF_DIR)/README.txt: $(call stamps,flow/rob_top/handoff.mk)
 	  echo "derates of the block, and the clock-to-output arcs hold none. The chip's"; \
 	  echo "own cell-delay derates (set_timing_derate -cell_delay) must therefore"; \
 	  echo "apply to the rob_top cell, and a -cell_check derate must not. With them"; \
-	  echo "the SS model agrees with flat timing of both netlists within the 5 ps"; \
-	  echo "that the hand-off check holds it to (model_vs_flat.txt). rst_n is the"; \
+	  echo "each model agrees with flat timing of both netlists at its corner within"; \
+	  echo "the 5 ps that the hand-off check holds it to (model_vs_flat_SS.txt,"; \
+	  echo "model_vs_flat_TT.txt and model_vs_flat_FF.txt). rst_n is the"; \
 	  echo "exception, because its arc is the recovery check of the reset"; \
 	  echo "synchronizer against clk, and the set_max_delay bound of its wire does"; \
 	  echo "not carry over to the model."; echo; \
@@ -115,36 +117,39 @@ $(HANDOFF_DIR)/handoff_check.txt: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(H
 	mv $@.part $@
 	cat $@
 
-# Port timing at SS: flat with and without derates, and the slow model
-# itself in a wrapper with the derates of the constraints
+# Port timing at each corner: flat with and without derates, and the model
+# of the corner itself in a wrapper with the derates of the constraints
 HANDOFF_PORT_DEPS := $(call stamps,scripts/handoff_check.tcl constraints/rob_top_func.sdc flow/lib/platform.tcl)
-HANDOFF_FLAT_DEPS := $(HANDOFF_DIR)/rob_top.v $(HANDOFF_DIR)/rob_bank.v $(HANDOFF_DIR)/spef/rob_top_SS.spef \
-                     $(HANDOFF_DIR)/spef/rob_bank_SS.spef $(HANDOFF_PORT_DEPS)
-HANDOFF_PORTS     := $(HANDOFF_DIR)/flat_ports_SS.txt $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt \
-                     $(HANDOFF_DIR)/model_ports_SS.txt
+HANDOFF_FLAT      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/flat_ports_$(corner).txt)
+HANDOFF_FLAT_RAW  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/flat_ports_$(corner)_without_derates.txt)
+HANDOFF_MODEL     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_ports_$(corner).txt)
 
-$(HANDOFF_DIR)/flat_ports_SS.txt: $(HANDOFF_FLAT_DEPS)
+$(HANDOFF_FLAT): $(HANDOFF_DIR)/flat_ports_%.txt: $(HANDOFF_DIR)/rob_top.v $(HANDOFF_DIR)/rob_bank.v \
+                 $(HANDOFF_DIR)/spef/rob_top_%.spef $(HANDOFF_DIR)/spef/rob_bank_%.spef $(HANDOFF_PORT_DEPS)
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_OUT=$@ \
-	    $(PNR_RUN) -log $(HANDOFF_LOGS)/flat_SS.log scripts/handoff_check.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_OUT=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_LOGS)/flat_$*.log scripts/handoff_check.tcl
 
-$(HANDOFF_DIR)/flat_ports_SS_without_derates.txt: $(HANDOFF_FLAT_DEPS)
+$(HANDOFF_FLAT_RAW): $(HANDOFF_DIR)/flat_ports_%_without_derates.txt: $(HANDOFF_DIR)/rob_top.v $(HANDOFF_DIR)/rob_bank.v \
+                     $(HANDOFF_DIR)/spef/rob_top_%.spef $(HANDOFF_DIR)/spef/rob_bank_%.spef $(HANDOFF_PORT_DEPS)
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_OUT=$@ HANDOFF_DERATE=0 \
-	    $(PNR_RUN) -log $(HANDOFF_LOGS)/flat_SS_without_derates.log scripts/handoff_check.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_DERATE=0 \
+	    $(PNR_RUN) -log $(HANDOFF_LOGS)/flat_$*_without_derates.log scripts/handoff_check.tcl
 
-$(HANDOFF_DIR)/model_ports_SS.txt: $(HANDOFF_DIR)/rob_top_SS.lib $(HANDOFF_PORT_DEPS)
+$(HANDOFF_MODEL): $(HANDOFF_DIR)/model_ports_%.txt: $(HANDOFF_DIR)/rob_top_%.lib $(HANDOFF_PORT_DEPS)
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_MODEL=1 HANDOFF_OUT=$@ \
-	    $(PNR_RUN) -log $(HANDOFF_LOGS)/model_SS.log scripts/handoff_check.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODEL=1 HANDOFF_OUT=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_LOGS)/model_$*.log scripts/handoff_check.tcl
 
+# Arguments: the model, its port timing and the corner of the flat figures
 handoff_compare = scripts/handoff_check.py compare --lib $(1) --sdc $(HANDOFF_DIR)/rob_top_func.sdc \
-    --flat $(HANDOFF_DIR)/flat_ports_SS.txt --flat-without-derates $(HANDOFF_DIR)/flat_ports_SS_without_derates.txt \
+    --flat $(HANDOFF_DIR)/flat_ports_$(3).txt --flat-without-derates $(HANDOFF_DIR)/flat_ports_$(3)_without_derates.txt \
     --model-timing $(2)
 
-$(HANDOFF_DIR)/model_vs_flat.txt: $(HANDOFF_DIR)/rob_top_SS.lib $(HANDOFF_DIR)/rob_top_func.sdc $(HANDOFF_PORTS) \
-                                  $(call stamps,scripts/handoff_check.py)
-	$(call handoff_compare,$(HANDOFF_DIR)/rob_top_SS.lib,$(HANDOFF_DIR)/model_ports_SS.txt) --out $@.part
+$(HANDOFF_COMPARE): $(HANDOFF_DIR)/model_vs_flat_%.txt: $(HANDOFF_DIR)/rob_top_%.lib $(HANDOFF_DIR)/rob_top_func.sdc \
+                    $(HANDOFF_DIR)/flat_ports_%.txt $(HANDOFF_DIR)/flat_ports_%_without_derates.txt \
+                    $(HANDOFF_DIR)/model_ports_%.txt $(call stamps,scripts/handoff_check.py)
+	$(call handoff_compare,$(HANDOFF_DIR)/rob_top_$*.lib,$(HANDOFF_DIR)/model_ports_$*.txt,$*) --out $@.part
 	mv $@.part $@
 
 # ---- Bad inputs ------------------------------------------------------------
@@ -183,7 +188,7 @@ handoff-case: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rob_top.
 	    --netlist $(HANDOFF_DIR)/rob_top.v --lib $(HANDOFF_DIR)/rob_top_SS.lib || caught=$$((caught + 1)); \
 	scripts/handoff_check.py views --lef $(HANDOFF_DIR)/rob_top.lef --def $(HANDOFF_TOP)/final.def \
 	    --netlist $(HANDOFF_DIR)/rob_top.v --lib $(HANDOFF_CASE_DIR)/rob_top_SS.lib || caught=$$((caught + 1)); \
-	if ! $(call handoff_compare,$(HANDOFF_CASE_CUT)/rob_top_SS.lib,$(HANDOFF_CASE_CUT)/model_ports_SS.txt) \
+	if ! $(call handoff_compare,$(HANDOFF_CASE_CUT)/rob_top_SS.lib,$(HANDOFF_CASE_CUT)/model_ports_SS.txt,SS) \
 	    > $(HANDOFF_CASE_CUT)/model_vs_flat.txt; then \
 	    if grep "port without a figure" $(HANDOFF_CASE_CUT)/model_vs_flat.txt; then caught=$$((caught + 1)); fi; \
 	fi; \
