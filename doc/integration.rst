@@ -375,8 +375,8 @@ section 7.5.
 ``make handoff`` builds the views listed below under ``build/handoff`` from
 a clean checkout, after ``make signoff`` has built the final layout of both
 levels. It also holds the abstract to the final layout and the Liberty
-models to the netlist's ports, and compares the slow model with flat timing
-of the top.
+models to the netlist's ports, and compares each model with flat timing
+of the top at its corner.
 
 ========  ===========================================================  ===========================
 View      Content                                                      Use
@@ -394,20 +394,27 @@ from the constraints without port drivers. Its input setup and hold arcs
 carry the block's derates, and its clock-to-output arcs do not, so the chip
 must apply its own 5% cell delay derates (``set_timing_derate
 -cell_delay``) to the model's cell as to any other cell, and no check
-derate. The slow model is compared with flat timing of both netlists at the
-same ports, each figure counted from the clock edge at ``clk``. The worst
-difference (model less flat, over every port but ``rst_n``) of three
-readings is listed below. The hand-off check holds the last one to 5 ps.
+derate. Each model is compared with flat timing of both netlists at the
+same ports and corner, each figure counted from the clock edge at ``clk``.
+The worst difference (model less flat, over every port but ``rst_n``) of
+three readings at each corner is listed below. The hand-off check holds the
+last reading of each corner to 5 ps.
 
 .. datasheet model
 
-====================================================================  ========================  ========================
-Comparison                                                            Inputs, worst (ps)        Outputs, worst (ps)
-====================================================================  ========================  ========================
-model's tables against flat timing with derates                       +3.10 (ahb_hwdata[23])    -52.90 (link0_credit)
-model's tables against flat timing without derates                    +51.20 (link2_data[124])  -1.06 (host_line_tag[2])
-model in static timing with derates against flat timing with derates  +3.10 (ahb_hwdata[23])    -1.00 (host_line_tag[2])
-====================================================================  ========================  ========================
+======  ====================================================================  ========================  ===========================
+Corner  Comparison                                                            Inputs, worst (ps)        Outputs, worst (ps)
+======  ====================================================================  ========================  ===========================
+SS      model's tables against flat timing with derates                       +3.10 (ahb_hwdata[23])    -52.90 (link0_credit)
+SS      model's tables against flat timing without derates                    +51.20 (link2_data[124])  -1.06 (host_line_tag[2])
+SS      model in static timing with derates against flat timing with derates  +3.10 (ahb_hwdata[23])    -1.00 (host_line_tag[2])
+TT      model's tables against flat timing with derates                       -2.32 (link0_valid)       -38.64 (link0_credit)
+TT      model's tables against flat timing without derates                    +37.33 (link0_data[43])   +1.05 (host_line_data[175])
+TT      model in static timing with derates against flat timing with derates  -2.32 (link0_valid)       +1.10 (host_line_data[175])
+FF      model's tables against flat timing with derates                       -2.75 (link0_valid)       -30.56 (link0_credit)
+FF      model's tables against flat timing without derates                    +30.00 (link0_data[43])   +0.67 (link0_credit)
+FF      model in static timing with derates against flat timing with derates  -2.75 (link0_valid)       +0.70 (link0_credit)
+======  ====================================================================  ========================  ===========================
 
 .. end datasheet model
 
@@ -445,8 +452,14 @@ The limits of the views and of the sign-off are listed below.
 12 Release
 ==========
 
+Release 1.0 is commit ``a64559f``. Run R18 signed it off and built its
+hand-off views, and run R19 rebuilt it from a clean clone on another machine
+with the same figures. The comparison of the TT and FF models with flat
+timing was added to the hand-off check after the release, and was made by
+run R19 on the release's layout.
+
 .. datasheet source
 
-The figures of this section are from run R18, commit ``a64559f``.
+The figures of these notes are from run R19, commit ``a64559f``.
 
 .. end datasheet source

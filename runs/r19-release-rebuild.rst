@@ -56,9 +56,41 @@ R18. ``make check-cases`` listed one case as passed at ``a64559f``, the
 datasheet case as in R18, and ``0 cases passed`` with the notes of
 ``e5faf93``.
 
-3. Open
+3. Models at TT and FF
+======================
+
+The hand-off check of R18 compared only the SS model with flat timing. After
+the release, ``make handoff`` was extended to time flat and model at each
+corner and to hold the model in static timing at each corner to 5 ps of flat
+timing, every port but ``rst_n`` excepted as before. The extended scripts
+ran on the R19 build of ``a64559f``, whose layout and views they do not
+change. The SS comparison came out as kept in ``runs/r18/``, and the worst
+differences are listed below, in ps.
+
+=======  ======================  ===========================
+Corner   Inputs                  Outputs
+=======  ======================  ===========================
+SS       +3.10 (ahb_hwdata[23])  -1.00 (host_line_tag[2])
+TT       -2.32 (link0_valid)     +1.10 (host_line_data[175])
+FF       -2.75 (link0_valid)     +0.70 (link0_credit)
+=======  ======================  ===========================
+
+::
+
+    PASS  handoff_compare: 7581 figures compared
+    Each difference of this table but rst_n's is held to 5 ps: 0 over it.
+
+The TT and FF comparisons are kept in ``runs/r19/``.
+
+The integration notes were written again from this build with ``make
+datasheet RUN=R19 COMMIT=a64559f``, which changed only the model table and
+the run named in them, and ``make datasheet-check`` and ``make check-cases``
+(``0 cases passed``) then ran on the same build.
+
+4. Open
 =======
 
-Nothing changed in what R18 left open. The run shows that the release
-rebuilds from its committed files on another machine at the same thread
-count. It does not show that other thread counts give the same layout.
+Nothing changed in what R18 left open, but for the model comparison, which
+now covers every corner. The run shows that the release rebuilds from its
+committed files on another machine at the same thread count. It does not
+show that other thread counts give the same layout.

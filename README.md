@@ -28,7 +28,8 @@ datasheet of the block.
 
 Run R19 (`runs/r19-release-rebuild.rst`) rebuilt the same commit from a clean
 clone on a replaced machine and gave the same verdicts, figures, pictures and
-hand-off checks.
+hand-off checks. On that build the hand-off check, extended after the
+release, also held the TT and FF models to flat timing at their corners.
 
 The table below gives the targets of the specification against the figures
 of the release run. Figures that rest on the typical-only timing view of the
@@ -60,7 +61,7 @@ notes.
 | Control outputs known after reset | all | 12 of 12, RTL and final netlist | closed |
 | Coverage, lines and branches, bench alone | 90% | 99.2% and 99.1% (rob_bank), 99.8% and 99.4% (rob_top) | closed |
 | Mutants, bench alone | 85% of 30, 70% of 20 | 90% and 90% (rob_bank), 96.7% and 90% (rob_top) | closed |
-| Hand-off views and their checks | build from a clean checkout, checks pass | abstract and models held to the layout and netlist; slow model in static timing within 3.1 ps of flat timing at every port but `rst_n` | closed |
+| Hand-off views and their checks | build from a clean checkout, checks pass | abstract and models held to the layout and netlist; slow model in static timing within 3.1 ps of flat timing at every port but `rst_n`; TT and FF models within 2.8 ps (R19) | closed |
 
 The top holds 9,526 flops even at the smallest NUM_DOMAINS, because the
 output queue and host line register (2,765 bits), the link FIFOs, the free
