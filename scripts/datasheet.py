@@ -341,6 +341,16 @@ def model_table(folder):
     return table(["Corner", "Comparison", "Inputs, worst (ps)", "Outputs, worst (ps)"], rows)
 
 
+def reference_table(path):
+    text = need(path).read_text()
+    found = re.findall(r"^(func|shift)\s+(SS|TT|FF)\s+([+-][\d.]+)\s+([+-][\d.]+)$", text, re.M)
+    if sorted((mode, corner) for mode, corner, _, _ in found) != sorted(
+            (mode, corner) for mode in ("func", "shift") for corner in MODEL_CORNERS):
+        raise Missing(f"{path} does not give each mode at each corner")
+    rows = [[mode, corner, late, early] for mode, corner, late, early in found]
+    return table(["Mode", "Corner", "Late (ps)", "Early (ps)"], rows)
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -370,6 +380,7 @@ def tables(run, commit):
         "clock-arrival": arrival,
         "clock-skew": skew,
         "model": model_table(ABSTRACT.parent),
+        "reference": reference_table(ABSTRACT.parent / "reference_pins.txt"),
         "source": f"The figures of these notes are from {source}.",
     }
 

@@ -21,9 +21,10 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/README.txt $(HANDOFF_DIR)/rob_top.gds $(HANDOFF_
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rob_top_$(mode).sdc)
 HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_vs_flat_$(corner).txt)
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/handoff_check.txt $(HANDOFF_COMPARE)
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reference_pins.txt
 
 .PHONY: handoff handoff-case
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_REPORTS)
 
 # ---- Layout ----------------------------------------------------------------
 $(HANDOFF_DIR)/rob_top.gds: $(HANDOFF_TOP)/final.gds
@@ -57,7 +58,9 @@ $(HANDOFF_DIR)/README.txt: $(call stamps,flow/rob_top/handoff.mk)
 	  echo "rob_top_func.sdc and rob_top_shift.sdc are the constraints of each mode"; \
 	  echo "with every command resolved. Times are in ps and loads in fF. Each port"; \
 	  echo "budget counts from the clock pin of the register nearest the mean clock"; \
-	  echo "arrival (-reference_pin), so the constraints need rob_top.v."; } > $@
+	  echo "arrival at SS (-reference_pin), so the constraints need rob_top.v."; \
+	  echo "reference_pins.txt gives that pin's clock arrival at each corner less"; \
+	  echo "the arrival at the pin nearest the corner's own mean."; } > $@
 
 # ---- Abstract --------------------------------------------------------------
 $(HANDOFF_DIR)/rob_top.lef: $(HANDOFF_TOP_DEPS) $(call stamps,flow/rob_top/abstract.tcl)
@@ -151,6 +154,28 @@ $(HANDOFF_COMPARE): $(HANDOFF_DIR)/model_vs_flat_%.txt: $(HANDOFF_DIR)/rob_top_%
                     $(HANDOFF_DIR)/model_ports_%.txt $(call stamps,scripts/handoff_check.py)
 	$(call handoff_compare,$(HANDOFF_DIR)/rob_top_$*.lib,$(HANDOFF_DIR)/model_ports_$*.txt,$*) --out $@.part
 	mv $@.part $@
+
+# Clock arrival of the resolved SDC's reference pin at each corner and mode,
+# against the pin nearest that corner's own mean arrival
+HANDOFF_REFERENCE := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/reference_$(mode)_$(corner).txt))
+
+$(HANDOFF_REFERENCE): $(HANDOFF_DIR)/reference_%.txt: $(HANDOFF_TOP_DEPS) $(HANDOFF_SPEF) \
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rob_top_$(mode).sdc) \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_LIB)/rob_bank_$(corner).lib) \
+                      $(call stamps,scripts/handoff_reference.tcl)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_OUT=$@ \
+	    $(HANDOFF_TOP_ENV) $(PNR_RUN) -log $(HANDOFF_LOGS)/reference_$*.log scripts/handoff_reference.tcl
+
+$(HANDOFF_DIR)/reference_pins.txt: $(HANDOFF_REFERENCE)
+	{ echo "Clock arrival at the reference pin of the resolved SDC less that at the"; \
+	  echo "pin nearest the corner's own mean arrival, in ps"; echo; \
+	  printf "%-6s %-6s %8s %8s\n" mode corner late early; \
+	  for table in $^; do \
+	      awk 'NR == 2 { corner = $$1; mode = $$2; late = $$4; early = $$5 } \
+	           NR == 3 { printf "%-6s %-6s %+8.2f %+8.2f\n", mode, corner, late - $$4, early - $$5 } \
+	           END { if (NR != 3) { print "no figures in " FILENAME > "/dev/stderr"; exit 1 } }' $$table; \
+	  done; } > $@
 
 # ---- Bad inputs ------------------------------------------------------------
 # One pin of the abstract moved by a track, one input of the slow model
