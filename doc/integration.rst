@@ -421,10 +421,29 @@ FF      model in static timing with derates against flat timing with derates  -2
 The model holds ``rst_n`` as the recovery check of the reset synchronizer,
 a setup arc against ``clk`` less the clock's insertion delay to the
 synchronizer, while the block bounds the ``rst_n`` wire to 1.0 ns with no
-clock latency. The chip must bound its own reset wire up to the pin. The
-resolved SDC names, for each port budget, the clock pin of the register
+clock latency. The chip must bound its own reset wire up to the pin.
+
+The resolved SDC names, for each port budget, the clock pin of the register
 nearest the mean clock arrival at SS as its reference pin, so it needs
-``rob_top.v``.
+``rob_top.v``. At TT and FF another register lies nearest the mean. The
+clock arrival at the SS pin less that at the corner's own pin is listed
+below, for the late and early arrivals, and is the error in every port
+budget that the resolved SDC carries at that corner.
+
+.. datasheet reference
+
+=====  ======  =========  ==========
+Mode   Corner  Late (ps)  Early (ps)
+=====  ======  =========  ==========
+func   SS      +0.00      +0.00
+func   TT      +0.59      -1.13
+func   FF      -0.09      -1.28
+shift  SS      +0.00      +0.00
+shift  TT      +0.59      -1.13
+shift  FF      -0.09      -1.28
+=====  ======  =========  ==========
+
+.. end datasheet reference
 
 11 Known Limits
 ===============
@@ -440,7 +459,8 @@ The limits of the views and of the sign-off are listed below.
   IR drop are estimates.
 - The IR drop at the instances meets the 3% limit, but not the 2.7% that the
   release aims at (section 8.3).
-- The resolved SDC picks its reference pins at SS only.
+- The resolved SDC picks its reference pin at SS only, which shifts the
+  port budgets at TT and FF by up to 1.3 ps (section 10).
 - A bank's relaxed candidate pointer moves every cycle, so the wait of a
   relaxed line is bound within one pass of the pointer only.
 - Two mutants of the bench survive, with the reasons that no test answers

@@ -77,7 +77,8 @@ that only permutes the March C- order); a bank's relaxed candidate pointer
 moves every cycle, so the wait of a relaxed line is bound within one pass
 only; the RTL assertion on the line merge can fire at the first edge of a
 simulation that starts from random register values, before reset; the
-resolved hand-off SDC picks its reference pins at SS only. The SRAMs are
+resolved hand-off SDC picks its reference pin at SS only, which shifts
+the port budgets at TT and FF by up to 1.3 ps. The SRAMs are
 empty cells in the GDS, since the kit ships no layout for them.
 
 The layout pictures, the placement pictures with straps, SRAMs and pins,
