@@ -87,10 +87,30 @@ datasheet RUN=R19 COMMIT=a64559f``, which changed only the model table and
 the run named in them, and ``make datasheet-check`` and ``make check-cases``
 (``0 cases passed``) then ran on the same build.
 
-4. Open
+4. Reference Pin at TT and FF
+=============================
+
+The resolved SDC names one reference pin for every port budget, the clock
+pin nearest the mean arrival at SS. ``make handoff`` now also writes
+``reference_pins.txt``, the clock arrival at that pin less the arrival at
+the pin nearest each corner's own mean. On the R19 build it reads as below,
+the same in both modes, so a budget read from the resolved SDC at TT or FF
+is off by at most 1.3 ps.
+
+::
+
+    mode   corner     late    early
+    func   SS        +0.00    +0.00
+    func   TT        +0.59    -1.13
+    func   FF        -0.09    -1.28
+
+The script was seen to fail on a resolved SDC without a reference pin.
+
+5. Open
 =======
 
 Nothing changed in what R18 left open, but for the model comparison, which
-now covers every corner. The run shows that the release rebuilds from its
+now covers every corner, and the reference pin, whose error now has a
+figure. The run shows that the release rebuilds from its
 committed files on another machine at the same thread count. It does not
 show that other thread counts give the same layout.
