@@ -106,6 +106,14 @@ is off by at most 1.3 ps.
 
 The script was seen to fail on a resolved SDC without a reference pin.
 
+A second clean clone, of commit ``77f524e`` with the comparison at every
+corner, then ran ``make signoff``, ``make handoff``, ``make
+datasheet-check`` and ``make check-cases`` on this machine, and every step
+passed (``SIGNOFF PASS`` at both levels, ``0 cases passed``). The same
+build, moved on to commit ``7cdb20c``, built ``reference_pins.txt`` with the
+figures above, held the notes to the build and again listed ``0 cases
+passed``.
+
 5. Open
 =======
 
