@@ -148,3 +148,57 @@ The following weaknesses were found by the bench and are not fixed.
 - The ``slot_late`` term of the bank's slot discard never decides the
   outcome, since a retire clears the allocated flag and a reissue sets the
   early flag, so mutants on it cannot be caught.
+
+4 Release 1.1
+=============
+
+The held relaxed candidate of *Timpanogos-ROB Specification*, section 12,
+was reviewed before its patch was written, against that specification and
+the change alone, by working cases across the bank and the top. The
+findings are listed below, with the severities of section 1.
+
+===  ==============================================  ========  ==============================================  ==============================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+H1   A hold select placed at the registers' inputs,  serious   The hold is qualified with the complement of    equiv and rtl of the bank's
+     behind their synchronous reset, keeps a                   the partition reset in the ECO (section 12.5).  ECO netlist, gate simulation
+     candidate offered through reset. A bank that                                                              from random starts
+     powers up with relaxed_valid high then offers
+     a tag that was never issued, and its stale
+     line is delivered after reset.
+H2   The bench's third term (7 later lines written   note      The assumption is stated with the bound         relaxed_hold, every run's
+     first) counts only the writes after the line's            (section 12.3), and a failure of the check is   bound check
+     slot is complete. A line waiting for a slot               read against it.
+     credit or the crossbar lets up to 12 later
+     lines of its bank be written and granted
+     first.
+H3   A completion that arrives before its tag is     note      Stated with the bound (section 12.3).           early_beat with the bound
+     issued again and is taken as the new request's                                                            check
+     line gives its tag a second line in the
+     bench's second term.
+H4   The bound of 5,119 grants holds for 16 domains  note      The bound is given as 256 x (NUM_DOMAINS + 4)   retire model invariant at
+     and one flat round robin only, and the                    - 1 with the four conditions of the round       its size
+     conditions on the arbiter were not stated.                robin (section 12.3).
+H5   The partition's candidate rule did not          note      Interface rule added, and the wording of        relaxed_bank, relaxed_hold
+     describe the hold, and the bank now shows the             section 12.2 corrected.
+     tag being retired at every relaxed grant,
+     which the mask covers.
+H6   No planned run retires a strict head of the     note      The directed run covers the three cases.        relaxed_hold, mutants of the
+     held line's bank, retires the same local tag                                                              change
+     in another bank, or resets with relaxed_valid
+     high, so mutants of the take compare and of
+     the reset priority could survive.
+H7   The unregistered retire inputs gain a load and  note      The compare takes them after their input        bank and top sign-off timing,
+     17 new endpoints.                                         buffers, and the ECO stage reports the paths.   flat timing
+H8   The hold rests on the held tag staying a        note      An RTL assertion holds it in every bench run.   every bench run
+     candidate until its retire, which no check
+     asserts.
+===  ==============================================  ========  ==============================================  ==============================
+
+The review found no fault in the RTL of the change. The cases found safe
+were the masked cycle after a grant, a retire of the held tag in the cycle
+of a hold, a strict retire of the same bank while holding, duplicate and
+stale completions of the held tag, a full output queue, another requester
+winning the round robin, an MBIST start, a reset in mid-offer in the RTL, a
+reissue, the pointer's wrap, a bank with one candidate, the double grant,
+starvation of domains and other banks, and the ports of both levels.

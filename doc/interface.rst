@@ -735,6 +735,11 @@ The tag state of the bank follows these rules:
 - The relaxed candidate is a written, relaxed, allocated tag, picked round
   robin. A tag being retired in the cycle is excluded, and a line written in
   the cycle becomes a candidate from the next edge.
+- From release 1.1 an offered candidate stays offered until it is retired
+  (*Timpanogos-ROB Specification*, section 12). The tag being retired in a
+  cycle is not picked at the edge that ends the cycle, but the offer in that
+  cycle is the retired tag at every relaxed grant, and the top masks the
+  bank's request in it.
 
 ``retire_valid`` is not raised during MBIST, and ``bist_start`` is only
 given when ``bist_idle`` is high in all banks and no tag is allocated.

@@ -811,3 +811,178 @@ README and in the integration notes, and what was left open is listed in
 *Timpanogos-ROB Design Review*, section 3, and in the sign-off's pending
 list. A later change to ``rtl/``, the constraints or the layout settings
 makes a new release, with a run of its own.
+
+12 Release 1.1
+==============
+
+Release 1.1 changes one rule of the bank, the relaxed candidate picker of
+section 3, and nothing at the ports of either level. It is made as an ECO
+on the layout of release 1.0, which stays buildable as it was: ``rtl/``,
+``tb/``, the constraints and the layout scripts of release 1.0 are not
+edited, and the changes stand beside them as patches in ``eco/`` and as a
+scripted ECO stage (section 12.5).
+
+12.1 Held Candidate
+-------------------
+
+A bank offers one relaxed candidate at a time on ``relaxed_valid`` and
+``relaxed_tag``. From release 1.1 the offered candidate is held: it stays
+offered until the retire grant takes it, and only then does the pointer move
+past it. In release 1.0 the pointer moved in every cycle, so an offer that
+met a cycle in which the retire grant did not take the bank was lost.
+
+The candidate register of the bank holds ``relaxed_valid``,
+``relaxed_tag`` and the pointer, which is always the tag above the last one
+picked. In each cycle the bank computes
+
+- *take*: ``retire_valid`` is high and ``retire_tag`` equals
+  ``relaxed_tag``, so the retire request of this cycle is the grant of the
+  offered candidate;
+- *hold*: ``relaxed_valid`` is high and *take* is false.
+
+With *hold*, the candidate register keeps its value at the next edge.
+Without it, the register is loaded as in release 1.0: the pick is the first
+candidate at or above the pointer, wrapping from 255 to 0, the pointer
+moves to the tag above the pick, and a pick that equals the tag being
+retired in the cycle is not offered. Reset clears ``relaxed_valid`` and the
+pointer as before.
+
+A candidate is a written, relaxed, allocated tag. The held tag stops being
+one only by its retire, since no other event clears its flags while it is
+allocated:
+
+- Retired: the retire request clears the allocated and written flags at the
+  next edge, and it is the *take* of the held tag, so the hold ends at the
+  same edge.
+- Discarded: a second completion of the held tag is discarded as a
+  duplicate, and a completion that reaches a stale slot is discarded at its
+  write. Neither writes the flags, so the held tag stays a candidate and
+  stays offered.
+- Reissued: a tag is issued again only after the host line handshake that
+  delivers its line, which follows its retire.
+- MBIST: a test starts only with no tag allocated (*Timpanogos-ROB
+  Interface Specification*, section 11.2), so every held tag has been
+  retired before it, and no retire request and no candidate are made while
+  it runs.
+- Reset: clears ``relaxed_valid``.
+
+12.2 The Pipeline around a Held Candidate
+-----------------------------------------
+
+The retire grant at edge G, in the cycle that ends there, registers the
+retire request, which reaches the bank in the cycle from G to G+1. The
+bank's candidate register therefore still shows the granted tag in that
+cycle, as in release 1.0, and the top masks the bank's request in it.
+
+- Masked cycle: in the cycle after its grant the held candidate is the
+  granted tag, and the mask keeps it from being granted twice. The bank sees
+  *take* in the same cycle, so the hold ends at G+1 and the next candidate
+  is offered from G+1, after the mask has dropped. A bank that keeps
+  candidates is therefore granted at most in every second cycle, as in
+  release 1.0. The bank now shows the tag being retired at every relaxed
+  grant, where release 1.0 showed it only when it was the bank's one
+  candidate, and the mask covers both cases.
+- A retire of the held tag in the cycle of a hold: *take* ends the hold,
+  and the pick starts at the pointer, above the retired tag. The pick can
+  only come back to the retired tag when it is the bank's one candidate; it
+  is then not offered, and ``relaxed_valid`` is low for that cycle.
+- A retire of another tag of the bank (a strict head) does not end the
+  hold.
+- Full output queue: no grant is made, the candidate stays held, and it is
+  offered again in the next cycle that allows a grant.
+- Another requester wins the round robin: the candidate stays held.
+
+12.3 Wait Bound
+---------------
+
+A relaxed line is *ready* from the edge at which its written flag is set.
+Its wait is counted in retire grants, from that edge to its own grant.
+
+- The pointer moves only at a pick, to the tag above the pick, and a picked
+  tag is held until it is granted. While the line is ready, every pick lies
+  at or before it in the order of the pointer, so the pointer moves towards
+  the line and passes each of the 255 other tags of the bank at most once
+  before it reaches the line; a tag that it has passed is not offered again
+  before the line. The line thus waits behind at most 255 grants of its
+  bank's other relaxed lines, the one held at the ready edge among them.
+- The retire grant is one round robin over NUM_DOMAINS + 4 requesters,
+  the domain ready flags and the four banks' candidates. Its pointer moves
+  past each winner, no requester is stopped alone except a bank in the
+  masked cycle after its own grant, a full output queue stops every grant
+  alike, and a held candidate requests in every cycle but the masked one.
+  Each other requester is therefore granted at most once before the bank's
+  next grant, so an offer of the bank is granted within NUM_DOMAINS + 3
+  grants of other requesters.
+- Each of the at most 255 offers ahead of the line and the line's own offer
+  therefore take at most NUM_DOMAINS + 4 grants, so a ready relaxed line
+  waits behind at most 256 x (NUM_DOMAINS + 4) - 1 grants in all. With the
+  16 domains that the block is built with, that is **5,119 grants**.
+
+The bench cannot see grants or the ready edge, only the host port, where
+lines leave in the order of their grants. For each relaxed line it counts
+the lines of its bank's other relaxed tags that the host port delivers after
+the handshake of the line's last beat and before the line, so each counted
+line is one grant of the bank's other relaxed lines. Those lines are,
+besides the at most 255 granted after the ready edge:
+
+- lines whose last beat came no later than the line's: at most one for each
+  of the 255 other tags, since a tag is reissued only after its line is
+  delivered;
+- lines whose last beat came later but that were written before the line:
+  at most 7 once the line's slot is complete, since the bank's write arbiter
+  is a round robin over its 8 slots.
+
+The bench therefore holds every relaxed line, in every run, to a wait of
+**at most 517** (255 + 255 + 7), and prints the longest wait of the run as
+``FIGURE relaxed_wait_grants``. This is the number that the bench checks.
+
+The count rests on two assumptions that the host port cannot show. A line
+whose completion waits at its link for a slot credit or for the crossbar,
+or whose write waits out retire reads of its bank, is not ready yet, and
+lines of the bank that complete and are granted meanwhile add to the third
+term without a bound of their own. A completion that arrives before its
+tag is issued again and is taken as the new request's line (*Timpanogos-ROB
+Interface Specification*, section 10.1) gives its tag a second line in the
+second term. A run that breaks either assumption can exceed 517 on a
+correct design, so a failure of the check is read against both before it
+is taken as a fault of the picker.
+
+12.4 Checks of the Change
+-------------------------
+
+- The retire pipeline model of *Timpanogos-ROB Ordering Models* takes the
+  held candidate, the pointer and the round robin of the retire grant, with
+  both bounds from the ready edge, at the model's size, as invariants.
+- An assertion in ``rob_bank_tags`` holds a held candidate to a written,
+  relaxed, allocated tag.
+- Sign-off's equivalence checks prove the bank's netlist after the ECO
+  against the synthesized RTL of release 1.1 and against that RTL, register
+  by register, so the hold is seen to yield to reset in the netlist too.
+- The bench checks the bound of section 12.3 on every relaxed line of every
+  run, and a directed run keeps one relaxed line back with a grant pattern
+  under which release 1.0 loses its offer in every pass. That run fails on
+  the RTL of release 1.0 and passes on that of release 1.1.
+- Coverage and the mutant bars are met by the bench alone on the RTL of
+  release 1.1.
+
+12.5 ECO
+--------
+
+The RTL change is the hold of section 12.1 in ``rob_bank_tags``: the 17
+registers of the candidate (``relaxed_valid``, ``relaxed_tag``, pointer)
+take a new next-state term, and no other register changes. The bank's ECO
+stage starts from the final database of release 1.0 as the flow rebuilds
+it. It adds the comparator and the hold select as new cells in free sites
+beside those registers. The hold is qualified with the complement of the
+partition reset, taken from the reset tree, because the registers' reset is
+part of their release 1.0 input and a select behind it would keep a held
+candidate through reset. The compare takes ``retire_valid`` and
+``retire_tag`` after their input buffers, so the retire paths to the SRAM
+address keep their structure and gain only a load, and the stage reports
+the retire paths to the candidate registers. The stage moves and removes
+no cell of release 1.0 other
+than the fill where the new cells go, leaves the clock tree as it is,
+reroutes only the nets whose pins changed, and writes fill, views and GDS
+again. The four bank instances share that layout. The top keeps its
+netlist and layout of release 1.0 and is signed off again on the new
+bank's views, netlist and GDS.
