@@ -41,7 +41,7 @@ BLACKBOX_rob_top := rob_bank
 export SYNTH_BLACKBOXES := $(BLACKBOX_$(BLOCK))
 
 .PHONY: all synth floorplan place cts route finish views gds picture floorplan-picture ir-map ir-map-instances datasheet signoff signoff-block \
-        equiv early early-synth check-floorplan bench ci clean-block tool-versions
+        equiv early early-synth check-floorplan bench eco-bench ci clean-block tool-versions
 all: place
 
 # ---- Synthesis -------------------------------------------------------------
@@ -129,13 +129,11 @@ datasheet:
 signoff-block: $(BUILD)/final.gds
 	signoff run signoff/$(BLOCK).toml
 
-# Every level from its sources to GDS, the partition first. The partition's
-# sign-off runs beside the top's layout. The top is repaired in ECO rounds on
-# the parasitics of sign-off's own timing run until that run passes with
-# 10 ps of setup and 5 ps of hold in hand, then signed off whole, and the own
-# checks follow. The rounds leave out the clock check, which takes ten
-# minutes and which no round repairs. A failed layout stage stops the
-# target; every failed check after it is listed at the end.
+# Release 1.0 from its sources to GDS, the partition first. The top is
+# repaired in ECO rounds on the parasitics of sign-off's own timing run until
+# that run passes with 10 ps of setup and 5 ps of hold in hand. The rounds
+# leave out the clock check, which takes ten minutes and which no round
+# repairs. A miss is added to the list that the calling target prints.
 ECO_ROUNDS  ?= 6
 ECO_TIMING  := build/rob_top/eco_timing
 # For example --record, to write both levels' figures to runs/signoff.csv
@@ -143,13 +141,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := build/signoff_misses.txt
 BANK_SIGNOFF_LOG := build/rob_bank_signoff.log
 
-signoff:
-	$(MAKE) gds views BLOCK=rob_bank
-	rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/rob_bank.toml $(SIGNOFF_FLAGS) > $(BANK_SIGNOFF_LOG) 2>&1 & bank=$$!; \
-	$(MAKE) gds BLOCK=rob_top; \
+.PHONY: top-closure signoff-1.0 eco-checks
+top-closure:
+	$(MAKE) gds BLOCK=rob_top
 	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml || \
-	    echo "bump sources of rob_top" >> $(SIGNOFF_MISSES); \
+	    echo "bump sources of rob_top" >> $(SIGNOFF_MISSES)
 	closed=0; \
 	for round in $$(seq 0 $(ECO_ROUNDS)); do \
 	    if signoff run signoff/rob_top.toml --only slack,electrical --out $(ECO_TIMING) && \
@@ -160,7 +156,15 @@ signoff:
 	    ECO_SPEF_DIR=$(ECO_TIMING)/parasitics $(MAKE) eco BLOCK=rob_top; \
 	    $(MAKE) gds BLOCK=rob_top; \
 	done; \
-	test $$closed -eq 1 || echo "timing of rob_top after $(ECO_ROUNDS) ECO rounds" >> $(SIGNOFF_MISSES); \
+	test $$closed -eq 1 || echo "timing of rob_top after $(ECO_ROUNDS) ECO rounds" >> $(SIGNOFF_MISSES)
+
+# Release 1.0 signed off whole at both levels, the partition's run beside
+# the top's layout, and the own checks on its layouts
+signoff-1.0:
+	$(MAKE) gds views BLOCK=rob_bank
+	rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/rob_bank.toml $(SIGNOFF_FLAGS) > $(BANK_SIGNOFF_LOG) 2>&1 & bank=$$!; \
+	$(MAKE) top-closure; \
 	wait $$bank || echo "sign-off of rob_bank" >> $(SIGNOFF_MISSES); \
 	cat $(BANK_SIGNOFF_LOG)
 	signoff run signoff/rob_top.toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top" >> $(SIGNOFF_MISSES)
@@ -180,9 +184,59 @@ signoff:
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 
+# Release 1.1: release 1.0's layouts rebuilt, the candidate hold ECO on the
+# partition, and sign-off and the own checks on the ECO's layouts at both
+# levels. The partition's run goes beside the top's release 1.0 closure,
+# and the top is timed on the new partition views before its whole run.
+ECO_TOP_TIMING    = $(ECO_TOP)/eco_timing
+ECO_BANK_SIGNOFF_LOG = build/rob_bank-$(ECO)_signoff.log
+
+signoff:
+	$(MAKE) gds views BLOCK=rob_bank
+	rm -f $(SIGNOFF_MISSES)
+	$(MAKE) eco-bank $(ECO_BANK)/synth.v
+	signoff run signoff/rob_bank-$(ECO).toml $(SIGNOFF_FLAGS) > $(ECO_BANK_SIGNOFF_LOG) 2>&1 & bank=$$!; \
+	$(MAKE) top-closure; \
+	$(MAKE) eco-top || echo "layout of rob_top-$(ECO)" >> $(SIGNOFF_MISSES); \
+	signoff run signoff/rob_top-$(ECO).toml --only slack,electrical --out $(ECO_TOP_TIMING) && \
+	    scripts/margins $(ECO_TOP_TIMING) || echo "timing of rob_top-$(ECO) on the new partition views" >> $(SIGNOFF_MISSES); \
+	wait $$bank || echo "sign-off of rob_bank-$(ECO)" >> $(SIGNOFF_MISSES); \
+	cat $(ECO_BANK_SIGNOFF_LOG)
+	signoff run signoff/rob_top-$(ECO).toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top-$(ECO)" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco-checks
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "signoff: every step passed"
+
+# Own checks on the ECO's layouts, each miss added to the list
+ECO_SIGNOFF  = build/signoff
+ECO_CHECKS   = build/checks/$(ECO)
+
+eco-checks:
+	scripts/slvt_share $(ECO_BANK)/final.v || echo slvt-share rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
+	scripts/slvt_share $(ECO_TOP)/final.v || echo slvt-share rob_top-$(ECO) >> $(SIGNOFF_MISSES)
+	$(MAKE) utilization BLOCK=rob_bank BUILD=$(ECO_BANK) UTILIZATION_DIR=$(ECO_CHECKS)/utilization/rob_bank \
+	    UTILIZATION_START=build/rob_bank || echo utilization rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
+	$(MAKE) utilization BLOCK=rob_top BUILD=$(ECO_TOP) UTILIZATION_DIR=$(ECO_CHECKS)/utilization/rob_top \
+	    UTILIZATION_START=build/rob_top PARTITION_VIEWS=$(ECO_BANK)/views || echo utilization rob_top-$(ECO) >> $(SIGNOFF_MISSES)
+	scripts/scan_shift $(ECO_CHECKS)/scan_shift/rob_bank $(ECO_BANK)/final.v || echo scan-shift rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
+	scripts/scan_shift $(ECO_CHECKS)/scan_shift/rob_top $(ECO_TOP)/final.v $(ECO_BANK)/final.v || \
+	    echo scan-shift rob_top-$(ECO) >> $(SIGNOFF_MISSES)
+	XCHECK_DESIGN=designs/rob_top-$(ECO).json scripts/xcheck $(ECO_CHECKS)/xcheck/rtl || echo xcheck rtl-$(ECO) >> $(SIGNOFF_MISSES)
+	XCHECK_DESIGN=designs/rob_top-$(ECO).json scripts/xcheck $(ECO_CHECKS)/xcheck/netlist $(ECO_TOP)/final.v $(ECO_BANK)/final.v || \
+	    echo xcheck netlist-$(ECO) >> $(SIGNOFF_MISSES)
+	$(MAKE) flat-timing CHECKS_DIR=$(ECO_CHECKS) FLAT_TOP_DIR=$(ECO_SIGNOFF)/rob_top-$(ECO) \
+	    FLAT_BANK_DIR=$(ECO_SIGNOFF)/rob_bank-$(ECO) FLAT_BANK_VIEWS=$(ECO_BANK)/views || echo flat-timing-$(ECO) >> $(SIGNOFF_MISSES)
+	$(MAKE) clock-slew BLOCK=rob_bank BUILD=$(ECO_BANK) CHECKS_DIR=$(ECO_CHECKS) || echo clock-slew rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
+	$(MAKE) clock-slew BLOCK=rob_top BUILD=$(ECO_TOP) CHECKS_DIR=$(ECO_CHECKS) PARTITION_VIEWS=$(ECO_BANK)/views || \
+	    echo clock-slew rob_top-$(ECO) >> $(SIGNOFF_MISSES)
+	scripts/ir_instances $(ECO_SIGNOFF)/rob_top-$(ECO) $(ECO_SIGNOFF)/rob_bank-$(ECO) || echo ir-instances-$(ECO) >> $(SIGNOFF_MISSES)
+	scripts/margins $(ECO_SIGNOFF)/rob_bank-$(ECO) || echo margins rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
+	scripts/margins $(ECO_SIGNOFF)/rob_top-$(ECO) || echo margins rob_top-$(ECO) >> $(SIGNOFF_MISSES)
+
 # The top level waits on the partition views.
 include flow/rob_top/rob_top.mk
 include flow/rob_top/handoff.mk
+include eco/eco.mk
 
 # ---- Checks ----------------------------------------------------------------
 equiv: $(BUILD)/place.odb
@@ -206,13 +260,19 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS)
 
+# The bench of the release 1.1 configuration on the patched copy
+eco-bench: eco-sources
+	signoff run signoff/$(BLOCK)-$(ECO).toml --only lock,design,bench
+
 # ---- Continuous integration ------------------------------------------------
 # Every level gets its lock, design and bench checks and its early timing
 # check. The partition is laid out through global placement, proved against
-# its RTL and held to its floorplan. Every step runs, and the last line
+# its RTL and held to its floorplan. The release 1.1 configurations get
+# their lock, design and bench checks on the patched copy. Every step runs, and the last line
 # counts the steps that passed and failed.
 CI_STEPS := rob_bank:bench rob_bank:place rob_bank:equiv rob_bank:early \
-            rob_bank:check-floorplan rob_top:bench rob_top:early-synth
+            rob_bank:check-floorplan rob_top:bench rob_top:early-synth \
+            rob_bank:eco-bench rob_top:eco-bench
 
 ci:
 	@passed=0; failed=0; \

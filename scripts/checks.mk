@@ -33,7 +33,8 @@ slvt-share:
 
 # ---- Utilization -----------------------------------------------------------
 UTILIZATION_DIR ?= $(CHECKS_DIR)/utilization
-export UTILIZATION_DIR
+UTILIZATION_START ?=
+export UTILIZATION_DIR UTILIZATION_START
 
 utilization:
 	UTILIZATION_STAGE=floorplan $(PNR_RUN) scripts/utilization.tcl
@@ -46,7 +47,7 @@ utilization:
 FLAT_LEVELS  := rob_bank rob_top flat
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS FF
-export FLAT_ESTIMATE FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_DIR FLAT_BANK_DIR
+export FLAT_ESTIMATE FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_DIR FLAT_BANK_DIR FLAT_BANK_VIEWS
 
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat

@@ -49,7 +49,7 @@ if {[llength $missing] && !$estimate} {
 # ---- Netlists --------------------------------------------------------------
 set top_netlist  [setting FLAT_TOP_NETLIST  $top_dir/layout/final.v]
 set bank_netlist [setting FLAT_BANK_NETLIST $bank_dir/layout/final.v]
-set bank_view    [setting FLAT_BANK_VIEW    build/rob_bank/views/rob_bank_$corner.lib]
+set bank_view    [setting FLAT_BANK_VIEW    [setting FLAT_BANK_VIEWS build/rob_bank/views]/rob_bank_$corner.lib]
 foreach part $needed {
     set netlist [set ${part}_netlist]
     if {![file exists $netlist]} {

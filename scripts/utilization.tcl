@@ -2,8 +2,10 @@
 # utilization.tcl : cell and macro area over the real outline
 # ----------------------------------------------------------------------------
 # UTILIZATION_STAGE=floorplan measures the start and keeps it in
-# UTILIZATION_DIR, and UTILIZATION_STAGE=final judges both. A file named by
-# CHECK_CASE is sourced after the database, to damage it on purpose.
+# UTILIZATION_DIR, and UTILIZATION_STAGE=final judges both. The floorplan
+# is read from UTILIZATION_START where a layout starts from another build.
+# A file named by CHECK_CASE is sourced after the database, to damage it on
+# purpose.
 
 source flow/lib/common.tcl
 
@@ -47,7 +49,11 @@ proc is_fill {master} {
 # Returns {core_area cell_area region_area region_cells} in um2. The region is
 # the part above the notch, which the top's floorplan sizes for its units.
 proc measure {stage} {
-    read_db $::build_dir/$stage.odb
+    set folder $::build_dir
+    if {$stage eq "floorplan" && [info exists ::env(UTILIZATION_START)] && $::env(UTILIZATION_START) ne ""} {
+        set folder $::env(UTILIZATION_START)
+    }
+    read_db $folder/$stage.odb
     set block [ord::get_db_block]
     if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
         puts "case: $::env(CHECK_CASE)"
