@@ -107,17 +107,22 @@ $(BUILD)/$(BLOCK)_floorplan.png: $(BUILD)/place.odb $(call stamps,flow/$(BLOCK)/
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    -log $(BUILD)/picture_floorplan.log flow/$(BLOCK)/picture_floorplan.tcl
 
-# Static drop of each supply net, from the level's last whole sign-off run
+# Static drop of each supply net, from the level's last whole sign-off run,
+# or from the run that IR_RUN names (rob_bank-eco1, for example)
+IR_RUN      ?= $(BLOCK)
+IR_TOP_RUN  ?= rob_top
+IR_BANK_RUN ?= rob_bank
+
 ir-map:
 	for net in VDD VSS; do \
-	    $(PYTHON) scripts/ir_map.py build/signoff/$(BLOCK)/ir/$$net.voltage.csv \
+	    $(PYTHON) scripts/ir_map.py build/signoff/$(IR_RUN)/ir/$$net.voltage.csv \
 	        signoff/$(BLOCK).limits.toml $(BUILD)/ir_$$net.png; \
 	done
 
 # Drop at each bank instance, both levels' last sign-off runs added
 ir-map-instances:
-	$(PYTHON) scripts/ir_map.py --instances build/signoff/rob_top build/signoff/rob_bank \
-	    build/rob_top/ir_instances --width 300
+	$(PYTHON) scripts/ir_map.py --instances build/signoff/$(IR_TOP_RUN) build/signoff/$(IR_BANK_RUN) \
+	    build/$(IR_TOP_RUN)/ir_instances --width 300
 
 # Figure tables of the integration notes, from the last sign-off runs and the
 # hand-off abstract, for example RUN=R17 COMMIT=abc1234

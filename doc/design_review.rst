@@ -190,9 +190,10 @@ H6   No planned run retires a strict head of the     note      The directed run 
      the reset priority could survive.
 H7   The unregistered retire inputs gain a load and  note      The compare takes them after their input        bank and top sign-off timing,
      17 new endpoints.                                         buffers, and the ECO stage reports the paths.   flat timing
-H8   The hold rests on the held tag staying a        note      An RTL assertion holds it in every bench run.   every bench run
-     candidate until its retire, which no check
-     asserts.
+H8   The hold rests on the held tag staying a        note      An invariant of the retire model holds it. An   retire model invariant
+     candidate until its retire, which no check                RTL assertion was left out, since it fires
+     asserts.                                                  before reset from random starts in the top's
+                                                               gate simulation.
 ===  ==============================================  ========  ==============================================  ==============================
 
 The review found no fault in the RTL of the change. The cases found safe

@@ -14,8 +14,8 @@ arrives in a state that does not expect it. The retire model
 tag context and the host output queue one clock edge at a time, with every
 register of the retire path.
 
-Both models check the same four properties, which are listed in the following
-table.
+Both models check the first four properties in the following table, and the
+retire model also checks the fifth.
 
 ====  ==========  ==========================================================
 No.   Property    Check
@@ -28,6 +28,8 @@ P3    Order       strict lines leave in issue order within their domain, and
                   the list head is always the oldest strict tag not granted
 P4    Deadlock    no reachable state is stuck (message model), and every
                   issued tag can still be delivered (retire model)
+P5    Wait        a ready relaxed line is granted within a fixed number of
+                  grants (section 3.2)
 ====  ==========  ==========================================================
 
 2. Message model
@@ -99,9 +101,11 @@ limit at this size and was removed.
 One rule is one clock edge. Its parameters are the inputs of that cycle: the
 issue handshake (tag, domain, class), the slot that completes, the choice of
 the retire arbiter, ``host_line_ready`` and a parity error on the entry being
-read. The arbiter grants whenever a requester is eligible, and any eligible
-requester can be chosen, which covers every round-robin order. The registers
-follow the edge numbering of the retire grant (G) in the following table.
+read. The arbiter grants whenever a requester is eligible. With
+``ROUND_ROBIN`` the choice is that of the RTL (section 3.2), and otherwise any
+eligible requester can be chosen, which covers every grant order. The
+registers follow the edge numbering of the retire grant (G) in the following
+table.
 
 ======  ==================================================================
 Edge    Registers loaded
@@ -109,7 +113,7 @@ Edge    Registers loaded
 W       bank line write, done flag, done notice register (no read in the
         bank this cycle)
 W+1     complete bit and ready flag from the notice match, relaxed
-        candidate register
+        candidate register and bank pointer
 G       grant register and retire request; complete bit and ready flag
         cleared; tail bypass register when head equals tail (the domain is
         emptied, a same-cycle strict issue starts a new list); busy flag
@@ -131,7 +135,46 @@ that flag is registered from the next-state count. The issue port is closed
 unless ``WBUF_FREE`` buffer entries stay free after the pending write.
 No other stall or bypass is modelled.
 
-3.2 Sizes
+3.2 Relaxed candidate and retire grant
+--------------------------------------
+
+Each bank has a pointer over its ``BANK_TAGS`` tags. When the candidate
+register of a bank is loaded, the pick is the first allocated, written and
+relaxed tag at or above the pointer, wrapping at the last tag of the bank, and
+the pointer moves to the tag above the pick. A pick equal to the tag that the
+grant register retires at that edge is not offered, but the pointer still
+moves. With ``HOLD_OFFER`` the register is loaded only when it is empty or when
+the grant register retires its tag, so an offer stays until it is granted
+(release 1.1). With ``HOLD_OFFER`` false the register is loaded at every edge,
+and an offer that is not granted in its cycle is lost (release 1.0).
+
+The round robin orders the requesters as the domains 0 to ``DOMAINS`` - 1 and
+then the banks. A domain is eligible when its ready flag is set, and a bank
+when its candidate is valid and not masked. The grant goes to the lowest
+eligible requester above the one last granted, or else to the lowest eligible
+requester.
+
+Every tag has two wait counters, which are cleared at its issue and at its
+grant and saturate one above their bound. While the tag is allocated, written,
+relaxed and not granted, each grant of another relaxed tag of its bank counts
+in the first, and each grant of any other tag counts in the second. Clearing
+at the grant changes no check and keeps finished counts out of the state. The
+bounds on the two counters are given in the following table.
+
+===========  =============================================  =====  ===========
+Counter      Bound                                          Model  Full design
+===========  =============================================  =====  ===========
+Bank grants  ``BANK_TAGS`` - 1                              1      255
+All grants   ``BANK_TAGS`` x (``DOMAINS`` + ``BANKS``) - 1  5      5,119
+===========  =============================================  =====  ===========
+
+The full-design figure of the all-grant bound is for 16 domains. That bound
+holds only for the round robin, so it is checked only with ``ROUND_ROBIN``. A
+further invariant holds a valid candidate to an allocated, written and relaxed
+tag of its own bank, which may be granted only in the masked cycle after its
+grant, while the grant register still holds it.
+
+3.3 Sizes
 ---------
 
 The model is run at the sizes in the following table.
@@ -141,27 +184,41 @@ Constant        Value  Full design
 ==============  =====  =======================================================
 TAGS            3      1,024
 BANKS           2      4
+BANK_TAGS       2      256 (two tags in bank 0, one in bank 1)
 DOMAINS         1      16 to 64
 WBUF            2      4
 QUEUE_CAP       2      5
 PARITY_FAULTS   1      none expected
 WBUF_FREE       1      set by the RTL
 MASK_CYCLES     1      1
+HOLD_OFFER      true   release 1.1
+ROUND_ROBIN     true   round robin of the RTL
 ==============  =====  =======================================================
 
-3.3 Left out
+3.4 Left out
 ------------
 
 One domain is modelled, since domains share only the arbiter and the output
 queue, and a relaxed line in either bank already competes with the domain for
 both. Four tags and a queue of three ran past the time limit. The liveness
 property is checked only up to the first parity error, after which the stopped
-domain holds its tags by design. The link side is reduced to one completed slot
-per cycle with no duplicates, which the message model covers. The issue port is
-closed from one register stage, while the RTL has two (``write_room`` and
-``host_issue_ready``), so the RTL needs one more entry of margin than the model.
-With no free entry required (``WBUF_FREE`` 0) the model still found no
-overflow at its size, so the margin is not established by the model.
+domain holds its tags by design. Bank 1 holds one tag at this size, so its
+pointer wraps at that tag and stays at 0. The link side is reduced to one
+completed slot per cycle with no duplicates, which the message model covers.
+The issue port is closed from one register stage, while the RTL has two
+(``write_room`` and ``host_issue_ready``), so the RTL needs one more entry of
+margin than the model. With no free entry required (``WBUF_FREE`` 0) the model
+still found no overflow at its size, so the margin is not established by the
+model.
+
+The wait bounds are weak at this size. Three tags cannot keep the arbiter busy
+while the other relaxed line of a bank is granted, delivered, issued and
+written again, so the picker of release 1.0 meets both bounds here, as it does
+with one bank of three tags. Its lost offer (section 5.5) needs a fourth tag.
+The all-grant count reaches 2 at most, against its bound of 5, while the bank
+count reaches its bound of 1. With four tags the held offer met every
+invariant in the first 77 million states, but that run was stopped after 40
+minutes, so the bounds are not proved at four tags.
 
 4. Results
 ==========
@@ -172,9 +229,30 @@ Both models pass at the sizes above, with the results in the following table
 ==============  ==========  ===========  =====  =========================
 Model           States      Rules        Time   Result
 ==============  ==========  ===========  =====  =========================
-rob_protocol.m  30,471,416  148,408,737  270 s  no error
-rob_retire.m    1,461,745   8,637,994    110 s  no error, liveness proved
+rob_protocol.m  30,471,416  148,408,737  174 s  no error
+rob_retire.m    3,499,266   21,738,352   180 s  no error, liveness proved
 ==============  ==========  ===========  =====  =========================
+
+With the builds, ``make model`` takes 362 s at 4 threads, which is over the
+five-minute limit, so the target runs at 8 threads (``MODEL_THREADS``), where
+the models take 88 s and 135 s and the target 231 s. The liveness pass of
+the retire model runs on one thread and takes about 100 s at either thread
+count.
+
+The retire model was also run with the changes from the sizes above that are
+listed in the following table (4 threads). One bank of three tags stands for
+``BANKS`` 1 and ``BANK_TAGS`` 3. The four-tag run has no parity error and no
+liveness property, and it was stopped after 40 minutes.
+
+==========================  ==========  ===========  =======  =========================
+Change                      States      Rules        Time     Result
+==========================  ==========  ===========  =======  =========================
+``HOLD_OFFER`` false        3,501,226   21,744,256   184 s    no error, liveness proved
+``ROUND_ROBIN`` false       2,527,119   15,253,918   117 s    no error, liveness proved
+one bank of three tags      3,874,940   24,559,236   160 s    no error, liveness proved
+same, ``HOLD_OFFER`` false  3,880,148   24,575,796   161 s    no error, liveness proved
+``TAGS`` 4                  77,070,000  125,078,551  2,400 s  stopped, no error found
+==========================  ==========  ===========  =======  =========================
 
 Each property was also seen to fail when the rule that protects it is removed.
 The results are in the following table.
@@ -186,7 +264,11 @@ Change                                 Result
 pointer)                               states
 ``SLOT_KILL`` false (discard decided   line with another request's data, 2,280
 at the write only)                     states
-``MASK_CYCLES`` 0 (no relaxed mask)    relaxed tag granted twice, 694 states
+``MASK_CYCLES`` 0 (no relaxed mask)    granted candidate offered again, 172
+                                       states
+same, without the candidate invariant  relaxed tag granted twice, 297 states
+``HOLD_OFFER`` false, ``TAGS`` 4       relaxed line behind two grants of its
+                                       bank, 5,710,090 states (one thread)
 =====================================  =========================================
 
 5. Findings
@@ -256,6 +338,34 @@ given a successor before it is written. About eight consecutive reads of one
 bank are needed, which the models cannot reach at their size. The models take
 the newest matching entry at a buffer hit, and the RTL must do the same.
 
+5.5 Lost relaxed offers
+-----------------------
+
+With the picker of release 1.0 (``HOLD_OFFER`` false), a relaxed line that is
+offered while the arbiter serves other requesters loses its offer once another
+line of its bank becomes a candidate at the pointer. At four tags the model
+finds a line that waits behind two grants of the other tag of its bank. Tags 0
+and 1 are relaxed lines of bank 0, tag 2 is a relaxed line of bank 1 and tag 3
+is a strict line. The trace is as follows, by the edge after reset.
+
+#. Tags 0 and 1 are issued and written, tag 0 first. Bank 0 offers tag 0 from
+   edge 4, and its pointer moves to tag 1.
+#. Tag 0 is granted at edge 5. At the same edge bank 0 picks tag 1, which is
+   masked for the cycle, and the pointer moves to tag 0.
+#. At edge 6 the pick is tag 0, which is being retired, so it is dropped and
+   bank 0 offers nothing. The pointer moves to tag 1.
+#. Bank 0 offers tag 1 again from edge 7. The round robin grants bank 1 (tag
+   2) at edge 8 and domain 0 (tag 3) at edge 10. The output queue holds off
+   the grant in the other cycles up to edge 13.
+#. Tag 0 is delivered at edge 9, issued again at edge 10 and written at edge
+   12. At edge 13 the pointer stands at tag 0, so bank 0 offers tag 0 and no
+   longer tag 1.
+#. Tag 0 is granted again at edge 14. Tag 1 has been ready since edge 4.
+
+With the held offer of release 1.1, tag 1 is loaded at the retire of tag 0
+(edge 6), stays in the candidate register and is the line granted at edge 14.
+At three tags the two pickers cannot be told apart (section 3.4).
+
 6. Decisions
 ============
 
@@ -310,6 +420,12 @@ T6     Grant a domain head one edge after the issue of its successor, so that
 T7     Inject a tag context parity error into a non-tail head. Expect the
        line with ``host_line_error``, fatal set, and no later line of that
        domain.
+T8     After reset, complete relaxed lines for tags 0 and then 1 of one
+       bank, a relaxed line of another bank and a strict line. Let the grant
+       take tag 0, then hold ``host_line_ready`` so that only the other bank
+       and the domain are granted while tag 1 waits. Deliver tag 0, issue it
+       again and complete it. Tag 1 must be granted before tag 0 is granted
+       again (section 5.5).
 =====  ======================================================================
 
 8. Running
@@ -317,7 +433,9 @@ T7     Inject a tag context parity error into a non-tail head. Expect the
 
 ``make model`` builds and runs both models. Rumur comes from the Debian package
 ``rumur``, which must be installed before the target is run. The generated
-verifiers are compiled with ``-O2 -mcx16`` and use 4 threads. Fields that are
+verifiers are compiled with ``-O3 -mcx16`` and use 8 threads
+(``MODEL_THREADS``). The retire verifier keeps its states unpacked, because its
+liveness pass runs on one thread and takes most of its time. Fields that are
 not in use (empty slots, an invalid grant, a free tag's context) are undefined
 to keep the state count down. The runs are not part of CI. A model that needs
 more than five minutes is cut down and its section states what was left out.

@@ -953,8 +953,10 @@ is taken as a fault of the picker.
 - The retire pipeline model of *Timpanogos-ROB Ordering Models* takes the
   held candidate, the pointer and the round robin of the retire grant, with
   both bounds from the ready edge, at the model's size, as invariants.
-- An assertion in ``rob_bank_tags`` holds a held candidate to a written,
-  relaxed, allocated tag.
+- The retire model also holds a held candidate to a written, relaxed,
+  allocated tag that is not granted yet. An RTL assertion of the same rule
+  was tried and left out, because it fires before the first reset when the
+  top's gate simulation starts the banks' RTL from random values.
 - Sign-off's equivalence checks prove the bank's netlist after the ECO
   against the synthesized RTL of release 1.1 and against that RTL, register
   by register, so the hold is seen to yield to reset in the netlist too.

@@ -30,7 +30,8 @@ $(ECO_STAMP): $(call stamps,$(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.
 # ---- Partition -------------------------------------------------------------
 # The synthesized patched RTL is only the reference of the equivalence check.
 # The layout is release 1.0's final database with the hold added by the ECO
-# stage, and its views, fill and GDS are written again from it.
+# stage, whose edits are written out in its script, and its views, fill and
+# GDS are written again from it.
 eco-bank: $(ECO_BANK)/final.gds $(ECO_BANK)/views/rob_bank.lef \
           $(foreach corner,$(VIEW_CORNERS),$(ECO_BANK)/views/rob_bank_$(corner).lib)
 
@@ -38,8 +39,8 @@ $(ECO_BANK)/synth.v: $(ECO_STAMP) $(call stamps,designs/rob_bank-$(ECO).json too
 	mkdir -p $(@D)
 	$(SYNTH_RUN) rob_bank $(ECO_BANK) constraints/rob_bank_func.sdc $(call eco_files,rob_bank) 2>&1 | tee $(ECO_BANK)/synth.log
 
-$(ECO_BANK)/final.odb: build/rob_bank/final.odb $(ECO_STAMP) \
-                       $(call stamps,flow/rob_bank/eco_hold.tcl flow/rob_bank/setup.tcl $(FLOW_LIB) constraints/rob_bank_func.sdc)
+$(ECO_BANK)/final.odb: build/rob_bank/final.odb \
+                       $(call stamps,eco/rtl.patch flow/rob_bank/eco_hold.tcl flow/rob_bank/setup.tcl $(FLOW_LIB) constraints/rob_bank_func.sdc)
 	mkdir -p $(@D)
 	BLOCK=rob_bank BUILD=$(ECO_BANK) ECO_START=build/rob_bank \
 	    $(PNR_RUN) -log $(ECO_BANK)/eco_hold.log flow/rob_bank/eco_hold.tcl

@@ -1,6 +1,6 @@
 --- a/rtl/rob_bank_tags.sv
 +++ b/rtl/rob_bank_tags.sv
-@@ -136,12 +136,24 @@
+@@ -136,12 +136,22 @@
    // short compare this way, and the pointer still moves past the dropped tag.
    assign pick_retiring = retire_valid && (retire_tag == pick_tag);
  
@@ -13,8 +13,6 @@
 +
 +  assign offer_taken = retire_valid && (retire_tag == relaxed_tag);
 +  assign offer_hold  = relaxed_valid && !offer_taken;
-+
-+  assert property (@(posedge clk) disable iff (reset) offer_hold |-> candidate[relaxed_tag]);
 +
    always_ff @(posedge clk) begin
      if (reset) begin

@@ -4,14 +4,19 @@
 
 MODEL_SRC     := models
 MODEL_DIR     ?= build/model
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 MODEL_CC      ?= cc
-MODEL_CFLAGS  := -std=c11 -O2 -mcx16
+MODEL_CFLAGS  := -std=c11 -O3 -mcx16
 
 # Deadlock mode per model: the retire model has a clock rule that is always
 # enabled, so its deadlock check is the liveness property instead.
 MODEL_DEADLOCK_rob_protocol := stuck
 MODEL_DEADLOCK_rob_retire   := off
+
+# The retire model's liveness pass runs on one thread and is faster on
+# unpacked states, for about 20% more memory.
+MODEL_PACK_rob_protocol := on
+MODEL_PACK_rob_retire   := off
 
 MODELS := rob_protocol rob_retire
 
@@ -21,7 +26,8 @@ model: $(MODELS:%=$(MODEL_DIR)/%.log)
 
 $(MODEL_DIR)/%.c: $(MODEL_SRC)/%.m
 	@mkdir -p $(MODEL_DIR)
-	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) \
+	  --pack-state $(MODEL_PACK_$*) --output $@ $<
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

@@ -21,6 +21,15 @@ const
   -- Cycles the relaxed candidate of a bank is masked after its grant.
   MASK_CYCLES   : 1;
 
+  -- Release 1.1 picker, which holds its offer until the grant, else 1.0.
+  HOLD_OFFER    : true;
+
+  -- Round robin of the RTL, else any eligible requester.
+  ROUND_ROBIN   : true;
+
+  -- Retire requesters, the domains and then the banks.
+  REQUESTS      : DOMAINS + BANKS;
+
 type
   tag_t     : 0..TAGS-1;
   bank_t    : 0..BANKS-1;
@@ -32,6 +41,12 @@ type
   place_t   : 0..QUEUE_CAP-1;
   qfill_t   : 0..QUEUE_CAP;
   mask_t    : 0..MASK_CYCLES;
+  pointer_t : 0..BANK_TAGS-1;
+  request_t : 0..REQUESTS-1;
+
+  -- Wait counters saturate one above their bound.
+  bank_wait_t  : 0..BANK_TAGS;
+  grant_wait_t : 0..BANK_TAGS * REQUESTS;
 
   entry_t : record
     id     : gen_t;
@@ -123,6 +138,7 @@ var
   stored         : array [tag_t] of gen_t;
   notice         : array [bank_t] of notice_t;
   candidate      : array [bank_t] of candidate_t;
+  pointer        : array [bank_t] of pointer_t;
 
   -- ordering control
   complete       : array [tag_t] of boolean;
@@ -137,6 +153,11 @@ var
   grant          : grant_t;
   order_write    : write_t;
   granted        : array [tag_t] of boolean;
+  last_grant     : request_t;
+
+  -- grants seen by a waiting relaxed line
+  bank_wait      : array [tag_t] of bank_wait_t;
+  grant_wait     : array [tag_t] of grant_wait_t;
 
   -- tag context
   context        : array [tag_t] of entry_t;
@@ -172,6 +193,43 @@ begin
   return exists i : wbuf_t do i < buffer_count & buffer[i].tag = t end;
 end;
 
+function eligible(r : request_t) : boolean;
+begin
+  if r < DOMAINS then
+    return ready[r];
+  else
+    return candidate[r - DOMAINS].valid & mask[r - DOMAINS] = 0;
+  end;
+end;
+
+-- lowest eligible requester above the last grant, else the lowest
+function round_robin() : request_t;
+var
+  found : boolean;
+  r     : request_t;
+begin
+  found := false;
+  for i : request_t do
+    if !found & i > last_grant & eligible(i) then
+      found := true;
+      r     := i;
+    end;
+  end;
+  for i : request_t do
+    if !found & eligible(i) then
+      found := true;
+      r     := i;
+    end;
+  end;
+  return r;
+end;
+
+-- allocated, written, relaxed and not granted
+function waiting(t : tag_t) : boolean;
+begin
+  return allocated[t] & done[t] & relaxed[t] & !granted[t];
+end;
+
 -- newest matching entry
 function buffer_entry(t : tag_t) : entry_t;
 var e : entry_t;
@@ -202,6 +260,8 @@ begin
     undefine stored[t];
     complete[t]      := false;
     granted[t]       := false;
+    bank_wait[t]     := 0;
+    grant_wait[t]    := 0;
     undefine context[t];
   end;
   for d : domain_t do
@@ -221,12 +281,14 @@ begin
     undefine notice[b].relaxed;
     candidate[b].valid := false;
     undefine candidate[b].tag;
+    pointer[b] := 0;
     mask[b] := 0;
   end;
   parity_left   := PARITY_FAULTS;
   issue_ready   := true;
   undefine grant;
   grant.valid   := false;
+  last_grant    := REQUESTS - 1;
   undefine order_write;
   order_write.valid := false;
   undefine buffer;
@@ -268,6 +330,7 @@ ruleset issue : 0..TAGS; issue_domain : domain_t; issue_strict : boolean;
        -> (!grant_allowed
            | ((forall d : domain_t do !ready[d] end)
               & (forall b : bank_t do !candidate[b].valid | mask[b] != 0 end))))
+    & (ROUND_ROBIN & pick < REQUESTS -> pick = round_robin())
     -- parity error only on an entry read from the buffer or the SRAM
     & (!parity | (parity_left > 0 & read.valid & !read.single))
   ==>
@@ -302,6 +365,10 @@ ruleset issue : 0..TAGS; issue_domain : domain_t; issue_strict : boolean;
     single_emptied : boolean;
     q            : 0..QUEUE_CAP + 3;
     room         : 0..WBUF + 2;
+    found        : boolean;
+    place        : pointer_t;
+    chosen       : pointer_t;
+    bank_tag     : 0..BANKS * BANK_TAGS - 1;
   begin
     n_list_valid := list_valid;
     n_head       := head;
@@ -450,13 +517,40 @@ ruleset issue : 0..TAGS; issue_domain : domain_t; issue_strict : boolean;
     -- Relaxed candidate per bank, registered
     -- ------------------------------------------------------------------------
     for b : bank_t do
-      n_candidate[b].valid := false;
-      undefine n_candidate[b].tag;
-      for t : tag_t do
-        if !n_candidate[b].valid & bank_of(t) = b & allocated[t] & done[t] & relaxed[t]
-           & !(grant.valid & grant.tag = t) then
-          n_candidate[b].valid := true;
-          n_candidate[b].tag   := t;
+      if HOLD_OFFER & candidate[b].valid
+         & !(grant.valid & grant.tag = candidate[b].tag) then
+        n_candidate[b] := candidate[b];
+      else
+        -- first candidate at or above the pointer, wrapping
+        found := false;
+        for k : pointer_t do
+          place    := (pointer[b] + k) % BANK_TAGS;
+          bank_tag := b * BANK_TAGS + place;
+          if !found & bank_tag < TAGS then
+            if allocated[bank_tag] & done[bank_tag] & relaxed[bank_tag] then
+              found  := true;
+              chosen := place;
+            end;
+          end;
+        end;
+
+        n_candidate[b].valid := false;
+        undefine n_candidate[b].tag;
+        if found then
+          bank_tag   := b * BANK_TAGS + chosen;
+          pointer[b] := (chosen + 1) % BANK_TAGS;
+
+          -- A bank with fewer than BANK_TAGS tags at the model size wraps at
+          -- its last tag.
+          if b * BANK_TAGS + pointer[b] >= TAGS then
+            pointer[b] := 0;
+          end;
+
+          -- A pick equal to the tag being retired is dropped, not replaced.
+          if !(grant.valid & grant.tag = bank_tag) then
+            n_candidate[b].valid := true;
+            n_candidate[b].tag   := bank_tag;
+          end;
         end;
       end;
       if mask[b] > 0 then
@@ -507,6 +601,29 @@ ruleset issue : 0..TAGS; issue_domain : domain_t; issue_strict : boolean;
     end;
 
     -- ------------------------------------------------------------------------
+    -- Wait counters
+    -- ------------------------------------------------------------------------
+    -- The granted tag's counts are cleared here as well as at the issue, so
+    -- that a finished count is not carried as state until the tag returns.
+    if pick < REQUESTS then
+      if ROUND_ROBIN then
+        last_grant := pick;
+      end;
+      bank_wait[h]  := 0;
+      grant_wait[h] := 0;
+      for t : tag_t do
+        if t != h & waiting(t) then
+          if grant_wait[t] < BANK_TAGS * REQUESTS then
+            grant_wait[t] := grant_wait[t] + 1;
+          end;
+          if pick >= DOMAINS & bank_of(h) = bank_of(t) & bank_wait[t] < BANK_TAGS then
+            bank_wait[t] := bank_wait[t] + 1;
+          end;
+        end;
+      end;
+    end;
+
+    -- ------------------------------------------------------------------------
     -- Issue: list append or new list, tag context write
     -- ------------------------------------------------------------------------
     if issue < TAGS then
@@ -520,6 +637,8 @@ ruleset issue : 0..TAGS; issue_domain : domain_t; issue_strict : boolean;
       n_allocated[h] := true;
       n_done[h]      := false;
       relaxed[h]     := !issue_strict;
+      bank_wait[h]   := 0;
+      grant_wait[h]  := 0;
       e.id     := gen[h];
       e.domain := d;
       e.strict := issue_strict;
@@ -653,6 +772,22 @@ invariant "the list tail is the newest strict tag"
   forall d : domain_t do
     (list_valid[d] & !failed[d]) -> expected[d][expected_count[d] - 1] = tail[d]
   end;
+
+invariant "a relaxed candidate is a written relaxed tag, granted only while masked"
+  forall b : bank_t do
+    candidate[b].valid
+    -> bank_of(candidate[b].tag) = b
+       & allocated[candidate[b].tag] & done[candidate[b].tag] & relaxed[candidate[b].tag]
+       & (granted[candidate[b].tag]
+          -> (mask[b] > 0 & grant.valid & grant.tag = candidate[b].tag))
+  end;
+
+invariant "a relaxed line waits for at most BANK_TAGS - 1 grants of its bank"
+  forall t : tag_t do bank_wait[t] <= BANK_TAGS - 1 end;
+
+-- Any-eligible arbitration can starve a requester, so this bound needs the round robin.
+invariant "a relaxed line waits for at most BANK_TAGS x REQUESTS - 1 grants"
+  ROUND_ROBIN -> forall t : tag_t do grant_wait[t] <= BANK_TAGS * REQUESTS - 1 end;
 
 -- Checked only up to a parity error, after which the domain stops by design.
 -- Exploring the stopped domain for liveness costs more than the time limit.

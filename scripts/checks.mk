@@ -102,12 +102,14 @@ datasheet-check:
 # slew case holds the partition's clock network to 5 ps, the margins case
 # holds the top's slack figures of run R13, the hand-off case moves a pin of
 # the top's abstract and turns an input of its slow model into an output, and
-# the datasheet case raises a drop figure of the integration notes.
+# the datasheet case raises a drop figure of the integration notes. The
+# relaxed_hold case runs release 1.1's bench on the picker of release 1.0.
 check-cases:
 	@failed=0; \
 	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
 	run scripts/xcheck $(CHECKS_DIR)/cases/xcheck --patch tests/cases/xcheck_host_line_valid.patch; \
 	run tests/cases/bench_fill_pointer_toggle.sh $(CHECKS_DIR)/cases/bench_fill_pointer_toggle; \
+	run tests/cases/relaxed_hold_release.sh $(CHECKS_DIR)/cases/relaxed_hold_release; \
 	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_chain_cut.v; \
 	run scripts/slvt_share tests/cases/slvt_heavy.v; \
 	run env CHECK_CASE=tests/cases/utilization_core_shrunk.tcl UTILIZATION_DIR=$(CHECKS_DIR)/cases/utilization \

@@ -5,7 +5,8 @@
 # Usage: scripts/datasheet.py [--run RUN --commit COMMIT] [--build DIR] [--check] DOC
 # Rewrites each table between ".. datasheet NAME" and ".. end datasheet NAME"
 # in DOC from the final layout, the hand-off views and the last sign-off runs
-# of both levels under build/. With --check, DOC is left alone and the exit
+# of both levels under build/, those of release 1.1 unless --top and --bank
+# name others. With --check, DOC is left alone and the exit
 # code is 1 if any table would change. The run and commit default to those
 # that DOC names.
 
@@ -405,13 +406,15 @@ def main():
     parser.add_argument("--run")
     parser.add_argument("--commit")
     parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--top", default="rob_top-eco1", help="sign-off run and layout folder of the top")
+    parser.add_argument("--bank", default="rob_bank-eco1", help="sign-off run of the partition")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     global TOP_SIGNOFF, BANK_SIGNOFF, TOP_DEF, ABSTRACT
     build = Path(args.build)
-    TOP_SIGNOFF = build / "signoff/rob_top"
-    BANK_SIGNOFF = build / "signoff/rob_bank"
-    TOP_DEF = build / "rob_top/final.def"
+    TOP_SIGNOFF = build / "signoff" / args.top
+    BANK_SIGNOFF = build / "signoff" / args.bank
+    TOP_DEF = build / args.top / "final.def"
     ABSTRACT = build / "handoff/rob_top.lef"
     try:
         doc = need(Path(args.doc))

@@ -5,10 +5,21 @@
 HANDOFF_DIR      := build/handoff
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
-HANDOFF_TOP      := build/rob_top
-HANDOFF_BANK     := build/rob_bank
-HANDOFF_BANK_LIB := build/rob_bank/views
 HANDOFF_SIGNOFF  := build/signoff
+
+# Release 1.1 by default, release 1.0 with HANDOFF_RELEASE=1.0. Each level's
+# layout folder is also the name of its sign-off run.
+HANDOFF_RELEASE  ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_RUN  := rob_top
+HANDOFF_BANK_RUN := rob_bank
+else
+HANDOFF_TOP_RUN  := rob_top-eco1
+HANDOFF_BANK_RUN := rob_bank-eco1
+endif
+HANDOFF_TOP      := build/$(HANDOFF_TOP_RUN)
+HANDOFF_BANK     := build/$(HANDOFF_BANK_RUN)
+HANDOFF_BANK_LIB := $(HANDOFF_BANK)/views
 HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
 HANDOFF_TOP_ENV  := BLOCK=rob_top BUILD=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_DIR) PARTITION_VIEWS=$(HANDOFF_BANK_LIB)
 HANDOFF_TOP_DEPS  = $(HANDOFF_TOP)/final.odb $(HANDOFF_BANK_LIB)/rob_bank.lef \
@@ -76,8 +87,8 @@ handoff_signoff_current = test -f $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef &
 
 $(HANDOFF_DIR)/spef/rob_bank_%.spef: $(HANDOFF_BANK)/final.odb
 	mkdir -p $(@D)
-	if $(call handoff_signoff_current,rob_bank,$*); then \
-	    cp $(HANDOFF_SIGNOFF)/rob_bank/parasitics/$*.spef $@; \
+	if $(call handoff_signoff_current,$(HANDOFF_BANK_RUN),$*); then \
+	    cp $(HANDOFF_SIGNOFF)/$(HANDOFF_BANK_RUN)/parasitics/$*.spef $@; \
 	elif test $(HANDOFF_BANK)/views_$*.spef -nt $(HANDOFF_BANK)/final.odb; then \
 	    cp $(HANDOFF_BANK)/views_$*.spef $@; \
 	else \
@@ -90,8 +101,8 @@ $(HANDOFF_DIR)/spef/rob_top_%.spef: $(HANDOFF_DIR)/rob_top_%.lib ;
 $(HANDOFF_DIR)/rob_top_%.lib: $(HANDOFF_TOP_DEPS) $(HANDOFF_BANK_LIB)/rob_bank_%.lib $(call stamps,flow/rob_top/views.tcl)
 	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/spef
 	rm -f $(HANDOFF_DIR)/spef/rob_top_$*.spef
-	if $(call handoff_signoff_current,rob_top,$*); then \
-	    cp $(HANDOFF_SIGNOFF)/rob_top/parasitics/$*.spef $(HANDOFF_DIR)/spef/rob_top_$*.spef; \
+	if $(call handoff_signoff_current,$(HANDOFF_TOP_RUN),$*); then \
+	    cp $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/$*.spef $(HANDOFF_DIR)/spef/rob_top_$*.spef; \
 	fi
 	VIEW_CORNER=$* $(HANDOFF_TOP_ENV) $(PNR_RUN) -log $(HANDOFF_LOGS)/views_$*.log flow/rob_top/views.tcl
 
