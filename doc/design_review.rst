@@ -135,16 +135,11 @@ The review also confirmed the following figures, which need no fix:
 3 Open
 ======
 
-The following weaknesses were found by the bench and are not fixed.
+The following weakness was found by the bench and is not fixed. The one
+listed here before it, the relaxed candidate pointer of release 1.0 that
+moved every cycle and bounded a relaxed line's wait within one pass only,
+is closed by release 1.1 (section 4).
 
-- The relaxed candidate pointer of a bank moves every cycle, not at a grant.
-  An offer that meets a cycle in which the bank is not granted (the masked
-  cycle after a grant, a full output queue, or another requester winning the
-  round robin) is lost, and the line waits for the next pass. The bound of
-  *Timpanogos-ROB Specification*, section 3, holds within one pass only, so
-  a steady grant pattern could hold back one relaxed line for many passes.
-  The bench limits the wait to 8 passes (2,040 grants), and on the RTL a
-  watched line waited behind 21 to 455 grants in 18 samples.
 - The ``slot_late`` term of the bank's slot discard never decides the
   outcome, since a retire clears the allocated flag and a reissue sets the
   early flag, so mutants on it cannot be caught.

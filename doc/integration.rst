@@ -308,8 +308,8 @@ budget.
 Instance  Origin (um)   VDD top (mV)  VDD x1.25  VSS top (mV)  VSS x1.25
 ========  ============  ============  =========  ============  =========
 u_bank0   154.8, 136.5  10.55         2.79%      7.65          2.22%
-u_bank1   320.3, 136.5  6.61          2.01%      10.45         2.77%
-u_bank2   154.8, 1.1    11.36         2.95%      8.42          2.37%
+u_bank1   320.3, 136.5  6.62          2.01%      10.45         2.77%
+u_bank2   154.8, 1.1    11.37         2.95%      8.42          2.37%
 u_bank3   320.3, 1.1    7.38          2.16%      11.37         2.96%
 ========  ============  ============  =========  ============  =========
 
@@ -461,8 +461,10 @@ The limits of the views and of the sign-off are listed below.
   release aims at (section 8.3).
 - The resolved SDC picks its reference pin at SS only, which shifts the
   port budgets at TT and FF by up to 1.3 ps (section 10).
-- A bank's relaxed candidate pointer moves every cycle, so the wait of a
-  relaxed line is bound within one pass of the pointer only.
+- The wait of a relaxed line is bounded from the edge at which the line is
+  written in its bank (section 12). The wait of the write itself behind
+  retire reads of the bank, and the wait of a completion for a slot credit
+  or the crossbar, have no bound of their own.
 - Two mutants of the bench survive, with the reasons that no test answers
   (MBIST gating of a bank's read during a test, which the top never makes,
   and an inverted MBIST address bit, which only permutes March C- order).
@@ -472,14 +474,29 @@ The limits of the views and of the sign-off are listed below.
 12 Release
 ==========
 
-Release 1.0 is commit ``a64559f``. Run R18 signed it off and built its
-hand-off views, and run R19 rebuilt it from a clean clone on another machine
-with the same figures. The comparison of the TT and FF models with flat
-timing was added to the hand-off check after the release, and was made by
-run R19 on the release's layout.
+Release 1.1 is commit ``6df585c``. It changes one rule inside the bank
+partitions and nothing at the ports of ``rob_top``: the pins, the outline,
+the supply straps, the port budgets, the clock and the reset rules of these
+notes are those of release 1.0, and the top's netlist and layout are
+release 1.0's. The hand-off views are built again, because the GDS holds the
+new partition layout and the timing models rest on its views.
+
+A bank's relaxed candidate is now held until the retire grant takes it. In
+release 1.0 an offer that the grant did not take was lost, so a steady
+grant pattern could hold one relaxed line back without bound and the host
+could time out on it. From the edge at which a relaxed line is written in
+its bank, it now waits behind at most 255 grants of its bank's other
+relaxed lines and at most 5,119 grants in all, before its own retire grant.
+Strict lines, the line rate, the strict latency and the order rules are
+unchanged (*Timpanogos-ROB Specification*, section 12).
+
+Run R22 signed release 1.1 off from a clean clone and built its hand-off
+views. Run R21 rebuilt release 1.0 from a clean clone with the layouts and
+figures of runs R18 and R19. Release 1.0 was commit ``a64559f``, signed off
+by run R18.
 
 .. datasheet source
 
-The figures of these notes are from run R19, commit ``a64559f``.
+The figures of these notes are from run R22, commit ``6df585c``.
 
 .. end datasheet source

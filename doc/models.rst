@@ -428,6 +428,11 @@ T8     After reset, complete relaxed lines for tags 0 and then 1 of one
        again (section 5.5).
 =====  ======================================================================
 
+The bench has no run of the exact sequence of T8. Its run ``relaxed_hold``
+keeps a relaxed line back by the same means, the mask after its bank's grant
+and the full output queue, at the full size of the bank, and fails on the
+picker of release 1.0.
+
 8. Running
 ==========
 

@@ -198,7 +198,8 @@ to avoid granting the same line twice. An offer in a cycle in which the
 retire grant does not take the bank, the masked cycle among them, is lost,
 and the line waits for its offer in the next pass. The picker does not
 bound the number of such passes, so the wait of a relaxed line also depends
-on how often its bank is granted.
+on how often its bank is granted. Release 1.1 holds the offered candidate
+until it is granted and bounds the wait (section 12).
 
 A tag goes back to the free vector only at the host line handshake that
 delivers its line. A tag is therefore not reissued while its line waits in
@@ -811,6 +812,12 @@ README and in the integration notes, and what was left open is listed in
 *Timpanogos-ROB Design Review*, section 3, and in the sign-off's pending
 list. A later change to ``rtl/``, the constraints or the layout settings
 makes a new release, with a run of its own.
+
+Release 1.1 is commit ``6df585c`` (section 12). Run R22 signed it off from a
+clean clone, at both levels and with the release bars, and built its
+hand-off views. Run R21 rebuilt release 1.0 from a clean clone and signed it
+off again with release 1.0's configurations, with the layouts and figures
+of run R18.
 
 12 Release 1.1
 ==============

@@ -33,6 +33,10 @@ R18   rob_bank  release 1.0  +45.2     0         +8.6      0         0      18,3
 R18   rob_top   release 1.0  +12.0     0         +8.4      31 (2)    0      110,642     r18-release-1.0.rst
 R19   rob_bank  rebuild      +45.2     0         +8.6      0         0      18,350      r19-release-rebuild.rst
 R19   rob_top   rebuild      +12.0     0         +8.4      31 (2)    0      110,642     r19-release-rebuild.rst
+R21   rob_bank  rebuild 1.0  +45.2     0         +8.6      0         0      18,350      r22-release-1.1.rst
+R21   rob_top   rebuild 1.0  +12.0     0         +8.4      31 (2)    0      110,642     r22-release-1.1.rst
+R22   rob_bank  release 1.1  +24.8     0         +8.6      0         0      18,350      r22-release-1.1.rst
+R22   rob_top   release 1.1  +12.0     0         +8.4      31 (2)    0      110,642     r22-release-1.1.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.

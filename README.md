@@ -12,36 +12,49 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 
 ![rob_top, routed, with its four partitions](doc/images/rob_top.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `a64559f`. `make signoff` from a clean clone of it, with
-an empty build and HOME (run R18, record in `runs/r18-release-1.0.rst`), gave
-`SIGNOFF PASS rob_bank: 28 passed` and `SIGNOFF PASS rob_top: 29 passed`,
-and every own check passed (`signoff: every step passed`), the margins of
-10 ps setup and 5 ps hold included. `signoff run --release` on the same
-build passed at both levels (29 and 30 checks, the lock compared,
-the bench alone meeting the coverage and mutant bars). `make handoff` built
-the integrator's views of rob_top on it and their own checks passed, and
-`make check-cases` showed every own check failing on its bad input. The
-hand-off views and how to use them are given in `doc/integration.rst`, the
-datasheet of the block.
+Release 1.1 is commit `6df585c`. It holds a bank's relaxed candidate until
+the retire grant takes it, so a ready relaxed line now waits behind at most
+255 grants of its bank's other relaxed lines and 5,119 grants in all
+(section 12 of `doc/plan.rst`). In release 1.0 an offer that the grant did
+not take was lost, and a steady grant pattern could hold one relaxed line
+back without bound. Nothing changes at the ports of either level: the top's
+netlist and layout are release 1.0's, and the partition keeps its outline,
+pins, placement and clock tree.
 
-Run R19 (`runs/r19-release-rebuild.rst`) rebuilt the same commit from a clean
-clone on a replaced machine and gave the same verdicts, figures, pictures and
-hand-off checks. On that build the hand-off check, extended after the
-release, also held the TT and FF models to flat timing at their corners.
+The change is made beside release 1.0, which still builds byte for byte as
+it was: the RTL and bench changes are patches in `eco/`, applied by make to
+a copy under `build/eco1`, and the partition's change is the scripted ECO
+stage `flow/rob_bank/eco_hold.tcl` on release 1.0's final database (47 new
+cells beside the 17 candidate registers). `make signoff` from a clean clone
+of `6df585c` (run R22, record in `runs/r22-release-1.1.rst`) rebuilt
+release 1.0, applied the ECO and gave `SIGNOFF PASS rob_bank-eco1: 29
+passed` and `SIGNOFF PASS rob_top-eco1: 30 passed`, with every own check
+passing on the ECO's layouts (`signoff: every step passed`). `signoff run
+--release` on the same build passed on both configurations (30 and 31
+checks, the lock compared, the bench alone meeting the coverage and mutant
+bars).
+`make handoff` built the integrator's views of release 1.1 on it and their
+checks passed. `make check-cases` shows every own check failing on its bad
+input, and the directed bench run `relaxed_hold` failing on release 1.0's
+picker. Run R21 signed release 1.0 off again with its own configurations
+(`make signoff-1.0`) on a clean rebuild, with the figures of R18. Release
+1.0 is commit `a64559f`, signed off by run R18 (`runs/r18-release-1.0.rst`).
 
 The table below gives the targets of the specification against the figures
-of the release run. Figures that rest on the typical-only timing view of the
-SRAMs or on the SRAM power of the configuration are estimates, as sign-off
-notes.
+of run R22, commit `6df585c`. Figures that rest on the typical-only timing
+view of the SRAMs or on the SRAM power of the configuration are estimates,
+as sign-off notes.
 
-| Target | Limit | Measured in R18, commit `a64559f` | State |
+| Target | Limit | Measured in R22, commit `6df585c` | State |
 |---|---|---|---|
-| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +45.2 ps, hold +8.6 ps at FF | closed |
-| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +12.0 ps, hold +8.4 ps at FF, after one ECO round (20 capture flops to SLVT) | closed |
+| Wait of a ready relaxed line | bounded: 255 grants of its bank, 5,119 in all; the bench holds 517 lines at the host port | longest 144 over the bench's runs, 5 in `relaxed_hold` (release 1.0: BENCH FAIL at 518) | closed |
+| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +24.8 ps (release 1.0: +45.2), hold +8.6 ps at FF | closed |
+| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +12.0 ps, hold +8.4 ps at FF, on the new partition views | closed |
 | Flat timing, both modes, SS and FF | 10 ps setup, 5 ps hold | 12 of 12 runs pass; worst setup +11.8 ps (top, func SS), worst hold +7.6 ps (flat, FF) | closed |
-| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 75.7 ps at SS, 65.9 ps at TT on a top buffer input; register pins 46.3 ps at TT | closed |
+| ECO edits | what the patch needs | rob_bank: 47 cells added, none removed, moved or resized, 105 nets rerouted (44 with new pins, 47 new, 14 neighbours); rob_top: no cell changed | closed |
+| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 75.7 ps at SS, 65.9 ps at TT on a top buffer input | closed |
 | Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | closed |
 | Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | closed |
 | SLVT share | 25% of cells | rob_bank 8.6%, rob_top 9.7% | closed |
@@ -52,16 +65,16 @@ notes.
 | Channels between partitions | 12 um | 12 um | closed |
 | Notch | about a fifth | 20.0% of the rectangle | closed |
 | Partition starting utilization | 53% | 53.4% at the floorplan, 58.9% final | closed |
-| rob_bank cells | about 24,000 | 21,405 synthesized, 28,012 placed | closed |
+| rob_bank cells | about 24,000 | 21,226 synthesized from the patched RTL, 28,059 placed | closed |
 | rob_top cells | about 17,000 | 35,006 synthesized, 60,737 placed | over the estimate, see below |
-| Cells placed in all | about 113,000 | 172,785 (top and four partitions) | over the estimate, see below |
+| Cells placed in all | about 113,000 | 172,973 (top and four partitions) | over the estimate, see below |
 | DRC and LVS | clean | clean at both levels | closed |
 | MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists; on the RTL it finds each planted SRAM fault, named by instance | closed |
 | Scan shift through every chain | passes | 6,106 flops in rob_bank, 33,943 through all four banks at the top | closed |
 | Control outputs known after reset | all | 12 of 12, RTL and final netlist | closed |
 | Coverage, lines and branches, bench alone | 90% | 99.2% and 99.1% (rob_bank), 99.8% and 99.4% (rob_top) | closed |
-| Mutants, bench alone | 85% of 30, 70% of 20 | 90% and 90% (rob_bank), 96.7% and 90% (rob_top) | closed |
-| Hand-off views and their checks | build from a clean checkout, checks pass | abstract and models held to the layout and netlist; slow model in static timing within 3.1 ps of flat timing at every port but `rst_n`; TT and FF models within 2.8 ps (R19) | closed |
+| Mutants, bench alone | 85% of 30, 70% of 20 | 90% and 85% (rob_bank), 96.7% and 95% (rob_top) | closed |
+| Hand-off views and their checks | build from a clean checkout, checks pass | abstract and models held to the layout and netlist; models in static timing within 5 ps of flat timing at SS, TT and FF at every port but `rst_n` | closed |
 
 The top holds 9,526 flops even at the smallest NUM_DOMAINS, because the
 output queue and host line register (2,765 bits), the link FIFOs, the free
@@ -73,19 +86,32 @@ Open at the release, each listed in `signoff/pending` or in
 `doc/design_review.rst` section 3: the IR aim of 2.7% at the instances;
 two mutant survivors whose reason no test can answer (an MBIST gate of a
 bank's read that the top never exercises, and an inverted MBIST address bit
-that only permutes the March C- order); a bank's relaxed candidate pointer
-moves every cycle, so the wait of a relaxed line is bound within one pass
-only; the RTL assertion on the line merge can fire at the first edge of a
-simulation that starts from random register values, before reset; the
-resolved hand-off SDC picks its reference pin at SS only, which shifts
-the port budgets at TT and FF by up to 1.3 ps. The SRAMs are
-empty cells in the GDS, since the kit ships no layout for them.
+that only permutes the March C- order); the RTL assertion on the line merge
+can fire at the first edge of a simulation that starts from random register
+values, before reset (release 1.1 leaves it as it was); the resolved
+hand-off SDC picks its reference pin at SS only, which shifts the port
+budgets at TT and FF by up to 1.3 ps. The SRAMs are empty cells in the GDS,
+since the kit ships no layout for them.
 
-The layout pictures, the placement pictures with straps, SRAMs and pins,
-the top's congestion map and the IR maps of both levels are in
-`doc/images/`, and the IR maps of each bank instance in
-`doc/images/instances/`, all from run R18. The verdict lines of the
-sign-off runs and the own checks are kept in `runs/r18/`.
+Weaknesses of release 1.1's checks, listed in its run record: the bench's
+limit of 517 rests on two assumptions that the host port cannot show (a
+line's write and its completion's slot credit have no bound of their own,
+and a completion taken before its tag's reissue counts twice); the run
+`relaxed_hold` is judged only in sign-off's coverage and mutant runs, and
+under the project's own simulator it ends with an undelivered line on either
+release; the retire model's bounds are weak at its size, where release 1.0's
+picker passes too, and the run at four tags with the new picker was stopped
+undecided after 40 minutes; the top's frozen check compares its netlist with
+release 1.0's but not its placement and wires, since sign-off takes no start
+that equals the final layout; the router moved 14 neighbouring nets of the
+partition beside the new pins.
+
+The layout pictures and the IR maps of both levels are in `doc/images/`,
+and the IR maps of each bank instance in `doc/images/instances/`, from run
+R22. The placement pictures and the congestion map are release 1.0's, from
+run R18, since release 1.1 places no cell outside the ECO. The verdict
+lines of the sign-off runs and the own checks are kept in `runs/r22/` and
+`runs/r18/`.
 
 ![rob_bank placement with its straps, SRAMs and pins](doc/images/rob_bank_floorplan.png)
 
@@ -101,13 +127,16 @@ command that CI runs is
 
 which checks both levels' bench and design description, lays out rob_bank
 through global placement, proves that netlist equal to the RTL, runs the
-early sign-off of each level and holds the placed bank to its floorplan and
-scan targets. Other targets:
+early sign-off of each level, holds the placed bank to its floorplan and
+scan targets, and runs the lock, design and bench checks of both release
+1.1 configurations on the patched copy. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the top's ECO rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, both whole sign-off runs and the own checks, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); about 36 minutes at eight threads |
-| `make handoff` | the integrator's views of rob_top under `build/handoff` (GDS, abstract, Liberty per corner, netlists, SPEF, SDC), held to the layout and to flat timing by their own check |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layouts with the top's ECO rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, the partition's ECO, both whole sign-off runs of `rob_bank-eco1` and `rob_top-eco1` and the own checks on the ECO's layouts, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); about 37 minutes at eight threads |
+| `make signoff-1.0` | release 1.0's own configurations and own checks on its rebuilt layouts |
+| `make eco-layout` | the patched copy under `build/eco1`, the partition's ECO with its views and GDS, and the top's GDS with it |
+| `make handoff` | the integrator's views of rob_top under `build/handoff` (GDS, abstract, Liberty per corner, netlists, SPEF, SDC), held to the layout and to flat timing by their own check; release 1.1's by default, release 1.0's with `HANDOFF_RELEASE=1.0` |
 | `make datasheet RUN=... COMMIT=...`, `make datasheet-check` | the figure tables of `doc/integration.rst` from the build, or a check that they match it |
 | `make ir-map BLOCK=...`, `make ir-map-instances` | IR maps of a level, and of each bank instance with both levels' drop |
 | `make clock-slew BLOCK=...` | slew at every clock pin of the final layout, both modes, SS, TT and FF |
