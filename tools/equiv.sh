@@ -17,18 +17,18 @@ mkdir -p "$work/in"
 libraries=$(echo 'source flow/lib/platform.tcl; puts [join [liberty_files SS] " "]' | tclsh)
 
 # ---- Reference -------------------------------------------------------------
-# The scan output has no function in the RTL, so it leaves both designs.
+# The scan outputs have no function in the RTL, so they leave both designs.
 gatesyn ref --top "$block" $(printf -- '--lib %s ' $libraries) \
     --remove-port scan_out --findings "$work/findings.txt" \
     -o "$work/in/ref.v" "$@"
 
 # ---- Netlist ---------------------------------------------------------------
-# The scan output becomes an inner wire of a copy of the netlist.
+# The scan outputs become an inner bus of a copy of the netlist.
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r'\n\s*scan_out,|,\s*scan_out(?=\))', '', text, count=1)
-text = re.sub(r'\boutput scan_out;', 'wire scan_out;', text, count=1)
+text = re.sub(r'\boutput (\[\d+:\d+\] )?scan_out;', r'wire \1scan_out;', text, count=1)
 open(sys.argv[2], 'w').write(text)
 PY
 cp -r "$(dirname "$netlist")/stages" "$work/in/stages"
