@@ -41,7 +41,7 @@ BLACKBOX_rob_top := rob_bank
 export SYNTH_BLACKBOXES := $(BLACKBOX_$(BLOCK))
 
 .PHONY: all synth floorplan place cts route finish views gds picture floorplan-picture ir-map ir-map-instances datasheet signoff signoff-block \
-        equiv early early-synth check-floorplan bench eco-bench ci clean-block tool-versions
+        equiv early early-synth check-floorplan bench ci clean-block tool-versions
 all: place
 
 # ---- Synthesis -------------------------------------------------------------
@@ -59,7 +59,7 @@ place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(call stamps,flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl $(wildcard flow/$(BLOCK)/pins.tcl)) $(STAGE_DEPS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(call stamps,flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl $(wildcard flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/scan_pins.tcl)) $(STAGE_DEPS)
 $(BUILD)/place.odb:     $(BUILD)/floorplan.odb $(call stamps,flow/$(BLOCK)/place.tcl) $(STAGE_DEPS)
 $(BUILD)/cts.odb:       $(BUILD)/place.odb $(call stamps,flow/$(BLOCK)/cts.tcl) $(STAGE_DEPS)
 $(BUILD)/route.odb:     $(BUILD)/cts.odb $(call stamps,flow/$(BLOCK)/route.tcl) $(STAGE_DEPS)
@@ -108,7 +108,7 @@ $(BUILD)/$(BLOCK)_floorplan.png: $(BUILD)/place.odb $(call stamps,flow/$(BLOCK)/
 	    -log $(BUILD)/picture_floorplan.log flow/$(BLOCK)/picture_floorplan.tcl
 
 # Static drop of each supply net, from the level's last whole sign-off run,
-# or from the run that IR_RUN names (rob_bank-eco1, for example)
+# or from the run that IR_RUN names (a copy kept under build/signoff, for example)
 IR_RUN      ?= $(BLOCK)
 IR_TOP_RUN  ?= rob_top
 IR_BANK_RUN ?= rob_bank
@@ -134,7 +134,7 @@ datasheet:
 signoff-block: $(BUILD)/final.gds
 	signoff run signoff/$(BLOCK).toml
 
-# Release 1.0 from its sources to GDS, the partition first. The top is
+# Both levels from their sources to GDS, the partition first. The top is
 # repaired in ECO rounds on the parasitics of sign-off's own timing run until
 # that run passes with 10 ps of setup and 5 ps of hold in hand. The rounds
 # leave out the clock check, which takes ten minutes and which no round
@@ -146,7 +146,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := build/signoff_misses.txt
 BANK_SIGNOFF_LOG := build/rob_bank_signoff.log
 
-.PHONY: top-closure signoff-1.0 eco-checks
+.PHONY: top-closure
 top-closure:
 	$(MAKE) gds BLOCK=rob_top
 	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml || \
@@ -163,9 +163,9 @@ top-closure:
 	done; \
 	test $$closed -eq 1 || echo "timing of rob_top after $(ECO_ROUNDS) ECO rounds" >> $(SIGNOFF_MISSES)
 
-# Release 1.0 signed off whole at both levels, the partition's run beside
-# the top's layout, and the own checks on its layouts
-signoff-1.0:
+# Both levels signed off whole, the partition's run beside the top's layout,
+# and the own checks on their layouts
+signoff:
 	$(MAKE) gds views BLOCK=rob_bank
 	rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/rob_bank.toml $(SIGNOFF_FLAGS) > $(BANK_SIGNOFF_LOG) 2>&1 & bank=$$!; \
@@ -179,6 +179,7 @@ signoff-1.0:
 	$(MAKE) utilization BLOCK=rob_top || echo utilization rob_top >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-shift BLOCK=rob_bank || echo scan-shift rob_bank >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-shift BLOCK=rob_top || echo scan-shift rob_top >> $(SIGNOFF_MISSES)
+	$(MAKE) spare-map || echo spare-map >> $(SIGNOFF_MISSES)
 	$(MAKE) xcheck XCHECK_NETLISTS="build/rob_top/final.v build/rob_bank/final.v" || echo xcheck >> $(SIGNOFF_MISSES)
 	$(MAKE) flat-timing || echo flat-timing >> $(SIGNOFF_MISSES)
 	$(MAKE) clock-slew BLOCK=rob_bank || echo clock-slew rob_bank >> $(SIGNOFF_MISSES)
@@ -189,59 +190,9 @@ signoff-1.0:
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 
-# Release 1.1: release 1.0's layouts rebuilt, the candidate hold ECO on the
-# partition, and sign-off and the own checks on the ECO's layouts at both
-# levels. The partition's run goes beside the top's release 1.0 closure,
-# and the top is timed on the new partition views before its whole run.
-ECO_TOP_TIMING    = $(ECO_TOP)/eco_timing
-ECO_BANK_SIGNOFF_LOG = build/rob_bank-$(ECO)_signoff.log
-
-signoff:
-	$(MAKE) gds views BLOCK=rob_bank
-	rm -f $(SIGNOFF_MISSES)
-	$(MAKE) eco-bank $(ECO_BANK)/synth.v
-	signoff run signoff/rob_bank-$(ECO).toml $(SIGNOFF_FLAGS) > $(ECO_BANK_SIGNOFF_LOG) 2>&1 & bank=$$!; \
-	$(MAKE) top-closure; \
-	$(MAKE) eco-top || echo "layout of rob_top-$(ECO)" >> $(SIGNOFF_MISSES); \
-	signoff run signoff/rob_top-$(ECO).toml --only slack,electrical --out $(ECO_TOP_TIMING) && \
-	    scripts/margins $(ECO_TOP_TIMING) || echo "timing of rob_top-$(ECO) on the new partition views" >> $(SIGNOFF_MISSES); \
-	wait $$bank || echo "sign-off of rob_bank-$(ECO)" >> $(SIGNOFF_MISSES); \
-	cat $(ECO_BANK_SIGNOFF_LOG)
-	signoff run signoff/rob_top-$(ECO).toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top-$(ECO)" >> $(SIGNOFF_MISSES)
-	$(MAKE) eco-checks
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
-	@echo "signoff: every step passed"
-
-# Own checks on the ECO's layouts, each miss added to the list
-ECO_SIGNOFF  = build/signoff
-ECO_CHECKS   = build/checks/$(ECO)
-
-eco-checks:
-	scripts/slvt_share $(ECO_BANK)/final.v || echo slvt-share rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
-	scripts/slvt_share $(ECO_TOP)/final.v || echo slvt-share rob_top-$(ECO) >> $(SIGNOFF_MISSES)
-	$(MAKE) utilization BLOCK=rob_bank BUILD=$(ECO_BANK) UTILIZATION_DIR=$(ECO_CHECKS)/utilization/rob_bank \
-	    UTILIZATION_START=build/rob_bank || echo utilization rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
-	$(MAKE) utilization BLOCK=rob_top BUILD=$(ECO_TOP) UTILIZATION_DIR=$(ECO_CHECKS)/utilization/rob_top \
-	    UTILIZATION_START=build/rob_top PARTITION_VIEWS=$(ECO_BANK)/views || echo utilization rob_top-$(ECO) >> $(SIGNOFF_MISSES)
-	scripts/scan_shift $(ECO_CHECKS)/scan_shift/rob_bank $(ECO_BANK)/final.v || echo scan-shift rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
-	scripts/scan_shift $(ECO_CHECKS)/scan_shift/rob_top $(ECO_TOP)/final.v $(ECO_BANK)/final.v || \
-	    echo scan-shift rob_top-$(ECO) >> $(SIGNOFF_MISSES)
-	XCHECK_DESIGN=designs/rob_top-$(ECO).json scripts/xcheck $(ECO_CHECKS)/xcheck/rtl || echo xcheck rtl-$(ECO) >> $(SIGNOFF_MISSES)
-	XCHECK_DESIGN=designs/rob_top-$(ECO).json scripts/xcheck $(ECO_CHECKS)/xcheck/netlist $(ECO_TOP)/final.v $(ECO_BANK)/final.v || \
-	    echo xcheck netlist-$(ECO) >> $(SIGNOFF_MISSES)
-	$(MAKE) flat-timing CHECKS_DIR=$(ECO_CHECKS) FLAT_TOP_DIR=$(ECO_SIGNOFF)/rob_top-$(ECO) \
-	    FLAT_BANK_DIR=$(ECO_SIGNOFF)/rob_bank-$(ECO) FLAT_BANK_VIEWS=$(ECO_BANK)/views || echo flat-timing-$(ECO) >> $(SIGNOFF_MISSES)
-	$(MAKE) clock-slew BLOCK=rob_bank BUILD=$(ECO_BANK) CHECKS_DIR=$(ECO_CHECKS) || echo clock-slew rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
-	$(MAKE) clock-slew BLOCK=rob_top BUILD=$(ECO_TOP) CHECKS_DIR=$(ECO_CHECKS) PARTITION_VIEWS=$(ECO_BANK)/views || \
-	    echo clock-slew rob_top-$(ECO) >> $(SIGNOFF_MISSES)
-	scripts/ir_instances $(ECO_SIGNOFF)/rob_top-$(ECO) $(ECO_SIGNOFF)/rob_bank-$(ECO) || echo ir-instances-$(ECO) >> $(SIGNOFF_MISSES)
-	scripts/margins $(ECO_SIGNOFF)/rob_bank-$(ECO) || echo margins rob_bank-$(ECO) >> $(SIGNOFF_MISSES)
-	scripts/margins $(ECO_SIGNOFF)/rob_top-$(ECO) || echo margins rob_top-$(ECO) >> $(SIGNOFF_MISSES)
-
 # The top level waits on the partition views.
 include flow/rob_top/rob_top.mk
 include flow/rob_top/handoff.mk
-include eco/eco.mk
 
 # ---- Checks ----------------------------------------------------------------
 equiv: $(BUILD)/place.odb
@@ -265,19 +216,13 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS)
 
-# The bench of the release 1.1 configuration on the patched copy
-eco-bench: eco-sources
-	signoff run signoff/$(BLOCK)-$(ECO).toml --only lock,design,bench
-
 # ---- Continuous integration ------------------------------------------------
 # Every level gets its lock, design and bench checks and its early timing
 # check. The partition is laid out through global placement, proved against
-# its RTL and held to its floorplan. The release 1.1 configurations get
-# their lock, design and bench checks on the patched copy. Every step runs, and the last line
-# counts the steps that passed and failed.
+# its RTL and held to its floorplan and scan plan. Every step runs, and the
+# last line counts the steps that passed and failed.
 CI_STEPS := rob_bank:bench rob_bank:place rob_bank:equiv rob_bank:early \
-            rob_bank:check-floorplan rob_top:bench rob_top:early-synth \
-            rob_bank:eco-bench rob_top:eco-bench
+            rob_bank:check-floorplan rob_top:bench rob_top:early-synth
 
 ci:
 	@passed=0; failed=0; \

@@ -145,15 +145,16 @@ foreach net {VDD VSS} {
 }
 verdict routing-layers $faults "$min_route_layer to $max_route_layer, supply pins on $max_route_layer"
 
-# ---- Scan chain ------------------------------------------------------------
-# One chain runs from the scan input through every scan flop to the scan
-# output, and every scan enable pin hangs on the scan enable port.
+# ---- Scan chains -----------------------------------------------------------
+# Chain k runs from scan_in[k] through its scan flops to scan_out[k], every
+# scan flop is on one chain, the chains differ by at most one flop, and every
+# scan enable pin hangs on the scan enable port. The scan pins stand on the
+# top edge, one of the two that face the top's rows at every instance.
 set faults 0
-set length 0
 set seen [dict create]
 
-# Repair may put buffers or inverter pairs into the chain, so the next flop
-# is searched through them.
+# Repair may put buffers or inverter pairs into a chain, so the next flop is
+# searched through them.
 proc next_scan_flop {net} {
     set nets [list $net]
     set reached [list $net]
@@ -177,19 +178,43 @@ proc next_scan_flop {net} {
     return [list "" $reached]
 }
 
-set net [[$block findBTerm $scan_in_port] getNet]
-while {1} {
-    lassign [next_scan_flop $net] next reached
-    if {$next eq "" || [dict exists $seen [$next getName]]} break
-    dict set seen [$next getName] 1
-    incr length
-    set net [[$next findITerm QN] getNet]
+set lengths {}
+set chain 0
+while {[set in_term [$block findBTerm "$scan_in_port\[$chain\]"]] ne "NULL"} {
+    set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
+    set length 0
+    set net [$in_term getNet]
+    set reached {}
+    while {$net ne "NULL"} {
+        lassign [next_scan_flop $net] next reached
+        if {$next eq "" || [dict exists $seen [$next getName]]} break
+        dict set seen [$next getName] $chain
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    if {$out_term eq "NULL" || [$out_term getNet] ni $reached} {
+        puts "  chain $chain does not end at $scan_out_port\[$chain\]"
+        incr faults
+    }
+    foreach term [list $in_term $out_term] {
+        if {$term eq "NULL"} continue
+        foreach bpin [$term getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box yMax] != [$die yMax]} {
+                    puts "  [$term getName] is not on the top edge"
+                    incr faults
+                }
+            }
+        }
+    }
+    lappend lengths $length
+    incr chain
 }
-set scan_out_net [[$block findBTerm $scan_out_port] getNet]
-if {$scan_out_net ni $reached} {
-    puts "  the chain does not end at $scan_out_port"
+if {$chain != $scan_chains} {
+    puts "  $chain chains, planned $scan_chains"
     incr faults
 }
+
 set scan_flops 0
 set enable_faults 0
 foreach inst [$block getInsts] {
@@ -219,15 +244,22 @@ foreach inst [$block getInsts] {
         incr enable_faults
     }
 }
-if {$length != $scan_flops} {
-    puts "  the chain holds $length of $scan_flops scan flops"
+set on_chains [dict size $seen]
+if {$on_chains != $scan_flops} {
+    puts "  the chains hold $on_chains of $scan_flops scan flops"
+    incr faults
+}
+set longest  [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+if {$longest - $shortest > 1} {
+    puts "  the chains differ by [expr {$longest - $shortest}] flops"
     incr faults
 }
 if {$enable_faults} {
     puts "  $enable_faults scan enable pins do not reach $scan_en_port"
     incr faults
 }
-verdict scan-chain $faults "$length flops from $scan_in_port to $scan_out_port"
+verdict scan-chains $faults "$chain chains of [join $lengths {, }] flops, longest $longest, pins on the top edge"
 
 # ---- Threshold mix ---------------------------------------------------------
 # The leakage budget allows SLVT on at most a quarter of the cells.

@@ -4,7 +4,7 @@
 
 CHECKS_DIR ?= build/checks
 
-.PHONY: xcheck scan-shift slvt-share utilization flat-timing clock-slew ir-instances datasheet-check check-cases
+.PHONY: xcheck scan-shift spare-map slvt-share utilization flat-timing clock-slew ir-instances datasheet-check check-cases
 
 # Last layout netlist of a level: route, else clock tree, else placement
 layout_netlist = $(or $(lastword $(wildcard $(addprefix build/$(1)/,place.v cts.v route.v final.v))),build/$(1)/place.v)
@@ -19,13 +19,36 @@ xcheck:
 	$(if $(XCHECK_NETLISTS),scripts/xcheck $(CHECKS_DIR)/xcheck/netlist $(XCHECK_NETLISTS))
 
 # ---- Scan shift ------------------------------------------------------------
-# The top netlist is read with the partition netlist, so the chain is traced
-# and shifted through all four banks.
+# The top netlist is read with the partition netlist, so each chain is traced
+# and shifted through its bank. The bank's four chains differ by at most one
+# flop, and the top's 16 by at most 1%, the longest within 2,150 flops.
 SCAN_NETLISTS_rob_bank = $(call layout_netlist,rob_bank)
 SCAN_NETLISTS_rob_top  = $(call layout_netlist,rob_top) $(call layout_netlist,rob_bank)
+SCAN_BOUNDS_rob_bank   = --chains 4 --spread-flops 1 --latches 0
+SCAN_BOUNDS_rob_top    = --chains 16 --spread-pct 1 --max-length 2150 --latches 1
 
+# The report beside the work folder feeds the chain table of the integration
+# notes.
 scan-shift:
-	scripts/scan_shift $(CHECKS_DIR)/scan_shift/$(BLOCK) $(SCAN_NETLISTS_$(BLOCK))
+	scripts/scan_shift $(CHECKS_DIR)/scan_shift/$(BLOCK) $(SCAN_BOUNDS_$(BLOCK)) $(SCAN_NETLISTS_$(BLOCK)) \
+	    | tee $(CHECKS_DIR)/scan_shift_$(BLOCK).txt
+
+# ---- Spare cells -----------------------------------------------------------
+# Groups, their content and their reach over the cells of each final layout,
+# with a map of each level
+SPARE_REACH_rob_bank = 22
+SPARE_REACH_rob_top  = 22
+
+spare-map:
+	@failed=0; \
+	for level in rob_bank rob_top; do \
+	    reach=$(SPARE_REACH_rob_bank); test $$level = rob_top && reach=$(SPARE_REACH_rob_top); \
+	    mkdir -p $(CHECKS_DIR); \
+	    $(PYTHON) scripts/spare_map.py build/$$level/final.def $(CHECKS_DIR)/spares_$$level.png --reach $$reach \
+	        > $(CHECKS_DIR)/spares_$$level.txt || failed=1; \
+	    tail -n 2 $(CHECKS_DIR)/spares_$$level.txt; \
+	done; \
+	test $$failed -eq 0
 
 # ---- Threshold flavours ----------------------------------------------------
 slvt-share:
@@ -45,7 +68,7 @@ utilization:
 # estimate give FLAT_ESTIMATE=1 and the netlists, for example
 # FLAT_TOP_NETLIST=build/rob_top/synth.v FLAT_BANK_NETLIST=build/rob_bank/place.v.
 FLAT_LEVELS  := rob_bank rob_top flat
-FLAT_MODES   := func shift
+FLAT_MODES   := func shift scan_enable
 FLAT_CORNERS := SS FF
 export FLAT_ESTIMATE FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_DIR FLAT_BANK_DIR FLAT_BANK_VIEWS
 
@@ -104,13 +127,36 @@ datasheet-check:
 # the top's abstract and turns an input of its slow model into an output, and
 # the datasheet case raises a drop figure of the integration notes. The
 # relaxed_hold case runs release 1.1's bench on the picker of release 1.0.
+# The scan cases are small four-chain banks and 16-chain tops written by
+# tests/cases/scan_cases.py; the good bank and top must pass, and a failure
+# of either is counted. The floorplan cases damage the placed partition.
+SCAN_CASE_BANK = --chains 4 --spread-flops 1 --latches 0
+SCAN_CASE_TOP  = --chains 16 --spread-pct 1 --max-length 8 --latches 1
+
 check-cases:
-	@failed=0; \
+	@failed=0; mkdir -p $(CHECKS_DIR)/cases; \
 	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
 	run scripts/xcheck $(CHECKS_DIR)/cases/xcheck --patch tests/cases/xcheck_host_line_valid.patch; \
 	run tests/cases/bench_fill_pointer_toggle.sh $(CHECKS_DIR)/cases/bench_fill_pointer_toggle; \
 	run tests/cases/relaxed_hold_release.sh $(CHECKS_DIR)/cases/relaxed_hold_release; \
-	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_chain_cut.v; \
+	scripts/scan_shift $(CHECKS_DIR)/cases/scan_bank_good $(SCAN_CASE_BANK) tests/cases/scan_bank_good.v || \
+	    { echo "good case failed: scan_bank_good"; failed=$$((failed + 1)); }; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_bank_broken $(SCAN_CASE_BANK) tests/cases/scan_bank_broken.v; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_bank_swapped $(SCAN_CASE_BANK) tests/cases/scan_bank_swapped.v; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_bank_short $(SCAN_CASE_BANK) tests/cases/scan_bank_short.v; \
+	scripts/scan_shift $(CHECKS_DIR)/cases/scan_top_good $(SCAN_CASE_TOP) tests/cases/scan_top_good.v tests/cases/scan_bank_good.v || \
+	    { echo "good case failed: scan_top_good"; failed=$$((failed + 1)); }; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_top_chains --chains 8 tests/cases/scan_top_good.v tests/cases/scan_bank_good.v; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_top_broken $(SCAN_CASE_TOP) tests/cases/scan_top_broken.v tests/cases/scan_bank_good.v; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_top_swapped $(SCAN_CASE_TOP) tests/cases/scan_top_swapped.v tests/cases/scan_bank_good.v; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_top_long $(SCAN_CASE_TOP) tests/cases/scan_top_long.v tests/cases/scan_bank_good.v; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_top_latch_port $(SCAN_CASE_TOP) tests/cases/scan_top_latch_port.v tests/cases/scan_bank_good.v; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_top_no_latch $(SCAN_CASE_TOP) tests/cases/scan_top_no_latch.v tests/cases/scan_bank_good.v; \
+	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_top_enable_cut $(SCAN_CASE_TOP) tests/cases/scan_top_enable_cut.v tests/cases/scan_bank_good.v; \
+	for case in tests/cases/floorplan_*.tcl; do \
+	    run env CHECK_CASE=$$case $(MAKE) --no-print-directory check-floorplan BLOCK=rob_bank; \
+	done; \
+	run $(PYTHON) scripts/spare_map.py tests/cases/spares_group_short.def $(CHECKS_DIR)/cases/spares.png; \
 	run scripts/slvt_share tests/cases/slvt_heavy.v; \
 	run env CHECK_CASE=tests/cases/utilization_core_shrunk.tcl UTILIZATION_DIR=$(CHECKS_DIR)/cases/utilization \
 	    $(MAKE) --no-print-directory utilization BLOCK=rob_bank; \

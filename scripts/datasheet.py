@@ -353,6 +353,66 @@ def reference_table(path):
 
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+CHAIN_ROW = re.compile(r"^(\d+)\s+(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(\d+)\s+(\d+)\s+\d+\s+"
+                       r"(inverting|not inverting)\s+(\S+) (scan_in\[\d+\])>(scan_out\[\d+\]) \((\d+)\)$")
+
+
+def chain_table(path):
+    """Chains of the top from the scan shift report of its final netlist."""
+    rows = []
+    verdict = False
+    for line in need(path).read_text().splitlines():
+        match = CHAIN_ROW.match(line.strip())
+        if match:
+            chain, port_in, port_out, flops, latches, polarity, bank, bank_in, bank_out, bank_flops = match.groups()
+            top_flops = int(flops) - int(bank_flops)
+            rows.append([chain, f"``{port_in}``", f"``{port_out}``",
+                         f"{bank} ``{bank_in}`` to ``{bank_out}``", bank_flops, latches, top_flops,
+                         f"{int(flops):,}", polarity])
+        verdict = verdict or line.startswith("PASS  scan_shift")
+    if not verdict:
+        raise Missing(f"{path} holds no passing scan shift verdict")
+    if len(rows) != 16:
+        raise Missing(f"{path} lists {len(rows)} chains, 16 expected")
+    longest = max(int(row[7].replace(",", "")) for row in rows)
+    header = ["Chain", "Input", "Output", "Bank chain", "Bank flops", "Latch", "Top flops", "Length", "Polarity"]
+    return table(header, rows), longest
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE_COUNT = re.compile(r"^(\d+) spare groups of (\d+) cells, (\d+) spare cells, (\d+) cells of the design$")
+SPARE_REACH = re.compile(r"^distance to the nearest group: median ([\d.]+) um, 99% within ([\d.]+) um, "
+                         r"worst ([\d.]+) um")
+
+
+def spare_table(folder):
+    """Spare groups of each level from the spare map reports."""
+    rows = []
+    for level, pitch in (("rob_bank", 25), ("rob_top", 30)):
+        path = need(folder / f"spares_{level}.txt")
+        text = path.read_text().splitlines()
+        if not any(line.startswith("PASS  spare_map") for line in text):
+            raise Missing(f"{path} holds no passing spare map verdict")
+        count = next((SPARE_COUNT.match(line) for line in text if SPARE_COUNT.match(line)), None)
+        reach = next((SPARE_REACH.match(line) for line in text if SPARE_REACH.match(line)), None)
+        if not count or not reach:
+            raise Missing(f"{path} lacks the group count or the distances")
+        groups, size, cells, design = count.groups()
+        median, p99, worst = reach.groups()
+        rows.append([level, f"{pitch} um", groups, f"{int(cells):,}", f"{int(design):,}",
+                     f"{100.0 * int(cells) / (int(cells) + int(design)):.1f}%", median, p99, worst])
+    header = ["Level", "Pitch", "Groups", "Spare cells", "Design cells", "Spare share",
+              "Median (um)", "99% (um)", "Worst (um)"]
+    return table(header, rows)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -366,6 +426,8 @@ def tables(run, commit):
     drops, bank_drop, ir = drop_table()
     supply, power = power_table(top, bank)
     arrival, skew = clock_table(top, bank)
+    chains, longest = chain_table(SCAN_REPORT)
+    spares = spare_table(SCAN_REPORT.parent)
     return {
         "outline": outline_table(outline),
         "pins": pin_table(def_pins(top_def, units), outline),
@@ -382,6 +444,11 @@ def tables(run, commit):
         "clock-skew": skew,
         "model": model_table(ABSTRACT.parent),
         "reference": reference_table(ABSTRACT.parent / "reference_pins.txt"),
+        "scan-chains": chains + f"\n\nThe longest chain takes {longest:,} shift cycles a load, "
+                                f"{longest / 100.0:.1f} us at 100 MHz.",
+        "spares": spares + "\n\nThe counts are of each level's own layout, so the block holds the top's "
+                           "groups and four times the bank's. The distances are from each cell of the design "
+                           "to the centre of its nearest group.",
         "source": f"The figures of these notes are from {source}.",
     }
 
@@ -406,16 +473,17 @@ def main():
     parser.add_argument("--run")
     parser.add_argument("--commit")
     parser.add_argument("--build", default=str(ROOT / "build"))
-    parser.add_argument("--top", default="rob_top-eco1", help="sign-off run and layout folder of the top")
-    parser.add_argument("--bank", default="rob_bank-eco1", help="sign-off run of the partition")
+    parser.add_argument("--top", default="rob_top", help="sign-off run and layout folder of the top")
+    parser.add_argument("--bank", default="rob_bank", help="sign-off run of the partition")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
-    global TOP_SIGNOFF, BANK_SIGNOFF, TOP_DEF, ABSTRACT
+    global TOP_SIGNOFF, BANK_SIGNOFF, TOP_DEF, ABSTRACT, SCAN_REPORT
     build = Path(args.build)
     TOP_SIGNOFF = build / "signoff" / args.top
     BANK_SIGNOFF = build / "signoff" / args.bank
     TOP_DEF = build / args.top / "final.def"
     ABSTRACT = build / "handoff/rob_top.lef"
+    SCAN_REPORT = build / "checks/scan_shift_rob_top.txt"
     try:
         doc = need(Path(args.doc))
         old = doc.read_text()

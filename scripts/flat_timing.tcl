@@ -121,7 +121,17 @@ if {"bank" in $needed && $bank_spef ni $missing} {
 
 set ::clock_tree_built [expr {[llength $missing] == 0}]
 set design [expr {$level eq "rob_bank" ? "rob_bank" : "rob_top"}]
-read_sdc constraints/${design}_$mode.sdc
+
+# The scan enable mode takes the shift constraints with scan_en free, since
+# neither mode of sign-off times it: func holds it at 0 and shift at 1. Its
+# paths to every scan flop's SE and every clock gate's SE are then timed at
+# the shift period, from the budget of the scan_en port.
+if {$mode eq "scan_enable"} {
+    read_sdc constraints/${design}_shift.sdc
+    unset_case_analysis [get_ports scan_en]
+} else {
+    read_sdc constraints/${design}_$mode.sdc
+}
 
 # ---- Slack -----------------------------------------------------------------
 set setup_wns [sta::worst_slack -max]
@@ -140,6 +150,18 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max
 report_checks -path_delay min
+
+if {$mode eq "scan_enable"} {
+    set enable_setup [find_timing_paths -from [get_ports scan_en] -path_delay max]
+    set enable_hold  [find_timing_paths -from [get_ports scan_en] -path_delay min]
+    if {$enable_setup eq "" || $enable_hold eq ""} {
+        verdict FAIL "no timed path from scan_en"
+    }
+    report_checks -from [get_ports scan_en] -path_delay max
+    report_checks -from [get_ports scan_en] -path_delay min
+    puts [format "scan_en: setup slack %.1f ps, hold slack %.1f ps" \
+        [get_property [lindex $enable_setup 0] slack] [get_property [lindex $enable_hold 0] slack]]
+}
 
 puts [format "%-6s %-6s %10s %12s" mode corner "WNS (ps)" "TNS (ps)"]
 puts [format "%-6s %-6s %10.1f %12.1f  setup" $mode $corner $setup_wns $setup_tns]

@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------------
 # pin_plan.py : frozen pin plan of a level from its floorplan DEF
 # ----------------------------------------------------------------------------
-# Usage: scripts/pin_plan.py FLOORPLAN.def RUN > flow/BLOCK/pins.tcl
+# Usage: scripts/pin_plan.py FLOORPLAN.def RUN [PORT..] > flow/BLOCK/pins.tcl
+# Ports named after RUN, with their bits, are left to another settings file.
 
 import re
 import sys
@@ -10,10 +11,10 @@ import sys
 PIN = re.compile(
     r"-\s+(\S+)\s+\+\s+NET\s+\S+(?:\s+\+\s+(?!PORT)\S+(?:\s+\S+)?)*\s+\+\s+PORT\s+"
     r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
-    r"\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*;")
+    r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*;")
 
 
-def main(def_path, run):
+def main(def_path, run, left_out):
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     pins = text[text.index("\nPINS "):text.index("\nEND PINS")]
@@ -25,6 +26,8 @@ def main(def_path, run):
         if not match:
             sys.exit(f"pin_plan: cannot read pin entry: {entry.split()[0]}")
         name, layer, x0, y0, x1, y1, x, y = match.groups()
+        if name.split("[")[0] in left_out:
+            continue
         x0, y0, x1, y1, x, y = (int(value) for value in (x0, y0, x1, y1, x, y))
         center_x = (x + (x0 + x1) / 2) / units
         center_y = (y + (y0 + y1) / 2) / units
@@ -38,11 +41,13 @@ def main(def_path, run):
     print(f"# pins.tcl : frozen pin plan, written by scripts/pin_plan.py")
     print("# " + "-" * 76)
     print(f"# Generated from the floorplan of run {run}; regenerate rather than edit.")
+    if left_out:
+        print(f"# Placed elsewhere: {', '.join(sorted(left_out))}.")
     print()
     print("\n".join(sorted(lines, key=lambda line: line.split()[2])))
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit(__doc__ or "usage: pin_plan.py FLOORPLAN.def RUN")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) < 3:
+        sys.exit(__doc__ or "usage: pin_plan.py FLOORPLAN.def RUN [PORT..]")
+    main(sys.argv[1], sys.argv[2], set(sys.argv[3:]))

@@ -43,8 +43,9 @@ name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.v"]
 
 # Directed runs beyond the bench's twelve: every tag, the tag context write
-# buffer at its depth, slot and tag races, and MBIST on a faulty cell in one
-# named SRAM, with traffic over it afterwards
+# buffer at its depth, slot and tag races, MBIST on a faulty cell in one
+# named SRAM with traffic over it afterwards, and a relaxed line held back by
+# its bank's grant pattern
 [[extra_bench]]
 top = "rob_tb"
 files = [
@@ -73,13 +74,20 @@ plusargs = [
   "+test=mbist_fault +sram_fault=256x34,stuck1,200,33,ctx.3",
   "+test=mbist_fault +sram_fault=256x128,couple,140,100,bank0.1",
   "+test=mbist_fault +sram_fault=256x128,stuck1,5,127,bank3.2",
+  "+test=relaxed_hold",
 ]
+
+# Longest wait of a relaxed line behind its bank's other relaxed lines,
+# counted at the host port from its last beat
+[[goal]]
+figure = "bench_max_relaxed_wait_grants"
+max = 517
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan and the chain is stitched after the first placement"
+reason = "scan flops replace the plain flops after the floorplan, and the four chains are stitched by location after the timing-driven placement"
 
 # The bank has no reset bypass of its own. The port stays so that every bank
 # and the top share one scan interface.

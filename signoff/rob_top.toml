@@ -39,8 +39,9 @@ gds = "build/rob_bank/final.gds"
 lib = { slow = "$partition_views/rob_bank_SS.lib", typical = "$partition_views/rob_bank_TT.lib", fast = "$partition_views/rob_bank_FF.lib" }
 
 # Directed runs beyond the bench's twelve: every tag, the tag context write
-# buffer at its depth, slot and tag races, and MBIST on a faulty cell in one
-# named SRAM, with traffic over it afterwards
+# buffer at its depth, slot and tag races, MBIST on a faulty cell in one
+# named SRAM with traffic over it afterwards, and a relaxed line held back by
+# its bank's grant pattern
 [[extra_bench]]
 top = "rob_tb"
 files = ["tb/rob_model.sv", "tb/rob_tb.sv"]
@@ -56,13 +57,20 @@ plusargs = [
   "+test=mbist_fault +sram_fault=256x34,stuck1,200,33,ctx.3",
   "+test=mbist_fault +sram_fault=256x128,couple,140,100,bank0.1",
   "+test=mbist_fault +sram_fault=256x128,stuck1,5,127,bank3.2",
+  "+test=relaxed_hold",
 ]
+
+# Longest wait of a relaxed line behind its bank's other relaxed lines,
+# counted at the host port from its last beat
+[[goal]]
+figure = "bench_max_relaxed_wait_grants"
+max = 517
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the top chain is stitched after u_bank3 once the cells are placed"
+reason = "scan flops replace the plain flops after the floorplan, and each of the 16 bank chains is continued through a lockup latch and a top segment stitched by location after the timing-driven placement"
 
 # ---- Ports that the function does not use ----------------------------------
 [[allow]]

@@ -15,14 +15,32 @@ proc read_constraints_strict {} {
     }
 }
 
+# The spare flops' clock pins are tied low until an ECO uses them, so they
+# are the only unclocked register pins allowed.
 proc check_constraints {} {
     utl::teeStringBegin
     check_setup -verbose
     set text [string trim [utl::teeStringEnd]]
-    if {$text ne ""} {
-        error "constraints: check_setup reports gaps"
+    set sections {}
+    set spares 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s+(\S+)$} $line -> pin] && [llength $sections]} {
+            if {[string match spare_*/CLK $pin] && [string match *unclocked* [lindex $sections end 0]]} {
+                incr spares
+                continue
+            }
+            lset sections end 1 [expr {[lindex $sections end 1] + 1}]
+        } elseif {[string trim $line] ne ""} {
+            lappend sections [list $line 0]
+        }
     }
-    puts "check: constraints complete"
+    set gaps [lmap section $sections {
+        expr {[lindex $section 1] || ![string match *unclocked* [lindex $section 0]] ? [lindex $section 0] : [continue]}
+    }]
+    if {[llength $gaps]} {
+        error "constraints: check_setup reports gaps: [join $gaps {; }]"
+    }
+    puts "check: constraints complete, $spares spare flop clock pins tied low"
 }
 
 # ---- Macros ----------------------------------------------------------------

@@ -78,6 +78,13 @@ tapcell -distance $tap_distance \
 # The pin plan is frozen with the outline, since the top's floorplan and every
 # bank feed are laid out against it.
 source flow/$block/pins.tcl
+source flow/$block/scan_pins.tcl
+
+# ---- Spare cells -----------------------------------------------------------
+# Placed and fixed before the design's cells, so that every later placement
+# works around them.
+source flow/lib/spares.tcl
+place_spare_groups $spare_pitch $spare_reach
 
 # ---- Power grid ------------------------------------------------------------
 source flow/$block/pdn.tcl

@@ -2,6 +2,7 @@
 # pins.tcl : frozen pin plan, written by scripts/pin_plan.py
 # ----------------------------------------------------------------------------
 # Generated from the floorplan of run R13; regenerate rather than edit.
+# Placed elsewhere: scan_in, scan_out.
 
 place_pin -pin_name {alloc_relaxed} -layer M5 -location {86.796 123.348} -pin_size {0.024 0.084}
 place_pin -pin_name {alloc_tag[0]} -layer M5 -location {63.276 123.348} -pin_size {0.024 0.084}
@@ -603,8 +604,6 @@ place_pin -pin_name {retire_tag[7]} -layer M5 -location {72.492 123.348} -pin_si
 place_pin -pin_name {retire_valid} -layer M5 -location {70.092 123.348} -pin_size {0.024 0.084}
 place_pin -pin_name {rst_n} -layer M4 -location {153.480 87.660} -pin_size {0.084 0.024}
 place_pin -pin_name {scan_en} -layer M4 -location {153.480 87.084} -pin_size {0.084 0.024}
-place_pin -pin_name {scan_in} -layer M4 -location {153.480 87.276} -pin_size {0.084 0.024}
-place_pin -pin_name {scan_out} -layer M4 -location {153.480 88.044} -pin_size {0.084 0.024}
 place_pin -pin_name {test_mode} -layer M4 -location {153.480 87.180} -pin_size {0.084 0.024}
 place_pin -pin_name {xbar_bad} -layer M4 -location {0.042 75.756} -pin_size {0.084 0.024}
 place_pin -pin_name {xbar_beat[0]} -layer M4 -location {0.042 70.188} -pin_size {0.084 0.024}

@@ -17,14 +17,19 @@ global_connect
 # ---- First placement -------------------------------------------------------
 global_placement -density $place_density
 
-# ---- Scan chain ------------------------------------------------------------
-stitch_scan_chain $scan_in_port $scan_out_port $scan_band
-
 # ---- Port buffers ----------------------------------------------------------
 buffer_ports -inputs -outputs
 
 # ---- Timing-driven placement -----------------------------------------------
 global_placement -incremental -timing_driven -density $place_density
+
+# ---- Scan chains -----------------------------------------------------------
+# The chains are stitched once the cells have their places. Stitched before
+# the timing-driven placement, their long links from the scan pins drew the
+# first and last flop of each chain out of its logic. The scan ports get
+# their buffers then.
+stitch_partition_chains $scan_in_port $scan_out_port $scan_chains $scan_band $port_buffer
+global_connect
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

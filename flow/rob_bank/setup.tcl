@@ -37,8 +37,8 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set pin_sides {
     left  {xbar_*}
-    top   {line_* done_* relaxed_* retire_* alloc_* err_* bist_*}
-    right {clk rst_n scan_en test_mode scan_in scan_out}
+    top   {line_* done_* relaxed_* retire_* alloc_* err_* bist_* scan_in* scan_out*}
+    right {clk rst_n scan_en test_mode}
 }
 
 # ---- Routing ---------------------------------------------------------------
@@ -48,13 +48,21 @@ set min_clock_layer M4
 set route_adjustment 0.25
 
 # ---- Scan ------------------------------------------------------------------
-# The reset flop stays out of the chain, because it drives every synchronous
-# reset and shifting must not reset the partition.
-set scan_exclude  {reset$*}
+# The reset flop stays off the chains, because it drives every synchronous
+# reset and shifting must not reset the partition. Spare flops stay off too.
+set scan_exclude  {reset$* spare_*}
 set scan_in_port  scan_in
 set scan_out_port scan_out
 set scan_en_port  scan_en
+set scan_chains   4
 set scan_band     5.4
+set port_buffer   BUFx3_ASAP7_75t_SL
+
+# ---- Spare cells -----------------------------------------------------------
+# One group on a 25 um grid. A grid point over an SRAM moves to the nearest
+# logic channel at its height.
+set spare_pitch   25.0
+set spare_reach   25.0
 
 # ---- Placement -------------------------------------------------------------
 set place_density 0.60

@@ -19,6 +19,19 @@ foreach inst [insts_of_master $sram_master] {
     $iterm disconnect
 }
 
+# ---- Lockup latches --------------------------------------------------------
+# A lockup latch only has to open within half the shift period of its bank
+# chain, so it needs no balancing. Left on the clock net, the 16 latches at
+# the banks' scan pins made the tree two levels deeper and every register
+# about 50 ps later. Each latch is joined after the tree to the clock net of
+# the nearest top register whose clock no gate stops.
+set latch_clock_pins {}
+foreach inst [insts_of_master $lockup_latch] {
+    set iterm [$inst findITerm CLK]
+    lappend latch_clock_pins $iterm
+    $iterm disconnect
+}
+
 # ---- Tree ------------------------------------------------------------------
 # The partitions' clock pins are balanced against the insertion delay that
 # their Liberty views give.
@@ -73,6 +86,25 @@ foreach iterm $sram_clock_pins {
         -buffer_name sram_clock -net_name sram_clock
     puts [format "cts: %s/%s from %s, beside leaf %s %.1f um away" [$sram getName] \
         $sram_clock_pin [$parent getName] [$nearest getName] [microns $span]]
+}
+
+foreach iterm $latch_clock_pins {
+    lassign [[$iterm getInst] getLocation] latch_x latch_y
+    set nearest NULL
+    set span 0
+    foreach inst [insts_of_master SDFH*] {
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+        if {$nearest eq "NULL" || $distance < $span} {
+            set nearest $inst
+            set span    $distance
+        }
+    }
+    $iterm connect [[$nearest findITerm CLK] getNet]
+    puts [format "cts: %s/CLK on the clock net of %s, %.1f um away" \
+        [[$iterm getInst] getName] [$nearest getName] [microns $span]]
 }
 
 detailed_placement

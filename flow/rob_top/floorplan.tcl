@@ -194,11 +194,32 @@ foreach field {valid ready tag* host_id* domain* poison error length*} {
 set first_line [tcl::mathfunc::min {*}[dict values $line_x]]
 place_along $line_control $pin_layer_vertical down $die_h [expr {$bank_x0 + $bank_w}] [expr {$first_line - 1.0}]
 
-# Clock and reset at the foot of the column, scan in the row channel
+# Clock and reset at the foot of the column. The scan pins of the chains
+# through the upper banks stand in the host strip, and those of the chains
+# through the lower banks, with the test controls, in the row channel.
+proc scan_pins {first last} {
+    set ports {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    return $ports
+}
+
 set column_x  [expr {$notch_w + $core_margin + $column_width / 2}]
 set channel_y [expr {$bank_y0 + $bank_h + $channel_width / 2}]
-place_along {clk rst_n}                               $pin_layer_vertical   up   0.0    [expr {$column_x - 1.0}]  [expr {$column_x + 1.0}]
-place_along {scan_in scan_en test_mode scan_out}      $pin_layer_horizontal left $die_w [expr {$channel_y - 2.0}] [expr {$channel_y + 2.0}]
+set strip_y   [expr {($bank_y1 + $bank_h + $core_y) / 2}]
+set half_scan [expr {$scan_chains / 2}]
+place_along {clk rst_n} $pin_layer_vertical up 0.0 [expr {$column_x - 1.0}] [expr {$column_x + 1.0}]
+place_along [scan_pins 0 [expr {$half_scan - 1}]] $pin_layer_horizontal left $die_w \
+    [expr {$strip_y - 3.0}] [expr {$strip_y + 3.0}]
+place_along [concat {scan_en test_mode} [scan_pins $half_scan [expr {$scan_chains - 1}]]] $pin_layer_horizontal left $die_w \
+    [expr {$channel_y - 3.0}] [expr {$channel_y + 3.0}]
+
+# ---- Spare cells -----------------------------------------------------------
+# Placed and fixed before the design's cells, so that every later placement
+# works around them.
+source flow/lib/spares.tcl
+place_spare_groups $spare_pitch $spare_reach
 
 # ---- Power grid ------------------------------------------------------------
 source flow/$block/pdn.tcl

@@ -7,16 +7,9 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 HANDOFF_SIGNOFF  := build/signoff
 
-# Release 1.1 by default, release 1.0 with HANDOFF_RELEASE=1.0. Each level's
-# layout folder is also the name of its sign-off run.
-HANDOFF_RELEASE  ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
+# Each level's layout folder is also the name of its sign-off run.
 HANDOFF_TOP_RUN  := rob_top
 HANDOFF_BANK_RUN := rob_bank
-else
-HANDOFF_TOP_RUN  := rob_top-eco1
-HANDOFF_BANK_RUN := rob_bank-eco1
-endif
 HANDOFF_TOP      := build/$(HANDOFF_TOP_RUN)
 HANDOFF_BANK     := build/$(HANDOFF_BANK_RUN)
 HANDOFF_BANK_LIB := $(HANDOFF_BANK)/views

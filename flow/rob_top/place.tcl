@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/checks.tcl
 
 read_views
@@ -132,9 +133,6 @@ foreach blockage $channel_blockages {
 # ---- First placement -------------------------------------------------------
 global_placement -density $place_density
 
-# ---- Scan chain ------------------------------------------------------------
-stitch_scan_chain_after {*}$scan_from $scan_out_port $scan_band
-
 # One buffer at each port, so that the pin drives or loads one cell. The
 # port buffering skips the scan enable and test mode under case analysis,
 # so both are freed for it. Left free during timing-driven placement, their
@@ -146,7 +144,19 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 $test_ports
 
 # ---- Timing-driven placement -----------------------------------------------
-global_placement -incremental -timing_driven -density $place_density
+# Routability-driven as well, since without it the weighted nets packed the
+# mouths of the row channel and of the column under the host strip, and
+# global routing overflowed there by over 4,000 (top 1% of the estimate at
+# 2.5 times the target, against 1.3 with it).
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# ---- Scan chains -----------------------------------------------------------
+# The chains are stitched once the cells have their places. Stitched before
+# the timing-driven placement, the long links from the banks' scan pins and
+# to the scan outputs on the right edge drew register port, allocator and
+# ordering flops out of the upper left region.
+stitch_top_chains $partition_order $partition_chains $scan_out_port $scan_band $lockup_latch clk $port_buffer
+global_connect
 
 # Repair buffers may stand in the channels.
 foreach blockage $channel_blockages {

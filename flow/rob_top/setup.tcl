@@ -56,13 +56,24 @@ set max_route_layer M7
 set min_clock_layer M4
 
 # ---- Scan ------------------------------------------------------------------
-# The top chain continues the partitions' chain from u_bank3 to scan_out. The
-# reset flops stay out of it, since shifting must not reset the design.
-set scan_exclude  {reset$* bank_rst_n*}
-set scan_from     {u_bank3 scan_out}
-set scan_out_port scan_out
-set scan_en_port  scan_en
-set scan_band     5.4
+# Chain k continues partition chain k mod 4 of u_bank(k/4) through a lockup
+# latch and a top segment to scan_out[k]. The reset flops and the spare flops
+# stay off the chains, since shifting must not reset the design.
+set scan_exclude     {reset$* bank_rst_n* spare_*}
+set scan_out_port    scan_out
+set scan_en_port     scan_en
+set scan_chains      16
+set partition_chains 4
+set lockup_latch     DHLx1_ASAP7_75t_L
+set scan_band        5.4
+set port_buffer      BUFx3_ASAP7_75t_SL
+
+# ---- Spare cells -----------------------------------------------------------
+# One group on a 30 um grid over the top's own rows. A grid point over a
+# partition or an SRAM moves up to 15 um into the nearest rows, so the 12 um
+# channels get a group every 30 um along them.
+set spare_pitch      30.0
+set spare_reach      15.0
 
 # ---- Placement -------------------------------------------------------------
 set place_density 0.60

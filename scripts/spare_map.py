@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# spare_map.py : spare cell groups of a layout, table and map
+# ----------------------------------------------------------------------------
+"""Usage: scripts/spare_map.py DEF PNG [--width PIXELS] [--reach UM]
+
+Reads the components of a final DEF, finds the spare groups (cells named
+spare_N_*), prints their count, content and positions, the distance from
+each cell of the design to its nearest group, and draws them over the die.
+Fails when no group is found, when a group lacks a cell of the plan, or
+when a cell of the design lies further than --reach from every group.
+"""
+
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow/rob_top"))
+from congestion import write_png  # noqa: E402
+
+GROUP = Counter({"tie": 1, "nand2": 2, "nor2": 2, "inv": 2, "aoi22": 1, "oai22": 1, "buf": 1, "flop": 1})
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.S)
+
+
+def fail(text):
+    print(f"FAIL  spare_map  {text}")
+    sys.exit(1)
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA(.*?);", text, re.S).group(1).replace("(", " ").replace(")", " ").split()]
+    section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    cells = []
+    for entry in section.split(";")[1:]:
+        match = COMPONENT.match(entry)
+        if match:
+            name, master, x, y = match.groups()
+            cells.append((name.replace("\\", ""), master, int(x) / units, int(y) / units))
+    return die, cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("png")
+    parser.add_argument("--width", type=int, default=500)
+    parser.add_argument("--reach", type=float, default=22.0)
+    args = parser.parse_args()
+
+    die, cells = read_def(args.def_file)
+    xs, ys = die[0::2], die[1::2]
+    die_w, die_h = max(xs), max(ys)
+
+    groups = defaultdict(list)
+    design = []
+    macros = []
+    for name, master, x, y in cells:
+        spare = re.match(r"spare_(\d+)_([a-z0-9]+?)(?:_\d+)?$", name)
+        if spare:
+            groups[int(spare.group(1))].append((spare.group(2), master, x, y))
+        elif master.startswith(("rob_bank", "fakeram")):
+            macros.append((name, master, x, y))
+        elif not PHYSICAL.match(master):
+            design.append((x, y))
+    if not groups:
+        fail(f"no spare group in {args.def_file}")
+
+    # ---- Groups ------------------------------------------------------------
+    centres = []
+    faults = 0
+    for index in sorted(groups):
+        content = Counter(kind for kind, _, _, _ in groups[index])
+        if content != GROUP:
+            print(f"  group {index}: {dict(content)}, planned {dict(GROUP)}")
+            faults += 1
+        masters = {master for _, master, _, _ in groups[index]}
+        if any(not master.endswith("_ASAP7_75t_L") for master in masters):
+            print(f"  group {index} holds a cell that is not LVT")
+            faults += 1
+        x = sum(cell[2] for cell in groups[index]) / len(groups[index])
+        y = sum(cell[3] for cell in groups[index]) / len(groups[index])
+        centres.append((x, y))
+    print(f"{len(groups)} spare groups of {sum(GROUP.values())} cells, "
+          f"{sum(len(cells) for cells in groups.values())} spare cells, {len(design)} cells of the design")
+    print(f"{'group':>5}  {'x (um)':>8}  {'y (um)':>8}")
+    for index, (x, y) in zip(sorted(groups), centres):
+        print(f"{index:>5}  {x:8.1f}  {y:8.1f}")
+
+    # ---- Reach -------------------------------------------------------------
+    # Nearest group by a coarse grid of the centres
+    bin_um = 30.0
+    grid = defaultdict(list)
+    for x, y in centres:
+        grid[(int(x // bin_um), int(y // bin_um))].append((x, y))
+    distances = []
+    for x, y in design:
+        column, line = int(x // bin_um), int(y // bin_um)
+        best = math.inf
+        for ring in range(0, 20):
+            for dx in range(-ring, ring + 1):
+                for dy in range(-ring, ring + 1):
+                    if max(abs(dx), abs(dy)) != ring:
+                        continue
+                    for gx, gy in grid.get((column + dx, line + dy), []):
+                        best = min(best, math.hypot(gx - x, gy - y))
+            if best <= ring * bin_um:
+                break
+        distances.append(best)
+    distances.sort()
+    worst = distances[-1]
+    p99 = distances[int(0.99 * (len(distances) - 1))]
+    far = sum(1 for distance in distances if distance > args.reach)
+    print(f"distance to the nearest group: median {distances[len(distances) // 2]:.1f} um, "
+          f"99% within {p99:.1f} um, worst {worst:.1f} um, {far} cells beyond {args.reach:.0f} um")
+
+    # ---- Map ---------------------------------------------------------------
+    scale = args.width / die_w
+    height = round(die_h * scale)
+    pixels = [[(255, 255, 255)] * args.width for _ in range(height)]
+
+    def fill(x0, y0, x1, y1, rgb):
+        for line in range(max(0, height - round(y1 * scale)), min(height, height - round(y0 * scale))):
+            for column in range(max(0, round(x0 * scale)), min(args.width, round(x1 * scale))):
+                pixels[line][column] = rgb
+
+    # The die, the design's cells and the macros' origins
+    for line in range(height):
+        for column in range(args.width):
+            x, y = column / scale, (height - line) / scale
+            inside = sum(1 for i in range(len(xs)) if
+                         (ys[i] > y) != (ys[(i + 1) % len(xs)] > y) and
+                         x < xs[i] + (y - ys[i]) * (xs[(i + 1) % len(xs)] - xs[i]) / (ys[(i + 1) % len(xs)] - ys[i])) % 2
+            if inside:
+                pixels[line][column] = (225, 225, 225)
+    for x, y in design:
+        fill(x, y, x + 1.0, y + 1.0, (160, 160, 160))
+    for name, master, x, y in macros:
+        fill(x, y, x + 3.0, y + 3.0, (40, 40, 40))
+    for x, y in centres:
+        fill(x - 2.5, y - 2.5, x + 2.5, y + 2.5, (200, 0, 0))
+    write_png(args.png, args.width, height, pixels)
+    print(f"map: {args.png}")
+
+    if faults:
+        fail(f"{faults} groups differ from the plan")
+    if far:
+        fail(f"{far} cells lie more than {args.reach:.0f} um from every spare group (worst {worst:.1f} um)")
+    print(f"PASS  spare_map  {len(groups)} groups, every cell within {worst:.1f} um of one")
+
+
+if __name__ == "__main__":
+    main()
