@@ -8,8 +8,8 @@ module rob_bank (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic         scan_in,
-  output logic         scan_out,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
 
   input  logic         xbar_valid,
   input  logic [1:0]   xbar_link,
@@ -83,13 +83,13 @@ module rob_bank (
     end
   end
 
-  // The chain is stitched by the flow. test_mode and scan_in have no use
-  // inside the bank before that.
-  assign scan_out = 1'b0;
+  // The four chains are stitched by the flow. test_mode and scan_in have no
+  // use inside the bank before that.
+  assign scan_out = 4'b0;
 
   // verilator lint_off UNUSEDSIGNAL
   logic unused_test;
-  assign unused_test = test_mode ^ scan_in;
+  assign unused_test = test_mode ^ (^scan_in);
   // verilator lint_on UNUSEDSIGNAL
 
   // ---------------------------------------------------------------------------

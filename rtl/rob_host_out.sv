@@ -66,8 +66,19 @@ module rob_host_out
   // The line of a returning tag is always valid in its bank, since the bank
   // reads it at the grant that returns the tag. The merge therefore selects by
   // the returning tag's bank alone, a register, and line_valid stays off the
-  // 2,765 queue and head flops.
-  assert property (@(posedge clk) disable iff (reset) return_valid |-> line_valid[return_bank]);
+  // 2,765 queue and head flops. The check starts after the first reset, as a
+  // start from random register values can return a tag before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) reset_seen && return_valid |-> line_valid[return_bank]);
+`endif
 
   always_comb begin
     in_data        = '0;

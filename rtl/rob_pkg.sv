@@ -17,6 +17,10 @@ package rob_pkg;
   localparam int NUM_TAGS      = 1024;
   localparam int BANK_TAGS     = 256;
 
+  // Scan chains: four in each bank, each continued by a top segment
+  localparam int BANK_SCAN_CHAINS = 4;
+  localparam int SCAN_CHAINS      = NUM_BANKS * BANK_SCAN_CHAINS;
+
   // Completion format
   localparam int BEAT_W        = 128;
   localparam int BEATS         = 4;

@@ -10,8 +10,8 @@ module rob_top
 
   input  logic                  scan_en,
   input  logic                  test_mode,
-  input  logic                  scan_in,
-  output logic                  scan_out,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out,
 
   input  logic                  link0_valid,
   output logic                  link0_ready,
@@ -396,7 +396,7 @@ module rob_top
   // Banks
   // ==========================================================================
 
-  logic [NUM_BANKS-1:0]                 scan_chain;
+  logic [NUM_BANKS-1:0][BANK_SCAN_CHAINS-1:0] bank_scan_out;
   logic [NUM_BANKS-1:0]                 line_valid;
   logic [NUM_BANKS-1:0][LINE_W-1:0]     line_data;
   logic [NUM_BANKS-1:0]                 line_poison;
@@ -419,8 +419,8 @@ module rob_top
     .rst_n             (bank_rst_n[0]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in),
-    .scan_out          (scan_chain[0]),
+    .scan_in           (scan_in[3:0]),
+    .scan_out          (bank_scan_out[0]),
     .xbar_valid        (xbar_valid[0]),
     .xbar_link         (xbar_link[0]),
     .xbar_data         (xbar_data[0]),
@@ -470,8 +470,8 @@ module rob_top
     .rst_n             (bank_rst_n[1]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_chain[0]),
-    .scan_out          (scan_chain[1]),
+    .scan_in           (scan_in[7:4]),
+    .scan_out          (bank_scan_out[1]),
     .xbar_valid        (xbar_valid[1]),
     .xbar_link         (xbar_link[1]),
     .xbar_data         (xbar_data[1]),
@@ -521,8 +521,8 @@ module rob_top
     .rst_n             (bank_rst_n[2]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_chain[1]),
-    .scan_out          (scan_chain[2]),
+    .scan_in           (scan_in[11:8]),
+    .scan_out          (bank_scan_out[2]),
     .xbar_valid        (xbar_valid[2]),
     .xbar_link         (xbar_link[2]),
     .xbar_data         (xbar_data[2]),
@@ -572,8 +572,8 @@ module rob_top
     .rst_n             (bank_rst_n[3]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_chain[2]),
-    .scan_out          (scan_chain[3]),
+    .scan_in           (scan_in[15:12]),
+    .scan_out          (bank_scan_out[3]),
     .xbar_valid        (xbar_valid[3]),
     .xbar_link         (xbar_link[3]),
     .xbar_data         (xbar_data[3]),
@@ -618,8 +618,9 @@ module rob_top
     .bist_idle         (bank_bist_idle[3])
   );
 
-  // The flow appends the top chain after bank 3
-  assign scan_out = scan_chain[NUM_BANKS-1];
+  // Chain k runs through chain k mod 4 of bank k / 4. The flow adds a
+  // lockup latch and a top segment after each bank chain.
+  assign scan_out = bank_scan_out;
 
   // ==========================================================================
   // Host output
