@@ -23,6 +23,7 @@ MACRO = re.compile(r"^(rob_bank|fakeram)")
 # Name rules, first match wins
 ORIGINS = [
     ("spares", re.compile(r"^spare_\d+_")),
+    ("ECO", re.compile(r"^eco_")),
     ("scan", re.compile(r"^scan_")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|cts|clone_clk|delaybuf)")),
     ("hold", re.compile(r"^hold\d+")),

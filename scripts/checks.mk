@@ -126,7 +126,9 @@ datasheet-check:
 # holds the top's slack figures of run R13, the hand-off case moves a pin of
 # the top's abstract and turns an input of its slow model into an output, and
 # the datasheet case raises a drop figure of the integration notes. The
-# relaxed_hold case runs release 1.1's bench on the picker of release 1.0.
+# relaxed_hold cases run the bench on the picker of release 1.0, in Verilator
+# and in the four-state simulator, and the assertion cases break the held
+# candidate and the line merge in a copy of the RTL.
 # The scan cases are small four-chain banks and 16-chain tops written by
 # tests/cases/scan_cases.py; the good bank and top must pass, and a failure
 # of either is counted. The floorplan cases damage the placed partition.
@@ -139,6 +141,9 @@ check-cases:
 	run scripts/xcheck $(CHECKS_DIR)/cases/xcheck --patch tests/cases/xcheck_host_line_valid.patch; \
 	run tests/cases/bench_fill_pointer_toggle.sh $(CHECKS_DIR)/cases/bench_fill_pointer_toggle; \
 	run tests/cases/relaxed_hold_release.sh $(CHECKS_DIR)/cases/relaxed_hold_release; \
+	run tests/cases/relaxed_hold_release_four_state.sh $(CHECKS_DIR)/cases/relaxed_hold_release_four_state; \
+	run tests/cases/assert_held_candidate_take.sh $(CHECKS_DIR)/cases/assert_held_candidate_take; \
+	run tests/cases/assert_line_merge_bank.sh $(CHECKS_DIR)/cases/assert_line_merge_bank; \
 	scripts/scan_shift $(CHECKS_DIR)/cases/scan_bank_good $(SCAN_CASE_BANK) tests/cases/scan_bank_good.v || \
 	    { echo "good case failed: scan_bank_good"; failed=$$((failed + 1)); }; \
 	run scripts/scan_shift $(CHECKS_DIR)/cases/scan_bank_broken $(SCAN_CASE_BANK) tests/cases/scan_bank_broken.v; \

@@ -139,6 +139,44 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_wns  [sta::worst_slack -min]
 set hold_tns  [sta::total_negative_slack -min]
 
+# ---- Lockup latches --------------------------------------------------------
+# A path into an open latch borrows time and reads zero slack. Its margin is
+# the borrow that the latch has left, and the setup figure is then the worse
+# of that and the worst slack over the other ends.
+set latch_ends [get_pins -quiet scan_lockup_*/D]
+set latch_margin ""
+if {[llength $latch_ends] > 0} {
+    foreach pin $latch_ends {
+        sta::redirect_string_begin
+        report_checks -to $pin -path_delay max -format full
+        set text [sta::redirect_string_end]
+        if {[regexp {max time borrow\s+([-0-9.]+)} $text -> most]} {
+            regexp {actual time borrow\s+([-0-9.]+)} $text -> used
+            set left [expr {$most - $used}]
+        } elseif {[regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> left]} {
+        } else {
+            verdict FAIL "cannot read the path to [get_full_name $pin]"
+        }
+        if {$latch_margin eq "" || $left < $latch_margin} {
+            set latch_margin $left
+            set latch_worst [get_full_name $pin]
+        }
+    }
+    set other_wns ""
+    foreach path [find_timing_paths -path_delay max -group_path_count [expr {[llength $latch_ends] + 20}] \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        if {[string match scan_lockup_*/D [get_full_name [get_property $path endpoint]]]} continue
+        set other_wns [get_property $path slack]
+        break
+    }
+    if {$other_wns eq ""} {
+        verdict FAIL "no setup path besides the [llength $latch_ends] lockup latches"
+    }
+    puts [format "lockup latches: %d, least borrow left %.1f ps (%s); other ends worst %.1f ps" \
+        [llength $latch_ends] $latch_margin $latch_worst $other_wns]
+    set setup_wns [expr {min($other_wns, $latch_margin)}]
+}
+
 # ---- Clock tree ------------------------------------------------------------
 # Insertion delay is the earliest and latest arrival at the register clock
 # pins, and skew the largest between registers that a path joins.

@@ -74,6 +74,11 @@ reason = "scan flops replace the plain flops after the floorplan, and each of th
 
 # ---- Ports that the function does not use ----------------------------------
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch heads the top segment of each of the 16 scan chains, clocked by the top's tree and open while clk is high, so that the last bank bit reaches the segment's first flop at the next edge for any skew between the bank and top trees below half the shift period"
+
+[[allow]]
 what = "constant_output"
 names = ["ahb_hresp"]
 reason = "every register access completes with OKAY, so HRESP is tied low as AHB-Lite allows"

@@ -85,6 +85,7 @@ puts "eco: $removed of [dict size $pad_names] hold pads on setup misses removed"
 
 set slew_reports [glob -nocomplain [file dirname $eco_spef_dir]/timing/*/*/max_slew.rpt]
 set slew_drivers {}
+set slew_block_pins {}
 foreach report $slew_reports {
     set channel [open $report]
     foreach line [split [read $channel] \n] {
@@ -92,7 +93,12 @@ foreach report $slew_reports {
         set pin [get_pins -quiet $pin_name]
         if {$pin eq ""} continue
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            dict set slew_drivers [get_name [get_cells -of_objects $driver]] 1
+            set driver_name [get_name [get_cells -of_objects $driver]]
+            if {[[[[ord::get_db_block] findInst $driver_name] getMaster] isBlock]} {
+                dict set slew_block_pins [get_full_name $driver] [get_name [get_nets -of_objects $pin]]
+            } else {
+                dict set slew_drivers $driver_name 1
+            }
         }
     }
     close $channel
@@ -110,6 +116,23 @@ foreach name [dict keys $slew_drivers] {
     if {$kept} { unset_dont_touch $inst }
     replace_cell $inst $larger
     if {$kept} { set_dont_touch $inst }
+}
+
+# A partition's output cannot be sized. Its net gets a buffer at the pin,
+# which drives the rest of the wire. The lower banks' line risers are under
+# dont_touch, which is lifted for that net alone.
+set eco_slew_buffer BUFx4_ASAP7_75t_L
+foreach pin_name [dict keys $slew_block_pins] {
+    set net_name [dict get $slew_block_pins $pin_name]
+    set box [[[ord::get_db_block] findITerm $pin_name] getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[[[ord::get_db_block] findNet $net_name] isDoNotTouch]} {
+        unset_dont_touch [get_nets $net_name]
+    }
+    insert_buffer -net $net_name -buffer_cell $eco_slew_buffer -location $location \
+        -buffer_name eco_slew -net_name eco_slew
+    puts "eco: slew at partition pin $pin_name, buffer at $location"
 }
 
 # ---- Capture flops ---------------------------------------------------------

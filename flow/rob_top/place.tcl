@@ -19,8 +19,8 @@ global_connect
 # Synthesis merges each line bit in an AO32 that feeds the C input of an
 # AO221 or AO331, and each gate pairs a left bank with a right one, so every
 # bit crossed the column channel twice. The AND terms are exchanged so that
-# the AO32 merges u_bank0 and u_bank2 and the second gate adds u_bank1 and
-# u_bank3. Each bit then crosses once, and the function is unchanged.
+# one gate merges u_bank0 and u_bank2 and the other u_bank1 and u_bank3.
+# Each bit then crosses once, and the function is unchanged.
 set line_side [dict create]
 foreach {name side} {u_bank0 left u_bank1 right u_bank2 left u_bank3 right} {
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
@@ -56,8 +56,23 @@ proc fill_slots {slots terms} {
     list $slots $terms
 }
 
+# An AO33 of the same threshold flavour in place of an AO32, with its output
+# net and name
+proc widen_merge_gate {inst} {
+    set block [ord::get_db_block]
+    set flavour [regsub {^AO32x\d+} [[$inst getMaster] getName] {}]
+    set master [[ord::get_db] findMaster "AO33x2$flavour"]
+    set name [$inst getName]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    set wide [odb::dbInst_create $block $master $name]
+    [$wide findITerm Y] connect $output
+    return $wide
+}
+
 set second_slots {AO221x* {{A1 A2} {B1 B2}} AO331x* {{A1 A2 A3} {B1 B2 B3}}}
 set rewired 0
+set widened 0
 foreach second [concat [insts_of_master AO221x*] [insts_of_master AO331x*]] {
     set link [[$second findITerm C] getNet]
     if {$link eq "NULL" || [llength [$link getITerms]] != 2} continue
@@ -75,9 +90,27 @@ foreach second [concat [insts_of_master AO221x*] [insts_of_master AO331x*]] {
     set terms [lmap slot $slots { merge_term {*}$slot }]
     set sides [lmap term $terms { lindex $term 0 }]
     if {[lsort $sides] ne {left left right right} || [lrange $sides 0 1] eq {left left}} continue
-    set left  [fill_slots [lrange $slots 0 1] [lsearch -all -inline -index 0 $terms left]]
-    set right [fill_slots [lrange $slots 2 3] [lsearch -all -inline -index 0 $terms right]]
-    if {$left eq {} || $right eq {}} continue
+    set left_terms  [lsearch -all -inline -index 0 $terms left]
+    set right_terms [lsearch -all -inline -index 0 $terms right]
+    set right [fill_slots [lrange $slots 2 3] $right_terms]
+    set left  [fill_slots [lrange $slots 0 1] $left_terms]
+    if {$right eq {}} continue
+
+    # Two left terms of three inputs do not fit the AO32, whose second term
+    # has two. It becomes an AO33, so that the left banks still merge in the
+    # first gate. Merged in the second gate, whose output goes to the host
+    # line register above u_bank1, the lower left bank's line wires ran
+    # sideways through the row channel and overflowed it.
+    if {$left eq {}} {
+        set wide_slots [list [list $first {A1 A2 A3}] [list $first {B1 B2 B3}]]
+        set flavour [regsub {^AO32x\d+} [[$first getMaster] getName] {}]
+        if {[[ord::get_db] findMaster "AO33x2$flavour"] eq "NULL"} continue
+        if {[fill_slots $wide_slots $left_terms] eq {}} continue
+        set first [widen_merge_gate $first]
+        set right [fill_slots [lrange $slots 2 3] $right_terms]
+        set left  [fill_slots [list [list $first {A1 A2 A3}] [list $first {B1 B2 B3}]] $left_terms]
+        incr widened
+    }
     foreach {placed} [list $left $right] {
         foreach slot [lindex $placed 0] term [lindex $placed 1] {
             lassign $slot inst pins
@@ -93,7 +126,7 @@ foreach second [concat [insts_of_master AO221x*] [insts_of_master AO331x*]] {
     }
     incr rewired
 }
-puts "merge: $rewired line merge gate pairs rewired by column"
+puts "merge: $rewired line merge gate pairs rewired by column, $widened first gates widened to AO33"
 
 # The lower banks' line data rise straight over the upper banks on M7 to their
 # merge gates in the host strip. Left free, the repairs buffered them in the
