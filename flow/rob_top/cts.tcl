@@ -23,8 +23,7 @@ foreach inst [insts_of_master $sram_master] {
 # A lockup latch only has to open within half the shift period of its bank
 # chain, so it needs no balancing. Left on the clock net, the 16 latches at
 # the banks' scan pins made the tree two levels deeper and every register
-# about 50 ps later. Each latch is joined after the tree to the clock net of
-# the nearest top register whose clock no gate stops.
+# about 50 ps later. The latches are joined to the tree once it is built.
 set latch_clock_pins {}
 foreach inst [insts_of_master $lockup_latch] {
     set iterm [$inst findITerm CLK]
@@ -88,23 +87,71 @@ foreach iterm $sram_clock_pins {
         $sram_clock_pin [$parent getName] [$nearest getName] [microns $span]]
 }
 
+# The latches of one partition stand together beside its scan pins, often far
+# from any top register: the lower banks' pins face the row channel, where
+# the nearest leaf net lay 137 to 150 um away and the latch clocks read 110 ps
+# of slew at TT against 60. Each group gets a buffer of its own beside it, of
+# the size of the nearest leaf buffer, fed from the tree net one level above
+# that leaf.
+set latch_groups {}
 foreach iterm $latch_clock_pins {
-    lassign [[$iterm getInst] getLocation] latch_x latch_y
+    set latch [$iterm getInst]
+    set partition ""
+    foreach pin [[[$latch findITerm D] getNet] getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} { set partition [[$pin getInst] getName] }
+    }
+    dict lappend latch_groups $partition $iterm
+}
+# A leaf behind a clock gate would close the latch in capture whenever its
+# gate's enable is low, so only leaves that the clock reaches through
+# buffers alone are taken.
+proc ungated_leaf {driver} {
+    while {1} {
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set source [[$input getNet] getFirstOutput]
+        if {$source eq "NULL"} { return 1 }
+        set driver [$source getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    }
+}
+
+dict for {partition iterms} $latch_groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set group_x [expr {$sum_x / [llength $iterms]}]
+    set group_y [expr {$sum_y / [llength $iterms]}]
     set nearest NULL
     set span 0
-    foreach inst [insts_of_master SDFH*] {
-        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
-        if {$nearest eq "NULL" || $distance < $span} {
-            set nearest $inst
+    foreach driver [dict values $leaf_buffers] {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+        if {($nearest eq "NULL" || $distance < $span) && [ungated_leaf $driver]} {
+            set nearest $driver
             set span    $distance
         }
     }
-    $iterm connect [[$nearest findITerm CLK] getNet]
-    puts [format "cts: %s/CLK on the clock net of %s, %.1f um away" \
-        [[$iterm getInst] getName] [$nearest getName] [microns $span]]
+    foreach input [$nearest getITerms] {
+        if {[$input isInputSignal]} { set parent [$input getNet] }
+    }
+    set loads {}
+    foreach iterm $iterms {
+        $iterm connect $parent
+        lappend loads [get_pins "[[$iterm getInst] getName]/CLK"]
+    }
+    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $loads \
+        -location [list [microns $group_x] [microns $group_y]] \
+        -buffer_name scan_latch_clock -net_name scan_latch_clock
+    puts [format "cts: %d lockup latches of %s from %s, beside leaf %s %.1f um away" \
+        [llength $iterms] $partition [$parent getName] [$nearest getName] [microns $span]]
 }
 
 detailed_placement

@@ -156,6 +156,11 @@ puts "eco: $swapped capture flops under the setup margin swapped to SLVT"
 # Hold is repaired only where sign-off's parasitics read it under the margin.
 # Run on a block that meets it, the repair pads a couple of thousand ends
 # against coupling that sign-off does not count.
+# Paths into the lockup latches borrow and read zero slack, which no repair
+# raises, and the repair stopped on them with the register port 3 ps under
+# the margin. They are left out of this session's repair only; flat timing
+# holds the borrow that the latches have left.
+set_false_path -to [get_pins -quiet scan_lockup_*/D]
 repair_timing -setup -setup_margin $eco_setup_margin
 foreach scan_en {1 0} {
     set_case_analysis $scan_en [get_ports $scan_en_port]
