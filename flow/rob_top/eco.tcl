@@ -53,14 +53,14 @@ proc next_drive {master} {
 remove_fillers
 global_route -start_incremental
 
-# ---- Hold pads on setup misses ---------------------------------------------
+# ---- Hold pads under the setup margin --------------------------------------
 # Earlier stages padded hold on estimates and on their own reference pin for
 # the port budgets, and on sign-off's parasitics many of those pads sit on
-# paths that miss setup with 30 to 50 ps of hold to spare at FF. A pad there
-# is removed while every path through it keeps the given hold slack; each
-# removal takes 8 to 13 ps of it.
+# paths under the setup margin with 30 to 50 ps of hold to spare at FF. A pad
+# there is removed while every path through it keeps the given hold slack;
+# each removal takes 8 to 13 ps of it.
 set pad_names {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -81,7 +81,7 @@ foreach name [dict keys $pad_names] {
     remove_buffers $name
     incr removed
 }
-puts "eco: $removed of [dict size $pad_names] hold pads on setup misses removed"
+puts "eco: $removed of [dict size $pad_names] hold pads on paths under the setup margin removed"
 
 set slew_reports [glob -nocomplain [file dirname $eco_spef_dir]/timing/*/*/max_slew.rpt]
 set slew_drivers {}
@@ -161,6 +161,11 @@ puts "eco: $swapped capture flops under the setup margin swapped to SLVT"
 # the margin. They are left out of this session's repair only; flat timing
 # holds the borrow that the latches have left.
 set_false_path -to [get_pins -quiet scan_lockup_*/D]
+
+# The top's core is less than half full, so area is cheap here. At the
+# default price the repair took back its changes with the register port
+# 3 ps under the margin, since 1% of the period was then worth 2.7% of area.
+set_opt_config -effort high -area_per_period 20
 repair_timing -setup -setup_margin $eco_setup_margin
 foreach scan_en {1 0} {
     set_case_analysis $scan_en [get_ports $scan_en_port]
