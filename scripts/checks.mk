@@ -125,7 +125,8 @@ datasheet-check:
 # slew case holds the partition's clock network to 5 ps, the margins case
 # holds the top's slack figures of run R13, the hand-off case moves a pin of
 # the top's abstract and turns an input of its slow model into an output, and
-# the datasheet case raises a drop figure of the integration notes. The
+# the datasheet case raises a drop figure of the integration notes, the
+# latch case asks the top's lockup latches for 1 ns of borrow left. The
 # relaxed_hold cases run the bench on the picker of release 1.0, in Verilator
 # and in the four-state simulator, and the assertion cases break the held
 # candidate and the line merge in a copy of the RTL.
@@ -168,6 +169,8 @@ check-cases:
 	run scripts/bump_sources.py --check tests/cases/bump_points_moved.toml signoff/rob_top.toml; \
 	run scripts/ir_instances tests/cases/ir_over/rob_top tests/cases/ir_over/rob_bank; \
 	run env FLAT_TOP_DIR=$(CHECKS_DIR)/cases/no_parasitics FLAT_ESTIMATE= \
+	    $(PNR_RUN) scripts/flat_timing.tcl; \
+	run env FLAT_LEVEL=rob_top FLAT_MODE=func FLAT_CORNER=SS FLAT_LATCH_MARGIN=1000 \
 	    $(PNR_RUN) scripts/flat_timing.tcl; \
 	run scripts/margins tests/cases/margins_short; \
 	run env BLOCK=rob_bank BUILD=build/rob_bank CLOCK_SLEW_SDC=tests/cases/clock_slew_limit_low.sdc \

@@ -174,7 +174,7 @@ if {[llength $latch_ends] > 0} {
     }
     puts [format "lockup latches: %d, least borrow left %.1f ps (%s); other ends worst %.1f ps" \
         [llength $latch_ends] $latch_margin $latch_worst $other_wns]
-    set setup_wns [expr {min($other_wns, $latch_margin)}]
+    set setup_wns $other_wns
 }
 
 # ---- Clock tree ------------------------------------------------------------
@@ -216,6 +216,14 @@ set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SET
 set hold_margin  [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 5.0}]
 if {$setup_wns < $setup_margin || $hold_wns < $hold_margin} {
     verdict FAIL "$figures, under the margins of $setup_margin ps setup and $hold_margin ps hold"
+}
+set latch_bar [setting FLAT_LATCH_MARGIN $setup_margin]
+if {$latch_margin ne "" && $latch_margin < $latch_bar} {
+    verdict FAIL [format "%s, lockup latch %s has %.1f ps of borrow left, under %s ps" \
+        $figures $latch_worst $latch_margin $latch_bar]
+}
+if {$latch_margin ne ""} {
+    set figures [format "%s, least latch borrow left %.1f ps" $figures $latch_margin]
 }
 if {[llength $missing]} {
     verdict FAIL "$figures, incomplete without parasitics"
