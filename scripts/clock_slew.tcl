@@ -191,12 +191,33 @@ foreach pin $pins {
     lappend rows [list $name $kind $slew $limit [expr {$limit - $slew}]]
 }
 
-# Registers that the clock network misses would go unjudged.
+# Registers that the clock network misses would go unjudged. A spare
+# group's flop is no register of the design: its clock is tied low by the
+# group's tie cell, so it is counted apart, and only when its clock net is
+# driven by that tie cell alone.
+proc tied_spare_clock {pin} {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {![string match spare_*_flop $inst]} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return 0
+    }
+    set cell [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]
+    return [string match TIELO* $cell]
+}
+
 set registers 0
+set spares 0
 set missed {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    incr registers
-    if {![dict exists $seen [get_full_name $pin]]} {
+    if {[dict exists $seen [get_full_name $pin]]} {
+        incr registers
+    } elseif {[tied_spare_clock $pin]} {
+        incr spares
+    } else {
+        incr registers
         lappend missed [get_full_name $pin]
     }
 }
@@ -217,7 +238,7 @@ foreach kind [dict keys $counts] {
     }
 }
 puts "clock nets $nets, pins [llength $pins]: [join [lmap {kind count} $counts { string cat "$kind $count" }] {, }]"
-puts "registers clocked $clocked of $registers, clock path limit $sdc_limit ps"
+puts "registers clocked $clocked of $registers, clock path limit $sdc_limit ps; spare flops with a tied clock left out: $spares"
 
 if {[llength $unapplied]} {
     verdict FAIL "the clock path limit is not applied at [llength $unapplied] pins, such as [lindex $unapplied 0]"

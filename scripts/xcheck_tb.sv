@@ -19,8 +19,8 @@ module xcheck_tb;
   logic                  rst_n = 1'b1;
   logic                  scan_en = 1'b0;
   logic                  test_mode = 1'b0;
-  logic                  scan_in = 1'b0;
-  logic                  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   logic                  link0_valid = 1'b0;
   logic                  link0_ready;
