@@ -114,3 +114,8 @@ set eco_spef_dir      build/signoff/rob_top/parasitics
 set eco_setup_margin  12
 set eco_hold_margin   7
 set eco_pad_keep      20
+# Flat timing counts the port budgets from the mean clock arrival of the
+# whole design, where the banks' registers pull it earlier than at the top
+# alone: by 29.6 ps at SS and 15.6 ps at FF in run R23. The round therefore
+# repairs hold from the data inputs as if they arrived this much earlier.
+set eco_input_hold_shift 30
