@@ -53,18 +53,6 @@ proc next_drive {master} {
 remove_fillers
 global_route -start_incremental
 
-# ---- Hold from the data inputs ---------------------------------------------
-# In run R23 the paths from ahb_hwdata read 29.8 ps of hold at SS and 18.4 ps
-# at FF here, and 0.2 and 2.7 ps in flat timing, whose reference for the port
-# budgets sits earlier. Their minimum input delay is moved back in this
-# session only (eco_input_hold_shift), so that the pads below are kept and
-# the repair pads them against both references. The sign-off constraints are
-# unchanged.
-set data_inputs [get_ports -filter "direction == input" {link* host_* ahb_*}]
-set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_shift}] $data_inputs
-puts "eco: minimum input delay of [llength $data_inputs] data inputs at -$eco_input_hold_shift ps"
-report_worst_slack -min
-
 # ---- Hold pads under the setup margin --------------------------------------
 # Earlier stages padded hold on estimates and on their own reference pin for
 # the port budgets, and on sign-off's parasitics many of those pads sit on

@@ -114,12 +114,3 @@ set eco_spef_dir      build/signoff/rob_top/parasitics
 set eco_setup_margin  12
 set eco_hold_margin   7
 set eco_pad_keep      20
-# Flat timing counts the port budgets from the mean clock arrival of the
-# whole design, where the banks' registers pull it earlier than at the top
-# alone: by 29.6 ps at SS and 15.6 ps at FF in run R23. The round therefore
-# repairs hold from the data inputs as if they arrived 16 ps earlier, the FF
-# shift, where hold binds. A pad there brings about 1.7 times its delay at
-# SS, which covered the larger SS shift on the paths that R23 read short.
-# A shift of 30 ps at both corners padded 898 ends with 1,829 buffers and
-# took the register port's setup to +0.2 ps.
-set eco_input_hold_shift 16
