@@ -122,15 +122,81 @@ if {"bank" in $needed && $bank_spef ni $missing} {
 set ::clock_tree_built [expr {[llength $missing] == 0}]
 set design [expr {$level eq "rob_bank" ? "rob_bank" : "rob_top"}]
 
+# ---- Port reference --------------------------------------------------------
+# The constraints count the port budgets from the register nearest the mean
+# clock arrival (at_mean_arrival of sign-off's SDC helpers). Sign-off takes
+# that mean at the top over the top's own registers, since a partition is a
+# macro there and no sink of the tree, and the hand-off constraints name the
+# same register. Flat, the banks' registers would join the mean and move the
+# reference 29.6 ps earlier at SS and 15.6 ps at FF (run R23), another
+# contract than the one the top is signed off and handed off with. At the
+# flat level the reference is therefore taken over the registers outside
+# the bank instances, by the same rule: the register whose arrival lies
+# nearest the mean at every corner of the session.
+proc port_reference {clock} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        verdict FAIL "no clock arrival helper from the constraints"
+    }
+    set sinks [::clock_arrival::sinks $clock]
+    if {![dict size $sinks]} {
+        return [list -clock $clock]
+    }
+    set offsets {}
+    set counts {}
+    dict for {corner pins} $sinks {
+        set own [dict filter $pins script {pin time} {
+            expr {[lsearch -exact $::banks [lindex [split [get_full_name $pin] /] 0]] < 0}
+        }]
+        if {![dict size $own]} {
+            verdict FAIL "no register outside the bank instances at $corner"
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+        dict for {pin time} $own {
+            dict lappend offsets $pin [expr {abs($time - $mean)}]
+        }
+        lappend counts "$corner [dict size $own] of [dict size $pins] registers, mean [format %.1f $mean] ps"
+    }
+    set ranked [lmap {pin gaps} $offsets {
+        list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin
+    }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name pin
+    puts "port reference: $name, [join $counts {; }]"
+    return [list -clock $clock -reference_pin $pin]
+}
+
+# The constraints source the helpers and call at_mean_arrival at once, so
+# the helper file's source is wrapped for the length of read_sdc, and its
+# at_mean_arrival is replaced as soon as it is defined.
+proc read_constraints {file} {
+    if {$::level eq "flat"} {
+        rename ::source ::flat_timing_source
+        proc ::source {args} {
+            set result [uplevel 1 [list ::flat_timing_source {*}$args]]
+            if {[string match */signoff/sdc.tcl [lindex $args end]]} {
+                proc ::at_mean_arrival {clock} { port_reference $clock }
+            }
+            return $result
+        }
+    }
+    set failed [catch {read_sdc $file} message]
+    if {$::level eq "flat"} {
+        rename ::source ""
+        rename ::flat_timing_source ::source
+    }
+    if {$failed} {
+        verdict FAIL "constraints $file: $message"
+    }
+}
+
 # The scan enable mode takes the shift constraints with scan_en free, since
 # neither mode of sign-off times it: func holds it at 0 and shift at 1. Its
 # paths to every scan flop's SE and every clock gate's SE are then timed at
 # the shift period, from the budget of the scan_en port.
 if {$mode eq "scan_enable"} {
-    read_sdc constraints/${design}_shift.sdc
+    read_constraints constraints/${design}_shift.sdc
     unset_case_analysis [get_ports scan_en]
 } else {
-    read_sdc constraints/${design}_$mode.sdc
+    read_constraints constraints/${design}_$mode.sdc
 }
 
 # ---- Slack -----------------------------------------------------------------
