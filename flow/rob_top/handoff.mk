@@ -44,7 +44,10 @@ $(HANDOFF_DIR)/README.txt: $(call stamps,flow/rob_top/handoff.mk)
 	  echo "rob_top.lef is the abstract of the L-shaped outline. Its blockages leave"; \
 	  echo "the notch at the lower left free, and VDD and VSS are pins on the M9 straps."; \
 	  echo "rob_top_SS.lib, rob_top_TT.lib and rob_top_FF.lib are the timing models of"; \
-	  echo "the functional mode, without port drivers."; echo; \
+	  echo "the functional mode, without port drivers. The layout tool's model writer"; \
+	  echo "leaves the full adder's output-to-output arc out of some input arcs, so each"; \
+	  echo "input arc is shifted to the top's own timing at zero transitions; the"; \
+	  echo "shifts are listed in model_calibration_SS.txt, _TT.txt and _FF.txt."; echo; \
 	  echo "The setup and hold arcs of the models hold the 5% on-chip variation"; \
 	  echo "derates of the block, and the clock-to-output arcs hold none. The chip's"; \
 	  echo "own cell-delay derates (set_timing_derate -cell_delay) must therefore"; \
@@ -91,13 +94,22 @@ $(HANDOFF_DIR)/spef/rob_bank_%.spef: $(HANDOFF_BANK)/final.odb
 $(HANDOFF_DIR)/spef/rob_top_%.spef: $(HANDOFF_DIR)/rob_top_%.lib ;
 
 # ---- Timing models ---------------------------------------------------------
-$(HANDOFF_DIR)/rob_top_%.lib: $(HANDOFF_TOP_DEPS) $(HANDOFF_BANK_LIB)/rob_bank_%.lib $(call stamps,flow/rob_top/views.tcl)
+# The model writer leaves some paths out of an input's setup arc (the full
+# adder's output-to-output arc), so each input arc is then set to the top's
+# own figure at zero transitions, from the same layout, libraries and
+# parasitics (model_calibration_CORNER.txt lists every shift).
+$(HANDOFF_DIR)/rob_top_%.lib: $(HANDOFF_TOP_DEPS) $(HANDOFF_BANK_LIB)/rob_bank_%.lib \
+                              $(call stamps,flow/rob_top/views.tcl flow/rob_top/model_figures.tcl scripts/model_calibrate.py)
 	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/spef
 	rm -f $(HANDOFF_DIR)/spef/rob_top_$*.spef
 	if $(call handoff_signoff_current,$(HANDOFF_TOP_RUN),$*); then \
 	    cp $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/$*.spef $(HANDOFF_DIR)/spef/rob_top_$*.spef; \
 	fi
 	VIEW_CORNER=$* $(HANDOFF_TOP_ENV) $(PNR_RUN) -log $(HANDOFF_LOGS)/views_$*.log flow/rob_top/views.tcl
+	VIEW_CORNER=$* $(HANDOFF_TOP_ENV) $(PNR_RUN) -log $(HANDOFF_LOGS)/model_figures_$*.log \
+	    flow/rob_top/model_figures.tcl || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/model_calibrate.py $@ $(HANDOFF_DIR)/model_figures_$*.txt \
+	    --report $(HANDOFF_DIR)/model_calibration_$*.txt || { rm -f $@; exit 1; }
 
 # ---- Netlists --------------------------------------------------------------
 $(HANDOFF_DIR)/rob_top.v: $(HANDOFF_TOP)/final.v
