@@ -195,7 +195,7 @@ $(HANDOFF_DIR)/reference_pins.txt: $(HANDOFF_REFERENCE)
 
 # ---- Bad inputs ------------------------------------------------------------
 # One pin of the abstract moved by a track, one input of the slow model
-# turned into an output, and every arc of scan_out taken out of the slow
+# turned into an output, and every arc of scan_out[0] taken out of the slow
 # model, which its port timing must then miss. This target fails only when
 # the check fails on all three. Bad inputs that could not be made, or came
 # out unchanged, let it pass, so that check-cases lists the case.
@@ -214,7 +214,7 @@ handoff-case: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rob_top.
 	mkdir -p $(HANDOFF_CASE_CUT)
 	sed -f tests/cases/handoff_pin_moved.sed $(HANDOFF_DIR)/rob_top.lef > $(HANDOFF_CASE_DIR)/rob_top.lef && \
 	sed -f tests/cases/handoff_input_flipped.sed $(HANDOFF_DIR)/rob_top_SS.lib > $(HANDOFF_CASE_DIR)/rob_top_SS.lib && \
-	$(call handoff_drop_arcs,scan_out,$(HANDOFF_DIR)/rob_top_SS.lib) > $(HANDOFF_CASE_CUT)/rob_top_SS.lib || \
+	$(call handoff_drop_arcs,scan_out\[0\],$(HANDOFF_DIR)/rob_top_SS.lib) > $(HANDOFF_CASE_CUT)/rob_top_SS.lib || \
 	    { echo "handoff-case: bad inputs not made"; exit 0; }; \
 	for view in rob_top.lef rob_top_SS.lib arcs_removed/rob_top_SS.lib; do \
 	    if cmp -s $(HANDOFF_DIR)/$${view##*/} $(HANDOFF_CASE_DIR)/$$view; then \
@@ -223,7 +223,7 @@ handoff-case: $(HANDOFF_DIR)/rob_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rob_top.
 	done; \
 	HANDOFF_DIR=$(HANDOFF_CASE_CUT) HANDOFF_CORNER=SS HANDOFF_MODEL=1 HANDOFF_OUT=$(HANDOFF_CASE_CUT)/model_ports_SS.txt \
 	    $(PNR_RUN) -log $(HANDOFF_CASE_CUT)/model_SS.log scripts/handoff_check.tcl || \
-	    { echo "handoff-case: the model without scan_out arcs was not timed"; exit 0; }; \
+	    { echo "handoff-case: the model without scan_out[0]'s arcs was not timed"; exit 0; }; \
 	caught=0; \
 	scripts/handoff_check.py views --lef $(HANDOFF_CASE_DIR)/rob_top.lef --def $(HANDOFF_TOP)/final.def \
 	    --netlist $(HANDOFF_DIR)/rob_top.v --lib $(HANDOFF_DIR)/rob_top_SS.lib || caught=$$((caught + 1)); \
