@@ -198,3 +198,77 @@ stale completions of the held tag, a full output queue, another requester
 winning the round robin, an MBIST start, a reset in mid-offer in the RTL, a
 reissue, the pointer's wrap, a bank with one candidate, the double grant,
 starvation of domains and other banks, and the ports of both levels.
+
+5 Release 2.0
+=============
+
+The scan chains and spare cells of *Timpanogos-ROB Specification*, section
+13, were reviewed twice before the flow was changed. The first review of the
+plan gave S1 to S4, and a second review, given only the specification and
+the change, worked cases across both levels and gave S5 to S10. The
+findings are listed below, with the severities of section 1.
+
+===  ==============================================  ========  ==============================================  ==============================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+S1   A lockup latch at the bank's scan_out pins,     serious   No lockup latch drives a port of either level.  shift timing of both levels
+     open while clk is low, passes the last bank               Every scan port meets a flop, and each top      at SS in sign-off, scan shift
+     bit at about 5.34 ns in shift at SS, against              chain's latch heads its top segment (S2).       check of the final netlists
+     4.97 ns that half the period leaves inside;
+     the top adds the run to its right edge.
+S2   A latch between a top segment and a bank's      serious   Chain k enters at scan_in[k], wired straight    equiv and rtl of the top,
+     scan_in is a compare point that only the                  to scan_in[k mod 4] of bank k/4, and continues  shift hold at FF at each
+     netlist has, since with the banks as black                after the bank chain through one latch,         crossing, scan shift check
+     boxes the 16 bank pins would be driven by a               clocked by the top's tree and open while clk
+     top latch that no RTL wire matches.                       is high, to its top segment and scan_out[k].
+S3   Four chains cannot each stay inside a quarter   moderate  The bank's flops are split by placement into    floorplan and scan check of
+     of the bank, because the line slots hold                  four clusters of equal count, each stitched by  the placed bank in CI
+     4,384 of its 6,106 flops near the left edge;              location. The CI check holds counts, not
+     two left quadrants give one chain at least                areas.
+     2,192 flops and the longest top chain 2,790.
+S4   The cluster of partitions is flush with the     moderate  The bank's scan pins stand on its top edge,     floorplan and scan check of
+     bottom and right die edges, so bank pins on               in its pin plan (section 13.1).                 the placed bank in CI, the
+     the bottom edge face the die edge at u_bank2                                                              top's routing with the bank
+     and u_bank3, and on the right edge at u_bank1                                                             abstract
+     and u_bank3, where scan nets cannot be routed.
+S5   The change edited only rob_bank, rob_pkg and    serious   The hold and its reset priority are part of     relaxed_hold and the bound
+     rob_top, so rob_bank_tags kept the picker of              rob_bank_tags, and the bound check and the      check of every bench run on
+     release 1.0, and the bound check and directed             relaxed_hold run are part of the bench, with    the RTL, the gate runs of the
+     run of release 1.1 left with eco/.                        the goal in both level configurations.          final netlists
+S6   Neither mode of sign-off times scan_en, which   moderate  The flat timing check has a scan_enable mode:   flat timing, scan_enable mode,
+     is held at 1 in shift and at 0 in function                the shift constraints with scan_en free and     each level and flat, SS and FF
+     mode. A late edge at a clock gate's test                  its half-period budget, timed for setup and
+     enable stops a shift edge for part of a chain.            hold with the release margins (section 13.3).
+S7   The lockup latch's D path in function mode      moderate  Section 13.3 corrected: the bank keeps 300 ps   sign-off's function-mode
+     passes no scan multiplexer, and section 13.3              inside for its outputs and 400 ps for its       timing at both levels, flat
+     quoted the bank's output budget as 0.7 ns                 inputs, in both modes. A latch open while clk   timing
+     inside, which does not fit half a period.                 is high takes the data from the next rising
+                                                               edge on, so the path has the whole period.
+S8   Sections 6.3 and 9.1 disagreed on what          moderate  Section 6.3 now states what the RTL does: the   xcheck of the RTL and the
+     test_mode does to the synchronizer. The RTL               output is held high, and the synchronous reset  netlists, the bench's reset
+     holds its output high, so scan patterns                   terms are left to the bench's reset runs.       runs
+     cannot exercise the synchronous reset terms.
+S9   At the top, a grid point over a tag context     moderate  Every group is placed only in free rows,        floorplan check of the bank
+     SRAM or a partition had no rule, and a group              moved up to 15 um (25 um in the bank) from its  (keep-outs), the spare count
+     fixed over a macro's halo breaks placement.               grid point and dropped when none fits.          and map in the integration
+                                                                                                               notes
+S10  The interface tables still gave scan_in and     moderate  Both tables, the plan's section 10 and the      port check of the hand-off
+     scan_out a width of 1, and the frozen pin plan            pin plan's generator updated; the scan pins     views, floorplan check
+     held the two single scan pins.                            are placed by a settings file of their own.
+===  ==============================================  ========  ==============================================  ==============================
+
+Every check named in the last column passed on the final layouts of
+release 2.0: in run R25, whose verdict lines are kept in ``runs/r25/``, or,
+for the floorplan and scan check of the placed bank, in CI on the release
+commit. The gate runs of the final netlists are the twelve runs of the
+design file, each with the bound check; ``relaxed_hold`` runs on the RTL.
+
+The second review also noted that the scan shift check must drive each
+chain with a pattern of its own, or two swapped chains of equal length
+would pass; the check does so. The cases found sound were the chain
+arithmetic (6,106 flops in chains of 1,526 and 1,527, 9,519 in segments of
+594 and 595, longest chain 2,122 and a spread of 0.1%), the latch polarity
+for a bank clock early or late by up to half the shift period, the skew at
+the crossing (at most about 82 ps at FF), the pin counts and edges of both
+levels, the spare cells' share of cells, area and leakage, and the
+equivalence of netlists with spares and latches outside every compare cone.

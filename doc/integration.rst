@@ -28,7 +28,7 @@ signal pins                    on M4 and M5 (section 3)
 supply pins                    VDD and VSS straps on M9
 routing inside the block       M1 to M7, with M8 and M9 for the grid
 SRAMs                          24, with typical timing views only
-scan                           one chain, ``scan_in`` to ``scan_out``
+scan                           16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``
 =============================  ===========================================
 
 2 Outline
@@ -78,10 +78,10 @@ Edge         Layer  Ports             Pins  Span (um)
 top          M5     ``ahb_*``         106   x 2.3 to 67.7
 top          M5     ``host_issue_*``  35    x 69.3 to 153.6
 top          M5     ``host_line_*``   555   x 308.7 to 462.6
-right        M4     ``scan_in``       1     y 129.0 to 129.0
-right        M4     ``scan_en``       1     y 130.0 to 130.0
-right        M4     ``test_mode``     1     y 131.0 to 131.0
-right        M4     ``scan_out``      1     y 132.0 to 132.0
+right        M4     ``scan_en``       1     y 127.6 to 127.6
+right        M4     ``test_mode``     1     y 128.0 to 128.0
+right        M4     ``scan_in``       16    y 128.3 to 277.4
+right        M4     ``scan_out``      16    y 128.7 to 277.7
 bottom       M5     ``clk``           1     x 139.3 to 139.3
 bottom       M5     ``rst_n``         1     x 140.3 to 140.3
 notch top    M5     ``link0_*``       151   x 2.2 to 61.6
@@ -90,12 +90,14 @@ notch right  M4     ``link3_*``       151   y 2.4 to 111.1
 notch right  M4     ``link2_*``       151   y 111.9 to 220.7
 ===========  =====  ================  ====  ================
 
-1306 pins in all.
+1336 pins in all.
 
 .. end datasheet pins
 
 Each data port is registered inside the block next to its pins, and no
-output depends on an input in the same cycle. The ports and their meaning
+output depends on an input in the same cycle. The scan outputs are driven by
+the last flop of their chains, each the flop of its segment nearest the pin
+(section 9.1). The ports and their meaning
 are given in *Timpanogos-ROB Interface Specification*, section 2.
 
 4 Port Budgets
@@ -171,9 +173,9 @@ from its clock pin is part of the figure of ``rob_top``.
 ======  =====================  ==============================
 Corner  rob_top from clk (ps)  rob_bank from its clk pin (ps)
 ======  =====================  ==============================
-SS      650.4                  288.7
-TT      494.2                  214.2
-FF      403.9                  171.9
+SS      710.6                  286.5
+TT      535.2                  213.8
+FF      434.3                  172.1
 ======  =====================  ==============================
 
 .. end datasheet clock-arrival
@@ -185,9 +187,9 @@ The skew and clock transition figures of both levels are listed below.
 =====================================  ============  =============
 Figure                                 rob_top (ps)  rob_bank (ps)
 =====================================  ============  =============
-skew at the registers                  45.8          28.7
-skew at the port registers             22.3          9.0
-clock transition at the registers, TT  46.3          45.9
+skew at the registers                  56.2          25.4
+skew at the port registers             28.0          10.2
+clock transition at the registers, TT  40.8          38.1
 =====================================  ============  =============
 
 .. end datasheet clock-skew
@@ -282,8 +284,8 @@ below, with the 1.25 times margin that the IR limit is judged at.
 ======================  ==========  ================  ============  =================  ==============  ========
 Level                   Power (mW)  Hard macros (mW)  Leakage (mW)  Rail current (mA)  At 1.25 x (mA)  Own drop
 ======================  ==========  ================  ============  =================  ==============  ========
-rob_top, whole block    201.6       174.1             0.61          288                360             1.62%
-rob_bank, one instance  39.2        32.8              0.69          56                 70              0.50%
+rob_top, whole block    201.5       174.0             0.60          288                360             1.62%
+rob_bank, one instance  39.2        32.8              0.69          56                 70              0.44%
 ======================  ==========  ================  ============  =================  ==============  ========
 
 Sign-off analyses power and drop at the typical corner, so the currents are at 0.70 V. The hard macros are the partitions and the tag context SRAMs at the top, and the SRAMs in a partition. The own drop is each level's drop at peak from its own supply points.
@@ -307,13 +309,13 @@ budget.
 ========  ============  ============  =========  ============  =========
 Instance  Origin (um)   VDD top (mV)  VDD x1.25  VSS top (mV)  VSS x1.25
 ========  ============  ============  =========  ============  =========
-u_bank0   154.8, 136.5  10.55         2.79%      7.65          2.22%
-u_bank1   320.3, 136.5  6.62          2.01%      10.45         2.77%
-u_bank2   154.8, 1.1    11.37         2.95%      8.42          2.37%
-u_bank3   320.3, 1.1    7.38          2.16%      11.37         2.96%
+u_bank0   154.8, 136.5  10.55         2.70%      7.65          2.12%
+u_bank1   320.3, 136.5  6.62          1.92%      10.46         2.68%
+u_bank2   154.8, 1.1    11.36         2.86%      8.41          2.27%
+u_bank3   320.3, 1.1    7.38          2.07%      11.37         2.86%
 ========  ============  ============  =========  ============  =========
 
-Each figure adds the partition's own worst drop of 3.53 mV to the top's drop at the instance, takes 1.25 times the sum, and gives it as a share of 0.63 V.
+Each figure adds the partition's own worst drop of 3.05 mV to the top's drop at the instance, takes 1.25 times the sum, and gives it as a share of 0.63 V.
 
 .. end datasheet drop
 
@@ -339,23 +341,65 @@ those of both levels alone in ``doc/images``.
 9.1 Scan
 --------
 
-The block has one scan chain, listed below. It runs through ``u_bank0``,
-``u_bank1``, ``u_bank2`` and ``u_bank3`` and then the top's own registers.
+The block has 16 scan chains, shifted at once. Chain k enters at
+``scan_in[k]``, runs through chain k mod 4 of bank k/4, passes the lockup
+latch ``scan_lockup_k`` and a segment of the top's own flops, and leaves at
+``scan_out[k]``. The test signals are listed below.
 
 =================  =========================================================
 Item               Value
 =================  =========================================================
-ports              ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-chain length       33,943 flops (6,106 in each bank, 9,519 in the top)
-polarity           inverting (an odd count of inversions along it)
+ports              ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
 shift              ``scan_en`` and ``test_mode`` high, ``clk`` at 100 MHz
 capture            ``scan_en`` low, ``test_mode`` high
 normal operation   ``scan_en`` and ``test_mode`` low
 =================  =========================================================
 
+The chains of the final netlist are listed below, as traced and shifted by
+the scan shift check of the release run. Every chain inverts at each scan
+flop, since the scan flops have only an inverted output, so its polarity
+follows from its length and the buffers on it.
+
+.. datasheet scan-chains
+
+=====  ===============  ================  =========================================  ==========  =====  =========  ======  =============
+Chain  Input            Output            Bank chain                                 Bank flops  Latch  Top flops  Length  Polarity
+=====  ===============  ================  =========================================  ==========  =====  =========  ======  =============
+0      ``scan_in[0]``   ``scan_out[0]``   u_bank0 ``scan_in[0]`` to ``scan_out[0]``  1526        1      595        2,121   inverting
+1      ``scan_in[1]``   ``scan_out[1]``   u_bank0 ``scan_in[1]`` to ``scan_out[1]``  1527        1      595        2,122   not inverting
+2      ``scan_in[2]``   ``scan_out[2]``   u_bank0 ``scan_in[2]`` to ``scan_out[2]``  1526        1      595        2,121   inverting
+3      ``scan_in[3]``   ``scan_out[3]``   u_bank0 ``scan_in[3]`` to ``scan_out[3]``  1527        1      595        2,122   not inverting
+4      ``scan_in[4]``   ``scan_out[4]``   u_bank1 ``scan_in[0]`` to ``scan_out[0]``  1526        1      595        2,121   inverting
+5      ``scan_in[5]``   ``scan_out[5]``   u_bank1 ``scan_in[1]`` to ``scan_out[1]``  1527        1      595        2,122   not inverting
+6      ``scan_in[6]``   ``scan_out[6]``   u_bank1 ``scan_in[2]`` to ``scan_out[2]``  1526        1      595        2,121   inverting
+7      ``scan_in[7]``   ``scan_out[7]``   u_bank1 ``scan_in[3]`` to ``scan_out[3]``  1527        1      595        2,122   not inverting
+8      ``scan_in[8]``   ``scan_out[8]``   u_bank2 ``scan_in[0]`` to ``scan_out[0]``  1526        1      595        2,121   inverting
+9      ``scan_in[9]``   ``scan_out[9]``   u_bank2 ``scan_in[1]`` to ``scan_out[1]``  1527        1      595        2,122   not inverting
+10     ``scan_in[10]``  ``scan_out[10]``  u_bank2 ``scan_in[2]`` to ``scan_out[2]``  1526        1      594        2,120   not inverting
+11     ``scan_in[11]``  ``scan_out[11]``  u_bank2 ``scan_in[3]`` to ``scan_out[3]``  1527        1      595        2,122   not inverting
+12     ``scan_in[12]``  ``scan_out[12]``  u_bank3 ``scan_in[0]`` to ``scan_out[0]``  1526        1      595        2,121   inverting
+13     ``scan_in[13]``  ``scan_out[13]``  u_bank3 ``scan_in[1]`` to ``scan_out[1]``  1527        1      595        2,122   not inverting
+14     ``scan_in[14]``  ``scan_out[14]``  u_bank3 ``scan_in[2]`` to ``scan_out[2]``  1526        1      595        2,121   inverting
+15     ``scan_in[15]``  ``scan_out[15]``  u_bank3 ``scan_in[3]`` to ``scan_out[3]``  1527        1      595        2,122   not inverting
+=====  ===============  ================  =========================================  ==========  =====  =========  ======  =============
+
+The longest chain takes 2,122 shift cycles a load, 21.2 us at 100 MHz.
+
+.. end datasheet scan-chains
+
+Each lockup latch stands within 5 um of its bank's ``scan_out`` pin, is
+clocked by the top's clock tree and is open while ``clk`` is high, so a bank
+bit launched at one rising edge reaches the top segment's first flop at the
+next, for any skew between the bank and top trees below half the shift
+period. No latch drives a port. Every ``scan_out`` is driven by the last
+flop of its top segment, the segment's flop nearest the pin, and every
+``scan_in`` is read by the first flop of its bank chain.
+
 The clock gates are open while ``scan_en`` is high. The two flops of the
-reset synchronizer and the reset distribution flops are not on the chain,
-so that shifting never resets the logic.
+reset synchronizer, the reset distribution flops and the spare flops
+(section 9.3) are not on any chain, so that shifting never resets the
+logic. ``scan_en`` may change only within the input budget of section 4,
+half the shift period before the edge.
 
 9.2 MBIST
 ---------
@@ -368,6 +412,34 @@ bit per failing SRAM. A start while tags are in use is refused with
 ``STATUS.bist_refused``. The SRAM contents after a test are not specified.
 The register fields are given in *Timpanogos-ROB Interface Specification*,
 section 7.5.
+
+9.3 Spare Cells
+---------------
+
+Both levels hold groups of spare cells for metal-only changes, named
+``spare_N_*``. Each group holds two NAND2x1, two NOR2x1, two INVx2, one
+AOI22x1, one OAI22x1, one BUFx4 and one DFFHQNx1, all LVT, with every input
+and the flop's clock on the group's TIELOx1 and every output open. The
+groups stand on a grid, placed and fixed before the logic, with a pitch of
+25 um in each bank and 30 um over the top's rows and channels. Their count
+and the distance from the design's cells to the nearest group are listed
+below.
+
+.. datasheet spares
+
+========  =====  ======  ===========  ============  ===========  ===========  ========  ==========
+Level     Pitch  Groups  Spare cells  Design cells  Spare share  Median (um)  99% (um)  Worst (um)
+========  =====  ======  ===========  ============  ===========  ===========  ========  ==========
+rob_bank  25 um  25      275          27,316        1.0%         9.1          16.6      19.1
+rob_top   30 um  62      682          61,368        1.1%         10.7         18.8      21.9
+========  =====  ======  ===========  ============  ===========  ===========  ========  ==========
+
+The counts are of each level's own layout, so the block holds the top's groups and four times the bank's. The distances are from each cell of the design to the centre of its nearest group.
+
+.. end datasheet spares
+
+The map of the top's groups is ``doc/images/rob_top_spares.png``, and that
+of a bank ``doc/images/rob_bank_spares.png``.
 
 10 Hand-off Views
 =================
@@ -394,7 +466,14 @@ from the constraints without port drivers. Its input setup and hold arcs
 carry the block's derates, and its clock-to-output arcs do not, so the chip
 must apply its own 5% cell delay derates (``set_timing_derate
 -cell_delay``) to the model's cell as to any other cell, and no check
-derate. Each model is compared with flat timing of both netlists at the
+derate. The layout tool's model writer leaves the full adder's
+output-to-output arc (CON to SN) out of an input's setup arc, so each input
+arc of the model but ``rst_n``'s is then shifted as a whole until its entry
+at zero transitions equals the top's own timing, from the same layout,
+libraries and parasitics. The shifts are listed beside each model
+(``model_calibration_SS.txt`` and its TT and FF twins); the largest in run
+R25 was at ``link2_valid``, whose paths run through two full adders. Each
+model is compared with flat timing of both netlists at the
 same ports and corner, each figure counted from the clock edge at ``clk``.
 The worst difference (model less flat, over every port but ``rst_n``) of
 three readings at each corner is listed below. The hand-off check holds the
@@ -402,19 +481,19 @@ last reading of each corner to 5 ps.
 
 .. datasheet model
 
-======  ====================================================================  ========================  ===========================
-Corner  Comparison                                                            Inputs, worst (ps)        Outputs, worst (ps)
-======  ====================================================================  ========================  ===========================
-SS      model's tables against flat timing with derates                       +3.10 (ahb_hwdata[23])    -52.90 (link0_credit)
-SS      model's tables against flat timing without derates                    +51.20 (link2_data[124])  -1.06 (host_line_tag[2])
-SS      model in static timing with derates against flat timing with derates  +3.10 (ahb_hwdata[23])    -1.00 (host_line_tag[2])
-TT      model's tables against flat timing with derates                       -2.32 (link0_valid)       -38.64 (link0_credit)
-TT      model's tables against flat timing without derates                    +37.33 (link0_data[43])   +1.05 (host_line_data[175])
-TT      model in static timing with derates against flat timing with derates  -2.32 (link0_valid)       +1.10 (host_line_data[175])
-FF      model's tables against flat timing with derates                       -2.75 (link0_valid)       -30.56 (link0_credit)
-FF      model's tables against flat timing without derates                    +30.00 (link0_data[43])   +0.67 (link0_credit)
-FF      model in static timing with derates against flat timing with derates  -2.75 (link0_valid)       +0.70 (link0_credit)
-======  ====================================================================  ========================  ===========================
+======  ====================================================================  ====================  =============================
+Corner  Comparison                                                            Inputs, worst (ps)    Outputs, worst (ps)
+======  ====================================================================  ====================  =============================
+SS      model's tables against flat timing with derates                       +4.19 (scan_in[4])    -53.87 (link1_credit)
+SS      model's tables against flat timing without derates                    +53.34 (link2_valid)  -1.01 (host_line_host_id[13])
+SS      model in static timing with derates against flat timing with derates  +4.19 (scan_in[4])    +1.02 (host_line_data[298])
+TT      model's tables against flat timing with derates                       +3.39 (scan_in[4])    -39.56 (scan_out[13])
+TT      model's tables against flat timing without derates                    +39.35 (link0_valid)  +1.14 (host_line_data[265])
+TT      model in static timing with derates against flat timing with derates  +3.39 (scan_in[4])    +1.19 (host_line_data[265])
+FF      model's tables against flat timing with derates                       +2.61 (scan_in[4])    -31.73 (scan_out[13])
+FF      model's tables against flat timing without derates                    +31.94 (link0_valid)  +0.65 (scan_out[14])
+FF      model in static timing with derates against flat timing with derates  +2.61 (scan_in[4])    +0.69 (scan_out[14])
+======  ====================================================================  ====================  =============================
 
 .. end datasheet model
 
@@ -436,11 +515,11 @@ budget that the resolved SDC carries at that corner.
 Mode   Corner  Late (ps)  Early (ps)
 =====  ======  =========  ==========
 func   SS      +0.00      +0.00
-func   TT      +0.59      -1.13
-func   FF      -0.09      -1.28
+func   TT      -4.19      -1.57
+func   FF      -4.78      -3.96
 shift  SS      +0.00      +0.00
-shift  TT      +0.59      -1.13
-shift  FF      -0.09      -1.28
+shift  TT      -4.19      -1.57
+shift  FF      -4.78      -3.96
 =====  ======  =========  ==========
 
 .. end datasheet reference
@@ -462,41 +541,38 @@ The limits of the views and of the sign-off are listed below.
 - The resolved SDC picks its reference pin at SS only, which shifts the
   port budgets at TT and FF by up to 1.3 ps (section 10).
 - The wait of a relaxed line is bounded from the edge at which the line is
-  written in its bank (section 12). The wait of the write itself behind
+  written in its bank, by 255 grants of its bank's other relaxed lines and
+  5,119 grants in all (*Timpanogos-ROB Specification*, section 12.3). The wait of the write itself behind
   retire reads of the bank, and the wait of a completion for a slot credit
   or the crossbar, have no bound of their own.
 - Two mutants of the bench survive, with the reasons that no test answers
   (MBIST gating of a bank's read during a test, which the top never makes,
   and an inverted MBIST address bit, which only permutes March C- order).
-- The RTL assertion on the line merge can fire at the first edge of a
-  simulation that starts from random register values, before reset.
+- The bench's reset check reads ``link0_credit`` or ``host_line_valid`` high
+  at the second edge of some four-state runs that start from random
+  register values, because ``rst_n`` then has no falling edge at time 0 and
+  the synchronizer clears one edge later. The runs of sign-off pass.
 
 12 Release
 ==========
 
-Release 1.1 is commit ``6df585c``. It changes one rule inside the bank
-partitions and nothing at the ports of ``rob_top``: the pins, the outline,
-the supply straps, the port budgets, the clock and the reset rules of these
-notes are those of release 1.0, and the top's netlist and layout are
-release 1.0's. The hand-off views are built again, because the GDS holds the
-new partition layout and the timing models rest on its views.
+Release 2.0 is commit ``975c566``. It has the function of release 1.1
+and the same outline, supply straps, bumps, clock, reset rules and port
+budgets, with new scan ports. ``scan_in`` and ``scan_out`` are 16-bit buses
+in place of single pins, and the block shifts 16 balanced chains of at most
+2,122 flops (section 9.1), 21.2 us a load at 100 MHz, where release 1.1
+shifted one chain of 33,943 flops in 339 us. Both levels hold spare cell
+groups for metal-only changes (section 9.3). Nothing in the behaviour at
+the other ports changes from release 1.1. Both levels have a new netlist and
+layout, so the hand-off views are all new.
 
-A bank's relaxed candidate is now held until the retire grant takes it. In
-release 1.0 an offer that the grant did not take was lost, so a steady
-grant pattern could hold one relaxed line back without bound and the host
-could time out on it. From the edge at which a relaxed line is written in
-its bank, it now waits behind at most 255 grants of its bank's other
-relaxed lines and at most 5,119 grants in all, before its own retire grant.
-Strict lines, the line rate, the strict latency and the order rules are
-unchanged (*Timpanogos-ROB Specification*, section 12).
-
-Run R22 signed release 1.1 off from a clean clone and built its hand-off
-views. Run R21 rebuilt release 1.0 from a clean clone with the layouts and
-figures of runs R18 and R19. Release 1.0 was commit ``a64559f``, signed off
-by run R18.
+Run R25 signed release 2.0 off from a clean clone and built its hand-off
+views. Release 1.1 is commit ``6df585c`` (run R22), and release 1.0 commit
+``a64559f`` (run R18); each is rebuilt by ``make signoff`` from a clean clone
+of its own commit.
 
 .. datasheet source
 
-The figures of these notes are from run R22, commit ``6df585c``.
+The figures of these notes are from run R25, commit ``975c566``.
 
 .. end datasheet source

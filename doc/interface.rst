@@ -36,8 +36,8 @@ Port                     Dir  Width  Description
 ``rst_n``                in   1      asynchronous reset, active low
 ``scan_en``              in   1      scan shift enable
 ``test_mode``            in   1      scan mode, holds the internal reset released
-``scan_in``              in   1      scan chain input
-``scan_out``             out  1      scan chain output
+``scan_in``              in   16     scan chain inputs, chain k through bank k/4
+``scan_out``             out  16     scan chain outputs
 ``linkK_valid``          in   1      beat valid
 ``linkK_ready``          out  1      beat accepted at the edge if valid is high
 ``linkK_data``           in   128    beat data
@@ -658,8 +658,8 @@ Port                   Dir  Width  Description
 ``rst_n``              in   1      synchronous reset from the top, registered once in the bank
 ``scan_en``            in   1      scan shift enable
 ``test_mode``          in   1      scan mode
-``scan_in``            in   1      scan chain input
-``scan_out``           out  1      scan chain output
+``scan_in``            in   4      scan chain inputs
+``scan_out``           out  4      scan chain outputs
 ``xbar_valid``         in   1      one beat from the crossbar
 ``xbar_link``          in   2      link of the beat
 ``xbar_data``          in   128    beat data
@@ -704,7 +704,8 @@ Port                   Dir  Width  Description
 ``bist_idle``          out  1      no slot holds beats and no write is pending
 =====================  ===  =====  ==================================================================
 
-All outputs except ``scan_out`` come from registers. All inputs except
+All outputs come from registers, each ``scan_out`` bit from the last flop
+of its chain. All inputs except
 ``retire_valid`` and ``retire_tag`` is registered at the boundary. The
 budgets are given in *Timpanogos-ROB Specification*, section 6.2.
 

@@ -282,7 +282,7 @@ Prefix                                       Level     Signals
 ``host_line_``                               top       valid, ready, data, tag, host_id, domain, poison, error, length
 ``ahb_``                                     top       AHB-Lite slave
 ``clk``, ``rst_n``                           both      clock and reset
-``scan_en``, ``test_mode``, ``scan_in/out``  both      scan shift
+``scan_en``, ``test_mode``, ``scan_in/out``  both      scan shift, 4 chains a bank and 16 at the top
 ``xbar_``                                    bank      beats from the crossbar, slot release back
 ``alloc_``, ``retire_``                      bank      tag allocated, line read request
 ``done_``, ``relaxed_``, ``line_``           bank      done notice, relaxed candidate, corrected line
@@ -363,7 +363,7 @@ Partition ports                                                     Outside  Ins
 ==================================================================  =======  ======
 ``retire_valid``, ``retire_tag``                                    450 ps   550 ps
 all other inputs                                                    600 ps   400 ps
-all outputs                                                         600 ps   400 ps
+all outputs                                                         700 ps   300 ps
 ==================================================================  =======  ======
 
 6.3 Reset
@@ -376,8 +376,11 @@ Each bank registers its ``rst_n`` input again, so the banks leave reset two
 edges after the top. All other registers reset synchronously, because the
 ASAP7 scan flops have no reset pin. A 3-bit counter at the top
 (``open_count``) keeps the ready outputs low until the banks are out of
-reset. With ``test_mode`` high the synchronizer passes ``rst_n`` straight
-through, so the reset is controlled directly during scan. The edges of
+reset. With ``test_mode`` high the synchronizer output is held high, so the
+internal reset stays released during scan whatever ``rst_n`` does. The
+reset distribution flops are off the scan chains and load that constant, so
+scan patterns cannot exercise the synchronous reset terms of the registers.
+Those are covered by the testbench's reset runs. The edges of
 assertion and release, the minimum length and the outcome of transfers
 around a reset are given in *Timpanogos-ROB Interface Specification*,
 section 8.
@@ -460,15 +463,15 @@ keeps cells off the SRAM edges.
 
 One pin plan serves all four instances, as listed below.
 
-======  ==================================================  =====  ======
-Edge    Ports                                               Pins   Layer
-======  ==================================================  =====  ======
-left    ``xbar_*`` inputs, ``xbar_slot_free``               155    M4
-top     ``line_*``, ``done_*``, ``relaxed_*``               597    M5
+======  ========================================================  =====  ======
+Edge    Ports                                                     Pins   Layer
+======  ========================================================  =====  ======
+left    ``xbar_*`` inputs, ``xbar_slot_free``                     155    M4
+top     ``line_*``, ``done_*``, ``relaxed_*``                     605    M5
         ``retire_*``, ``alloc_*``, ``err_*``, ``bist_*``
-right   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``      6      M4
-        ``scan_in``, ``scan_out``
-======  ==================================================  =====  ======
+        ``scan_in[3:0]``, ``scan_out[3:0]`` at the right end
+right   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``            4      M4
+======  ========================================================  =====  ======
 
 The crossbar pins are centred on the left edge, so that ``u_bank1``, fed from
 below, and ``u_bank3``, fed from above, need the same run in the column
@@ -550,7 +553,12 @@ AO221, with a left and a right bank in each gate, so every bit crossed the
 column channel twice. The placement stage exchanges the AND terms of the
 522 pairs so that the AO32 merges ``u_bank0`` and ``u_bank2`` and the AO221
 adds ``u_bank1`` and ``u_bank3``, which leaves one crossing per bit and the
-function unchanged. Finally each ``host_line_data`` pin stands above the same
+function unchanged. In release 2.0 synthesis gave 426 of the pairs two left
+terms of three inputs, which the AO32 cannot take; its first gate becomes an
+AO33 there, so that the left banks still merge first. Without that, only 96
+pairs were exchanged, the lower left bank's lines ran sideways to merge
+gates up to 165 um away, and global routing overflowed the row channel.
+Finally each ``host_line_data`` pin stands above the same
 line pin of ``u_bank1``, where the merge of its bit ends, and the line's
 control pins stand over the column channel next to the output queue's clock
 gates. Global route then left 30 gcell edges over the derated capacity,
@@ -728,11 +736,12 @@ partition's setup slack from 45 to 19 ps.
 9.1 Scan
 --------
 
-Every register except the two flops of the reset synchronizer is a scan
-flop. Each partition has one chain between its own ``scan_in`` and
-``scan_out``, stitched by placement. The top joins them in the order
-``scan_in``, ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``, then its own
-chain, to ``scan_out``. In shift mode ``test_mode`` holds the synchronizer
+Every register except the two flops of the reset synchronizer, the reset
+distribution flops and the spare flops is a scan flop. Each partition has
+four chains between its own ``scan_in[3:0]`` and ``scan_out[3:0]``, stitched
+by placement, and the top has 16 chains, each through one bank chain, a
+lockup latch and a segment of the top's flops (section 13.2). Release 1.1
+and earlier had one chain through the four banks and the top. In shift mode ``test_mode`` holds the synchronizer
 output high, so the internal reset stays released, and ``scan_en`` enables
 the clock gates, so the chain shifts at 100 MHz. The two synchronizer flops
 and the reset distribution flops (one at the top, one per bank at the top
@@ -797,8 +806,9 @@ settings, so a netlist change cannot move the die or a pin. The partition
 core is given as 2,803 sites by 449 rows and the notch as 2,291 sites by 826
 rows. The partition's pin plan is written once from the floorplan of run
 R13 into the layout settings, and the floorplan check holds it to the sides
-and layers of section 7.2. The top's pins follow from the outline and the
-partition's pins.
+and layers of section 7.2. From release 2.0 the eight scan pins are left
+out of that plan and placed by a settings file of their own (section 13.1).
+The top's pins follow from the outline and the partition's pins.
 
 11 Release
 ==========
@@ -818,6 +828,11 @@ clean clone, at both levels and with the release bars, and built its
 hand-off views. Run R21 rebuilt release 1.0 from a clean clone and signed it
 off again with release 1.0's configurations, with the layouts and figures
 of run R18.
+
+Release 2.0 is commit ``975c566`` (section 13). Run R25 signed it off
+from a clean clone, at both levels and with the release bars, and built its
+hand-off views. Releases 1.0 and 1.1 are rebuilt from their own commits by
+``make signoff`` on a clean clone.
 
 12 Release 1.1
 ==============
@@ -995,3 +1010,200 @@ reroutes only the nets whose pins changed, and writes fill, views and GDS
 again. The four bank instances share that layout. The top keeps its
 netlist and layout of release 1.0 and is signed off again on the new
 bank's views, netlist and GDS.
+
+13 Release 2.0
+==============
+
+Release 2.0 is a new netlist and layout of both levels with the function of
+release 1.1, the same outline, grid, bumps, clock, limits and port budgets,
+and new scan ports. The held candidate of section 12.1 is part of
+``rob_bank_tags``, and the patches and ECO stage of section 12.5 are gone
+from the sources. Release 1.1's one scan chain of 33,943 flops needs 339 us
+a load at 100 MHz and cannot feed a tester or a compressor, and without
+spare cells every later fix needs new base layers. Release 2.0 splits the
+chain into 16 balanced chains and places spare cell groups at both levels.
+
+13.1 Scan Ports
+---------------
+
+The scan ports of both levels are listed below. ``scan_en`` and
+``test_mode`` keep the meaning of section 6.1.
+
+==============  ======  =========  ===============================================
+Port            Level   Direction  Use
+==============  ======  =========  ===============================================
+scan_in[3:0]    bank    input      chain inputs, one per bank chain
+scan_out[3:0]   bank    output     chain outputs, each driven by a scan flop
+scan_in[15:0]   top     input      chain k enters bank k/4 at its scan_in[k mod 4]
+scan_out[15:0]  top     output     chain k leaves its top segment, from a scan flop
+==============  ======  =========  ===============================================
+
+The RTL declares the ports. The bank ties ``scan_out`` low and the top
+passes the bank outputs to its own, so that the partition's abstract and the
+RTL agree. The flow inserts the chains and the lockup latches.
+
+The bank's eight scan pins stand at the right end of its top edge, on M5,
+beyond the line pins. The top and left edges are the only ones that face
+the top's rows at all four instances, since the cluster of partitions is
+flush with the bottom and right die edges. The top's 34 test pins stay on
+its right edge, on M4: the pins of chains 0 to 7 in the host strip, and
+those of chains 8 to 15 with ``scan_en`` and ``test_mode`` in the row
+channel.
+
+13.2 Chains
+-----------
+
+Every scan flop of the bank is on one of its four chains. The bank's 6,106
+flops are split by placement into four clusters of equal count, first into a
+left and a right half by x and then each half into an upper and a lower part
+by y. Each cluster is stitched by location, in bands of 5.4 um in alternate
+directions, so its chain has 1,526 or 1,527 flops. The line slots put most
+flops near the left edge, so the clusters differ in area but not in count.
+
+Chain k of the top enters at ``scan_in[k]``, which is wired straight to
+``scan_in[k mod 4]`` of bank k/4, runs through that bank chain, and continues
+from the bank's ``scan_out[k mod 4]`` through one lockup latch and a top
+segment to ``scan_out[k]``. The top's 9,519 scan flops are split by placement
+into 16 segments of 594 or 595 flops, by four levels of halving along the
+longer side of each part, and each segment is stitched by location. The
+segments are given to the bank chains so that the wires from the bank pins
+to the segments and from the segments to the top's pins stay short. The
+chains are listed below.
+
+======  ==========  ===========  =============  =============  ==============
+Level   Chains      Bank flops   Top flops      Longest chain  Shift a load
+======  ==========  ===========  =============  =============  ==============
+bank    4           1,526-1,527  none           1,527          15.3 us
+top     16          1,526-1,527  594-595        2,122          21.2 us
+======  ==========  ===========  =============  =============  ==============
+
+The top chains differ by at most 2 flops (0.1%), within the 1% that a tester
+load allows, and the longest is below 2,150 flops. The two flops of the
+reset synchronizer, the reset distribution flops (one at the top for the
+top's units, one for each bank at the top, and one in each bank) and the
+spare flops of section 13.4 are on no chain, so that shifting never resets
+the logic. SDFH flops have only an inverted output, so each chain inverts at
+every flop, and a chain's polarity follows from its length.
+
+13.3 Shift Timing across the Level Boundary
+-------------------------------------------
+
+The bank chain and the top segment of a chain are clocked by two trees, the
+bank's inside the partition and the top's, which meet only at the bank's
+clock pin. The skew between the last bank flop and the first top flop is
+not bounded by either tree alone. The lockup latch at the head of each top
+segment is clocked by the top's tree and is open while ``clk`` is high. A
+bit that the bank launches at its edge is passed by the latch only after
+the top's edge of the same cycle and is held from the top's falling edge to
+the next rising edge, so the first top flop captures it one cycle later, for
+any skew below half the shift period (5 ns). The latch is a level-sensitive
+cell (``DHLx1``), placed beside the bank's scan output pin. The four latches
+of a partition share a clock buffer beside them, fed from the tree one level
+above the nearest leaf that no clock gate stops, so that they open in
+capture too and their clock pins keep the slew limit.
+
+No lockup latch drives a port, at either level. The bank's scan outputs are
+driven by its last chain flops, within the 300 ps that the partition's
+output budget leaves inside (section 6.2), and its scan inputs are read by
+the first flop of each chain, within the 400 ps left inside. The partition
+budgets are absolute times, so they hold in both modes. The top's
+``scan_out`` pins are driven by the last flop of each segment, within half
+the shift period.
+
+In function mode the path from the bank's last chain flop to its lockup
+latch is timed too, since it passes no scan multiplexer. A latch that is
+open while ``clk`` is high takes data launched at one rising edge from the
+next rising edge on, so that path has the whole period and the latch's
+open phase, and the path from the latch to the first top flop is timed
+from the latch's opening edge. Neither path carries function data, and both
+are signed off with the rest.
+
+In shift mode ``scan_en`` and ``test_mode`` are held at 1 by case analysis,
+the clock gates are open, and every chain link (scan flop output, through
+buffers, to the next scan input) is timed for setup at 10 ns and for hold
+at the fast corner. The hold of a chain link does not depend on the period,
+so it is repaired in the same way as function-mode hold. The capture cycle
+after ``scan_en`` falls is the function mode's cycle at a tenth of its
+speed.
+
+Neither mode times ``scan_en`` itself, which is held in both. Its tree
+reaches 33,943 SE pins and the test enables of the clock gates, and a late
+edge at a clock gate would stop a shift edge for part of a chain. The flat
+timing check of the project therefore has a third mode, ``scan_enable``:
+the shift constraints with ``scan_en`` free and its port budget of half the
+period, so that every path from ``scan_en`` to an SE pin or a clock gate is
+timed for setup at 10 ns and for hold, at each level and flat, with the
+margins of the release. A tester may switch ``scan_en`` only at the budget
+that this mode assumes.
+
+13.4 Spare Cells
+----------------
+
+Both levels hold groups of spare cells for metal-only ECOs. Each group holds
+the cells listed below, all in LVT. Every input of a group is tied to the
+group's TIELO cell, the flop's clock among them, and every output is open.
+Spare cells are named ``spare_*``.
+
+==============  =====  ================================
+Cell            Count  Use
+==============  =====  ================================
+NAND2x1         2      logic
+NOR2x1          2      logic
+INVx2           2      inversion, small buffering
+AOI22x1         1      logic, muxing
+OAI22x1         1      logic, muxing
+BUFx4           1      buffering a long wire
+DFFHQNx1        1      a register, off the scan chains
+TIELOx1         1      ties the group's inputs low
+==============  =====  ================================
+
+The groups stand on a regular grid and are placed and fixed before the
+design's cells. In the bank the pitch is 25 um, and a grid point over an
+SRAM or its halo moves to the nearest logic channel at the same height. At
+the top the pitch is 30 um over the top's own rows (the host strip, the
+region above the notch, the column and the channels between partitions),
+and the 12 um channels get a point every 30 um along their centre line.
+Every cell of the design then has a group within about 20 um. The bank
+holds 25 groups (275 cells, 1.0% of its placed cells) and the top 62 groups
+(682 cells, 1.0%). The groups' tie nets and cells are under dont_touch, so
+that repair neither gives each input a tie cell of its own nor removes a
+cell whose output is open.
+
+13.5 Checks of the Change
+-------------------------
+
+- The scan shift simulation of section 9.1 shifts a random pattern through
+  every chain of each level at once on the final netlists (4 chains in the
+  bank, 16 at the top through the bank netlist) and holds the chain count,
+  the length of each chain and their spread. It fails on a broken chain, on
+  two chains swapped and on a chain of the wrong length.
+- The floorplan and scan check of the placed bank holds the number of
+  chains, their balance within one flop, the longest chain and the edge of
+  the scan pins.
+- Sign-off's equivalence and RTL checks compare each level with
+  ``scan_en`` held at 0, and its list of inserted ports names the scan
+  ports. The lockup latches and the spare cells are listed where sign-off's
+  structure checks name them.
+- Setup and hold in shift mode are signed off at both levels and in flat
+  timing, with the margins of the release (10 ps of setup at SS and 5 ps of
+  hold at FF).
+- Flat timing counts the port budgets from the register nearest the mean
+  clock arrival of the top's own registers, as sign-off does at the top,
+  where a partition is a macro and no sink of the tree, and as the hand-off
+  constraints do. With the banks' registers in the mean, the reference
+  moved 29.6 ps earlier at SS and 15.6 ps at FF in run R23, and the paths
+  from ``ahb_hwdata`` into the register port read 0.2 ps of hold at SS and
+  2.7 ps at FF, against 29.8 and 18.4 ps at the top. Those paths meet the
+  top's setup by 12.6 ps, so no hold pad fits both references (trial
+  rounds on run R23's layout, in the run record *R23 to R25 Release 2.0*,
+  section 1).
+- The held candidate rule of section 12.1 and the line merge rule of
+  section 4 are RTL assertions, enabled after the first reset, so that a
+  gate or RTL simulation from random register values does not fire them
+  before it. Each is seen to fail on a patched copy of the RTL in
+  ``make check-cases``.
+- The retire model of *Timpanogos-ROB Ordering Models*, section 3, is cut
+  down to the candidate picker and the retire grant, and decides in under a
+  second. Release 1.0's picker breaks the bank bound there
+  (``make model-release-1.0``), and the held picker meets it. The previous
+  model of the whole retire pipeline stays as the pipeline model.

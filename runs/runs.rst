@@ -37,11 +37,20 @@ R21   rob_bank  rebuild 1.0  +45.2     0         +8.6      0         0      18,3
 R21   rob_top   rebuild 1.0  +12.0     0         +8.4      31 (2)    0      110,642     r22-release-1.1.rst
 R22   rob_bank  release 1.1  +24.8     0         +8.6      0         0      18,350      r22-release-1.1.rst
 R22   rob_top   release 1.1  +12.0     0         +8.4      31 (2)    0      110,642     r22-release-1.1.rst
+R23   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r25-release-2.0.rst
+R23   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r25-release-2.0.rst
+R24   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r25-release-2.0.rst
+R24   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r25-release-2.0.rst
+R25   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r25-release-2.0.rst
+R25   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r25-release-2.0.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
 (2) Gcells over capacity in the global route map of the layout stage, before
     the ECO rounds. Detailed routing ended with no violation.
+(3) Over every end but the 16 lockup latches, whose D paths borrow and read
+    0.0 ps in sign-off's figure. R23 failed four own checks and R24 the
+    hand-off check; R25 is release 2.0.
 
 The area is the core area for rob_bank, the die area of the L for R06 and
 R09 to R13, and the synthesized cell area of the top for R01. R02 used a

@@ -12,108 +12,138 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 
 ![rob_top, routed, with its four partitions](doc/images/rob_top.png)
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is commit `6df585c`. It holds a bank's relaxed candidate until
-the retire grant takes it, so a ready relaxed line now waits behind at most
-255 grants of its bank's other relaxed lines and 5,119 grants in all
-(section 12 of `doc/plan.rst`). In release 1.0 an offer that the grant did
-not take was lost, and a steady grant pattern could hold one relaxed line
-back without bound. Nothing changes at the ports of either level: the top's
-netlist and layout are release 1.0's, and the partition keeps its outline,
-pins, placement and clock tree.
+Release 2.0 is commit `975c566`. It is a new netlist and layout of
+both levels with the function of release 1.1, the same outline, grid,
+bumps, clock, limits and port budgets, and new scan ports:
 
-The change is made beside release 1.0, which still builds byte for byte as
-it was: the RTL and bench changes are patches in `eco/`, applied by make to
-a copy under `build/eco1`, and the partition's change is the scripted ECO
-stage `flow/rob_bank/eco_hold.tcl` on release 1.0's final database (47 new
-cells beside the 17 candidate registers). `make signoff` from a clean clone
-of `6df585c` (run R22, record in `runs/r22-release-1.1.rst`) rebuilt
-release 1.0, applied the ECO and gave `SIGNOFF PASS rob_bank-eco1: 29
-passed` and `SIGNOFF PASS rob_top-eco1: 30 passed`, with every own check
-passing on the ECO's layouts (`signoff: every step passed`). `signoff run
---release` on the same build passed on both configurations (30 and 31
-checks, the lock compared, the bench alone meeting the coverage and mutant
-bars).
-`make handoff` built the integrator's views of release 1.1 on it and their
-checks passed. `make check-cases` shows every own check failing on its bad
-input, and the directed bench run `relaxed_hold` failing on release 1.0's
-picker. Run R21 signed release 1.0 off again with its own configurations
-(`make signoff-1.0`) on a clean rebuild, with the figures of R18. Release
-1.0 is commit `a64559f`, signed off by run R18 (`runs/r18-release-1.0.rst`).
+- Ports: `scan_in` and `scan_out` are 16-bit buses at `rob_top` (4-bit at
+  `rob_bank`), in place of single pins. Chain k enters at `scan_in[k]`, runs
+  through chain k mod 4 of bank k/4, a lockup latch and a segment of the
+  top's flops, and leaves at `scan_out[k]`. The 16 chains hold 2,120 to
+  2,122 flops, so a load takes 2,122 shift cycles (21.2 us at 100 MHz),
+  against one chain of 33,943 flops (339 us) in release 1.1. The chains
+  are listed in section 9.1 of `doc/integration.rst`.
+- Behaviour: none changed since release 1.1. The held relaxed candidate of
+  release 1.1 is now part of the RTL (`rob_bank_tags`), with the held
+  candidate and line merge rules as RTL assertions that start after the
+  first reset.
+- Spare cells: groups of two NAND2, two NOR2, two INV, an AOI22, an OAI22, a
+  buffer and a flop on a 25 um grid in each bank and a 30 um grid over the
+  top, for metal-only changes (section 9.3 of `doc/integration.rst`).
+
+`make signoff` on a clean clone of `975c566` with an empty HOME (run R25,
+record `runs/r25-release-2.0.rst`) built both levels from the RTL, closed
+the top in two timing rounds, and gave `SIGNOFF PASS rob_bank: 28 passed`
+and `SIGNOFF PASS rob_top: 29 passed` with every own check passing
+(`signoff: every step passed`). `signoff run --release` on the same build,
+each level with its own output folder and the lock compared, passed on both
+configurations. `make handoff` built the integrator's views on it and their
+checks passed. `make check-cases` showed every own check failing on its bad
+input but the hand-off check, whose bad model had gone stale with the scan
+bus; commit `369407b` mends that case (no view or layout changes), and the
+hand-off check then fails on all three of its bad inputs. Runs R23 (commit `7b5dd25`) and R24 (commit `11c5a1c`) built
+the same layouts and signed both levels off too; R23 failed four own checks
+and R24 the hand-off check, for the causes given in the record.
 
 The table below gives the targets of the specification against the figures
-of run R22, commit `6df585c`. Figures that rest on the typical-only timing
-view of the SRAMs or on the SRAM power of the configuration are estimates,
-as sign-off notes.
+of run R25, commit `975c566`. Figures that rest on the typical-only timing
+view of the tag context SRAMs or on the SRAM power of the configuration are
+estimates, as sign-off notes.
 
-| Target | Limit | Measured in R22, commit `6df585c` | State |
+| Target | Limit | Measured in R25, commit `975c566` | State |
 |---|---|---|---|
-| Wait of a ready relaxed line | bounded: 255 grants of its bank, 5,119 in all; the bench holds 517 lines at the host port | longest 144 over the bench's runs, 5 in `relaxed_hold` (release 1.0: BENCH FAIL at 518) | closed |
-| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +24.8 ps (release 1.0: +45.2), hold +8.6 ps at FF | closed |
-| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +12.0 ps, hold +8.4 ps at FF, on the new partition views | closed |
-| Flat timing, both modes, SS and FF | 10 ps setup, 5 ps hold | 12 of 12 runs pass; worst setup +11.8 ps (top, func SS), worst hold +7.6 ps (flat, FF) | closed |
-| ECO edits | what the patch needs | rob_bank: 47 cells added, none removed, moved or resized, 105 nets rerouted (44 with new pins, 47 new, 14 neighbours); rob_top: no cell changed | closed |
-| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 75.7 ps at SS, 65.9 ps at TT on a top buffer input | closed |
+| Scan chains | 4 in the bank within one flop, 16 at the top within 1%, longest at most 2,150 flops | bank 1,526 to 1,527; top 2,120 to 2,122 (spread 0.09%), each through one lockup latch; 2,122 shift cycles a load, 21.2 us at 100 MHz (release 1.1: 33,943, 339 us) | closed |
+| Spare cells | a group within about 20 um of every cell | bank 25 groups (275 cells), every cell within 19.1 um; top 62 groups (682 cells), within 21.9 um | closed |
+| Wait of a ready relaxed line | bounded: 255 grants of its bank, 5,119 in all; the bench holds 517 lines at the host port | longest 144 over the bench's runs (`bench_max_relaxed_wait_grants`), 5 in `relaxed_hold` (release 1.0's picker: BENCH FAIL at 518) | closed |
+| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +38.8 ps, hold +8.4 ps at FF, both modes | closed |
+| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +12.6 ps over every end but the 16 lockup latches, which borrow (sign-off reads 0.0 ps there, with at least 266 ps of borrow left); hold +9.3 ps at FF, both modes | closed |
+| Flat timing, func, shift and scan_enable modes, SS and FF | 10 ps setup, 5 ps hold | 18 of 18 runs pass; worst setup +12.5 ps (top and flat, func SS), worst hold +8.4 ps (bank and flat, FF); port budgets from the top's own registers (see below) | closed |
+| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 79.5 ps at SS and 66.2 ps at TT on top buffer inputs; 40.8 ps at TT at the registers in sign-off | closed |
 | Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | closed |
 | Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | closed |
-| SLVT share | 25% of cells | rob_bank 8.6%, rob_top 9.7% | closed |
-| Static IR drop, rob_bank alone | 0.6% | 0.50% | closed |
+| SLVT share | 25% of cells | rob_bank 7.3%, rob_top 9.8% | closed |
+| Static IR drop, rob_bank alone | 0.6% | 0.44% | closed |
 | Static IR drop, rob_top | 1.8% | 1.62% from the 48 bumps | closed |
-| Static IR drop at 1.25 x peak, each instance | 3%, release aim 2.7% | worst 2.96% (u_bank3 VSS), 2.95% (u_bank2 VDD) | within the limit, aim missed (section 8.4 of `doc/plan.rst`) |
+| Static IR drop at 1.25 x peak, each instance | 3%, release aim 2.7% | worst 2.86% (u_bank2 VDD and u_bank3 VSS) | within the limit, aim missed (section 8.4 of `doc/plan.rst`) |
+| Power | none set | rob_bank 39.18 mW, rob_top 201.46 mW with its four banks, at TT | figure only |
 | Die area | rob_bank 18,950 um2, rob_top 138,240 um2 | 18,943 um2 and 138,233 um2 | closed |
-| Channels between partitions | 12 um | 12 um | closed |
-| Notch | about a fifth | 20.0% of the rectangle | closed |
-| Partition starting utilization | 53% | 53.4% at the floorplan, 58.9% final | closed |
-| rob_bank cells | about 24,000 | 21,226 synthesized from the patched RTL, 28,059 placed | closed |
-| rob_top cells | about 17,000 | 35,006 synthesized, 60,737 placed | over the estimate, see below |
-| Cells placed in all | about 113,000 | 172,973 (top and four partitions) | over the estimate, see below |
-| DRC and LVS | clean | clean at both levels | closed |
-| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists; on the RTL it finds each planted SRAM fault, named by instance | closed |
-| Scan shift through every chain | passes | 6,106 flops in rob_bank, 33,943 through all four banks at the top | closed |
+| Partition starting utilization | 53% | 53.6% at the floorplan, 58.9% final | closed |
+| rob_bank cells | about 24,000 | 21,395 synthesized; 27,591 placed, of which 275 spares | closed |
+| rob_top cells | about 17,000 | 35,173 synthesized; 62,050 placed, of which 682 spares | over the estimate, see below |
+| Cells placed in all | about 113,000 | 172,414 (top and four partitions), of which 1,782 spares | over the estimate, see below |
+| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | closed |
+| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists | closed |
 | Control outputs known after reset | all | 12 of 12, RTL and final netlist | closed |
-| Coverage, lines and branches, bench alone | 90% | 99.2% and 99.1% (rob_bank), 99.8% and 99.4% (rob_top) | closed |
+| Coverage, lines and branches, bench alone | 90% | 99.2% and 99.2% (rob_bank), 99.8% and 99.4% (rob_top) | closed |
 | Mutants, bench alone | 85% of 30, 70% of 20 | 90% and 85% (rob_bank), 96.7% and 95% (rob_top) | closed |
-| Hand-off views and their checks | build from a clean checkout, checks pass | abstract and models held to the layout and netlist; models in static timing within 5 ps of flat timing at SS, TT and FF at every port but `rst_n` | closed |
+| Hand-off views and their checks | build from a clean checkout, checks pass | abstract and models held to the layout and netlist; models in static timing within 5 ps of flat timing at SS, TT and FF at every port but `rst_n` (worst 4.19 ps, `scan_in[4]` at SS), after each input arc is set to the top's own timing (see below) | closed |
 
-The top holds 9,526 flops even at the smallest NUM_DOMAINS, because the
-output queue and host line register (2,765 bits), the link FIFOs, the free
-and complete vectors (1,024 bits each) and the register port do not shrink
-with the domains, so with their multiplexers, scan and repair it comes to
-about twice the 17,000 cells of the first estimate.
+The top's 62,050 placed cells by origin (run R25, `runs/r25/cell-origins.txt`):
+34,599 from synthesis, 36 scan cells (the 16 lockup latches, their four
+clock buffers and 16 scan output buffers), 588 clock tree, 2,767 design
+repair, 6,321 timing repair, 15,255 hold pads, 1,802 from the two timing
+rounds and 682 spares. The growth of 26,877 cells over the 35,173
+synthesized comes mostly from hold pads (57%), timing repair (24%) and
+design repair (10%). Release 1.1's top grew from 35,006 synthesized to
+60,737 placed cells, with the same three largest sources: hold pads 16,533
+(64%), timing repair 6,307 (25%) and design repair 2,816 (11%). The top
+holds 9,519 scan flops even at the smallest NUM_DOMAINS, because the output
+queue and host line register, the link FIFOs, the free and complete vectors
+and the register port do not shrink with the domains, so with their
+multiplexers, scan and repair it comes to about twice the 17,000 cells of
+the first estimate. The spares are counted apart in every cell figure above.
 
-Open at the release, each listed in `signoff/pending` or in
-`doc/design_review.rst` section 3: the IR aim of 2.7% at the instances;
-two mutant survivors whose reason no test can answer (an MBIST gate of a
-bank's read that the top never exercises, and an inverted MBIST address bit
-that only permutes the March C- order); the RTL assertion on the line merge
-can fire at the first edge of a simulation that starts from random register
-values, before reset (release 1.1 leaves it as it was); the resolved
-hand-off SDC picks its reference pin at SS only, which shifts the port
-budgets at TT and FF by up to 1.3 ps. The SRAMs are empty cells in the GDS,
-since the kit ships no layout for them.
+Open or weak at the release, each with its place in the records:
 
-Weaknesses of release 1.1's checks, listed in its run record: the bench's
-limit of 517 rests on two assumptions that the host port cannot show (a
-line's write and its completion's slot credit have no bound of their own,
-and a completion taken before its tag's reissue counts twice); the run
-`relaxed_hold` is judged only in sign-off's coverage and mutant runs, and
-under the project's own simulator it ends with an undelivered line on either
-release; the retire model's bounds are weak at its size, where release 1.0's
-picker passes too, and the run at four tags with the new picker was stopped
-undecided after 40 minutes; the top's frozen check compares its netlist with
-release 1.0's but not its placement and wires, since sign-off takes no start
-that equals the final layout; the router moved 14 neighbouring nets of the
-partition beside the new pins.
+- The IR aim of 2.7% at the bank instances is missed (2.86%, limit 3%),
+  as in release 1.1 (section 8.4 of `doc/plan.rst`).
+- Two mutant survivors keep their reasons in `signoff/pending`: an MBIST
+  gate of a bank's read that the top never exercises (rob_bank 99) and an
+  inverted MBIST address bit that only permutes the March C- order
+  (rob_top 15).
+- Sign-off's setup figure of the top reads 0.0 ps, at the 16 lockup
+  latches, whose D paths borrow as a latch open while `clk` is high does.
+  The margins are taken over the other ends (+12.6 ps), and flat timing
+  holds the borrow left in the latches (at least 266 ps at SS).
+- Flat timing counts the port budgets from the top's own registers, as
+  sign-off does at the top and as the hand-off constraints do. Counted from
+  the mean of the whole design, as release 1.1's check did, the paths from
+  `ahb_hwdata` into the register port read 0.2 ps of hold at SS and 2.7 ps
+  at FF (run R23); the top's setup margin on the same paths leaves no room
+  to pad them for both references (section 13.5 of `doc/plan.rst`).
+- The top's timing models are written by the layout tool and then each
+  input arc is set to the top's own timing, because the model writer
+  leaves out the full adder's output-to-output arc (up to 30.2 ps at
+  `link2_valid`). A 7.2 ps excess at `ahb_haddr[2]` and `[3]` has no cause
+  found. The resolved hand-off constraints pick their reference pin at SS
+  only, as in release 1.1.
+- The bench's wait limit of 517 lines rests on two assumptions that the
+  host port cannot show (section 12.3 of `doc/plan.rst`). The bench's reset
+  check fails on some four-state runs that start from random register
+  values, since `rst_n` then has no falling edge at time 0; sign-off's runs
+  pass (section 11 of `doc/integration.rst`).
+- The cut retire model decides at two banks of two tags; its liveness is
+  weaker than the pipeline model's, and runs at eight tags were stopped
+  undecided (section 3 of `doc/models.rst`).
+- DRC ran on sign-off's sample of windows (42 of the bank's 208, 288 of the
+  top's 1,440), and sign-off does not judge 17 rules that stock blocks
+  break too. The SRAMs are empty cells in the GDS, since the kit ships no
+  layout for them.
+- `runs/signoff.csv` still holds the rows of release 1.1's ECO
+  configurations, which sign-off's record does not remove.
 
-The layout pictures and the IR maps of both levels are in `doc/images/`,
-and the IR maps of each bank instance in `doc/images/instances/`, from run
-R22. The placement pictures and the congestion map are release 1.0's, from
-run R18, since release 1.1 places no cell outside the ECO. The verdict
-lines of the sign-off runs and the own checks are kept in `runs/r22/` and
-`runs/r18/`.
+The layout pictures, the spare maps, the congestion map and the IR maps of
+both levels are in `doc/images/`, and the IR maps of each bank instance in
+`doc/images/instances/`, all from run R25. The verdict lines of the sign-off
+runs and the own checks are kept in `runs/r25/`.
 
 ![rob_bank placement with its straps, SRAMs and pins](doc/images/rob_bank_floorplan.png)
+
+Releases 1.1 (commit `6df585c`, run R22, record `runs/r22-release-1.1.rst`)
+and 1.0 (commit `a64559f`, run R18, record `runs/r18-release-1.0.rst`) are
+rebuilt by `make signoff` on a clean clone of their own commits.
 
 ## Use
 
@@ -125,41 +155,45 @@ command that CI runs is
 
     make ci
 
-which checks both levels' bench and design description, lays out rob_bank
-through global placement, proves that netlist equal to the RTL, runs the
-early sign-off of each level, holds the placed bank to its floorplan and
-scan targets, and runs the lock, design and bench checks of both release
-1.1 configurations on the patched copy. Other targets:
+which runs the lock, design and bench checks of both level configurations
+(with coverage and the mutant bars), lays out rob_bank through global
+placement, proves that netlist equal to the RTL, runs the early sign-off of
+each level, and holds the placed bank to its floorplan, its four scan chains
+and its scan pin edge. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layouts with the top's ECO rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, the partition's ECO, both whole sign-off runs of `rob_bank-eco1` and `rob_top-eco1` and the own checks on the ECO's layouts, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); about 37 minutes at eight threads |
-| `make signoff-1.0` | release 1.0's own configurations and own checks on its rebuilt layouts |
-| `make eco-layout` | the patched copy under `build/eco1`, the partition's ECO with its views and GDS, and the top's GDS with it |
-| `make handoff` | the integrator's views of rob_top under `build/handoff` (GDS, abstract, Liberty per corner, netlists, SPEF, SDC), held to the layout and to flat timing by their own check; release 1.1's by default, release 1.0's with `HANDOFF_RELEASE=1.0` |
+| `make signoff` | both levels from a clean checkout to GDS, the top's timing rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, both whole sign-off runs and every own check, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make handoff` | the integrator's views of rob_top under `build/handoff` (GDS, abstract, Liberty per corner, netlists, SPEF, SDC), with each input arc of the models set to the top's own timing, held to the layout and to flat timing by their own check |
 | `make datasheet RUN=... COMMIT=...`, `make datasheet-check` | the figure tables of `doc/integration.rst` from the build, or a check that they match it |
 | `make ir-map BLOCK=...`, `make ir-map-instances` | IR maps of a level, and of each bank instance with both levels' drop |
 | `make clock-slew BLOCK=...` | slew at every clock pin of the final layout, both modes, SS, TT and FF |
-| `make flat-timing` | both levels and the flat design, in both modes at SS and FF, with skew and insertion delay |
+| `make flat-timing` | both levels and the flat design, in the func, shift and scan_enable modes at SS and FF, with skew, insertion delay and the lockup latches' borrow; port budgets count from the top's own registers |
 | `make ir-instances` | static drop at each bank instance at 1.25 times the power, the bank's own drop added |
 | `make utilization BLOCK=...` | utilization over the real outline, the top's L included |
-| `make scan-shift BLOCK=...`, `make xcheck`, `make slvt-share BLOCK=...` | scan shift, four-state reset check, SLVT share |
-| `make route BLOCK=rob_bank` | synthesis, floorplan, grid, scan, placement, clock tree, routing |
+| `make scan-shift BLOCK=...` | a pattern through every scan chain of the final netlist at once, 4 chains in the bank and 16 at the top, with their count, length and spread |
+| `make spare-map` | the spare groups of both levels, their content and their reach over the design's cells, with a map of each |
+| `make xcheck`, `make slvt-share BLOCK=...` | four-state reset check, SLVT share |
+| `make route BLOCK=rob_bank` | synthesis, floorplan, grid, scan, spares, placement, clock tree, routing |
 | `make views BLOCK=rob_bank` | abstract LEF and a Liberty view per corner for the top |
 | `make gds BLOCK=rob_bank` | fill, final database and merged GDS |
 | `make place BLOCK=rob_top` | the top on the partition views |
-| `make model` | the Murphi models of the ordering protocol |
+| `make model`, `make model-release-1.0` | the Murphi models, and the retire model with release 1.0's picker, which must break the bank bound |
 | `make check-cases` | shows every own check failing on its bad input |
+
+Earlier releases are rebuilt from their own commits: `make signoff` on a
+clean clone of `6df585c` builds and signs off release 1.1, and on a clean
+clone of `a64559f` release 1.0.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | the specification: units, ordering, pipeline, floorplan, power, test |
+| `doc/plan.rst` | the specification: units, ordering, pipeline, floorplan, power, test, releases |
 | `doc/interface.rst` | ports, registers, reset and every collision outcome |
-| `doc/integration.rst` | datasheet for chip integration: outline, pins, budgets, clock, reset, power and bumps, scan and MBIST, hand-off views, known limits |
-| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
-| `doc/models.rst` | the protocol and retire pipeline models |
+| `doc/integration.rst` | datasheet for chip integration: outline, pins, budgets, clock, reset, power and bumps, scan chains, spare cells and MBIST, hand-off views, known limits |
+| `doc/design_review.rst` | faults found in the plan and its changes, their fixes and the tests that cover them |
+| `doc/models.rst` | the protocol, pipeline and retire models |
 | `tools/README.rst` | tool versions and which tool runs each step |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
 
