@@ -92,6 +92,15 @@ Consecutive issues take their tags from the banks in turn (0, 1, 2, 3, 0)
 while each bank has a free tag. Which free tag of a bank is offered is not
 specified.
 
+From release 2.1 the class of a request can be forced. While
+ORDER_CTRL.FORCE_STRICT (section 7.3) is 1, every request accepted at a
+handshake is strict whatever ``host_issue_relaxed`` says: it joins its
+domain's issue order, and its bank, the tag context and the ordering
+control all hold it as strict. The flag is sampled with the other issue
+inputs at the handshake edge and the class of a tag is fixed there, so a
+change of the field moves only requests accepted after it (section 7.3), and
+tags issued before it keep their class until their lines leave.
+
 ``host_issue_ready`` is low while no tag is free, while the block is not open
 (in reset, during the opening delay of section 8.2, and while MBIST is
 starting or running), and while the tag context or ordering control cannot
@@ -250,7 +259,11 @@ Offset  Name             Access  Reset        Description
 0x2C    ERR_PARITY       RO      0x0000_0000  tag context parity errors
 0x30    ERR_LOG          RO      0x0000_0000  last uncorrectable or parity error
 0x34    CLEAR            WO      0x0000_0000  clears counters, refusal and log
+0x38    ORDER_CTRL       RW      0x0000_0000  ordering control (release 2.1)
 ======  ===============  ======  ===========  ==============================================
+
+ORDER_CTRL is new in release 2.1. In releases 1.0 to 2.0 offset 0x38 is not
+in the map: it reads 0 and ignores writes.
 
 The reset values are those read once the block is open (section 8.2).
 Before that, STATUS.idle can read 0.
@@ -345,6 +358,33 @@ Bits    Field       Description
 [7]     log         write 1 to clear ERR_LOG and STATUS.bist_refused
 [31:8]  zero        ignored
 ======  ==========  ========================================================
+
+The fields of ORDER_CTRL (release 2.1) are listed below.
+
+=======  ============  =====  ===================================================================
+Bits     Field         Reset  Description
+=======  ============  =====  ===================================================================
+[23:0]   zero          0      ignored, read 0
+[24]     FORCE_STRICT  0      1: every request accepted at the issue port is strict, whatever
+                              ``host_issue_relaxed`` says (section 3)
+[31:25]  zero          0      ignored, read 0
+=======  ============  =====  ===================================================================
+
+FORCE_STRICT keeps every rule of section 7.1. A write takes effect at the
+edge at which its data phase completes: a request accepted at that same edge
+still sees the old value, and every request accepted at a later edge sees
+the new one. A read in the address phase that follows the write returns the
+written value, and a read through wait states returns the value at the edge
+at which it completes. Bit 24 reads 0 at every other offset.
+
+FORCE_STRICT is cleared by every reset (section 8) and is held at 0 while
+``test_mode`` is high, so it is never an unknown state in test and reads 0
+after a scan test. A reset therefore opens the issue port with the field at
+0, and the first request can be accepted at edge 8 of the release (section
+8.2), before any register write from a master that leaves reset with the
+block can have completed. **A host that relies on FORCE_STRICT issues no
+request after a reset until its write to ORDER_CTRL has completed**, and
+this holds after every reset, not only after power-up.
 
 7.4 Counters
 ------------
@@ -472,7 +512,9 @@ hold. The block is open at all edges from edge 8 on, until an MBIST start
 closes it (section 7.5).
 
 After a reset all tags are free, all registers hold their reset values, and
-no line, beat or credit survives. The SRAM contents are kept but never used
+no line, beat or credit survives. From release 2.1 this includes
+ORDER_CTRL.FORCE_STRICT, so relaxed requests are taken as relaxed again
+until the field is written (section 7.3). The SRAM contents are kept but never used
 before they are written.
 
 8.3 Register Port Around Reset
@@ -625,6 +667,10 @@ No.  Case                                                    Outcome
      the allocation of its tag                               is allocated by then.
 23   two lines of one link waiting in one bank               Each new line of the link takes whichever of its two
                                                              slots is free. The order of the two writes is free.
+24   a write to ORDER_CTRL completing at the edge of an      The request takes the old FORCE_STRICT (release 2.1).
+     issue handshake                                         Requests from the next edge on take the new one.
+25   FORCE_STRICT changed with tags outstanding              Each tag keeps the class it was issued with. Relaxed
+                                                             tags issued before a set still leave as relaxed lines.
 ===  ======================================================  ========================================================
 
 10.2 Reset During Each Case
@@ -640,6 +686,8 @@ A reset ends all cases above, with the following results:
   The SRAM contents are not specified.
 - An armed injection is dropped and INJECT returns to 0.
 - Counters, ERR_LOG, STATUS.fatal and stopped domains are cleared.
+- ORDER_CTRL.FORCE_STRICT is cleared (release 2.1), so a host that relies on
+  it writes it again before it issues (section 7.3).
 - A register access follows section 8.3.
 
 11 Partition Ports

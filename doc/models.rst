@@ -686,3 +686,33 @@ unpacked as well, and the message verifier packs its states. Fields that are not
 tag's context) are undefined to keep the state count down. The runs are not
 part of CI. A model that needs more than five minutes is cut down and its
 section states what was left out.
+
+9. Release 2.1
+==============
+
+Release 2.1 adds ORDER_CTRL.FORCE_STRICT (*Timpanogos-ROB Implementation
+Plan*, section 14), which makes every request accepted while it is 1 a strict
+one. The models need no change, for the following reasons:
+
+- In the message and pipeline models the class of each request is a free
+  choice of the issue rule (``issue_strict`` in the pipeline model, the
+  strict parameter of the issue message in the message model), made anew at
+  every issue. The field only removes the relaxed choice for some issues,
+  so every run of the changed design is a run of the models, and every
+  property that holds on all runs (P1, P2, P3) holds on it.
+- A change of the field in mid-traffic is a sequence of such choices, which
+  the models already range over: a relaxed tag issued before the change
+  and a strict one after it are a run in which the issue rule chose relaxed
+  and then strict.
+- P4 and P5 do not depend on how the classes are chosen. No issue is a rule
+  that is always enabled, so removing the relaxed choice adds no stuck
+  state, and the wait bound of a relaxed line counts grants of its bank's
+  other relaxed lines, of which a forced run has fewer.
+- The tag context, the ordering control and the bank take the class from one
+  term (section 14.2 of the plan), so no run arises in which they disagree,
+  which the models would not cover. That single term is a property of the
+  RTL and is tested by the bench (run ``force_strict``) and by the
+  equivalence of the final netlist with the patched RTL.
+
+The models were not run again for release 2.1, since none of their sources
+changed.

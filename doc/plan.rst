@@ -1207,3 +1207,126 @@ cell whose output is open.
   second. Release 1.0's picker breaks the bank bound there
   (``make model-release-1.0``), and the held picker meets it. The previous
   model of the whole retire pipeline stays as the pipeline model.
+
+14 Release 2.1
+==============
+
+Release 2.1 adds one register field, ORDER_CTRL.FORCE_STRICT, which turns
+relaxed ordering off in the field, should a host's software turn out to
+depend on issue order for relaxed requests. It is a metal-only ECO of
+``rob_top`` on release 2.0's routed database, built from the spare cells of
+section 13.4: the same cells in the same places, fill included, with only
+wires and vias changed. ``rob_bank`` keeps release 2.0's layout, views and
+sign-off. ``rtl/`` and ``tb/`` stay those of release 2.0, so that ``make``
+still rebuilds release 2.0's databases, and the change stands beside them as
+patches in ``eco/`` and as a scripted stage (section 14.4).
+
+14.1 Field
+----------
+
+ORDER_CTRL is a read-write register at byte offset 0x38 of the register
+port (*Timpanogos-ROB Interface Specification*, sections 7.2 and 7.3). Its
+one field, FORCE_STRICT, is bit 24, with reset value 0, and every other bit
+reads 0. Bit 24 reads 0 at every other offset, so the new read term joins no
+existing read bit's AND-OR tree; those bits (0 to 23 and 31) carry the
+register port's tightest paths. ``ahb_hwdata[24]`` feeds nothing in release
+2.0 and has no port buffer; a spare buffer becomes its port buffer, and the
+pin leaves the list of unread inputs.
+
+While FORCE_STRICT is 1, every request that the issue port accepts is strict
+whatever ``host_issue_relaxed`` says: it joins its domain's issue order, and
+its bank, the tag context and the ordering control all hold it as strict.
+The class of a tag is fixed at issue, so tags already issued keep theirs.
+A request accepted at the edge at which the write completes sees the old
+value, and every later one the new value.
+
+The register keeps every rule of the register port: wait states, a read
+after a write to the same register returning the written value, reset, and
+no transfer accepted while the register logic is in reset. Its next value,
+as the other registers', is formed in the address phase's cycle and also
+feeds the read data register, so a read at the edge of a write returns the
+written value.
+
+FORCE_STRICT is cleared by the register reset and also while ``test_mode``
+is high. ``test_mode`` holds the internal reset released, so without the
+second term the field would load from scan flops at every shift edge and
+set the class of the six registers that it feeds to an uncontrolled value in
+test. Every reset clears the field, and the issue port can accept its first
+request at edge 8 of the release, before a register write from a master
+reset with the block can complete. A host that relies on the field issues
+nothing after a reset until it has written ORDER_CTRL; the interface
+specification states this rule.
+
+14.2 Logic
+----------
+
+The change is written in ``eco/rtl.patch``:
+
+- ``rob_regs`` holds ``force_strict``, written at offset 0x38 from
+  ``ahb_hwdata[24]``, cleared by ``reset`` and ``test_mode``, and read at
+  bit 24 of offset 0x38 from its next value, for the bus address and for
+  the held address as the other read bits are.
+- ``rob_alloc`` takes ``issue_strict_forced`` and forms
+  ``host_issue_relaxed && !force_strict`` once. That one term feeds both
+  ``issue_relaxed``, which the ordering control and the tag context take,
+  and the four ``alloc_relaxed_q``, which the banks take, so the banks and
+  the ordering control never disagree on a tag's class.
+
+The ordering protocol is unchanged: a tag's class is fixed at issue, as it
+always was, and only the source of the class bit changes
+(*Timpanogos-ROB Ordering Models*, section 9).
+
+14.3 Implementation on Spare Cells
+----------------------------------
+
+The field is a spare flop (DFFHQNx1, no reset pin), cleared synchronously
+through its next-state logic, with its clock pin on an ungated leaf net of
+the top's clock tree near it. It is not a scan flop, so the 16 chains keep
+their lengths, and the integration notes name it as the one functional
+register off the chains. The next-state and read logic are spare NAND2,
+NOR2, inverter and AOI22 cells; a spare buffer is the port buffer of
+``ahb_hwdata[24]``. The gate on the relaxed flag stands on the output net of
+the port buffer of ``host_issue_relaxed``, ahead of both of its branches.
+
+Setup and hold are closed only by the choice of spares and by routing,
+with spare buffers as the only hold pads. No cell is added, removed, moved
+or resized, and tie cells that lose their loads stay in place, so the read
+data flop of bit 24, whose input was tied low in release 2.0, keeps its tie
+cell beside it.
+
+14.4 ECO Stage
+--------------
+
+The ECO stage of ``make signoff`` runs on release 2.0's final top database,
+as make rebuilds it, and writes a database of its own:
+
+1. It compares the placed cells and fill of both levels (name, master,
+   place, orientation) with the committed digest of run R25's layouts, and
+   stops on any difference, since the base masks of release 2.0 are made
+   from run R25's layouts.
+2. It finds every net that the change joins by query from names of ports
+   and registers and from the buffer trees behind them, and every spare by
+   the nearest free group that holds the needed cell, and stops when one is
+   not found.
+3. It rewires the netlist, destroys the wires of the changed nets only, and
+   routes them in the router's ECO mode, with M8 and M9, which carry only
+   the power grid, not touched.
+4. It writes the spare map: the spares used (cell, group, net) and those
+   left, by group.
+
+14.5 Sign-off
+-------------
+
+``signoff/rob_top-eco2.toml`` includes the locked limits of ``rob_top``,
+and its ``[frozen]`` table keeps ``base_layers``, ``pins`` and ``outline``
+of release 2.0's final top database and lists M8 and M9 under ``layers``.
+Its targets are the frozen figures: no cell added, removed, moved or
+resized. Equivalence is proved against the patched RTL. The margins of
+release 2.0 hold: 10 ps of setup at SS and 5 ps of hold at FF, at the top and
+in flat timing, in the func, shift and scan_enable modes, on the ECO
+database with the bank of release 2.0, and the static drop at every
+instance stays within its limit. The project's own checks run on the ECO
+database: scan shift (16 chains, unchanged lengths), the four-state reset
+check, which also reads ORDER_CTRL after the minimum reset and fails on an
+unknown or a 1, clock slew, SLVT share, utilization, the spare map and
+MBIST on the final netlist.
