@@ -193,6 +193,7 @@ signoff:
 # The top level waits on the partition views.
 include flow/rob_top/rob_top.mk
 include flow/rob_top/handoff.mk
+include eco/eco.mk
 
 # ---- Checks ----------------------------------------------------------------
 equiv: $(BUILD)/place.odb
