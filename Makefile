@@ -164,7 +164,9 @@ top-closure:
 	test $$closed -eq 1 || echo "timing of rob_top after $(ECO_ROUNDS) ECO rounds" >> $(SIGNOFF_MISSES)
 
 # Both levels signed off whole, the partition's run beside the top's layout,
-# and the own checks on their layouts
+# and the own checks on their layouts. Release 2.1's metal-only ECO of the
+# top follows on release 2.0's final databases, with its own sign-off and
+# the own checks on its layout (eco/eco.mk).
 signoff:
 	$(MAKE) gds views BLOCK=rob_bank
 	rm -f $(SIGNOFF_MISSES)
@@ -187,6 +189,9 @@ signoff:
 	$(MAKE) ir-instances || echo ir-instances >> $(SIGNOFF_MISSES)
 	scripts/margins build/signoff/rob_bank || echo margins rob_bank >> $(SIGNOFF_MISSES)
 	scripts/margins build/signoff/rob_top || echo margins rob_top >> $(SIGNOFF_MISSES)
+	$(MAKE) eco-top || echo "ECO stage of rob_top" >> $(SIGNOFF_MISSES)
+	signoff run signoff/rob_top-eco2.toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top-eco2" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco-checks
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 
@@ -219,11 +224,12 @@ bench:
 
 # ---- Continuous integration ------------------------------------------------
 # Every level gets its lock, design and bench checks and its early timing
-# check. The partition is laid out through global placement, proved against
-# its RTL and held to its floorplan and scan plan. Every step runs, and the
-# last line counts the steps that passed and failed.
+# check, and release 2.1's configuration its lock, design and bench checks.
+# The partition is laid out through global placement, proved against its
+# RTL and held to its floorplan and scan plan. Every step runs, and the last
+# line counts the steps that passed and failed.
 CI_STEPS := rob_bank:bench rob_bank:place rob_bank:equiv rob_bank:early \
-            rob_bank:check-floorplan rob_top:bench rob_top:early-synth
+            rob_bank:check-floorplan rob_top:bench rob_top:early-synth rob_top:eco-bench
 
 ci:
 	@passed=0; failed=0; \

@@ -130,6 +130,10 @@ datasheet-check:
 # relaxed_hold cases run the bench on the picker of release 1.0, in Verilator
 # and in the four-state simulator, and the assertion cases break the held
 # candidate and the line merge in a copy of the RTL.
+# The ORDER_CTRL case runs the reset check on the release 2.1 RTL with the
+# clear of FORCE_STRICT taken out, the digest case moves one cell of the
+# partition by a site, the spare map case has no nets to tell used spares
+# by, and the chain length case shortens one chain of the top's report.
 # The scan cases are small four-chain banks and 16-chain tops written by
 # tests/cases/scan_cases.py; the good bank and top must pass, and a failure
 # of either is counted. The floorplan cases damage the placed partition.
@@ -140,6 +144,7 @@ check-cases:
 	@failed=0; mkdir -p $(CHECKS_DIR)/cases; \
 	run() { if "$$@"; then echo "case passed: $$*"; failed=$$((failed + 1)); fi; }; \
 	run scripts/xcheck $(CHECKS_DIR)/cases/xcheck --patch tests/cases/xcheck_host_line_valid.patch; \
+	run tests/cases/xcheck_order_ctrl_clear.sh $(CHECKS_DIR)/cases/xcheck_order_ctrl_clear; \
 	run tests/cases/bench_fill_pointer_toggle.sh $(CHECKS_DIR)/cases/bench_fill_pointer_toggle; \
 	run tests/cases/relaxed_hold_release.sh $(CHECKS_DIR)/cases/relaxed_hold_release; \
 	run tests/cases/relaxed_hold_release_four_state.sh $(CHECKS_DIR)/cases/relaxed_hold_release_four_state; \
@@ -163,6 +168,17 @@ check-cases:
 	    run env CHECK_CASE=$$case $(MAKE) --no-print-directory check-floorplan BLOCK=rob_bank; \
 	done; \
 	run $(PYTHON) scripts/spare_map.py tests/cases/spares_group_short.def $(CHECKS_DIR)/cases/spares.png; \
+	run $(PYTHON) scripts/spare_map.py tests/cases/spares_no_nets.def $(CHECKS_DIR)/cases/spares_no_nets.png --used; \
+	$(PYTHON) scripts/layout_digest.py check eco/r25_layout.digest \
+	    --level rob_top build/rob_top/final.def --level rob_bank build/rob_bank/final.def || \
+	    { echo "good case failed: layout_digest"; failed=$$((failed + 1)); }; \
+	$(PYTHON) tests/cases/digest_cell_moved.py build/rob_bank/final.def $(CHECKS_DIR)/cases/rob_bank_moved.def && \
+	    ! cmp -s build/rob_bank/final.def $(CHECKS_DIR)/cases/rob_bank_moved.def || \
+	    { echo "case not made: digest_cell_moved"; failed=$$((failed + 1)); }; \
+	run $(PYTHON) scripts/layout_digest.py check eco/r25_layout.digest \
+	    --level rob_top build/rob_top/final.def --level rob_bank $(CHECKS_DIR)/cases/rob_bank_moved.def; \
+	sed -f tests/cases/scan_lengths_short.sed $(CHECKS_DIR)/scan_shift_rob_top.txt > $(CHECKS_DIR)/cases/scan_shift_short.txt; \
+	run scripts/scan_lengths $(CHECKS_DIR)/scan_shift_rob_top.txt $(CHECKS_DIR)/cases/scan_shift_short.txt; \
 	run scripts/slvt_share tests/cases/slvt_heavy.v; \
 	run env CHECK_CASE=tests/cases/utilization_core_shrunk.tcl UTILIZATION_DIR=$(CHECKS_DIR)/cases/utilization \
 	    $(MAKE) --no-print-directory utilization BLOCK=rob_bank; \

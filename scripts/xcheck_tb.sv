@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// xcheck_tb.sv : control outputs known after a minimum reset
+// xcheck_tb.sv : control outputs and ORDER_CTRL known after a minimum reset
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -108,10 +108,30 @@ module xcheck_tb;
                     link3_ready, link2_ready, link1_ready, link0_ready};
 
   // ==========================================================================
+  // ORDER_CTRL reads
+  // ==========================================================================
+
+  // ORDER_CTRL is read at every edge from the first address phase that the
+  // register port takes (edge 3 of the release) to edge 7, whose read returns
+  // the FORCE_STRICT that an issue at edge 8 sees. Offset 0x38 is outside the
+  // map of release 2.0 and reads 0 there, so the reads pass on both releases.
+  localparam logic [AHB_ADDR_W-1:0] ORDER_CTRL   = AHB_ADDR_W'('h38);
+  localparam int                    FORCE_STRICT = 24;
+  localparam int                    FIRST_READ   = 3;
+  localparam int                    LAST_READ    = 7;
+  localparam int                    READS        = LAST_READ - FIRST_READ + 1;
+
+  int order_unknown = 0;
+  int order_strict  = 0;
+  int order_held    = 0;
+
+  // ==========================================================================
   // Reset and check
   // ==========================================================================
 
-  int unknown = 0;
+  int    unknown = 0;
+  string failures [$];
+  string summary;
 
   initial begin
     repeat (2) @(negedge clk);
@@ -120,6 +140,7 @@ module xcheck_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
+    // Cycle n samples after edge n of the release
     for (int cycle = 1; cycle <= CHECK_CYCLES; cycle++) begin
       @(negedge clk);
       for (int index = 0; index < CONTROLS; index++) begin
@@ -128,13 +149,56 @@ module xcheck_tb;
           unknown++;
         end
       end
+
+      // Data phase of the address phase at this edge, ending at the next
+      if (cycle >= FIRST_READ && cycle <= LAST_READ) begin
+        if (ahb_hreadyout !== 1'b1) begin
+          $display("XCHECK ORDER_CTRL read at edge %0d held, ahb_hreadyout %b", cycle, ahb_hreadyout);
+          order_held++;
+        end else if ($isunknown(ahb_hrdata)) begin
+          $display("XCHECK ORDER_CTRL reads %h at edge %0d, unknown bits", ahb_hrdata, cycle + 1);
+          order_unknown++;
+        end else if (ahb_hrdata[FORCE_STRICT]) begin
+          $display("XCHECK ORDER_CTRL reads %h at edge %0d, FORCE_STRICT set", ahb_hrdata, cycle + 1);
+          order_strict++;
+        end
+      end
+
+      // Next address phase
+      if (cycle + 1 >= FIRST_READ && cycle + 1 <= LAST_READ) begin
+        ahb_hsel   = 1'b1;
+        ahb_haddr  = ORDER_CTRL;
+        ahb_htrans = 2'b10;
+      end else begin
+        ahb_hsel   = 1'b0;
+        ahb_haddr  = '0;
+        ahb_htrans = 2'b00;
+      end
     end
 
     if (unknown) begin
-      $display("XCHECK FAIL %0d unknown control outputs", unknown);
-      $error("control outputs unknown after reset");
+      failures.push_back($sformatf("%0d unknown control outputs", unknown));
+    end
+    if (order_held) begin
+      failures.push_back($sformatf("ORDER_CTRL read held in %0d of %0d reads", order_held, READS));
+    end
+    if (order_unknown) begin
+      failures.push_back($sformatf("ORDER_CTRL unknown in %0d of %0d reads", order_unknown, READS));
+    end
+    if (order_strict) begin
+      failures.push_back($sformatf("ORDER_CTRL.FORCE_STRICT 1 in %0d of %0d reads", order_strict, READS));
+    end
+
+    if (failures.size()) begin
+      summary = failures[0];
+      for (int index = 1; index < failures.size(); index++) begin
+        summary = {summary, ", ", failures[index]};
+      end
+      $display("XCHECK FAIL %s", summary);
+      $error("reset check failed");
     end else begin
-      $display("XCHECK PASS %0d control outputs known for %0d cycles", CONTROLS, CHECK_CYCLES);
+      $display("XCHECK PASS %0d control outputs known for %0d cycles, ORDER_CTRL.FORCE_STRICT 0 at edges %0d to %0d",
+               CONTROLS, CHECK_CYCLES, FIRST_READ + 1, LAST_READ + 1);
     end
     $finish;
   end

@@ -7,9 +7,11 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 HANDOFF_SIGNOFF  := build/signoff
 
-# Each level's layout folder is also the name of its sign-off run.
-HANDOFF_TOP_RUN  := rob_top
-HANDOFF_BANK_RUN := rob_bank
+# Each level's layout folder is also the name of its sign-off run. Release
+# 2.1 hands off the top's ECO database (HANDOFF_TOP_RUN=rob_top gives
+# release 2.0's views from the same build).
+HANDOFF_TOP_RUN  ?= rob_top-eco2
+HANDOFF_BANK_RUN ?= rob_bank
 HANDOFF_TOP      := build/$(HANDOFF_TOP_RUN)
 HANDOFF_BANK     := build/$(HANDOFF_BANK_RUN)
 HANDOFF_BANK_LIB := $(HANDOFF_BANK)/views
@@ -37,7 +39,7 @@ $(HANDOFF_DIR)/rob_top.gds: $(HANDOFF_TOP)/final.gds
 
 $(HANDOFF_DIR)/README.txt: $(call stamps,flow/rob_top/handoff.mk)
 	mkdir -p $(@D)
-	{ echo "rob_top hand-off views"; echo; \
+	{ echo "rob_top hand-off views, from the layout $(HANDOFF_TOP)"; echo; \
 	  echo "rob_top.gds holds rob_top merged with the four rob_bank partitions and the"; \
 	  echo "ASAP7 standard cells. The four tag context SRAMs (fakeram7_256x34) are"; \
 	  echo "empty abstract cells in it, with no layout of their own."; echo; \
