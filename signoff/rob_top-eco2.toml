@@ -67,6 +67,16 @@ plusargs = [
   "+test=relaxed_hold",
 ]
 
+# ORDER_CTRL.FORCE_STRICT: set and cleared in traffic, written at the edge of
+# a handshake, cleared by test_mode, and reset in traffic with the field set
+[[extra_bench]]
+top = "rob_tb"
+files = ["build/eco2/tb/rob_model.sv", "build/eco2/tb/rob_tb.sv"]
+plusargs = [
+  "+test=force_strict",
+  "+test=force_strict_reset",
+]
+
 # Longest wait of a relaxed line behind its bank's other relaxed lines,
 # counted at the host port from its last beat
 [[goal]]
