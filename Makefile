@@ -125,10 +125,12 @@ ir-map-instances:
 	    build/$(IR_TOP_RUN)/ir_instances --width 300
 
 # Figure tables of the integration notes, from the last sign-off runs and the
-# hand-off abstract, for example RUN=R17 COMMIT=abc1234
+# hand-off abstract, for example RUN=R17 COMMIT=abc1234. The top's figures
+# are those of release 2.1's ECO database.
+DATASHEET_TOP ?= rob_top-eco2
 datasheet:
 	test -n "$(RUN)" -a -n "$(COMMIT)"
-	$(PYTHON) scripts/datasheet.py --run $(RUN) --commit $(COMMIT) doc/integration.rst
+	$(PYTHON) scripts/datasheet.py --run $(RUN) --commit $(COMMIT) --top $(DATASHEET_TOP) doc/integration.rst
 
 # ---- Sign-off --------------------------------------------------------------
 signoff-block: $(BUILD)/final.gds

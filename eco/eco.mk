@@ -117,3 +117,12 @@ ECO_BENCH_CHECKS ?= lock,design,bench
 .PHONY: eco-bench
 eco-bench: $(ECO_STAMP)
 	signoff run signoff/rob_top-$(ECO).toml --only $(ECO_BENCH_CHECKS) --out build/signoff/rob_top-$(ECO)-bench
+
+# ---- Picture ---------------------------------------------------------------
+# The upper left of the top, where the change lies, with its nets highlighted
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/rob_top_eco.png
+
+$(ECO_TOP)/rob_top_eco.png: $(ECO_TOP)/final.odb $(call stamps,flow/rob_top/picture_eco.tcl)
+	QT_QPA_PLATFORM=offscreen BLOCK=rob_top BUILD=$(ECO_TOP) \
+	    openroad -gui -no_splash -threads $(THREADS) -log $(ECO_TOP)/picture_eco.log flow/rob_top/picture_eco.tcl

@@ -117,7 +117,7 @@ ir-instances:
 # ---- Integration notes -----------------------------------------------------
 # The figure tables of the integration notes against the build
 datasheet-check:
-	$(PYTHON) scripts/datasheet.py --check doc/integration.rst
+	$(PYTHON) scripts/datasheet.py --check --top $(DATASHEET_TOP) doc/integration.rst
 
 # ---- Bad inputs ------------------------------------------------------------
 # Every check must fail on its case, so this target passes only when all of
@@ -198,7 +198,7 @@ check-cases:
 	if cmp -s doc/integration.rst $(CHECKS_DIR)/cases/integration.rst; then \
 	    echo "case passed: datasheet figure left unchanged by its case"; failed=$$((failed + 1)); \
 	else \
-	    run $(PYTHON) scripts/datasheet.py --check $(CHECKS_DIR)/cases/integration.rst; \
+	    run $(PYTHON) scripts/datasheet.py --check --top $(DATASHEET_TOP) $(CHECKS_DIR)/cases/integration.rst; \
 	fi; \
 	echo "$$failed cases passed"; \
 	test $$failed -eq 0

@@ -457,8 +457,7 @@ dict for {name iterms} $takers {
 }
 
 # The read data tie cell stays where it is, on its own net with no load.
-# With its output open it drops out of the netlist, and sign-off's frozen
-# check then counts it as removed.
+# With its output open, sign-off's frozen check counted it as removed.
 puts "eco: [$read_tie getName] left in place, [$read_tie_net getName] has no load"
 
 dict for {name net} $kept_nets {
