@@ -272,3 +272,79 @@ for a bank clock early or late by up to half the shift period, the skew at
 the crossing (at most about 82 ps at FF), the pin counts and edges of both
 levels, the spare cells' share of cells, area and leakage, and the
 equivalence of netlists with spares and latches outside every compare cone.
+
+6 Release 2.1
+=============
+
+ORDER_CTRL.FORCE_STRICT and its metal-only ECO (*Timpanogos-ROB
+Specification*, section 14) were reviewed twice. A first review of the plan
+gave E1 to E6. A second review, given only the specification, the RTL patch
+and the planned spare-cell netlist, checked the gates against the RTL over
+all 2^20 input values, timed the planned netlist on run R25's layout and
+gave E7 to E15. The findings are listed below, with the severities of
+section 1.
+
+===  ==============================================  ========  ==============================================  ==============================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+E1   A field at a bit chosen for read slack lands    serious   FORCE_STRICT is bit 24; a spare buffer near     structure and electrical
+     on 24, 26, 27 or 29. ahb_hwdata[24] feeds                 the pin is the port buffer of ahb_hwdata[24],   checks of rob_top-eco2, read
+     nothing in release 2.0, has no port buffer and            and the pin leaves the unread-input allowance   timing of bit 24 in sign-off
+     is on the unread-input allowance.                         of the ECO configuration.
+E2   test_mode holds the register reset low, so the  moderate  The field is also cleared while test_mode is    bench of the patched RTL, scan
+     unscanned field loads from scan flops and sets            high; the integration notes name it as the one  shift check of the ECO netlist
+     six scan flops from an unknown state.                     functional register off the chains.
+E3   The four-state reset check watches 12 outputs   moderate  The check reads ORDER_CTRL after the minimum    four-state reset check of the
+     outside the field's cone and makes no register            reset and release and fails on an unknown bit   ECO netlist, ORDER_CTRL case
+     access, so a dropped clear passes.                        or a 1.                                         of make check-cases
+E4   Sign-off has no figure for spares used, so a    moderate  The frozen figures are the ECO's targets; the   spare map of the ECO database
+     goal on it cannot run.                                    spare map counts the spares used and left.
+E5   Every reset clears the field, and the first     moderate  The interface specification states that a host  bench run force_strict_reset
+     request can be accepted before the first                  relying on the field issues nothing after a
+     register write completes.                                 reset until it has written ORDER_CTRL.
+E6   The frozen check compares with release 2.0 as   moderate  A committed digest of run R25's placed cells    ECO stage of make signoff,
+     rebuilt; a cell moved by a tool or thread                 and fill at both levels; the ECO stage stops    digest case of make check-
+     count would pass it while the metal no longer             on any difference.                              cases
+     fits the base masks of run R25.
+E7   NAND2 and INVx2 on the port buffer's net, with  serious   One gate pair for each branch of the flag,      setup at SS of every class
+     the inverter driving both branches 30 um                  taken first, the NAND2s beside the port         register, top and flat, on the
+     apart, left alloc_relaxed_q[3] 1.1 ps of setup            buffer. The review's alternative, a second      ECO database
+     (60.7 ps in release 2.0).                                 flop forcing the class after the registers,
+                                                               was not taken, since it gates four partition
+                                                               inputs instead.
+E8   Hold at FF missed from ahb_hwdata[24] into the  moderate  Two spare buffers as hold pads after the port   hold at FF in func and shift,
+     field (-30.8 ps) and from ahb_hready into read            buffer of ahb_hwdata[24], and two on the        top and flat, on the ECO
+     data bit 24 (-18.2 ps), with 280 ps of setup              branch of ahb_hready into the read term.        database
+     to spare.
+E9   The bus-address decode of bit 24 had 14.2 ps    moderate  The first decode stage takes the spares beside  setup at SS of read data bits
+     of setup through six x1 stages with 33 um                 the address port buffers, so each address net   0 to 31, top and flat
+     hops.                                                     gains a short stub.
+E10  No run exercises the field: the bench of        serious   eco/tb.patch adds the model of the field and    bench and coverage of
+     release 2.0 never writes 0x38.                            the directed runs force_strict and              rob_top-eco2, gate runs of the
+                                                               force_strict_reset.                             ECO netlist
+E11  In test mode the field is a constant, so scan   minor     Not fixable by scan. The integration notes      left open
+     cannot test the new cells (a stuck FS input of            state the coverage loss and ask for a
+     a class gate is not detected).                            functional sequence in the production test.
+E12  The top reset tree holds both polarities, so a  minor     The ECO script starts from the reset            ECO stage log, four-state
+     nearest-net query can pick an inverted tap;               register's one inverter and follows buffers     reset check and gate runs of
+     the nearest test_mode tap is over 100 um away.            only, so every tap has its root's polarity;     the ECO netlist
+                                                               the test_mode tap is static.
+E13  The plan named the port issue_strict_forced     minor     Wording corrected.                              this document
+     and gave a wrong reason for the issue rule.
+E14  The spare flop keeps its spare name, so the     noted     Sign-off's equivalence pairs registers by       equiv and rtl of rob_top-eco2,
+     RTL's force_strict_q cannot be matched by                 function.                                       both passed in run R27
+     name.
+E15  With the field set, one domain retires at most  noted     Stated in the interface specification, section  this document
+     every third cycle, and a stopped domain holds             7.3.
+     relaxed requests too.
+===  ==============================================  ========  ==============================================  ==============================
+
+Every check named in the last column passed on the layouts of run R27,
+whose verdict lines and own checks are kept in ``runs/r27/``, and the cases
+of ``make check-cases`` failed on their bad inputs in the same build. The
+second review also checked, and found sound: the one class term feeding the
+banks, the tag context and the ordering control at the same edge; the
+register port's address, clears, read of the next value and bit 24 reading
+0 at other offsets; the planned gates against the RTL over all 2^20 input
+values, with a wrong polarity seen to fail; and the nets and tie cell that
+the plan names in release 2.0's netlist. E11 is the one finding left open.

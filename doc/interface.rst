@@ -377,6 +377,12 @@ the new one. A read in the address phase that follows the write returns the
 written value, and a read through wait states returns the value at the edge
 at which it completes. Bit 24 reads 0 at every other offset.
 
+With FORCE_STRICT at 1 every request joins its domain's issue order, so
+the throughput of section 6.2 needs traffic spread over several domains, as
+for strict requests. A request to a domain stopped by a tag context parity
+error (section 9.3) is held until reset whatever its flag, as a strict one
+is.
+
 FORCE_STRICT is cleared by every reset (section 8) and is held at 0 while
 ``test_mode`` is high, so it is never an unknown state in test and reads 0
 after a scan test. A reset therefore opens the issue port with the field at

@@ -834,6 +834,15 @@ from a clean clone, at both levels and with the release bars, and built its
 hand-off views. Releases 1.0 and 1.1 are rebuilt from their own commits by
 ``make signoff`` on a clean clone.
 
+Release 2.1 is commit ``62eb9b9`` (section 14). Run R27 built release 2.0's
+layouts from a clean clone, found them equal to run R25's digest, made the
+metal-only ECO of the top on them, and signed off ``rob_bank``, ``rob_top``
+and ``rob_top-eco2`` with every own check, the ECO's configuration also with
+the release bars, and built its hand-off views from the ECO database.
+``make signoff`` at the head still builds and signs off release 2.0, whose
+``rtl/`` and ``tb/`` are unchanged; run R26 rebuilt it from a clean clone
+with run R25's placed cells and fill.
+
 12 Release 1.1
 ==============
 
@@ -1250,12 +1259,15 @@ written value.
 FORCE_STRICT is cleared by the register reset and also while ``test_mode``
 is high. ``test_mode`` holds the internal reset released, so without the
 second term the field would load from scan flops at every shift edge and
-set the class of the six registers that it feeds to an uncontrolled value in
+set the six scan flops that it feeds (the five that hold the class and the
+read data flop of bit 24) from an uncontrolled value in
 test. Every reset clears the field, and the issue port can accept its first
-request at edge 8 of the release, before a register write from a master
-reset with the block can complete. A host that relies on the field issues
-nothing after a reset until it has written ORDER_CTRL; the interface
-specification states this rule.
+request at edge 8 of the release. A master reset with the block can complete
+its first write at edge 4 at the earliest, but nothing orders that write
+against the host's first request, and a master that starts later, or
+writes other registers first, completes it after edge 8. A host that relies
+on the field therefore issues nothing after a reset until it has written
+ORDER_CTRL; the interface specification states this rule.
 
 14.2 Logic
 ----------
@@ -1266,7 +1278,7 @@ The change is written in ``eco/rtl.patch``:
   ``ahb_hwdata[24]``, cleared by ``reset`` and ``test_mode``, and read at
   bit 24 of offset 0x38 from its next value, for the bus address and for
   the held address as the other read bits are.
-- ``rob_alloc`` takes ``issue_strict_forced`` and forms
+- ``rob_alloc`` takes ``force_strict`` and forms
   ``host_issue_relaxed && !force_strict`` once. That one term feeds both
   ``issue_relaxed``, which the ordering control and the tag context take,
   and the four ``alloc_relaxed_q``, which the banks take, so the banks and
@@ -1285,8 +1297,16 @@ the top's clock tree near it. It is not a scan flop, so the 16 chains keep
 their lengths, and the integration notes name it as the one functional
 register off the chains. The next-state and read logic are spare NAND2,
 NOR2, inverter and AOI22 cells; a spare buffer is the port buffer of
-``ahb_hwdata[24]``. The gate on the relaxed flag stands on the output net of
-the port buffer of ``host_issue_relaxed``, ahead of both of its branches.
+``ahb_hwdata[24]``. The gate on the relaxed flag takes the output net of
+the port buffer of ``host_issue_relaxed``, and each of that net's two
+branches (the padded one to ``issue_relaxed`` and the one to the four
+``alloc_relaxed_q``) gets a NAND2 and inverter of its own, placed towards
+it, so that one inverter does not drive both 30 um apart. Both compute the
+one term of the RTL. Four spare buffers pad hold, two after the port
+buffer of ``ahb_hwdata[24]`` and two on the branch of ``ahb_hready`` into
+the read term, and the first stage of the bus address decode takes the
+spares beside the address port buffers. The choices and their timing are
+in the run record *R26 and R27 Release 2.1*.
 
 Setup and hold are closed only by the choice of spares and by routing,
 with spare buffers as the only hold pads. No cell is added, removed, moved
@@ -1311,7 +1331,8 @@ as make rebuilds it, and writes a database of its own:
 3. It rewires the netlist, destroys the wires of the changed nets only, and
    routes them in the router's ECO mode, with M8 and M9, which carry only
    the power grid, not touched.
-4. It writes the spare map: the spares used (cell, group, net) and those
+4. The spare map of the ECO database, one of the own checks that follow in
+   ``make signoff``, lists the spares used (cell, group, net) and those
    left, by group.
 
 14.5 Sign-off

@@ -43,6 +43,11 @@ R24   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,3
 R24   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r25-release-2.0.rst
 R25   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r25-release-2.0.rst
 R25   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r25-release-2.0.rst
+R26   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r27-release-2.1.rst
+R26   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r27-release-2.1.rst
+R27   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r27-release-2.1.rst
+R27   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r27-release-2.1.rst
+R27   rob_top   ECO 2.1      +10.3(3)  0         +7.5      (4)       0      110,642     r27-release-2.1.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
@@ -51,6 +56,8 @@ R25   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,
 (3) Over every end but the 16 lockup latches, whose D paths borrow and read
     0.0 ps in sign-off's figure. R23 failed four own checks and R24 the
     hand-off check; R25 is release 2.0.
+(4) The ECO routes 66 changed nets in the router's ECO mode on release
+    2.0's routed database, and detailed routing ended with no violation.
 
 The area is the core area for rob_bank, the die area of the L for R06 and
 R09 to R13, and the synthesized cell area of the top for R01. R02 used a

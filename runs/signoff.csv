@@ -73,3 +73,22 @@ rob_top-eco1,setup_slack_ns,0.012049
 rob_top-eco1,synth_cells,35006
 rob_top-eco1,timed_endpoints,41245
 rob_top-eco1,wire_length_um,808527
+rob_top-eco2,bench_inorder_gbps,64
+rob_top-eco2,bench_line_gbps,64
+rob_top-eco2,bench_relaxed_wait_grants,3
+rob_top-eco2,bench_strict_latency_cycles,10
+rob_top-eco2,bench_workload_end_ns,2935.5
+rob_top-eco2,bench_workload_start_ns,935.5
+rob_top-eco2,cell_area_um2,8409.29
+rob_top-eco2,core_area_um2,136583
+rob_top-eco2,die_area_um2,138233
+rob_top-eco2,excepted_endpoints,8
+rob_top-eco2,exceptions,8
+rob_top-eco2,hold_slack_ns,0.007504
+rob_top-eco2,max_delays_ns,1
+rob_top-eco2,period_ns,1
+rob_top-eco2,power_mw,201.479
+rob_top-eco2,setup_slack_ns,0
+rob_top-eco2,synth_cells,35047
+rob_top-eco2,timed_endpoints,41333
+rob_top-eco2,wire_length_um,811543

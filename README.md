@@ -12,6 +12,110 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 
 ![rob_top, routed, with its four partitions](doc/images/rob_top.png)
 
+## Release 2.1
+
+Release 2.1 is commit `62eb9b9`. It adds one register field, a switch that
+turns relaxed ordering off in the field, as a metal-only ECO of `rob_top` on
+release 2.0's routed database: the same cells in the same places, fill
+included, with only wires and vias changed and 33 spare cells joined to the
+logic. `rob_bank` keeps release 2.0's layout, views and sign-off.
+
+- Registers: ORDER_CTRL at byte offset 0x38, read-write, with FORCE_STRICT
+  at bit 24 (reset 0); every other bit reads 0, and bit 24 reads 0 at every
+  other offset. Before release 2.1 offset 0x38 was unmapped and read 0
+  (section 7.3 of `doc/interface.rst`).
+- Behaviour: while FORCE_STRICT is 1, every request accepted at the issue
+  port is strict whatever `host_issue_relaxed` says, and joins its domain's
+  issue order; tags issued before a change keep their class. A request
+  accepted at the edge at which the write completes sees the old value.
+  Every reset and `test_mode` clear the field, so a host that relies on it
+  writes ORDER_CTRL after each reset before it issues.
+- Test: the field's flop is a spare flop off the scan chains, held at 0 in
+  test mode, so the 16 chains keep their lengths and release 2.0's patterns
+  stay valid, but scan does not test the change (section 9.1 of
+  `doc/integration.rst`).
+
+The change stands as patches beside release 2.0's sources (`eco/rtl.patch`,
+`eco/tb.patch`), which `make` applies to a copy, and as a stage of `make
+signoff` (`flow/rob_top/eco_spares.tcl`, section 14 of `doc/plan.rst`). The
+stage first holds both levels' placed cells and fill to the committed digest
+of run R25's layouts (`eco/r25_layout.digest`), from which release 2.0's
+masks are made, and stops on any difference; it then finds its nets and the
+nearest free spares by query, rewires them and routes the changed nets in
+the router's ECO mode, which moved the wires of four other nets to make way,
+with M8 and M9 untouched.
+
+`make signoff` on a clean clone of `62eb9b9` with an empty HOME (run R27,
+record `runs/r27-release-2.1.rst`) built release 2.0 from the RTL and
+signed it off (`SIGNOFF PASS rob_bank: 28 passed`, `SIGNOFF PASS rob_top:
+29 passed`), found its layouts equal to run R25's digest, made the ECO and
+gave `SIGNOFF PASS rob_top-eco2: 30 passed`, with every own check passing
+on both releases' layouts (`signoff: every step passed`, 68 minutes).
+`signoff run signoff/rob_top-eco2.toml --release` on the same build, with
+its own output folder, gave `SIGNOFF PASS rob_top-eco2: 31 passed` with the
+release bars and the lock compared. `make handoff` built the views from the
+ECO database and their checks passed. `make check-cases` on the same build
+showed every own check failing on its bad input (`0 cases passed`), the new
+cases among them: the reset check on RTL with FORCE_STRICT's clear dropped,
+the digest check on a partition with one cell moved by a site, the spare
+map on a layout without nets, and the chain comparison on a chain one flop
+short.
+
+The table below gives the targets of the specification against the figures
+of run R27, commit `62eb9b9`, for `rob_top-eco2`, the top of release 2.1.
+`rob_bank` is release 2.0's, with the figures of R27's run at its level.
+Figures that rest on the typical-only timing view of the tag context SRAMs
+or on the SRAM power of the configuration are estimates, as sign-off notes.
+
+| Target | Limit | Measured in R27, commit `62eb9b9` | State |
+|---|---|---|---|
+| Metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, M8 and M9 unchanged | 0, 0, 0, 0; frozen check 0 changes on each; placed cells and fill equal to run R25's digest at both levels | closed |
+| Spare cells used | by query, nearest free group | 33 of the top's 682 (649 left), in 12 groups beside the register port; spare map in `runs/r27/` | closed |
+| Equivalence | the ECO netlist equals the patched RTL | equiv and rtl pass, the field's spare flop paired to `u_regs.force_strict_q` | closed |
+| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +10.3 ps over every end but the 16 lockup latches (release 2.0: +12.6 ps); hold +7.5 ps at FF (func) and +9.3 ps (shift) | closed, 0.3 ps over the margin |
+| Flat timing, func, shift and scan_enable modes, SS and FF | 10 ps setup, 5 ps hold | 18 of 18 runs pass; worst setup +10.2 ps (top and flat, func SS), worst hold +7.2 ps (top and flat, func FF) | closed |
+| New paths | the margins above | read data bit 24 +33.4 ps setup, +20.1 ps hold; `alloc_relaxed_q[3]` +32.9 ps setup (release 2.0: +61.0 ps); `issue_relaxed` +36.9 ps; the field's flop +155.9 ps setup, +7.5 ps hold | closed |
+| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +38.8 ps, hold +8.4 ps at FF, both modes | closed |
+| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 79.5 ps at SS and 66.6 ps at TT on top buffer inputs | closed |
+| Scan chains | 16 at the top within 1%, longest at most 2,150 flops, unchanged | 2,120 to 2,122 flops, each through one lockup latch, equal to release 2.0's; the field's flop is off the chains | closed |
+| Control outputs and ORDER_CTRL known after reset | all, FORCE_STRICT 0 | 12 of 12 outputs, and ORDER_CTRL read 0 at edges 4 to 8, RTL and ECO netlist | closed |
+| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | closed |
+| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | closed |
+| SLVT share | 25% of cells | rob_bank 7.3%, rob_top 9.8% | closed |
+| Static IR drop, rob_top | 1.8% | 1.62% from the 48 bumps, as release 2.0 | closed |
+| Static IR drop at 1.25 x peak, each instance | 3%, release aim 2.7% | worst 2.86% (u_bank2 VDD and u_bank3 VSS), each instance as release 2.0 | within the limit, aim missed |
+| Power | none set | rob_top 201.48 mW with its four banks at TT (release 2.0: 201.46 mW) | figure only |
+| DRC and LVS | clean | clean (DRC on sign-off's sample of 288 of the top's 1,440 windows) | closed |
+| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of the ECO netlist | closed |
+| Coverage, lines and branches, bench alone | 90% | 99.8% and 99.4% (rob_top-eco2, release run) | closed |
+| Mutants, bench alone | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 95% (19 of 20) (rob_top-eco2, release run) | closed |
+| Hand-off views and their checks | build from a clean checkout, checks pass | from the ECO database; abstract equal to release 2.0's; models within 5 ps of flat timing at SS, TT and FF at every port but `rst_n` (worst 4.19 ps, `scan_in[4]` at SS) | closed |
+
+The picture below shows the upper left of the top, where the change lies,
+with its nets highlighted (`doc/images/rob_top_eco2.png`, run R27).
+
+![rob_top release 2.1, nets of the ECO highlighted](doc/images/rob_top_eco2.png)
+
+Open or weak at release 2.1, each with its place in the records:
+
+- The register port's read data paths keep +10.3 ps of setup at the top
+  and +10.2 ps flat, against 10 ps; the new wires in its region cost 1.3
+  to 3.5 ps at every bit.
+- Scan does not test the 33 spare cells of the change, since the field is
+  held at 0 in test mode; no tester sequence is given for them (section 9.1
+  of `doc/integration.rst`).
+- The router moved the wires of four nets that the ECO did not change, to
+  make way; sign-off holds only M8 and M9 to the start (record, section 6).
+- Mutant 107, a stuck valid bit at entry 4 of the tag context's write
+  buffer, survives the bench alone in the release count (as in release
+  2.0); the directed run `wbuf` catches it in `make signoff`.
+- A second draw of mutants (seed 2) on the release 2.1 bench reached 80%
+  and 18 of 20, under the 85% bar, with survivors in release 2.0's logic
+  only; sign-off's own draw passes.
+- The items of release 2.0 below stand, but for the bench's reset start,
+  which release 2.1's bench fixes (25 of 100 random four-state starts of the
+  `latency` run failed before, none after).
+
 ## Release 2.0
 
 Release 2.0 is commit `975c566`. It is a new netlist and layout of
@@ -120,10 +224,11 @@ Open or weak at the release, each with its place in the records:
   found. The resolved hand-off constraints pick their reference pin at SS
   only, as in release 1.1.
 - The bench's wait limit of 517 lines rests on two assumptions that the
-  host port cannot show (section 12.3 of `doc/plan.rst`). The bench's reset
-  check fails on some four-state runs that start from random register
-  values, since `rst_n` then has no falling edge at time 0; sign-off's runs
-  pass (section 11 of `doc/integration.rst`).
+  host port cannot show (section 12.3 of `doc/plan.rst`). Release 2.0's
+  bench check of reset fails on some four-state runs that start from random
+  register values, since it drives `rst_n` low from time 0 and the pin then
+  has no falling edge; sign-off's runs pass, and release 2.1's bench fixes
+  the start (section 11 of `doc/integration.rst`).
 - The cut retire model decides at two banks of two tags; its liveness is
   weaker than the pipeline model's, and runs at eight tags were stopped
   undecided (section 3 of `doc/models.rst`).
@@ -156,15 +261,16 @@ command that CI runs is
     make ci
 
 which runs the lock, design and bench checks of both level configurations
-(with coverage and the mutant bars), lays out rob_bank through global
-placement, proves that netlist equal to the RTL, runs the early sign-off of
-each level, and holds the placed bank to its floorplan, its four scan chains
-and its scan pin edge. Other targets:
+(with coverage and the mutant bars) and of release 2.1's configuration, lays
+out rob_bank through global placement, proves that netlist equal to the
+RTL, runs the early sign-off of each level, and holds the placed bank to its
+floorplan, its four scan chains and its scan pin edge. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the top's timing rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, both whole sign-off runs and every own check, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make handoff` | the integrator's views of rob_top under `build/handoff` (GDS, abstract, Liberty per corner, netlists, SPEF, SDC), with each input arc of the models set to the top's own timing, held to the layout and to flat timing by their own check |
+| `make signoff` | both levels of release 2.0 from a clean checkout to GDS, the top's timing rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, both whole sign-off runs and every own check; then release 2.1's ECO of the top on that layout (after the digest check), its whole sign-off run and every own check on it, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make eco-top`, `make eco-checks`, `make eco-bench` | release 2.1's ECO database and GDS alone, the own checks on it, and the lock, design and bench checks of its configuration |
+| `make handoff` | the integrator's views of rob_top under `build/handoff` (GDS, abstract, Liberty per corner, netlists, SPEF, SDC), from release 2.1's ECO database (`HANDOFF_TOP_RUN=rob_top` gives release 2.0's), with each input arc of the models set to the top's own timing, held to the layout and to flat timing by their own check |
 | `make datasheet RUN=... COMMIT=...`, `make datasheet-check` | the figure tables of `doc/integration.rst` from the build, or a check that they match it |
 | `make ir-map BLOCK=...`, `make ir-map-instances` | IR maps of a level, and of each bank instance with both levels' drop |
 | `make clock-slew BLOCK=...` | slew at every clock pin of the final layout, both modes, SS, TT and FF |
@@ -182,8 +288,10 @@ and its scan pin edge. Other targets:
 | `make check-cases` | shows every own check failing on its bad input |
 
 Earlier releases are rebuilt from their own commits: `make signoff` on a
-clean clone of `6df585c` builds and signs off release 1.1, and on a clean
-clone of `a64559f` release 1.0.
+clean clone of `975c566` builds and signs off release 2.0, on a clean clone
+of `6df585c` release 1.1, and on a clean clone of `a64559f` release 1.0.
+Release 2.0 is also built and signed off by `make signoff` at the head,
+whose `rtl/` and `tb/` are release 2.0's.
 
 ## Documents
 
