@@ -17,24 +17,6 @@ rob_bank,setup_slack_ns,0.038752
 rob_bank,synth_cells,21395
 rob_bank,timed_endpoints,26874
 rob_bank,wire_length_um,245073
-rob_bank-eco1,bench_inorder_gbps,64
-rob_bank-eco1,bench_line_gbps,64
-rob_bank-eco1,bench_relaxed_wait_grants,3
-rob_bank-eco1,bench_strict_latency_cycles,10
-rob_bank-eco1,bench_workload_end_ns,2935.5
-rob_bank-eco1,bench_workload_start_ns,935.5
-rob_bank-eco1,cell_area_um2,4414.98
-rob_bank-eco1,core_area_um2,18349.6
-rob_bank-eco1,die_area_um2,18943.1
-rob_bank-eco1,excepted_endpoints,0
-rob_bank-eco1,exceptions,4
-rob_bank-eco1,hold_slack_ns,0.00858
-rob_bank-eco1,period_ns,1
-rob_bank-eco1,power_mw,39.1912
-rob_bank-eco1,setup_slack_ns,0.024837
-rob_bank-eco1,synth_cells,21226
-rob_bank-eco1,timed_endpoints,26868
-rob_bank-eco1,wire_length_um,236312
 rob_top,bench_inorder_gbps,64
 rob_top,bench_line_gbps,64
 rob_top,bench_relaxed_wait_grants,3
@@ -54,25 +36,6 @@ rob_top,setup_slack_ns,0
 rob_top,synth_cells,35173
 rob_top,timed_endpoints,41331
 rob_top,wire_length_um,810290
-rob_top-eco1,bench_inorder_gbps,64
-rob_top-eco1,bench_line_gbps,64
-rob_top-eco1,bench_relaxed_wait_grants,3
-rob_top-eco1,bench_strict_latency_cycles,10
-rob_top-eco1,bench_workload_end_ns,2935.5
-rob_top-eco1,bench_workload_start_ns,935.5
-rob_top-eco1,cell_area_um2,8327.61
-rob_top-eco1,core_area_um2,136583
-rob_top-eco1,die_area_um2,138233
-rob_top-eco1,excepted_endpoints,8
-rob_top-eco1,exceptions,8
-rob_top-eco1,hold_slack_ns,0.008357
-rob_top-eco1,max_delays_ns,1
-rob_top-eco1,period_ns,1
-rob_top-eco1,power_mw,201.587
-rob_top-eco1,setup_slack_ns,0.012049
-rob_top-eco1,synth_cells,35006
-rob_top-eco1,timed_endpoints,41245
-rob_top-eco1,wire_length_um,808527
 rob_top-eco2,bench_inorder_gbps,64
 rob_top-eco2,bench_line_gbps,64
 rob_top-eco2,bench_relaxed_wait_grants,3
