@@ -4,7 +4,8 @@
 
 CHECKS_DIR ?= build/checks
 
-.PHONY: xcheck scan-shift spare-map slvt-share utilization flat-timing clock-slew ir-instances datasheet-check check-cases
+.PHONY: xcheck scan-shift spare-map slvt-share utilization flat-timing clock-slew ir-instances datasheet-check check-cases \
+        mutant-draws
 
 # Last layout netlist of a level: route, else clock tree, else placement
 layout_netlist = $(or $(lastword $(wildcard $(addprefix build/$(1)/,place.v cts.v route.v final.v))),build/$(1)/place.v)
@@ -32,6 +33,26 @@ SCAN_BOUNDS_rob_top    = --chains 16 --spread-pct 1 --max-length 2150 --latches 
 scan-shift:
 	scripts/scan_shift $(CHECKS_DIR)/scan_shift/$(BLOCK) $(SCAN_BOUNDS_$(BLOCK)) $(SCAN_NETLISTS_$(BLOCK)) \
 	    | tee $(CHECKS_DIR)/scan_shift_$(BLOCK).txt
+
+# ---- Mutant draws ----------------------------------------------------------
+# Further draws of the mutant check on the bench's own runs, the ones that a
+# release counts. A release run cannot take --only, so each configuration is
+# copied without its extra runs, and every draw gets its own output folder.
+MUTANT_CONFIGS ?= rob_bank rob_top-eco2
+MUTANT_SEEDS   ?= 2 3
+MUTANT_DIR     ?= build/signoff/mutant-draws
+
+mutant-draws: eco-sources
+	@failed=0; \
+	for config in $(MUTANT_CONFIGS); do \
+	    $(PYTHON) scripts/bench_alone_config.py signoff/$$config.toml $(MUTANT_DIR)/$$config.toml || exit 1; \
+	    for seed in $(MUTANT_SEEDS); do \
+	        signoff run $(MUTANT_DIR)/$$config.toml --only mutants --seed $$seed -j $(THREADS) \
+	            --out $(MUTANT_DIR)/$$config-seed$$seed > $(MUTANT_DIR)/$$config-seed$$seed.log 2>&1 || failed=1; \
+	        grep -E "^(PASS|FAIL)  mutants|fail |survivor" $(MUTANT_DIR)/$$config-seed$$seed.log | sed "s/^/$$config seed $$seed: /"; \
+	    done; \
+	done; \
+	test $$failed -eq 0
 
 # ---- Spare cells -----------------------------------------------------------
 # Groups, their content and their reach over the cells of each final layout,
@@ -189,6 +210,7 @@ check-cases:
 	run env FLAT_LEVEL=rob_top FLAT_MODE=func FLAT_CORNER=SS FLAT_LATCH_MARGIN=1000 \
 	    $(PNR_RUN) scripts/flat_timing.tcl; \
 	run scripts/margins tests/cases/margins_short; \
+	run $(PYTHON) scripts/bench_alone_config.py tests/cases/bench_alone_spaced.toml $(CHECKS_DIR)/cases/bench_alone_spaced.toml; \
 	run env BLOCK=rob_bank BUILD=build/rob_bank CLOCK_SLEW_SDC=tests/cases/clock_slew_limit_low.sdc \
 	    CLOCK_SLEW_CORNER=FF CLOCK_SLEW_SPEF_DIR= CLOCK_SLEW_WORK=$(CHECKS_DIR)/cases/clock_slew \
 	    $(PNR_RUN) scripts/clock_slew.tcl; \
