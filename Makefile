@@ -201,6 +201,7 @@ signoff:
 include flow/rob_top/rob_top.mk
 include flow/rob_top/handoff.mk
 include eco/eco.mk
+include scripts/diagnosis.mk
 
 # ---- Checks ----------------------------------------------------------------
 equiv: $(BUILD)/place.odb
