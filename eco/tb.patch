@@ -145,7 +145,7 @@ index c257a1e..a183b76 100644
          if (domain_failed[order])
            report(edge_number, $sformatf("tag %0d delivered from stopped domain %0d", tag, order));
 diff --git a/tb/rob_tb.sv b/tb/rob_tb.sv
-index e351bd6..a31b323 100644
+index 554e375..af05957 100644
 --- a/tb/rob_tb.sv
 +++ b/tb/rob_tb.sv
 @@ -26,6 +26,7 @@ module rob_tb;
@@ -164,7 +164,7 @@ index e351bd6..a31b323 100644
  
    // Traffic generator bank choice
    localparam int BANKS_ROTATE = 0;
-@@ -964,6 +966,8 @@ module rob_tb;
+@@ -1002,6 +1004,8 @@ module rob_tb;
    endfunction
  
    function automatic void sample_cycle();
@@ -173,7 +173,7 @@ index e351bd6..a31b323 100644
      if (!checks_armed)
        return;
      check_reset_window();
-@@ -1037,6 +1041,7 @@ module rob_tb;
+@@ -1075,6 +1079,7 @@ module rob_tb;
      logic [2:0]  size;
      int          waits;
      logic [31:0] rdata;
@@ -181,7 +181,7 @@ index e351bd6..a31b323 100644
      longint      done_edge;
    } ahb_t;
  
-@@ -1049,7 +1054,8 @@ module rob_tb;
+@@ -1087,7 +1092,8 @@ module rob_tb;
      item.size  = 3'b010;
      item.waits = 0;
      item.rdata = 32'h0;
@@ -191,7 +191,7 @@ index e351bd6..a31b323 100644
      return item;
    endfunction
  
-@@ -1074,6 +1080,23 @@ module rob_tb;
+@@ -1112,6 +1118,23 @@ module rob_tb;
      ahb_hwdata = 32'($urandom());
    endfunction
  
@@ -215,7 +215,7 @@ index e351bd6..a31b323 100644
    // Pipelined transfers, each address phase overlapping the previous data phase
    task automatic ahb_run(ref ahb_t transfers [$]);
      int address_slot;
-@@ -1131,6 +1154,8 @@ module rob_tb;
+@@ -1169,6 +1192,8 @@ module rob_tb;
              transfers[data_slot].rdata = ahb_hrdata;
            if (ahb_hresp !== 1'b0)
              fail("ahb_hresp not OKAY");
@@ -224,7 +224,7 @@ index e351bd6..a31b323 100644
            progress_edge = edge_number;
          end
          data_slot = -1;
-@@ -1138,6 +1163,7 @@ module rob_tb;
+@@ -1176,6 +1201,7 @@ module rob_tb;
            if (transfers[address_slot].kind == AHB_OURS || transfers[address_slot].kind == AHB_OTHER) begin
              data_slot  = address_slot;
              waits_left = transfers[address_slot].waits;
@@ -232,7 +232,7 @@ index e351bd6..a31b323 100644
            end
            address_slot = -1;
          end
-@@ -2539,9 +2565,10 @@ module rob_tb;
+@@ -2866,9 +2892,10 @@ module rob_tb;
      for (logic [31:0] addr = REG_ERR_CORRECTED; addr <= REG_ERR_LOG; addr += 4)
        expect_register(addr, 32'h0, 32'hFFFF_FFFF, "reset value");
  
@@ -246,7 +246,17 @@ index e351bd6..a31b323 100644
        expect_register(addr, 32'h0, 32'hFFFF_FFFF, "unmapped offset");
      end
      expect_register(REG_INJECT, 32'h0, INJECT_FIELDS, "after unmapped writes");
-@@ -3583,6 +3610,431 @@ module rob_tb;
+@@ -2988,6 +3015,9 @@ module rob_tb;
+     ahb_write(REG_CLEAR, 32'h04);
+     expect_register(REG_ERR_SPURIOUS, 32'd0, 32'hFFFF_FFFF, "CLEAR bit 2");
+     check_quiet("regs", 1'b1);
++
++    // ORDER_CTRL accesses, and the field cleared and held by test_mode
++    force_strict_registers();
+   endtask
+ 
+   // ==========================================================================
+@@ -3922,6 +3952,431 @@ module rob_tb;
      check_quiet("buffer_hit", 1'b1);
    endtask
  
@@ -678,7 +688,7 @@ index e351bd6..a31b323 100644
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -3610,6 +4062,8 @@ module rob_tb;
+@@ -3949,6 +4404,8 @@ module rob_tb;
        "early_beat":    test_early_beat();
        "late_duplicate": test_late_duplicate();
        "buffer_hit":    test_buffer_hit();
@@ -687,7 +697,7 @@ index e351bd6..a31b323 100644
        default:         fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -3657,7 +4111,7 @@ module rob_tb;
+@@ -3997,7 +4454,7 @@ module rob_tb;
        link_first_edge[link]     = -1;
        window_beats[link]        = 0;
      end
@@ -696,7 +706,7 @@ index e351bd6..a31b323 100644
      scan_en    = 1'b0;
      test_mode  = 1'b0;
      scan_in    = '0;
-@@ -3687,6 +4141,11 @@ module rob_tb;
+@@ -4028,6 +4485,11 @@ module rob_tb;
      endcase
  
      // Power-on reset

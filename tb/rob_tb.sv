@@ -329,6 +329,13 @@ module rob_tb;
   int             relaxed_sent_now [$];
   longint         relaxed_wait_max;
 
+  // Relaxed round robin: deliveries still to skip, the last tag delivered per
+  // bank, and the written relaxed lines not yet delivered
+  bit     order_active;
+  int     order_skip;
+  int     order_last [4];
+  bit     order_waiting [NUM_TAGS];
+
   // Faulty SRAM cells of the run (+sram_fault) and the MBIST result expected
   string       fault_view;
   string       fault_kind;
@@ -781,6 +788,36 @@ module rob_tb;
     end
   endfunction
 
+  // Each bank offers its waiting relaxed lines in tag order from the one
+  // above its last offer, wrapping from 255 to 0. Lines granted before the
+  // host port opened, and the offer held when it opened, are not judged.
+  function automatic void round_robin_delivery(int tag);
+    int bank;
+    int expected;
+
+    if (!order_active)
+      return;
+    bank = tag / 256;
+    if (order_skip > 0) begin
+      order_skip--;
+    end else begin
+      if (order_last[bank] >= 0) begin
+        expected = -1;
+        for (int step = 1; step <= 256 && expected < 0; step++) begin
+          int next;
+          next = bank * 256 + (order_last[bank] % 256 + step) % 256;
+          if (order_waiting[next])
+            expected = next;
+        end
+        if (tag != expected)
+          fail($sformatf("relaxed line of tag %0d after tag %0d of bank %0d, expected tag %0d in round robin",
+                         tag, order_last[bank], bank, expected));
+      end
+      order_last[bank] = tag;
+    end
+    order_waiting[tag] = 1'b0;
+  endfunction
+
   // ==========================================================================
   // Sample point: a tenth of a period before the rising edge
   // ==========================================================================
@@ -944,6 +981,7 @@ module rob_tb;
                        held_tag, host_line_tag));
       if (host_line_ready) begin
         relaxed_delivery(int'(host_line_tag));
+        round_robin_delivery(int'(host_line_tag));
         model.deliver(edge_number + 1, int'(host_line_tag), host_line_data, host_line_host_id,
                       host_line_domain, host_line_poison, host_line_error, host_line_length);
         line_waiting  = 1'b0;
@@ -1223,6 +1261,32 @@ module rob_tb;
       end
     end
     tag = issued_tags.pop_front();
+  endtask
+
+  // Requests taken one after the other, their tags in issue order
+  task automatic issue_requests(int count, logic relaxed, output int tags [$]);
+    int waited;
+    issued_tags.delete();
+    for (int request = 0; request < count; request++) begin
+      issue_t item;
+      item.host_id    = 16'($urandom());
+      item.domain     = 6'($urandom());
+      item.relaxed    = relaxed;
+      item.pooled     = 1'b0;
+      item.not_before = 0;
+      issue_queue.push_back(item);
+    end
+    waited = 0;
+    while (issued_tags.size() < count) begin
+      next_cycle();
+      waited++;
+      if (waited > 100 + 4 * count) begin
+        fail($sformatf("%0d of %0d requests taken in %0d cycles", issued_tags.size(), count, waited));
+        finish_bench();
+      end
+    end
+    tags = issued_tags;
+    issued_tags.delete();
   endtask
 
   // Relaxed fillers until the offered tag is in the wanted bank; fillers go to the pools
@@ -1615,6 +1679,31 @@ module rob_tb;
 
     relaxed_contention(2, 71);
     check_quiet("relaxed contention", 1'b1);
+    relaxed_round_robin();
+    check_quiet("relaxed round robin", 1'b1);
+  endtask
+
+  // Every tag relaxed, and every line written while the host port is held,
+  // so that each bank holds all 256 as candidates when the port opens and
+  // one pass of its pointer offers them all
+  task automatic relaxed_round_robin();
+    issue_every_tag(100, "relaxed round robin");
+    ready_percent = 0;
+    for (int index = 0; index < 256; index++)
+      for (int link = 0; link < 4; link++)
+        if (pool[(link + index) % 4].size() > 0)
+          queue_completion(link, pool[(link + index) % 4].pop_front(), 4'b0000, 1'b1, 0);
+    wait_links_empty(3000, "relaxed round robin backlog");
+    step(40);
+    for (int tag = 0; tag < NUM_TAGS; tag++)
+      order_waiting[tag] = model.outstanding[tag];
+    for (int bank = 0; bank < 4; bank++)
+      order_last[bank] = -1;
+    order_skip    = 5;
+    order_active  = 1'b1;
+    ready_percent = 100;
+    wait_until_drained(4000, "relaxed round robin");
+    order_active = 1'b0;
   endtask
 
   // Every tag issued relaxed. The top tag of the bank is written behind a
@@ -1760,9 +1849,35 @@ module rob_tb;
   // Test: in-order return, one bank per link, then the crossbar sweep
   // ==========================================================================
 
+  // Each link sends lines to its own bank with gaps of zero to five cycles
+  // while the host port is held, so that slots come free in the cycles of
+  // first beats of the same link and bank
+  task automatic slot_credit_gaps();
+    longint start;
+
+    generator_defaults();
+    gen_relaxed_percent = 100;
+    gen_issue_limit     = 96;
+    gen_issue           = 1'b1;
+    wait_issued(96, 400);
+    gen_issue     = 1'b0;
+    ready_percent = 0;
+    for (int link = 0; link < 4; link++) begin
+      start = edge_number + 4;
+      for (int group = 0; group < 24 && pool[link].size() > 0; group++) begin
+        queue_completion(link, pool[link].pop_front(), 4'b0000, 1'b0, start);
+        start += 4 + group % 6;
+      end
+    end
+    wait_links_empty(1000, "slot credit gaps");
+    ready_percent = 100;
+    drain_pools("slot credit gaps drain");
+  endtask
+
   task automatic test_inorder();
     real gbps;
 
+    slot_credit_gaps();
     generator_defaults();
     gen_bank_mode       = BANKS_FIXED;
     gen_domains_in_turn = 1'b1;
@@ -1778,6 +1893,8 @@ module rob_tb;
     gbps = window_gbps();
     $display("inorder: %0d lines in %0d cycles", window_lines, window_end - window_start);
     $display("FIGURE inorder_gbps %0.2f", gbps);
+    if (gbps < 64.0)
+      fail($sformatf("inorder: %0.2f GB/s with each link on its own bank, at least 64 required", gbps));
     drain_pools("inorder drain");
 
     // Every link backlogged to banks 0, 1, 2, 3, 0, ...
@@ -2083,6 +2200,131 @@ module rob_tb;
     expect_register(REG_ERR_UNCORRECTED, 32'(uncorrected), 32'hFFFF_FFFF, what);
   endtask
 
+  // Malformed groups are the first lines of every slot after power-on. All
+  // four beats of a group carry one index, index k in bank k, so three beat
+  // positions of each slot hold only the copy of the first beat. Back to
+  // back on one link, the two groups of a bank fill both slots of the link.
+  // A malformed line holds valid codewords and reads back without an ECC
+  // event.
+  task automatic first_lines_malformed();
+    int tags [$];
+    int bank_tags [4][$];
+
+    issue_requests(32, 1'b1, tags);
+    foreach (tags[index])
+      bank_tags[tags[index] / 256].push_back(tags[index]);
+    for (int bank = 0; bank < 4; bank++)
+      if (bank_tags[bank].size() != 8)
+        fail($sformatf("%0d of 32 tags issued in bank %0d", bank_tags[bank].size(), bank));
+    for (int link = 0; link < 4; link++) begin
+      for (int turn = 0; turn < 4; turn++) begin
+        int bank;
+        bank = (link + turn) % 4;
+        for (int group = 0; group < 2 && bank_tags[bank].size() > 0; group++) begin
+          int tag;
+          int group_tags [4];
+          int beats [4];
+          tag = bank_tags[bank].pop_front();
+          for (int index = 0; index < 4; index++) begin
+            group_tags[index] = tag;
+            beats[index]      = bank;
+          end
+          model.expect_line(tag, 512'h0, 1'b0, 7'd0, 2'(link));
+          model.expect_fault(tag, 1'b0, 4'h0, 1'b0);
+          queue_raw(link, group_tags, beats, tag);
+        end
+      end
+    end
+    wait_until_drained(1000, "first lines malformed");
+    expect_register(REG_ERR_MALFORMED, 32'd32, 32'hFFFF_FFFF, "first lines malformed");
+    check_counters(0, 0, "first lines malformed");
+    ahb_write(REG_CLEAR, 32'hFF);
+  endtask
+
+  // One line per injection into a tag of the bank from the pools, with the
+  // next injection armed once the line has taken the last one
+  task automatic inject_next_line(int bank, int beat, bit double, int bit_a, int bit_b, int link,
+                                  output int tag);
+    logic [31:0] status;
+    int          waited;
+
+    ahb_write(REG_INJECT, {8'h0, 8'(bit_b), 8'(bit_a), 1'b0, 1'b0, 2'(bank), 2'(beat), double, 1'b1});
+    waited = 0;
+    while (pool[bank].size() == 0) begin
+      next_cycle();
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("no tag of bank %0d issued in 200 cycles", bank));
+        finish_bench();
+      end
+    end
+    tag = pool[bank].pop_front();
+    queue_completion(link, tag, 4'b0000, 1'b1, 0);
+    if (double)
+      model.expect_fault(tag, 1'b1, ~(4'b0001 << beat), beat != 0);
+    wait_sent(tag, 100);
+    step(4);
+    waited = 0;
+    do begin
+      read_status(status);
+      waited++;
+    end while (status[STATUS_INJECT_ARMED] === 1'b1 && waited < 20);
+    if (status[STATUS_INJECT_ARMED] !== 1'b0)
+      fail($sformatf("injection into bank %0d beat %0d bit %0d not taken by the line of tag %0d",
+                     bank, beat, bit_a, tag));
+  endtask
+
+  // Every codeword bit of every beat in every bank, one line each, the banks
+  // in turn. A single flip is corrected, and the first index past a beat's
+  // codeword flips nothing. Each data and line flag bit is then flipped
+  // together with check bit (index mod 9) of its beat, which the code must
+  // detect.
+  task automatic codeword_sweep();
+    int corrected;
+    int uncorrected;
+    int lines;
+    int tag;
+
+    generator_defaults();
+    gen_relaxed_percent = 100;
+    gen_max_outstanding = 48;
+    gen_issue           = 1'b1;
+    corrected   = 0;
+    uncorrected = 0;
+    lines       = 0;
+    for (int beat = 0; beat < 4; beat++) begin
+      int bits;
+      bits = (beat == 0) ? 148 : 137;
+      for (int bit_a = 0; bit_a <= bits; bit_a++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          inject_next_line(bank, beat, 1'b0, bit_a, 0, lines % 4, tag);
+          lines++;
+          if (bit_a < bits)
+            corrected++;
+        end
+      end
+      for (int bit_a = 0; bit_a < bits; bit_a++) begin
+        if (bit_a >= 128 && bit_a <= 136)
+          continue;
+        for (int bank = 0; bank < 4; bank++) begin
+          inject_next_line(bank, beat, 1'b1, bit_a, 128 + bit_a % 9, lines % 4, tag);
+          lines++;
+          uncorrected++;
+        end
+      end
+      wait_delivered(tag, 300);
+      step(10);
+      check_counters(corrected, uncorrected, $sformatf("codeword sweep of beat %0d", beat));
+      expect_register(REG_ERR_LOG, {1'b1, 18'h0, 1'b0, 2'b00, 10'(tag)}, 32'h8000_13FF,
+                      $sformatf("ERR_LOG after the codeword sweep of beat %0d", beat));
+    end
+    gen_issue = 1'b0;
+    $display("ecc: %0d lines in the codeword sweep, %0d corrected, %0d uncorrectable",
+             lines, corrected, uncorrected);
+    drain_pools("codeword sweep drain");
+    ahb_write(REG_CLEAR, 32'hFF);
+  endtask
+
   task automatic test_ecc();
     logic [31:0] value;
     int          tag;
@@ -2093,6 +2335,7 @@ module rob_tb;
     int          bank;
 
     generator_defaults();
+    first_lines_malformed();
     corrected   = 0;
     uncorrected = 0;
 
@@ -2166,6 +2409,8 @@ module rob_tb;
     expect_register(REG_ERR_LOG, 32'h0, 32'h8000_0000, "CLEAR log");
     drain_pools("ecc pools");
     check_quiet("ecc lines", 1'b1);
+    codeword_sweep();
+    check_quiet("codeword sweep", 1'b1);
 
     // Tag context index 34 (bit_a 98) is beyond the entry and flips nothing
     ahb_write(REG_INJECT, {8'h0, 8'h0, 8'd98, 1'b0, 1'b1, 2'd0, 2'd0, 1'b0, 1'b1});
@@ -2320,11 +2565,82 @@ module rob_tb;
     gen_complete    = 1'b1;
     wait_until_drained(20000, "domains round 3");
     check_quiet("domains", 1'b1);
+
+    // Strict lines of all domains in one bank, with the tag context write
+    // buffer at its depth
+    test_wbuf();
   endtask
 
   // ==========================================================================
   // Test: spurious, duplicate and malformed completions, credit overrun
   // ==========================================================================
+
+  // A spurious completion for every tag, before any tag is issued after reset
+  task automatic spurious_every_tag();
+    for (int index = 0; index < 256; index++) begin
+      for (int link = 0; link < 4; link++) begin
+        int tag;
+        tag = ((link + index) % 4) * 256 + index;
+        queue_spurious(link, tag);
+        void'(model.discard(tag, 1'b0));
+      end
+    end
+    wait_links_empty(3000, "spurious completions for every tag");
+    step(20);
+    expect_register(REG_ERR_SPURIOUS, 32'(model.spurious_count), 32'hFFFF_FFFF,
+                    "spurious completions for every tag");
+  endtask
+
+  // Each round issues one relaxed tag in every bank, the lowest free one,
+  // and completes it as the only written line of its bank. Once it is
+  // delivered, and before its bank allocates again, a second completion for
+  // the free tag must be discarded as spurious. The tag is then issued again
+  // and held, so that the next round reaches the next tag. The offer loaded
+  // at the last issue of a round predates the deliveries, so a spare request
+  // takes it first and its line is delivered before the next round.
+  task automatic tag_sweep();
+    int probes [$];
+    int holders [$];
+    int spare [$];
+    bit reached [NUM_TAGS];
+    int count;
+
+    for (int tag = 0; tag < NUM_TAGS; tag++)
+      reached[tag] = 1'b0;
+    for (int round = 0; round < 256; round++) begin
+      issue_requests(4, 1'b1, probes);
+      foreach (probes[index]) begin
+        reached[probes[index]] = 1'b1;
+        queue_completion(probes[index] / 256, probes[index], 4'b0000, 1'b1, 0);
+      end
+      foreach (probes[index])
+        wait_delivered(probes[index], 300);
+      foreach (probes[index]) begin
+        queue_spurious(probes[index] / 256, probes[index]);
+        void'(model.discard(probes[index], 1'b1));
+      end
+      wait_links_empty(200, "second completions of the tag sweep");
+      step(12);
+      if (round == 255)
+        break;
+      issue_requests(1, 1'b1, spare);
+      queue_completion(spare[0] / 256, spare[0], 4'b0000, 1'b1, 0);
+      issue_requests(4, 1'b1, holders);
+      foreach (holders[index])
+        pool[holders[index] / 256].push_back(holders[index]);
+      wait_delivered(spare[0], 300);
+    end
+    count = 0;
+    foreach (reached[tag])
+      if (reached[tag])
+        count++;
+    $display("errors: tag sweep reached %0d tags", count);
+    if (count != NUM_TAGS)
+      fail($sformatf("tag sweep reached %0d of %0d tags, the allocator offering the lowest free tag",
+                     count, NUM_TAGS));
+    drain_pools("tag sweep drain");
+    expect_register(REG_ERR_SPURIOUS, 32'(model.spurious_count), 32'hFFFF_FFFF, "tag sweep");
+  endtask
 
   task automatic test_errors();
     int tag;
@@ -2332,8 +2648,19 @@ module rob_tb;
     int tag_b;
     int tags [4];
     int beats [4];
+    int spurious;
     logic [31:0] value;
     ahb_t        transfers [$];
+
+    generator_defaults();
+    model.clear_discards();
+    spurious_every_tag();
+    tag_sweep();
+    ahb_write(REG_CLEAR, 32'h04);
+    generator_defaults();
+    early_beat_trials(spurious);
+    drain_pools("early beat drain");
+    expect_register(REG_ERR_SPURIOUS, 32'(spurious), 32'hFFFF_FFFF, "early beats");
 
     generator_defaults();
     ahb_write(REG_CLEAR, 32'hFF);
@@ -2341,7 +2668,7 @@ module rob_tb;
     for (int link = 0; link < 4; link++)
       link_overrun_cycles[link] = 0;
 
-    // Spurious: tags never issued
+    // Spurious: free tags
     for (int trial = 0; trial < 3; trial++) begin
       tag = random_free_tag(trial);
       for (int index = 0; index < 4; index++) begin
@@ -3401,20 +3728,25 @@ module rob_tb;
   // T2: beat 0 of a completion reaches the bank while its tag is free, the
   // tag is then issued and beats 1 to 3 follow. The group is discarded as
   // spurious, and the real completion that follows is delivered.
-  task automatic test_early_beat();
-    int spurious;
-
-    generator_defaults();
+  // In the second half of the trials a line of the same link and bank runs
+  // just ahead of the early beat, so that the beat takes the link's other
+  // slot of the bank.
+  task automatic early_beat_trials(output int spurious);
     spurious = 0;
-    for (int trial = 0; trial < 16; trial++) begin
+    for (int trial = 0; trial < 32; trial++) begin
       int bank;
       int link;
       int tag;
       int issued;
+      int lead;
 
       bank = trial % 4;
       link = (trial / 4) % 4;
+      if (trial >= 16)
+        issue_in_bank(bank, 6'($urandom()), 1'b1, lead);
       offered_in_bank(bank, tag);
+      if (trial >= 16)
+        queue_completion(link, lead, 4'b0000, 1'b1, 0);
       queue_beats(link, tag, 0, 1);
       wait_links_empty(100, "early beat");
       step(4 + trial % 4);
@@ -3430,6 +3762,13 @@ module rob_tb;
       queue_completion((link + 1) % 4, issued, 4'b0000, 1'b1, 0);
       wait_delivered(issued, 300);
     end
+  endtask
+
+  task automatic test_early_beat();
+    int spurious;
+
+    generator_defaults();
+    early_beat_trials(spurious);
     drain_pools("early_beat drain");
     check_quiet("early_beat", 1'b0);
     expect_error_counters(spurious, 0, 0, "early_beat");
@@ -3644,6 +3983,7 @@ module rob_tb;
       relaxed_waited[tag]   = 0;
       relaxed_reported[tag] = 1'b0;
     end
+    order_active     = 1'b0;
     policy_bank      = -1;
     policy_all_strict = 1'b0;
     policy_domains   = 1;
@@ -3683,6 +4023,7 @@ module rob_tb;
     read_fault();
     case (test_name)
       "tags":    edge_limit = 300000;
+      "ecc":     edge_limit = 150000;
       default:   edge_limit = 60000;
     endcase
 
