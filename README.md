@@ -12,6 +12,57 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 
 ![rob_top, routed, with its four partitions](doc/images/rob_top.png)
 
+## Bench and Diagnosis After Release 2.1
+
+The bench now catches what two further draws of mutants showed it missed
+(runs R28 and R29, record `runs/r29-bench-and-diagnosis.rst`). Every draw
+on the bench alone passes the bars, as the table below gives for all
+mutants and control logic. The RTL and the layouts of releases 2.0 and 2.1
+are unchanged.
+
+| Level | Draw | Before | After (commit `4f774d1`) |
+|---|---|---|---|
+| rob_bank | seed 2 | 23/30, 16/20 | 27/30, 18/20 |
+| rob_bank | seed 3 | 27/30, 19/20 | 30/30, 19/20 |
+| rob_bank | sign-off's own | 27/30, 17/20 | 29/30, 19/20 |
+| rob_top-eco2 | seed 2 | 24/30, 16/20 | 28/30, 19/20 |
+| rob_top-eco2 | seed 3 | 23/30, 14/20 | 26/30, 18/20 |
+| rob_top-eco2 | sign-off's own | 29/30, 19/20 | 29/30, 20/20 |
+
+`make signoff` on a clean clone of `4f774d1` with an empty HOME (run R29)
+gave `SIGNOFF PASS` for rob_bank (28 passed), rob_top (29) and
+rob_top-eco2 (30) with every own check passing, the layouts equal to run
+R25's digest and the timing of releases 2.0 and 2.1 unchanged. With the
+release bars, `rob_bank` gave `SIGNOFF PASS rob_bank: 29 passed`; the
+release run of rob_top-eco2 had passed every check it had reached and was
+still running when this was written (record, section 4).
+
+`make diagnosis` measures release 2.0's top and its sign-off runs, and the
+record gives what a new layout of the top would recover. In short, from
+R28's build:
+
+- 17,056 hold pads (3.81 mW): 6,732 stand on endpoints that meet the hold
+  margin without any pad, every one of the 2,049 output port pads among
+  them, since the layout tool timed output hold 36 ps tighter than
+  sign-off. The rest come from the partitions' clock pins running 195 ps
+  ahead of the top registers that capture their outputs, the input ports'
+  derate over both whole clock trees, and scan links between clock
+  branches.
+- The clock reaches the top's registers 711 ps after the clk port (mid, SS),
+  set by balancing them against the partitions' registers behind pins on
+  their right edges; a clk port at the right edge would take off about
+  216 ps.
+- Of 201.46 mW, the four partitions take 156.7 mW and the top's own cells
+  44.8 mW, of which 17.3 mW are its SRAMs, 10.0 mW the clock network, 8.2
+  mW the repair buffers and 3.8 mW the hold pads.
+
+Left open by this work: six MBIST mutants that only a faulty SRAM cell
+shows, which the bench's own runs cannot make; the first tag offered
+after reset, which the specification does not fix; the survivors kept with
+a written reason but no proof; and a clock buffer input that the
+diagnosis reads at 84.1 ps against the 80 ps limit where sign-off reads
+61.2 ps (record, section 5).
+
 ## Release 2.1
 
 Release 2.1 is commit `62eb9b9`. It adds one register field, a switch that
@@ -106,12 +157,9 @@ Open or weak at release 2.1, each with its place in the records:
   of `doc/integration.rst`).
 - The router moved the wires of four nets that the ECO did not change, to
   make way; sign-off holds only M8 and M9 to the start (record, section 6).
-- Mutant 107, a stuck valid bit at entry 4 of the tag context's write
-  buffer, survives the bench alone in the release count (as in release
-  2.0); the directed run `wbuf` catches it in `make signoff`.
-- A second draw of mutants (seed 2) on the release 2.1 bench reached 80%
-  and 18 of 20, under the 85% bar, with survivors in release 2.0's logic
-  only; sign-off's own draw passes.
+- Mutant 107 (a stuck valid bit of the tag context's write buffer) and the
+  seed 2 draw under the bar, listed here at release 2.1, are closed by the
+  bench of run R29 (section above).
 - The items of release 2.0 below stand, but for the bench's reset start,
   which release 2.1's bench fixes (25 of 100 random four-state starts of the
   `latency` run failed before, none after).
@@ -285,13 +333,16 @@ floorplan, its four scan chains and its scan pin edge. Other targets:
 | `make gds BLOCK=rob_bank` | fill, final database and merged GDS |
 | `make place BLOCK=rob_top` | the top on the partition views |
 | `make model`, `make model-release-1.0` | the Murphi models, and the retire model with release 1.0's picker, which must break the bank bound |
+| `make mutant-draws` | sign-off's mutant check on the bench alone with other draws (`MUTANT_SEEDS`, default 2 and 3), each in its own folder |
+| `make diagnosis DIAG_MAKE_LOG=...` | hold pads, clock tree, repair cells and power of release 2.0's top, with two pictures, under `build/diagnosis`; the make log names every timing round's pads |
 | `make check-cases` | shows every own check failing on its bad input |
 
 Earlier releases are rebuilt from their own commits: `make signoff` on a
 clean clone of `975c566` builds and signs off release 2.0, on a clean clone
 of `6df585c` release 1.1, and on a clean clone of `a64559f` release 1.0.
 Release 2.0 is also built and signed off by `make signoff` at the head,
-whose `rtl/` and `tb/` are release 2.0's.
+whose `rtl/` is release 2.0's and whose `tb/` is release 2.0's bench with
+the tests of run R29.
 
 ## Documents
 
