@@ -457,8 +457,8 @@ survivors 27 and 99 of section 2.3. The release run of ``rob_top-eco2``
 on the same build had passed every check that it had reached when this
 record was written (lock, placement, size, structure, design, grid,
 frozen, LVS, crossings, equivalence, RTL, bench, parasitics, electrical,
-slack, corners and macros) and was still running, with coverage and the
-mutants among the checks left. Its bench-alone figure of section 2.1
+slack, corners, macros, power and coverage) and was still running in its
+mutant check, with the gate runs and the remaining layout checks after it. Its bench-alone figure of section 2.1
 therefore comes from the draw without a seed on the configuration copy that
 ``make mutant-draws`` makes, with the bench of ``4f774d1``, which caught 29
 of 30 and 20 of 20.
