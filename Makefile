@@ -140,7 +140,8 @@ signoff-block: $(BUILD)/final.gds
 # repaired in ECO rounds on the parasitics of sign-off's own timing run until
 # that run passes with 10 ps of setup and 5 ps of hold in hand. The rounds
 # leave out the clock check, which takes ten minutes and which no round
-# repairs. A miss is added to the list that the calling target prints.
+# repairs. A miss is added to the list that make signoff prints, and fails
+# the target.
 ECO_ROUNDS  ?= 6
 ECO_TIMING  := build/rob_top/eco_timing
 # For example --record, to write both levels' figures to runs/signoff.csv
@@ -149,13 +150,17 @@ SIGNOFF_MISSES := build/signoff_misses.txt
 BANK_SIGNOFF_LOG := build/rob_bank_signoff.log
 
 .PHONY: top-closure
+TOP_CLOSURE_CONFIG ?= signoff/rob_top.toml
+
 top-closure:
 	$(MAKE) gds BLOCK=rob_top
-	scripts/bump_sources.py --check build/rob_top/bump_sources.toml signoff/rob_top.toml || \
-	    echo "bump sources of rob_top" >> $(SIGNOFF_MISSES)
+	misses=$$(mktemp); \
+	miss() { echo "$$1" | tee -a $$misses >> $(SIGNOFF_MISSES); }; \
+	scripts/bump_sources.py --check build/rob_top/bump_sources.toml $(TOP_CLOSURE_CONFIG) || \
+	    miss "bump sources of rob_top"; \
 	closed=0; \
 	for round in $$(seq 0 $(ECO_ROUNDS)); do \
-	    if signoff run signoff/rob_top.toml --only slack,electrical --out $(ECO_TIMING) && \
+	    if signoff run $(TOP_CLOSURE_CONFIG) --only slack,electrical --out $(ECO_TIMING) && \
 	        scripts/margins $(ECO_TIMING); then \
 	        closed=1; break; \
 	    fi; \
@@ -163,7 +168,10 @@ top-closure:
 	    ECO_SPEF_DIR=$(ECO_TIMING)/parasitics $(MAKE) eco BLOCK=rob_top; \
 	    $(MAKE) gds BLOCK=rob_top; \
 	done; \
-	test $$closed -eq 1 || echo "timing of rob_top after $(ECO_ROUNDS) ECO rounds" >> $(SIGNOFF_MISSES)
+	test $$closed -eq 1 || miss "timing of rob_top after $(ECO_ROUNDS) ECO rounds"; \
+	status=0; \
+	if [ -s $$misses ]; then echo "top-closure: failed:"; cat $$misses; status=1; fi; \
+	rm -f $$misses; exit $$status
 
 # Both levels signed off whole, the partition's run beside the top's layout,
 # and the own checks on their layouts. Release 2.1's metal-only ECO of the
@@ -193,7 +201,7 @@ signoff:
 	scripts/margins build/signoff/rob_top || echo margins rob_top >> $(SIGNOFF_MISSES)
 	$(MAKE) eco-top || echo "ECO stage of rob_top" >> $(SIGNOFF_MISSES)
 	signoff run signoff/rob_top-eco2.toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top-eco2" >> $(SIGNOFF_MISSES)
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks || true
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 

@@ -83,14 +83,14 @@ eco-spare-map: $(ECO_TOP)/final.odb
 # ---- Own checks on the ECO database ---------------------------------------
 # The checks of release 2.0, run on the ECO's layout beside release 2.0's
 # partition, with their outputs in a folder of their own. Each miss is
-# added to the list that make signoff prints.
+# added to the list that make signoff prints, and fails the target.
 ECO_CHECKS_DIR := build/checks-$(ECO)
 ECO_SIGNOFF    := build/signoff/rob_top-$(ECO)
 
 .PHONY: eco-checks eco-scan-lengths
 eco-checks:
-	@misses=$(SIGNOFF_MISSES); mkdir -p $(ECO_CHECKS_DIR); \
-	miss() { echo "$$1 ($(ECO))" >> $$misses; }; \
+	@misses=$$(mktemp); mkdir -p $(ECO_CHECKS_DIR); \
+	miss() { echo "$$1 ($(ECO))" | tee -a $$misses >> $(SIGNOFF_MISSES); }; \
 	scripts/slvt_share $(ECO_TOP)/final.v || miss slvt-share; \
 	$(MAKE) --no-print-directory utilization BLOCK=rob_top BUILD=$(ECO_TOP) \
 	    UTILIZATION_START=$(ECO_START) UTILIZATION_DIR=$(ECO_CHECKS_DIR)/utilization || miss utilization; \
@@ -104,7 +104,10 @@ eco-checks:
 	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(ECO_CHECKS_DIR) FLAT_TOP_DIR=$(ECO_SIGNOFF) || miss flat-timing; \
 	$(MAKE) --no-print-directory clock-slew BLOCK=rob_top BUILD=$(ECO_TOP) CHECKS_DIR=$(ECO_CHECKS_DIR) || miss clock-slew; \
 	scripts/ir_instances $(ECO_SIGNOFF) build/signoff/rob_bank || miss ir-instances; \
-	scripts/margins $(ECO_SIGNOFF) || miss margins
+	scripts/margins $(ECO_SIGNOFF) || miss margins; \
+	status=0; \
+	if [ -s $$misses ]; then echo "eco-checks: failed:"; cat $$misses; status=1; fi; \
+	rm -f $$misses; exit $$status
 
 # The 16 chains keep release 2.0's lengths, latches and partitions.
 ECO_SCAN_REFERENCE ?= $(CHECKS_DIR)/scan_shift_rob_top.txt

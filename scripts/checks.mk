@@ -155,6 +155,9 @@ datasheet-check:
 # clear of FORCE_STRICT taken out, the digest case moves one cell of the
 # partition by a site, the spare map case has no nets to tell used spares
 # by, and the chain length case shortens one chain of the top's report.
+# The closure and ECO check cases must fail the target: the top's timing
+# rounds on a configuration whose bump points are moved, and the ECO's own
+# checks with no ECO layout or sign-off run to read.
 # The scan cases are small four-chain banks and 16-chain tops written by
 # tests/cases/scan_cases.py; the good bank and top must pass, and a failure
 # of either is counted. The floorplan cases damage the placed partition.
@@ -210,6 +213,11 @@ check-cases:
 	run env FLAT_LEVEL=rob_top FLAT_MODE=func FLAT_CORNER=SS FLAT_LATCH_MARGIN=1000 \
 	    $(PNR_RUN) scripts/flat_timing.tcl; \
 	run scripts/margins tests/cases/margins_short; \
+	run $(MAKE) --no-print-directory top-closure TOP_CLOSURE_CONFIG=tests/cases/bump_points_moved.toml ECO_ROUNDS=0 \
+	    ECO_TIMING=$(CHECKS_DIR)/cases/top_closure SIGNOFF_MISSES=$(CHECKS_DIR)/cases/top_closure_misses.txt; \
+	run $(MAKE) --no-print-directory eco-checks ECO_TOP=$(CHECKS_DIR)/cases/no_eco ECO_START=$(CHECKS_DIR)/cases/no_eco \
+	    ECO_SIGNOFF=$(CHECKS_DIR)/cases/no_eco ECO_CHECKS_DIR=$(CHECKS_DIR)/cases/no_eco_checks \
+	    SIGNOFF_MISSES=$(CHECKS_DIR)/cases/no_eco_misses.txt; \
 	run $(PYTHON) scripts/bench_alone_config.py tests/cases/bench_alone_spaced.toml $(CHECKS_DIR)/cases/bench_alone_spaced.toml; \
 	run env BLOCK=rob_bank BUILD=build/rob_bank CLOCK_SLEW_SDC=tests/cases/clock_slew_limit_low.sdc \
 	    CLOCK_SLEW_CORNER=FF CLOCK_SLEW_SPEF_DIR= CLOCK_SLEW_WORK=$(CHECKS_DIR)/cases/clock_slew \
