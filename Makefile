@@ -125,9 +125,8 @@ ir-map-instances:
 	    build/$(IR_TOP_RUN)/ir_instances --width 300
 
 # Figure tables of the integration notes, from the last sign-off runs and the
-# hand-off abstract, for example RUN=R17 COMMIT=abc1234. The top's figures
-# are those of release 2.1's ECO database.
-DATASHEET_TOP ?= rob_top-eco2
+# hand-off abstract, for example RUN=R17 COMMIT=abc1234.
+DATASHEET_TOP ?= rob_top
 datasheet:
 	test -n "$(RUN)" -a -n "$(COMMIT)"
 	$(PYTHON) scripts/datasheet.py --run $(RUN) --commit $(COMMIT) --top $(DATASHEET_TOP) doc/integration.rst
@@ -174,9 +173,7 @@ top-closure:
 	rm -f $$misses; exit $$status
 
 # Both levels signed off whole, the partition's run beside the top's layout,
-# and the own checks on their layouts. Release 2.1's metal-only ECO of the
-# top follows on release 2.0's final databases, with its own sign-off and
-# the own checks on its layout (eco/eco.mk).
+# and the own checks on their layouts.
 signoff:
 	$(MAKE) gds views BLOCK=rob_bank
 	rm -f $(SIGNOFF_MISSES)
@@ -199,16 +196,12 @@ signoff:
 	$(MAKE) ir-instances || echo ir-instances >> $(SIGNOFF_MISSES)
 	scripts/margins build/signoff/rob_bank || echo margins rob_bank >> $(SIGNOFF_MISSES)
 	scripts/margins build/signoff/rob_top || echo margins rob_top >> $(SIGNOFF_MISSES)
-	$(MAKE) eco-top || echo "ECO stage of rob_top" >> $(SIGNOFF_MISSES)
-	signoff run signoff/rob_top-eco2.toml $(SIGNOFF_FLAGS) || echo "sign-off of rob_top-eco2" >> $(SIGNOFF_MISSES)
-	$(MAKE) eco-checks || true
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 
 # The top level waits on the partition views.
 include flow/rob_top/rob_top.mk
 include flow/rob_top/handoff.mk
-include eco/eco.mk
 include scripts/diagnosis.mk
 
 # ---- Checks ----------------------------------------------------------------
@@ -235,12 +228,12 @@ bench:
 
 # ---- Continuous integration ------------------------------------------------
 # Every level gets its lock, design and bench checks and its early timing
-# check, and release 2.1's configuration its lock, design and bench checks.
+# check.
 # The partition is laid out through global placement, proved against its
 # RTL and held to its floorplan and scan plan. Every step runs, and the last
 # line counts the steps that passed and failed.
 CI_STEPS := rob_bank:bench rob_bank:place rob_bank:equiv rob_bank:early \
-            rob_bank:check-floorplan rob_top:bench rob_top:early-synth rob_top:eco-bench
+            rob_bank:check-floorplan rob_top:bench rob_top:early-synth
 
 ci:
 	@passed=0; failed=0; \

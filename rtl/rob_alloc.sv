@@ -14,6 +14,7 @@ module rob_alloc
   input  logic [HOST_ID_W-1:0]                   host_issue_host_id,
   input  logic [DOMAIN_W-1:0]                    host_issue_domain,
   input  logic                                   host_issue_relaxed,
+  input  logic                                   force_strict,
   output logic                                   host_issue_ready,
   output logic [TAG_W-1:0]                       host_issue_tag,
 
@@ -53,6 +54,13 @@ module rob_alloc
 
   assign handshake = host_issue_valid && ready_q;
 
+  // Class of the request. One term feeds every register that holds the
+  // class, so the banks, the tag context and the ordering control always
+  // agree on it.
+  logic issue_class_relaxed;
+
+  assign issue_class_relaxed = host_issue_relaxed && !force_strict;
+
   // Issue register
   // The ordering control sees an issue one edge after its handshake, so the
   // issue inputs meet a register at the pins.
@@ -68,7 +76,7 @@ module rob_alloc
     issue_tag     <= offer_tag_q;
     issue_host_id <= host_issue_host_id;
     issue_domain  <= host_issue_domain;
-    issue_relaxed <= host_issue_relaxed;
+    issue_relaxed <= issue_class_relaxed;
   end
 
   // ---------------------------------------------------------------------------
@@ -237,7 +245,7 @@ module rob_alloc
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       if (handshake && (offer_bank == BANK_W'(bank))) begin
         alloc_tag_q[bank]     <= offer_tag_q[BANK_TAG_W-1:0];
-        alloc_relaxed_q[bank] <= host_issue_relaxed;
+        alloc_relaxed_q[bank] <= issue_class_relaxed;
       end
     end
   end

@@ -254,6 +254,7 @@ module rob_top
   logic                                 free_valid;
   logic [TAG_W-1:0]                     free_tag;
   logic                                 all_free;
+  logic                                 force_strict;
 
   rob_alloc u_alloc (
     .clk                (clk),
@@ -263,6 +264,7 @@ module rob_top
     .host_issue_host_id (host_issue_host_id),
     .host_issue_domain  (host_issue_domain),
     .host_issue_relaxed (host_issue_relaxed),
+    .force_strict       (force_strict),
     .host_issue_ready   (host_issue_ready),
     .host_issue_tag     (host_issue_tag),
     .order_room         (order_room),
@@ -687,6 +689,7 @@ module rob_top
     .clk               (clk),
     .reset             (reset),
     .sync_n            (sync_n),
+    .test_mode         (test_mode),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_hsize         (ahb_hsize),
@@ -707,6 +710,7 @@ module rob_top
     .ctx_bist_fail     (ctx_bist_fail),
     .bist_start        (bist_start),
     .hold_ports        (hold_ports),
+    .force_strict      (force_strict),
     .inject_arm_bank   (inject_arm_bank),
     .inject_arm_ctx    (inject_arm_ctx),
     .inject_double     (inject_double),

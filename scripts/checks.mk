@@ -38,11 +38,11 @@ scan-shift:
 # Further draws of the mutant check on the bench's own runs, the ones that a
 # release counts. A release run cannot take --only, so each configuration is
 # copied without its extra runs, and every draw gets its own output folder.
-MUTANT_CONFIGS ?= rob_bank rob_top-eco2
+MUTANT_CONFIGS ?= rob_bank rob_top
 MUTANT_SEEDS   ?= 2 3
 MUTANT_DIR     ?= build/signoff/mutant-draws
 
-mutant-draws: eco-sources
+mutant-draws:
 	@failed=0; \
 	for config in $(MUTANT_CONFIGS); do \
 	    $(PYTHON) scripts/bench_alone_config.py signoff/$$config.toml $(MUTANT_DIR)/$$config.toml || exit 1; \
@@ -151,13 +151,11 @@ datasheet-check:
 # relaxed_hold cases run the bench on the picker of release 1.0, in Verilator
 # and in the four-state simulator, and the assertion cases break the held
 # candidate and the line merge in a copy of the RTL.
-# The ORDER_CTRL case runs the reset check on the release 2.1 RTL with the
-# clear of FORCE_STRICT taken out, the digest case moves one cell of the
-# partition by a site, the spare map case has no nets to tell used spares
-# by, and the chain length case shortens one chain of the top's report.
-# The closure and ECO check cases must fail the target: the top's timing
-# rounds on a configuration whose bump points are moved, and the ECO's own
-# checks with no ECO layout or sign-off run to read.
+# The ORDER_CTRL case runs the reset check on the RTL with the clear of
+# FORCE_STRICT taken out, and the spare map case has no nets to tell used
+# spares by.
+# The closure case must fail the target: the top's timing rounds on a
+# configuration whose bump points are moved.
 # The scan cases are small four-chain banks and 16-chain tops written by
 # tests/cases/scan_cases.py; the good bank and top must pass, and a failure
 # of either is counted. The floorplan cases damage the placed partition.
@@ -193,16 +191,6 @@ check-cases:
 	done; \
 	run $(PYTHON) scripts/spare_map.py tests/cases/spares_group_short.def $(CHECKS_DIR)/cases/spares.png; \
 	run $(PYTHON) scripts/spare_map.py tests/cases/spares_no_nets.def $(CHECKS_DIR)/cases/spares_no_nets.png --used; \
-	$(PYTHON) scripts/layout_digest.py check eco/r25_layout.digest \
-	    --level rob_top build/rob_top/final.def --level rob_bank build/rob_bank/final.def || \
-	    { echo "good case failed: layout_digest"; failed=$$((failed + 1)); }; \
-	$(PYTHON) tests/cases/digest_cell_moved.py build/rob_bank/final.def $(CHECKS_DIR)/cases/rob_bank_moved.def && \
-	    ! cmp -s build/rob_bank/final.def $(CHECKS_DIR)/cases/rob_bank_moved.def || \
-	    { echo "case not made: digest_cell_moved"; failed=$$((failed + 1)); }; \
-	run $(PYTHON) scripts/layout_digest.py check eco/r25_layout.digest \
-	    --level rob_top build/rob_top/final.def --level rob_bank $(CHECKS_DIR)/cases/rob_bank_moved.def; \
-	sed -f tests/cases/scan_lengths_short.sed $(CHECKS_DIR)/scan_shift_rob_top.txt > $(CHECKS_DIR)/cases/scan_shift_short.txt; \
-	run scripts/scan_lengths $(CHECKS_DIR)/scan_shift_rob_top.txt $(CHECKS_DIR)/cases/scan_shift_short.txt; \
 	run scripts/slvt_share tests/cases/slvt_heavy.v; \
 	run env CHECK_CASE=tests/cases/utilization_core_shrunk.tcl UTILIZATION_DIR=$(CHECKS_DIR)/cases/utilization \
 	    $(MAKE) --no-print-directory utilization BLOCK=rob_bank; \
@@ -215,9 +203,6 @@ check-cases:
 	run scripts/margins tests/cases/margins_short; \
 	run $(MAKE) --no-print-directory top-closure TOP_CLOSURE_CONFIG=tests/cases/bump_points_moved.toml ECO_ROUNDS=0 \
 	    ECO_TIMING=$(CHECKS_DIR)/cases/top_closure SIGNOFF_MISSES=$(CHECKS_DIR)/cases/top_closure_misses.txt; \
-	run $(MAKE) --no-print-directory eco-checks ECO_TOP=$(CHECKS_DIR)/cases/no_eco ECO_START=$(CHECKS_DIR)/cases/no_eco \
-	    ECO_SIGNOFF=$(CHECKS_DIR)/cases/no_eco ECO_CHECKS_DIR=$(CHECKS_DIR)/cases/no_eco_checks \
-	    SIGNOFF_MISSES=$(CHECKS_DIR)/cases/no_eco_misses.txt; \
 	run $(PYTHON) scripts/bench_alone_config.py tests/cases/bench_alone_spaced.toml $(CHECKS_DIR)/cases/bench_alone_spaced.toml; \
 	run env BLOCK=rob_bank BUILD=build/rob_bank CLOCK_SLEW_SDC=tests/cases/clock_slew_limit_low.sdc \
 	    CLOCK_SLEW_CORNER=FF CLOCK_SLEW_SPEF_DIR= CLOCK_SLEW_WORK=$(CHECKS_DIR)/cases/clock_slew \

@@ -10,6 +10,10 @@ package rob_model_pkg;
   localparam int NUM_BANKS   = 4;
   localparam int MAX_DOMAINS = 64;
 
+  // ORDER_CTRL word offset and its one field
+  localparam logic [5:0] ORDER_CTRL_WORD  = 6'h0E;
+  localparam int         FORCE_STRICT_BIT = 24;
+
   // Expected host line of one tag
   typedef struct {
     logic [15:0]  host_id;
@@ -26,6 +30,13 @@ package rob_model_pkg;
     bit           fails_domain;
   } line_t;
 
+  // Value of FORCE_STRICT from the edge after the one given
+  typedef struct {
+    longint edge_number;
+    bit     value;
+    bit     cleared;
+  } order_change_t;
+
   class rob_model;
 
     int     num_domains;
@@ -37,8 +48,13 @@ package rob_model_pkg;
     line_t  line [NUM_TAGS];
     longint sent_edge [NUM_TAGS];
     longint delivered_edge [NUM_TAGS];
+    longint issue_edge [NUM_TAGS];
     int     strict_queue [MAX_DOMAINS][$];
     bit     domain_failed [MAX_DOMAINS];
+
+    order_change_t order_changes [$];
+    int            forced_count;
+    int            overtake_count;
 
     int     outstanding_count;
     int     stuck_count;
@@ -49,9 +65,11 @@ package rob_model_pkg;
     longint last_latency;
 
     function new();
-      num_domains = 32;
-      errors      = 0;
-      max_reports = 20;
+      num_domains    = 32;
+      errors         = 0;
+      max_reports    = 20;
+      forced_count   = 0;
+      overtake_count = 0;
       clear();
     endfunction
 
@@ -75,6 +93,7 @@ package rob_model_pkg;
         bank_outstanding[bank] = 0;
       outstanding_count = 0;
       stuck_count       = 0;
+      order_changes.delete();
       clear_discards();
     endfunction
 
@@ -91,7 +110,47 @@ package rob_model_pkg;
       return outstanding_count - stuck_count;
     endfunction
 
-    // Issue handshake
+    // ORDER_CTRL
+    // A handshake at an edge takes the field as it was before that edge,
+    // and so does the read data of a transfer whose data phase ends there.
+    function bit force_strict_at(longint edge_number);
+      for (int index = order_changes.size() - 1; index >= 0; index--)
+        if (order_changes[index].edge_number < edge_number)
+          return order_changes[index].value;
+      return 1'b0;
+    endfunction
+
+    function logic [31:0] order_ctrl_read(longint edge_number);
+      logic [31:0] value;
+      value                   = 32'h0;
+      value[FORCE_STRICT_BIT] = force_strict_at(edge_number);
+      return value;
+    endfunction
+
+    // A clear by test_mode at the edge of a write wins, whichever the bench
+    // reports first.
+    function void register_write(longint edge_number, logic [31:0] addr, logic [31:0] data);
+      order_change_t change;
+      if (addr[7:2] != ORDER_CTRL_WORD)
+        return;
+      if (order_changes.size() > 0 && order_changes[$].edge_number == edge_number
+          && order_changes[$].cleared)
+        return;
+      change.edge_number = edge_number;
+      change.value       = data[FORCE_STRICT_BIT];
+      change.cleared     = 1'b0;
+      order_changes.push_back(change);
+    endfunction
+
+    function void clear_force_strict(longint edge_number);
+      order_change_t change;
+      change.edge_number = edge_number;
+      change.value       = 1'b0;
+      change.cleared     = 1'b1;
+      order_changes.push_back(change);
+    endfunction
+
+    // Issue handshake, with the relaxed flag as requested
     function void issue(longint edge_number, int tag, logic [15:0] host_id,
                         logic [5:0] domain, logic relaxed);
       int order;
@@ -102,14 +161,17 @@ package rob_model_pkg;
       sent[tag]               = 1'b0;
       line[tag].host_id       = host_id;
       line[tag].domain        = domain;
-      line[tag].relaxed       = relaxed;
+      line[tag].relaxed       = relaxed && !force_strict_at(edge_number);
       line[tag].check_context = 1'b1;
       line[tag].fails_domain  = 1'b0;
+      issue_edge[tag]         = edge_number;
       outstanding_count++;
       bank_outstanding[tag / 256]++;
+      if (relaxed && !line[tag].relaxed)
+        forced_count++;
 
       order = ordering_domain(domain);
-      if (!relaxed) begin
+      if (!line[tag].relaxed) begin
         strict_queue[order].push_back(tag);
         if (domain_failed[order])
           stuck_count++;
@@ -179,6 +241,9 @@ package rob_model_pkg;
 
       // Order within the domain
       order = ordering_domain(line[tag].domain);
+      if (line[tag].relaxed && strict_queue[order].size() > 0
+          && issue_edge[strict_queue[order][0]] < issue_edge[tag])
+        overtake_count++;
       if (!line[tag].relaxed) begin
         if (domain_failed[order])
           report(edge_number, $sformatf("tag %0d delivered from stopped domain %0d", tag, order));

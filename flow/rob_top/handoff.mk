@@ -7,10 +7,8 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 HANDOFF_SIGNOFF  := build/signoff
 
-# Each level's layout folder is also the name of its sign-off run. Release
-# 2.1 hands off the top's ECO database (HANDOFF_TOP_RUN=rob_top gives
-# release 2.0's views from the same build).
-HANDOFF_TOP_RUN  ?= rob_top-eco2
+# Each level's layout folder is also the name of its sign-off run.
+HANDOFF_TOP_RUN  ?= rob_top
 HANDOFF_BANK_RUN ?= rob_bank
 HANDOFF_TOP      := build/$(HANDOFF_TOP_RUN)
 HANDOFF_BANK     := build/$(HANDOFF_BANK_RUN)
