@@ -220,9 +220,9 @@ The reset rules are the following:
   so that it starts no transfer before the third rising edge at which
   ``rst_n`` is sampled high. An address phase at the first or second edge
   is not taken: a write in it has no effect and its read data is undefined.
-- The first handshake on a link or the issue port can be at the eighth rising
-  edge at which ``rst_n`` is high. Each ready output is high by the twelfth
-  when its own conditions hold.
+- Each ready output is high from the eighth rising edge at which ``rst_n``
+  is high when its own conditions hold, so the first handshake on a link or
+  the issue port can be at that edge.
 
 The edges of assertion and release are given in *Timpanogos-ROB Interface
 Specification*, section 8. With ``test_mode`` high the synchronizer output

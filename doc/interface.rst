@@ -88,9 +88,9 @@ request can be issued per cycle.
 
 The offered tag is always free. All tags are free after reset, and a tag
 becomes free again at the host line handshake that delivers its line.
-Consecutive issues take their tags from the banks in turn (0, 1, 2, 3, 0)
-while each bank has a free tag. Which free tag of a bank is offered is not
-specified.
+Consecutive issues take their tags from the banks in turn (0, 1, 2, 3, 0),
+and a bank with no free tag is skipped. The bank of the first issue after a
+reset, and which free tag of a bank is offered, are not specified.
 
 From release 2.1 the class of a request can be forced. While
 ORDER_CTRL.FORCE_STRICT (section 7.3) is 1, every request accepted at a
@@ -210,6 +210,7 @@ Figure         Requirement     Conditions
 throughput     at least        one line per cycle, 64 bytes at 1.0 GHz, over a steady window, with
                64 GB/s         the four links each sending to a different bank in each cycle and
                                completions spread over at least three ordering domains
+                               used in turn
 latency        at most         from the edge of the last beat handshake to the edge of the host
                11 cycles       line handshake, for a strict completion at the head of its domain
                                with no other traffic
@@ -255,7 +256,7 @@ Offset  Name             Access  Reset        Description
 0x1C    ERR_SPURIOUS     RO      0x0000_0000  completions discarded for a free tag
 0x20    ERR_DUPLICATE    RO      0x0000_0000  completions discarded for a tag already done
 0x24    ERR_MALFORMED    RO      0x0000_0000  malformed lines stored
-0x28    ERR_CREDIT       RO      0x0000_0000  link cycles with valid high and ready low
+0x28    ERR_CREDIT       RO      0x0000_0000  link cycles with a beat waiting beyond its credit
 0x2C    ERR_PARITY       RO      0x0000_0000  tag context parity errors
 0x30    ERR_LOG          RO      0x0000_0000  last uncorrectable or parity error
 0x34    CLEAR            WO      0x0000_0000  clears counters, refusal and log
@@ -342,7 +343,7 @@ The fields of ERR_LOG are listed below.
 Bits     Field   Reset  Description
 =======  ======  =====  ===================================================
 [9:0]    tag     0      tag of the logged line
-[11:10]  link    0      link of the logged line, as stored with the line
+[11:10]  link    0      link of the logged line (section 9.2)
 [12]     parity  0      1 for a tag context parity error, 0 for ECC
 [30:13]  zero    0
 [31]     valid   0      a line has been logged since reset or clear
@@ -396,12 +397,19 @@ this holds after every reset, not only after power-up.
 ------------
 
 Each counter adds all events of its kind, up to four per cycle when banks
-or links report together, and holds at 0xFFFF. An event is counted a few
-cycles after it is seen at the ports, so an event within 4 cycles of a write
-to CLEAR may be kept or cleared. The events are the following:
+or links report together, and holds at 0xFFFF. The block sees a credit wait
+at the edge at which valid meets a full receive FIFO, a completion at its
+write in the bank (section 9.1), and a line event when the bank registers the
+line of a retire read (G+2 in section 11.2). Each counter takes an event two
+edges after the block sees it. A CLEAR whose write completes at or before
+that edge keeps the event, and a later one clears it. The events are the
+following:
 
 - ERR_CORRECTED and ERR_UNCORRECTED count lines, not beats. A line with one
   corrected and one uncorrectable beat counts in both.
+- ERR_CORRECTED, ERR_UNCORRECTED and ERR_PARITY take a line at its retire
+  read, which can be any number of cycles before the host port shows it
+  while ``host_line_ready`` is low.
 - ERR_SPURIOUS, ERR_DUPLICATE and ERR_MALFORMED count completions
   (section 9.1).
 - ERR_CREDIT counts one for each link and edge at which valid is high while
@@ -410,9 +418,10 @@ to CLEAR may be kept or cleared. The events are the following:
   its credits never adds to it.
 - ERR_PARITY counts tag context entries read with a parity error.
 
-ERR_LOG records the last line delivered with an uncorrectable error or a
-parity error. A line with both is logged once, as parity. A line logged in
-the cycle of a clear is kept.
+ERR_LOG records the last line read for retire with an uncorrectable error
+or a parity error, at the edge at which its counter takes it. A line with
+both is logged once, as parity. A line logged in the cycle of a clear is
+kept.
 
 7.5 MBIST
 ---------
@@ -426,9 +435,10 @@ refused, STATUS.bist_refused is set, bist_busy falls and the ports reopen.
 The wait lets any issue or beat accepted just before the ports closed show
 in the idle state.
 
-A second start written during those eight cycles is ignored. A start written
-while a test runs is refused and sets bist_refused. In both cases the
-pending start or the running test goes on unchanged.
+A second start whose write completes at the eighth edge after that of the
+first, or earlier, is ignored. A start written while a test runs is refused
+and sets bist_refused. In both cases the pending start or the running test
+goes on unchanged.
 
 A test runs March C- over all SRAMs, about ten operations per address, and
 ends within 3,000 cycles of the write. At the end bist_busy falls, bist_done
@@ -511,10 +521,10 @@ Edge  Event
 7     ready outputs registered high, the block is open from edge 8
 ====  =========================================================================
 
-The ready outputs are low at all edges up to and including edge 7, so the
-first handshake on a link or the issue port can be at edge 8, two edges after
-the banks run. Each ready output is high by edge 12 when its own conditions
-hold. The block is open at all edges from edge 8 on, until an MBIST start
+The ready outputs are low at all edges up to and including edge 7. Each ready
+output is high from edge 8 when its own conditions hold, so the first
+handshake on a link or the issue port can be at edge 8, two edges after the
+banks run. The block is open at all edges from edge 8 on, until an MBIST start
 closes it (section 7.5).
 
 After a reset all tags are free, all registers hold their reset values, and
@@ -605,8 +615,8 @@ Each beat is protected by its own SEC-DED codeword, and the codeword of beat
 in a codeword is corrected in the data and in those flags. A two-bit error is
 detected. The data of that beat is then not specified, the other beats are
 delivered corrected, and poison and error are set. If the two-bit error is in
-beat 0, the length is not specified either. Errors of three or more bits in
-one codeword are not specified.
+beat 0, the length and ERR_LOG.link are not specified either. Errors of three
+or more bits in one codeword are not specified.
 
 9.3 Tag Context Parity
 ----------------------
@@ -633,8 +643,10 @@ or resource.
 ===  ======================================================  ========================================================
 No.  Case                                                    Outcome
 ===  ======================================================  ========================================================
-1    completions from two or more links to one bank          The bank is granted round robin, one completion at a
-                                                             time. The order of their writes is free and none is lost.
+1    completions from two or more links to one bank          The bank is granted round robin for a whole completion,
+                                                             and given up early while that link's receive FIFO is
+                                                             empty. The order of their writes is free and none is
+                                                             lost.
 2    two completions for one tag, on one or two links        The first written is kept and the second is discarded as
                                                              in section 9.1. Which of two racing ones is first is free.
 3    a completion written in the cycle its tag is read       The read goes first. The completion is then discarded
@@ -663,14 +675,16 @@ No.  Case                                                    Outcome
 16   a write to INJECT while armed                           Ignored.
 17   an injection armed within 4 cycles of a line write      That line or the next one in the bank takes it. The
      in the target bank                                      order is free.
-18   a counter event within 4 cycles of a CLEAR of it        The event may be kept or cleared.
+18   a counter event near a CLEAR of it                      Kept or cleared as given in section 7.4.
 19   an uncorrectable error and a parity error on one line   Logged once in ERR_LOG, as parity.
 20   several requesters ready in one cycle                   One grant per cycle, round robin. The order between
                                                              domains and relaxed lines is free.
 21   a second completion for a tag that is still being       Discarded as spurious at its write, even when the tag
      assembled or waits in a slot when the tag is retired    has been issued again by then.
-22   a completion whose first beat reaches the bank before   Discarded as spurious at its write, even though the tag
-     the allocation of its tag                               is allocated by then.
+22   a completion whose first beat is accepted at or before  Free. It is discarded as spurious or taken as the
+     the issue handshake of its tag and its last beat after  request's line. A completion whose first beat is
+     it                                                      accepted after the issue handshake of its tag is that
+                                                             request's line.
 23   two lines of one link waiting in one bank               Each new line of the link takes whichever of its two
                                                              slots is free. The order of the two writes is free.
 24   a write to ORDER_CTRL completing at the edge of an      The request takes the old FORCE_STRICT (release 2.1).

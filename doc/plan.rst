@@ -141,11 +141,11 @@ Bits     Field
 [33]     even parity over [32:0]
 =======  ===================================
 
-The allocator offers the lowest free tag of the next bank in turn. An offered
-tag leaves the free vector one edge after the offer, from the offer register,
-and the search masks it out for that cycle. The issue handshake therefore
-reaches only the offer, issue and allocation registers, not the 1,024
-flops of the free vector.
+The allocator offers the lowest free tag of the next bank in turn, and skips
+a bank with no free tag. An offered tag leaves the free vector one edge after
+the offer, from the offer register, and the search masks it out for that
+cycle. The issue handshake therefore reaches only the offer, issue and
+allocation registers, not the 1,024 flops of the free vector.
 
 The issue fields are registered at the pins, and the ordering control acts
 on an issue one edge after its handshake. The entry of a strict tag can only
@@ -255,12 +255,13 @@ line of a new request.
 Each bank takes one beat per cycle, so full rate needs the four links to send
 to four different banks in each cycle. The crossbar grants a bank to one
 link for a whole completion, which keeps four links on four banks once they
-have settled. The host line register is the head of the output queue, an
-empty queue is bypassed into it, and ``host_line_ready`` pops it in the same
-cycle, so the host port runs at full rate and can stop in any cycle without
-loss. The line merge selects the bank that the returning tag names, a top
-register, and not the banks' ``line_valid`` outputs, which would reach 2,765
-queue and head flops. The bank reads that line at the grant that returns the
+have settled, and gives the bank up early while that link's receive FIFO is
+empty. The host line register is the head of the output queue, an empty
+queue is bypassed into it, and ``host_line_ready`` pops it in the same cycle,
+so the host port runs at full rate and can stop in any cycle without loss.
+The line merge selects the bank that the returning tag names, a top register,
+and not the banks' ``line_valid`` outputs, which would reach 2,765 queue and
+head flops. The bank reads that line at the grant that returns the
 tag, so its line is always valid then, and an assertion in the RTL holds it.
 
 The path from the SRAM read data through correction to the line register is
