@@ -70,6 +70,23 @@ plusargs = [
   "+test=force_strict_reset",
 ]
 
+# Register transfers at the edges around the release of rst_n are in the
+# bench's own reset run. STATUS read in every cycle of two MBIST runs;
+# second completions of a retired tag issued again before their write, as
+# one trace and in random traffic with host stalls and bank contention; and
+# the line rate with a quarter, a half and three quarters of the requests
+# relaxed over five domains in turn
+[[extra_bench]]
+top = "rob_tb"
+files = ["tb/rob_model.sv", "tb/rob_tb.sv"]
+plusargs = [
+  "+test=bist_status",
+  "+test=second_completion",
+  "+test=second_random",
+  "+test=second_random +seed=2",
+  "+test=mixed_rate",
+]
+
 # Longest wait of a relaxed line behind its bank's other relaxed lines,
 # counted at the host port from its last beat
 [[goal]]

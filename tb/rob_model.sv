@@ -56,6 +56,10 @@ package rob_model_pkg;
     int            forced_count;
     int            overtake_count;
 
+    // Data of the last discarded completion of each tag
+    logic [511:0] discarded_data [NUM_TAGS];
+    bit           discarded_valid [NUM_TAGS];
+
     int     outstanding_count;
     int     stuck_count;
     int     spurious_count;
@@ -82,8 +86,9 @@ package rob_model_pkg;
     // Block reset: every tag free, no line pending
     function void clear();
       for (int tag = 0; tag < NUM_TAGS; tag++) begin
-        outstanding[tag] = 1'b0;
-        sent[tag]        = 1'b0;
+        outstanding[tag]     = 1'b0;
+        sent[tag]            = 1'b0;
+        discarded_valid[tag] = 1'b0;
       end
       for (int domain = 0; domain < MAX_DOMAINS; domain++) begin
         strict_queue[domain].delete();
@@ -209,8 +214,11 @@ package rob_model_pkg;
     // the first line of its tag is written and not retired. A completion for
     // a free tag is spurious, and so is one that held its slot when the tag
     // was issued or retired, even if the tag is issued again before the
-    // write. The bench states whether the tag was retired, as only the line
-    // on the host port shows it.
+    // write: one whose four beats are all accepted while the tag's line
+    // waits at the host port is never the line of the tag's next request.
+    // Only a completion whose first beat is accepted after the issue
+    // handshake belongs to that request. The bench states whether the tag
+    // was retired, as only the line on the host port shows it.
     function bit discard(int tag, bit retired);
       if (outstanding[tag] && sent[tag] && !retired) begin
         duplicate_count++;
@@ -218,6 +226,13 @@ package rob_model_pkg;
       end
       spurious_count++;
       return 1'b0;
+    endfunction
+
+    // Discarded completion whose data no later line of the tag may carry
+    function bit discard_line(int tag, bit retired, logic [511:0] data);
+      discarded_data[tag]  = data;
+      discarded_valid[tag] = 1'b1;
+      return discard(tag, retired);
     endfunction
 
     function void mark_sent(longint edge_number, int tag);
@@ -257,6 +272,10 @@ package rob_model_pkg;
         if (position >= 0)
           strict_queue[order].delete(position);
       end
+
+      if (discarded_valid[tag] && data === discarded_data[tag])
+        report(edge_number, $sformatf("tag %0d delivered with the data of a discarded completion (host_id %h, domain %0d, length %0d)",
+                                      tag, host_id, domain, length));
 
       // Fields
       if (line[tag].check_context) begin

@@ -31,6 +31,7 @@ module rob_tb;
   localparam int STATUS_IDLE         = 0;
   localparam int STATUS_FATAL        = 1;
   localparam int STATUS_BIST_BUSY    = 2;
+  localparam int STATUS_BIST_DONE    = 3;
   localparam int STATUS_BIST_FAIL    = 4;
   localparam int STATUS_INJECT_ARMED = 6;
 
@@ -62,11 +63,15 @@ module rob_tb;
   localparam int AHB_IDLE  = 2;
   localparam int AHB_BUSY  = 3;
 
-  // Release of rst_n: ready low up to edge 7, open from edge 8, ready by edge 12.
-  // The register port takes address phases from edge 3.
+  // Release of rst_n: ready low up to edge 7, open and ready from edge 8. The
+  // bench checks ready at edge 12 and the first handshakes from edge 8 to 12.
+  // The register port takes address phases from edge 2, and holds one taken
+  // at edge 2 until the register logic runs from edge 4.
   localparam int OPEN_EDGE     = 8;
   localparam int READY_EDGE    = 12;
+  localparam int REG_HOLD_EDGE = 2;
   localparam int REG_TAKE_EDGE = 3;
+  localparam int REG_RUN_EDGE  = 4;
 
   // ==========================================================================
   // Clock
@@ -247,6 +252,8 @@ module rob_tb;
   bit     link_pause [4];
   longint link_overrun_cycles [4];
   longint link_first_edge [4];
+  longint link_last_edge [4];
+  longint link_beats_taken [4];
   longint link_unreturned [4][$];
 
   // Issue port
@@ -288,6 +295,7 @@ module rob_tb;
   int     gen_max_outstanding;
   int     gen_relaxed_percent;
   bit     gen_domains_in_turn;
+  int     gen_turn_domains;
   int     gen_domain_next;
   bit     gen_complete;
   int     gen_bank_mode;
@@ -311,6 +319,7 @@ module rob_tb;
   int     policy_domains;
   int     policy_domain_base;
   int     policy_strict_count;
+  int     policy_relaxed_tag;
 
   // Host line ready for a counted number of lines from a given edge
   int     pop_budget;
@@ -412,6 +421,7 @@ module rob_tb;
     gen_complete     = 1'b0;
     policy_bank      = -1;
     policy_all_strict = 1'b0;
+    policy_relaxed_tag = -1;
     pop_budget       = 0;
     bist_result_expected = 32'h0;
     model.clear();
@@ -424,6 +434,7 @@ module rob_tb;
     gen_max_outstanding = 640;
     gen_relaxed_percent = 25;
     gen_domains_in_turn = 1'b0;
+    gen_turn_domains    = 0;
     gen_domain_next     = 0;
     gen_complete        = 1'b0;
     gen_bank_mode       = BANKS_ROTATE;
@@ -436,6 +447,7 @@ module rob_tb;
     gen_split_percent   = 0;
     policy_bank         = -1;
     policy_all_strict   = 1'b0;
+    policy_relaxed_tag  = -1;
     ready_mode          = READY_PERCENT;
     ready_percent       = 100;
     ready_burst_left    = 0;
@@ -578,6 +590,30 @@ module rob_tb;
     malformed_sent++;
   endfunction
 
+  // Second completion of a tag, with data that no line may carry. The bench
+  // states whether the tag's line has been retired.
+  function automatic void queue_second(int link, int tag, bit retired, longint not_before);
+    logic [511:0] data;
+    int           order [4];
+
+    for (int beat = 0; beat < 4; beat++)
+      data[128*beat +: 128] = random_beat();
+    void'(model.discard_line(tag, retired, data));
+    shuffle_order(order, 1'b1);
+    for (int index = 0; index < 4; index++) begin
+      beat_t item;
+      item.data       = data[128*order[index] +: 128];
+      item.tag        = 10'(tag);
+      item.beat       = 2'(order[index]);
+      item.poison     = 1'b0;
+      item.length     = 7'($urandom_range(64, 0));
+      item.owner      = -1;
+      item.not_before = (index == 0) ? not_before : 0;
+      item.pause      = 0;
+      push_beat(link, item);
+    end
+  endfunction
+
   // Pause the group last queued on the link before one of its later beats,
   // counted from the handshake of the beat ahead of it
   function automatic void split_last_group(int link, int gap, int position);
@@ -612,7 +648,10 @@ module rob_tb;
         && (gen_issue_limit < 0 || gen_issued < gen_issue_limit)) begin
       issue_t request;
       request.host_id = 16'($urandom());
-      if (gen_domains_in_turn)
+      if (gen_domains_in_turn && gen_turn_domains > 0)
+        request.domain = 6'(gen_domain_next % gen_turn_domains
+                            + num_domains * $urandom_range(64 / num_domains - 1, 0));
+      else if (gen_domains_in_turn)
         request.domain = 6'(gen_domain_next);
       else
         request.domain = 6'($urandom_range(63, 0));
@@ -694,7 +733,8 @@ module rob_tb;
       issue_presenting = 1'b1;
     if (issue_presenting && policy_bank >= 0 && issue_queue[0].pooled
         && host_issue_ready === 1'b1) begin
-      issue_queue[0].relaxed = !policy_all_strict && (int'(host_issue_tag) / 256 != policy_bank);
+      issue_queue[0].relaxed = (!policy_all_strict && (int'(host_issue_tag) / 256 != policy_bank))
+                               || int'(host_issue_tag) == policy_relaxed_tag;
       issue_queue[0].domain  = 6'(policy_domain_base + policy_strict_count % policy_domains);
     end
     if (issue_presenting && fault_entry_tag >= 0 && issue_queue[0].pooled
@@ -900,6 +940,8 @@ module rob_tb;
         end
         link_credits[link]--;
         link_unreturned[link].push_back(edge_number + 1);
+        link_last_edge[link] = edge_number + 1;
+        link_beats_taken[link]++;
         progress_edge = edge_number;
         if (link_first_edge[link] < 0)
           link_first_edge[link] = edge_number + 1;
@@ -1118,11 +1160,11 @@ module rob_tb;
     ahb_hwdata = 32'($urandom());
   endfunction
 
-  // Register model of a completed transfer of ours. An address phase before
-  // edge 3 of the release is not taken, and a write whose data phase ends
+  // Register model of a completed transfer of ours. An address phase at
+  // edge 1 of the release is not taken, and a write whose data phase ends
   // at E1 is undone by the reset.
   function automatic void register_done(ahb_t item);
-    if (!rst_n || item.taken_edge < release_edge + REG_TAKE_EDGE)
+    if (!rst_n || item.taken_edge < release_edge + REG_HOLD_EDGE)
       return;
     if (item.write)
       model.register_write(item.done_edge, item.addr, item.wdata);
@@ -1473,8 +1515,11 @@ module rob_tb;
   // Test: sustained workload
   // ==========================================================================
 
+  localparam int MIXED_DOMAINS = 5;
+
   task automatic test_workload();
     real gbps;
+    real mixed_gbps;
 
     // Domains in turn and lines in issue order let every line leave on arrival.
     // Random order is left to the backpressure test.
@@ -1492,11 +1537,60 @@ module rob_tb;
     $display("workload: %0d lines and %0d issues in %0d cycles, link beats %0d %0d %0d %0d",
              window_lines, window_issues, window_end - window_start,
              window_beats[0], window_beats[1], window_beats[2], window_beats[3]);
-    $display("FIGURE line_gbps %0.2f", gbps);
     $display("FIGURE workload_start_ns %0.1f", (real'(window_start) - 0.5) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", (real'(window_end) - 0.5) * period_ns);
     drain_pools("workload drain");
     check_quiet("workload", 1'b1);
+
+    // Half the requests relaxed over five domains; the lower rate is the figure
+    mixed_window(50, 600, 2000, mixed_gbps);
+    if (mixed_gbps < gbps)
+      gbps = mixed_gbps;
+    $display("FIGURE line_gbps %0.2f", gbps);
+    drain_pools("workload mixed drain");
+    check_quiet("workload mixed", 1'b1);
+  endtask
+
+  // Issue in every cycle to five domains in turn, with random upper domain
+  // bits and the given share of relaxed requests. Each link completes the
+  // tags of its own bank in issue order from the cycle of their issue.
+  task automatic mixed_window(int relaxed_percent, int warm_up, int cycles, output real gbps);
+    generator_defaults();
+    gen_domains_in_turn = 1'b1;
+    gen_turn_domains    = MIXED_DOMAINS;
+    gen_relaxed_percent = relaxed_percent;
+    gen_bank_mode       = BANKS_FIXED;
+    gen_pick_window     = 1;
+    gen_max_outstanding = 2 * NUM_TAGS;
+    gen_issue           = 1'b1;
+    gen_complete        = 1'b1;
+    step(warm_up);
+    start_window(cycles);
+    step(cycles);
+    gbps = window_gbps();
+    gen_issue = 1'b0;
+    $display("mixed: %0d%% relaxed over %0d domains: %0d lines and %0d issues in %0d cycles, %0.2f GB/s",
+             relaxed_percent, MIXED_DOMAINS, window_lines, window_issues, window_end - window_start, gbps);
+  endtask
+
+  // The same traffic from reset, for three shares of relaxed requests
+  task automatic test_mixed_rate();
+    int  shares [3] = '{25, 50, 75};
+    real gbps;
+
+    foreach (shares[index]) begin
+      if (index > 0) begin
+        assert_reset(4);
+        release_reset();
+      end
+      mixed_window(shares[index], 600, 4000, gbps);
+      $display("FIGURE mixed_%0d_gbps %0.2f", shares[index], gbps);
+      if (gbps < 64.0)
+        fail($sformatf("mixed: %0.2f GB/s with %0d%% of the requests relaxed over %0d domains in turn, at least 64 required",
+                       gbps, shares[index], MIXED_DOMAINS));
+      drain_pools($sformatf("mixed %0d%% drain", shares[index]));
+      check_quiet("mixed", 1'b1);
+    end
   endtask
 
   // ==========================================================================
@@ -1942,11 +2036,52 @@ module rob_tb;
   // Test: reset in mid-traffic at the minimum length
   // ==========================================================================
 
+  // Transfer at edge 2 of the release in each round of the reset test
+  localparam int HELD_INJECT = 0;
+  localparam int HELD_ORDER  = 1;
+  localparam int HELD_ID     = 2;
+  localparam int HELD_NONE   = 3;
+
+  localparam logic [31:0] HELD_INJECT_VALUE = 32'h0000_1102;
+
+  function automatic string held_name(int kind);
+    case (kind)
+      HELD_INJECT: return "write of INJECT";
+      HELD_ORDER:  return "write of FORCE_STRICT to ORDER_CTRL";
+      HELD_ID:     return "read of ID";
+      default:     return "no transfer";
+    endcase
+  endfunction
+
+  // A relaxed request after FORCE_STRICT was written at edge 2 of the
+  // release is strict: it waits behind the strict head of its domain.
+  task automatic forced_after_release(int round);
+    logic [5:0] domain;
+    int         head;
+    int         tag;
+
+    domain = 6'd0;
+    while (model.strict_queue[model.ordering_domain(domain)].size() > 0)
+      domain++;
+    issue_one(domain, 1'b0, 0, head);
+    issue_one(alias_domain(domain, 1), 1'b1, 0, tag);
+    if (!model.line[tag].relaxed)
+      $display("reset round %0d: relaxed request of tag %0d issued at edge %0d with FORCE_STRICT set",
+               round, tag, model.issue_edge[tag] - release_edge);
+    queue_completion(0, tag, 4'b0000, 1'b1, 0);
+    expect_held(tag, head, $sformatf("reset round %0d: relaxed request after FORCE_STRICT written at edge %0d of the release",
+                                     round, REG_HOLD_EDGE));
+    queue_completion(1, head, 4'b0000, 1'b1, 0);
+    wait_delivered(head, 300);
+    wait_delivered(tag, 300);
+    ahb_write(REG_ORDER_CTRL, 32'h0);
+  endtask
+
   task automatic test_reset();
     logic [31:0] pattern;
-    logic [31:0] early_inject;
     logic [31:0] expected;
     bit          late_write;
+    int          held_kind;
     ahb_t        transfers [$];
     real         rate;
     longint      credit_waits;
@@ -1998,42 +2133,72 @@ module rob_tb;
       ready_percent    = 100;
       release_reset();
 
-      // Register port from edge 1 of the release. The address phases at edges 1
-      // and 2 arm an injection and start MBIST, and both must be dropped. The
-      // one at edge 3 reads INJECT (still 0) or writes it, and must act.
-      early_inject = {8'h0, 8'($urandom_range(255, 200)), 8'($urandom_range(255, 200)),
-                      2'b00, 2'($urandom()), 2'($urandom()), 1'($urandom()), 1'b1};
+      // Register port from edge 1 of the release, idle at edge 1. The address
+      // phase at edge 2 meets the register logic in reset: it is held with
+      // ahb_hreadyout low until the logic runs, and then performed. It writes
+      // INJECT, writes FORCE_STRICT or reads ID, by round; round 3 leaves
+      // edge 2 idle, and its read at edge 3 must complete at edge 4.
       late_write   = round[0];
+      held_kind    = (round == 3) ? HELD_NONE : (round == 4) ? HELD_ORDER : round;
       transfers.delete();
-      if ($urandom_range(1, 0)) begin
-        transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, early_inject));
-        transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_BIST_CTRL, 32'h1));
-      end else begin
-        transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_BIST_CTRL, 32'h1));
-        transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, early_inject));
-      end
+      transfers.push_back(ahb_item(AHB_IDLE, 1'b0, REG_INJECT, 32'h0));
+      case (held_kind)
+        HELD_INJECT: transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_INJECT, HELD_INJECT_VALUE));
+        HELD_ORDER:  transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_ORDER_CTRL, FORCE_STRICT));
+        HELD_ID:     transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ID, 32'h0));
+        default:     transfers.push_back(ahb_item(AHB_IDLE, 1'b0, REG_INJECT, 32'h0));
+      endcase
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ORDER_CTRL, 32'h0));
       transfers.push_back(ahb_item(AHB_OURS, late_write, REG_INJECT, pattern));
       transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_INJECT, 32'h0));
       transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_STATUS, 32'h0));
       transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_BIST_RESULT, 32'h0));
       ahb_run(transfers);
-      $display("reset round %0d: register data phases ended at edges %0d %0d %0d of the release, write at edge %0d: %0b",
-               round, transfers[0].done_edge - release_edge, transfers[1].done_edge - release_edge,
-               transfers[2].done_edge - release_edge, REG_TAKE_EDGE, late_write);
-      for (int index = 0; index < REG_TAKE_EDGE; index++)
-        if (transfers[index].done_edge != release_edge + index + 2)
-          fail($sformatf("reset round %0d: address phase at edge %0d of the release ended its data phase at edge %0d",
-                         round, index + 1, transfers[index].done_edge - release_edge));
-      if (!late_write && transfers[2].rdata !== 32'h0)
-        fail($sformatf("reset round %0d: INJECT read at edge %0d reads %h, expected 0",
-                       round, REG_TAKE_EDGE, transfers[2].rdata));
-      expected = late_write ? pattern : 32'h0;
-      if ((transfers[3].rdata & INJECT_FIELDS) !== expected)
-        fail($sformatf("reset round %0d: INJECT reads %h after the release, expected %h (write at edge %0d: %0b)",
-                       round, transfers[3].rdata, expected, REG_TAKE_EDGE, late_write));
-      if ((transfers[4].rdata & 32'h7E) !== 32'h0 || transfers[5].rdata !== 32'h0)
+      $display("reset round %0d: %s at edge 2; data phases ended at edges %0d %0d %0d of the release",
+               round, held_name(held_kind), transfers[0].done_edge - release_edge,
+               (held_kind == HELD_NONE) ? 0 : transfers[1].done_edge - release_edge,
+               transfers[2].done_edge - release_edge);
+
+      // Edge 2: held over the register reset, then performed
+      if (held_kind != HELD_NONE) begin
+        if (transfers[1].taken_edge != release_edge + REG_HOLD_EDGE)
+          fail($sformatf("reset round %0d: %s taken at edge %0d of the release, expected %0d",
+                         round, held_name(held_kind), transfers[1].taken_edge - release_edge,
+                         REG_HOLD_EDGE));
+        else if (transfers[1].done_edge < release_edge + REG_RUN_EDGE)
+          fail($sformatf("reset round %0d: %s with its address phase at edge %0d of the release completed at edge %0d, while the register logic is in reset up to edge %0d",
+                         round, held_name(held_kind), REG_HOLD_EDGE,
+                         transfers[1].done_edge - release_edge, REG_TAKE_EDGE));
+      end else if (transfers[2].taken_edge != release_edge + REG_TAKE_EDGE
+                   || transfers[2].done_edge != release_edge + REG_RUN_EDGE) begin
+        fail($sformatf("reset round %0d: read of INJECT taken at edge %0d of the release ended at edge %0d, expected %0d and %0d",
+                       round, transfers[2].taken_edge - release_edge, transfers[2].done_edge - release_edge,
+                       REG_TAKE_EDGE, REG_RUN_EDGE));
+      end
+      if (held_kind == HELD_ID && (transfers[1].rdata[31:8] !== 24'h524F00
+                                   || transfers[1].rdata[7:0] !== 8'(num_domains)))
+        fail($sformatf("reset round %0d: ID read at edge %0d of the release reads %h, expected %h",
+                       round, REG_HOLD_EDGE, transfers[1].rdata, {24'h524F00, 8'(num_domains)}));
+
+      // Effect of the held write, read back
+      expected = (held_kind == HELD_INJECT) ? HELD_INJECT_VALUE : 32'h0;
+      if ((transfers[2].rdata & INJECT_FIELDS) !== expected)
+        fail($sformatf("reset round %0d: INJECT reads %h at edge %0d of the release after the transfer at edge %0d (%s), expected %h",
+                       round, transfers[2].rdata, transfers[2].done_edge - release_edge, REG_HOLD_EDGE,
+                       held_name(held_kind), expected));
+      expected = (held_kind == HELD_ORDER) ? FORCE_STRICT : 32'h0;
+      if (transfers[3].rdata !== expected)
+        fail($sformatf("reset round %0d: ORDER_CTRL reads %h at edge %0d of the release after the transfer at edge %0d (%s), expected %h",
+                       round, transfers[3].rdata, transfers[3].done_edge - release_edge, REG_HOLD_EDGE,
+                       held_name(held_kind), expected));
+      expected = late_write ? pattern : (held_kind == HELD_INJECT) ? HELD_INJECT_VALUE : 32'h0;
+      if ((transfers[5].rdata & INJECT_FIELDS) !== expected)
+        fail($sformatf("reset round %0d: INJECT reads %h after the release, expected %h (written again: %0b)",
+                       round, transfers[5].rdata, expected, late_write));
+      if ((transfers[6].rdata & 32'h7E) !== 32'h0 || transfers[7].rdata !== 32'h0)
         fail($sformatf("reset round %0d: STATUS %h, BIST_RESULT %h after reset",
-                       round, transfers[4].rdata, transfers[5].rdata));
+                       round, transfers[6].rdata, transfers[7].rdata));
       ahb_write(REG_INJECT, 32'h0);
       wait_open();
       step(2);
@@ -2055,6 +2220,8 @@ module rob_tb;
                      + link_overrun_cycles[2] + link_overrun_cycles[3];
       expect_register(REG_ERR_CREDIT, 32'(credit_waits), 32'hFFFF_FFFF,
                       "waits of the first beats once open");
+      if (held_kind == HELD_ORDER)
+        forced_after_release(round);
 
       // Full rate on every link
       generator_defaults();
@@ -4279,11 +4446,11 @@ module rob_tb;
   // ==========================================================================
 
   // Each round resets in mixed traffic with the field set. The register port
-  // is busy from edge 1 of the release: the transfers at edges 1 and 2 are
-  // not taken, the one at edge 3 reads the field cleared, and odd rounds
-  // set it again at edge 4, ahead of the first handshake at edge 8. Round 2
-  // also writes the field in a data phase that ends at E1, which the reset
-  // undoes.
+  // is busy from edge 1 of the release: the transfer at edge 1 is not held
+  // and has no effect, the read behind it is taken at edge 3 and reads the
+  // field cleared, and odd rounds set it again ahead of the first handshake
+  // at edge 8. Round 2 also writes the field in a data phase that ends at
+  // E1, which the reset undoes.
   task automatic test_force_strict_reset();
     ahb_t        transfers [$];
     logic [31:0] expected;
@@ -4340,15 +4507,22 @@ module rob_tb;
         transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_ORDER_CTRL, 32'h0));
       end
       ahb_run(transfers);
-      for (int index = 0; index < REG_TAKE_EDGE; index++)
-        if (transfers[index].done_edge != release_edge + index + 2)
-          fail($sformatf("reset round %0d: address phase at edge %0d of the release ended its data phase at edge %0d",
-                         round, index + 1, transfers[index].done_edge - release_edge));
+      // The address phase at edge 1 is not held and has no effect. It ends
+      // by edge 3, and the read behind it is taken at edge 3.
+      if (transfers[0].done_edge > release_edge + REG_TAKE_EDGE)
+        fail($sformatf("reset round %0d: address phase at edge 1 of the release ended its data phase at edge %0d",
+                       round, transfers[0].done_edge - release_edge));
+      if (transfers[1].taken_edge != release_edge + REG_TAKE_EDGE
+          || transfers[1].done_edge != release_edge + REG_RUN_EDGE)
+        fail($sformatf("reset round %0d: read of ORDER_CTRL taken at edge %0d of the release completed at edge %0d, expected %0d and %0d",
+                       round, transfers[1].taken_edge - release_edge,
+                       transfers[1].done_edge - release_edge, REG_TAKE_EDGE, REG_RUN_EDGE));
       expected = late_write ? FORCE_STRICT : 32'h0;
-      if (transfers[2].rdata !== 32'h0 || transfers[$].rdata !== expected)
-        fail($sformatf("reset round %0d: ORDER_CTRL reads %h at edge %0d and %h at edge %0d of the release, expected 0 and %h",
-                       round, transfers[2].rdata, transfers[2].done_edge - release_edge,
-                       transfers[$].rdata, transfers[$].done_edge - release_edge, expected));
+      if (transfers[1].rdata !== 32'h0 || transfers[2].rdata !== 32'h0 || transfers[$].rdata !== expected)
+        fail($sformatf("reset round %0d: ORDER_CTRL reads %h, %h and %h at edges %0d, %0d and %0d of the release, expected 0, 0 and %h",
+                       round, transfers[1].rdata, transfers[2].rdata, transfers[$].rdata,
+                       transfers[1].done_edge - release_edge, transfers[2].done_edge - release_edge,
+                       transfers[$].done_edge - release_edge, expected));
 
       wait_requests(3, 100, "first requests after the reset");
       head   = issued_tags.pop_front();
@@ -4363,8 +4537,8 @@ module rob_tb;
       queue_completion(0, second, 4'b0000, 1'b1, 0);
       queue_completion(1, first, 4'b0000, 1'b1, 0);
       if (late_write) begin
-        expect_held(first, head, "request with the field set at edge 4");
-        expect_held(second, head, "request with the field set at edge 4");
+        expect_held(first, head, "request with the field set before the port opens");
+        expect_held(second, head, "request with the field set before the port opens");
       end else begin
         expect_overtake(first, head, "first request after the reset");
         expect_overtake(second, head, "first request after the reset");
@@ -4375,6 +4549,338 @@ module rob_tb;
       ahb_write(REG_ORDER_CTRL, 32'h0);
       check_quiet($sformatf("force_strict_reset round %0d", round), 1'b1);
     end
+  endtask
+
+  // ==========================================================================
+  // Test: STATUS read in every cycle of an MBIST run
+  // ==========================================================================
+
+  // The start write is followed by a read of STATUS with an address phase at
+  // every edge. bist_busy must read 1 from the write until the test ends, and
+  // stay 0 from then on with bist_done set.
+  task automatic bist_status_poll(int run);
+    ahb_t   transfers [$];
+    longint write_edge;
+    longint end_edge;
+    int     last_busy;
+    int     first_idle;
+    bit     done_cleared;
+
+    transfers.push_back(ahb_item(AHB_OURS, 1'b1, REG_BIST_CTRL, 32'h1));
+    for (int index = 0; index < 3100; index++)
+      transfers.push_back(ahb_item(AHB_OURS, 1'b0, REG_STATUS, 32'h0));
+    bist_write_edge = edge_number + 2;
+    bist_window     = 1'b1;
+    mbist_open_edge = -1;
+    ahb_run(transfers);
+    bist_window = 1'b0;
+    write_edge  = transfers[0].done_edge;
+    if (write_edge != bist_write_edge)
+      fail($sformatf("bist_status run %0d: start write completed at edge %0d, expected %0d",
+                     run, write_edge, bist_write_edge));
+
+    last_busy = -1;
+    for (int index = 1; index < transfers.size(); index++)
+      if (transfers[index].rdata[STATUS_BIST_BUSY] === 1'b1)
+        last_busy = index;
+    if (last_busy < 0) begin
+      fail($sformatf("bist_status run %0d: bist_busy never read 1 after the start at edge %0d",
+                     run, write_edge));
+      return;
+    end
+    if (last_busy == transfers.size() - 1) begin
+      fail($sformatf("bist_status run %0d: bist_busy still 1 at edge %0d, %0d cycles after the start",
+                     run, transfers[last_busy].done_edge, transfers[last_busy].done_edge - write_edge));
+      return;
+    end
+    end_edge = transfers[last_busy + 1].done_edge;
+    $display("bist_status run %0d: start write completed at edge %0d, bist_busy 0 from the read at edge %0d (%0d cycles)",
+             run, write_edge, transfers[last_busy + 1].taken_edge, transfers[last_busy + 1].taken_edge - write_edge);
+    if (end_edge - write_edge > 3000)
+      fail($sformatf("bist_status run %0d: test ended %0d cycles after the start", run, end_edge - write_edge));
+
+    // Busy from the start to the end
+    first_idle   = -1;
+    done_cleared = 1'b0;
+    for (int index = 1; index <= last_busy; index++) begin
+      if (transfers[index].rdata[STATUS_BIST_BUSY] !== 1'b1 && first_idle < 0) begin
+        first_idle = index;
+        fail($sformatf("bist_status run %0d: STATUS read with its address phase at edge %0d (W + %0d) reads %h, bist_busy 0 before the test ends; start write completed at edge W = %0d, bist_busy 0 from the read at edge %0d",
+                       run, transfers[index].taken_edge, transfers[index].taken_edge - write_edge,
+                       transfers[index].rdata, write_edge, transfers[last_busy + 1].taken_edge));
+      end
+      if (transfers[index].rdata[STATUS_BIST_DONE] === 1'b0)
+        done_cleared = 1'b1;
+    end
+    if (!done_cleared)
+      fail($sformatf("bist_status run %0d: bist_done never cleared while the test ran", run));
+
+    // Idle and done after the end
+    for (int index = last_busy + 1; index < transfers.size(); index++)
+      if ((transfers[index].rdata & 32'h3E) !== 32'h08) begin
+        fail($sformatf("bist_status run %0d: STATUS reads %h at edge %0d after the test ended at edge %0d",
+                       run, transfers[index].rdata, transfers[index].done_edge, end_edge));
+        break;
+      end
+    if (mbist_open_edge >= 0 && mbist_open_edge < end_edge - 1)
+      fail($sformatf("bist_status run %0d: ready high at edge %0d, test busy until edge %0d",
+                     run, mbist_open_edge, end_edge - 1));
+  endtask
+
+  task automatic test_bist_status();
+    generator_defaults();
+    for (int run = 0; run < 2; run++) begin
+      bist_status_poll(run);
+      step(20);
+    end
+    check_quiet("bist_status", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: second completions of a retired tag that is issued again
+  // ==========================================================================
+
+  localparam int SECOND_TAG    = 255;
+  localparam int SECOND_DOMAIN = 9;
+
+  // Four beats of the link accepted since the given count
+  task automatic wait_link_taken(int link, longint target, int timeout, string what);
+    int waited;
+    waited = 0;
+    while (link_beats_taken[link] < target) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: link%0d took %0d of its beats in %0d cycles", what, link,
+                       link_beats_taken[link] - target + 4, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_line_waiting(int timeout, string what);
+    int waited;
+    waited = 0;
+    while (!line_waiting) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: no line held at the host port in %0d cycles", what, timeout));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // One trace. Tag 255's line waits at the host port with host_line_ready
+  // low. Links 0, 2 and 3 send second completions of written lines of bank
+  // 0, and link 1 a second completion Y of tag 255 with its last beat at
+  // edge L, three edges behind them. The line leaves at L + 1 and the tag is
+  // requested again from the given edge after L, while Y waits behind twelve
+  // beats for its bank. Y is spurious, and the new request leaves with its
+  // own completion, sent 40 cycles after its issue.
+  task automatic second_completion_trace(int trial, int reissue, int written [3]);
+    issue_t request;
+    longint start;
+    longint last_edge;
+    longint line_edge;
+    longint target;
+    int     tag;
+    string  what;
+
+    what = $sformatf("second_completion trial %0d", trial);
+    if (!model.outstanding[SECOND_TAG]) begin
+      issue_one(6'(SECOND_DOMAIN + 1), 1'b1, 0, tag);
+      if (tag != SECOND_TAG) begin
+        fail($sformatf("%s: tag %0d issued, the only free tag is %0d", what, tag, SECOND_TAG));
+        return;
+      end
+    end
+
+    // Line of tag 255 held at the host port
+    ready_mode = READY_COUNTED;
+    pop_budget = 0;
+    queue_completion(1, SECOND_TAG, 4'b0000, 1'b1, 0);
+    wait_line_waiting(200, what);
+    if (int'(held_tag) != SECOND_TAG)
+      fail($sformatf("%s: tag %0d at the host port, expected %0d", what, held_tag, SECOND_TAG));
+
+    // Second completions, Y last
+    start = edge_number + 3;
+    queue_second(0, written[0], 1'b0, start);
+    queue_second(2, written[1], 1'b0, start);
+    queue_second(3, written[2], 1'b0, start);
+    target = link_beats_taken[1] + 4;
+    queue_second(1, SECOND_TAG, 1'b1, start + 3);
+    pop_from_edge = start + 7;
+    pop_budget    = 1;
+
+    // The new request
+    request.host_id    = 16'hBEEF;
+    request.domain     = 6'd6;
+    request.relaxed    = 1'b1;
+    request.pooled     = 1'b0;
+    request.not_before = start + 6 + reissue;
+    issue_queue.push_back(request);
+
+    wait_link_taken(1, target, 200, what);
+    last_edge = link_last_edge[1];
+    wait_delivered(SECOND_TAG, 200);
+    line_edge = model.delivered_edge[SECOND_TAG];
+    if (line_edge <= last_edge)
+      fail($sformatf("%s: line of tag %0d left at edge %0d, before the last beat of its second completion at edge %0d",
+                     what, SECOND_TAG, line_edge, last_edge));
+    ready_mode    = READY_PERCENT;
+    ready_percent = 100;
+    wait_requests(1, 300, what);
+    tag = issued_tags.pop_front();
+    $display("%s: last beat of Y at edge L = %0d, line of tag %0d at L + %0d, tag %0d issued again at L + %0d",
+             what, last_edge, SECOND_TAG, line_edge - last_edge, tag, model.issue_edge[tag] - last_edge);
+    if (tag != SECOND_TAG) begin
+      fail($sformatf("%s: tag %0d issued, the only free tag is %0d", what, tag, SECOND_TAG));
+      return;
+    end
+
+    // Its own completion, later
+    step(40);
+    if (!model.outstanding[SECOND_TAG])
+      return;
+    queue_completion(1, SECOND_TAG, 4'b0000, 1'b1, 0);
+    wait_delivered(SECOND_TAG, 300);
+    step(20);
+    expect_error_counters(model.spurious_count, model.duplicate_count, 0, what);
+  endtask
+
+  // Every tag is issued: tag 255 relaxed, the others strict in one domain
+  // behind a head whose completion waits to the end, so 255 is the only tag
+  // that can come free. Three other tags of bank 0 have their lines written.
+  task automatic test_second_completion();
+    int head;
+    int count;
+    int written [3];
+    int reissue [4] = '{5, 1, 8, 13};
+
+    ahb_write(REG_CLEAR, 32'hFF);
+    model.clear_discards();
+    generator_defaults();
+    policy_bank         = 0;
+    policy_all_strict   = 1'b1;
+    policy_domains      = 1;
+    policy_domain_base  = SECOND_DOMAIN;
+    policy_strict_count = 0;
+    policy_relaxed_tag  = SECOND_TAG;
+    gen_max_outstanding = 2 * NUM_TAGS;
+    gen_issue_limit     = NUM_TAGS;
+    gen_issue           = 1'b1;
+    wait_issued(NUM_TAGS, 4000);
+    gen_issue = 1'b0;
+    step(10);
+    policy_bank        = -1;
+    policy_relaxed_tag = -1;
+    if (model.outstanding_count != NUM_TAGS || !model.line[SECOND_TAG].relaxed)
+      fail($sformatf("second_completion: %0d tags outstanding, tag %0d relaxed %0b", model.outstanding_count,
+                     SECOND_TAG, model.line[SECOND_TAG].relaxed));
+    head = model.strict_queue[model.ordering_domain(6'(SECOND_DOMAIN))][0];
+    take_from_pool(SECOND_TAG);
+
+    // Written lines of bank 0 behind the head
+    count = 0;
+    for (int tag = 0; tag < 256 && count < 3; tag++) begin
+      if (tag != head && tag != SECOND_TAG) begin
+        written[count] = tag;
+        take_from_pool(tag);
+        queue_completion(2 * count % 4, tag, 4'b0000, 1'b1, 0);
+        count++;
+      end
+    end
+    foreach (written[index])
+      wait_sent(written[index], 200);
+    step(20);
+    $display("second_completion: head %0d, written lines of tags %0d %0d %0d", head,
+             written[0], written[1], written[2]);
+
+    foreach (reissue[trial]) begin
+      second_completion_trace(trial, reissue[trial], written);
+      if (total_errors() > 0)
+        break;
+    end
+
+    ready_mode    = READY_PERCENT;
+    ready_percent = 100;
+    drain_pools("second_completion drain");
+    check_quiet("second_completion", 1'b0);
+    expect_error_counters(model.spurious_count, model.duplicate_count, 0, "second_completion");
+    ahb_write(REG_CLEAR, 32'hFF);
+  endtask
+
+  // Random traffic with host stalls. In each stall the line held at the
+  // host port gets a second completion, whose four beats are all accepted
+  // before the port opens, while other links send second completions of
+  // written strict lines of the same bank, parked behind a head whose
+  // completion waits to the end. Free tags are few, so the held tag is
+  // usually issued again before its second completion is written.
+  task automatic test_second_random();
+    int     head;
+    int     parked [4][$];
+    int     tag;
+    int     link;
+    int     others;
+    longint start;
+    longint target;
+
+    ahb_write(REG_CLEAR, 32'hFF);
+    model.clear_discards();
+    generator_defaults();
+
+    // Parked lines, eight a bank
+    issue_one(6'(SECOND_DOMAIN), 1'b0, 0, head);
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 0; index < 8; index++) begin
+        issue_in_bank(bank, alias_domain(SECOND_DOMAIN, 1 + index % 2), 1'b0, tag);
+        parked[bank].push_back(tag);
+        queue_completion((bank + index) % 4, tag, 4'b0000, 1'b1, 0);
+      end
+
+    gen_relaxed_percent = 50;
+    gen_bank_mode       = BANKS_RANDOM;
+    gen_pick_window     = 8;
+    gen_max_outstanding = NUM_TAGS;
+    gen_issue           = 1'b1;
+    gen_complete        = 1'b1;
+    for (int stall = 0; stall < 48; stall++) begin
+      step($urandom_range(120, 20));
+      ready_mode    = READY_PERCENT;
+      ready_percent = 0;
+      next_cycle();
+      wait_line_waiting(100, "second_random");
+      tag          = int'(held_tag);
+      gen_complete = 1'b0;
+      link         = $urandom_range(3, 0);
+      others       = $urandom_range(3, 0);
+      start        = edge_number + 2;
+      for (int step_index = 1; step_index <= others; step_index++) begin
+        int other_link;
+        other_link = (link + step_index) % 4;
+        queue_second(other_link, parked[tag / 256][$urandom_range(7, 0)], 1'b0, start);
+      end
+      target = link_beats_taken[link] + link_queue[link].size() + 4;
+      queue_second(link, tag, 1'b1, start + $urandom_range(4, 0));
+      wait_link_taken(link, target, 300, "second_random");
+      if (!line_waiting || int'(held_tag) != tag)
+        fail($sformatf("second_random: line of tag %0d left the host port before its second completion was taken",
+                       tag));
+      ready_percent = (stall % 3 == 0) ? 100 : $urandom_range(100, 40);
+      gen_complete  = 1'b1;
+    end
+
+    gen_issue     = 1'b0;
+    ready_percent = 100;
+    queue_completion(0, head, 4'b0000, 1'b1, 0);
+    drain_pools("second_random drain");
+    $display("second_random: %0d spurious and %0d duplicate completions sent, %0d lines checked",
+             model.spurious_count, model.duplicate_count, model.delivered_count);
+    check_quiet("second_random", 1'b0);
+    expect_error_counters(model.spurious_count, model.duplicate_count, 0, "second_random");
+    ahb_write(REG_CLEAR, 32'hFF);
   endtask
 
   // ==========================================================================
@@ -4406,6 +4912,10 @@ module rob_tb;
       "buffer_hit":    test_buffer_hit();
       "force_strict":  test_force_strict();
       "force_strict_reset": test_force_strict_reset();
+      "bist_status":   test_bist_status();
+      "second_completion": test_second_completion();
+      "second_random": test_second_random();
+      "mixed_rate":    test_mixed_rate();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4443,6 +4953,7 @@ module rob_tb;
     order_active     = 1'b0;
     policy_bank      = -1;
     policy_all_strict = 1'b0;
+    policy_relaxed_tag = -1;
     policy_domains   = 1;
     policy_domain_base  = 0;
     policy_strict_count = 0;
@@ -4452,6 +4963,8 @@ module rob_tb;
     for (int link = 0; link < 4; link++) begin
       link_overrun_cycles[link] = 0;
       link_first_edge[link]     = -1;
+      link_last_edge[link]      = -1;
+      link_beats_taken[link]    = 0;
       window_beats[link]        = 0;
     end
     rst_n      = 1'b1;
