@@ -82,22 +82,23 @@ module rob_regs
   // AHB-Lite address and data phase
   // ==========================================================================
 
-  // The address phase clears straight from the synchronizer output, one edge
-  // ahead of the register reset. A master reset through its own two-stage
-  // synchronizer starts no earlier, so its first transfer is captured and, if
-  // the register logic is still in reset, held with hreadyout low.
+  // An address phase is captured whenever hready is high, also while the
+  // register logic is still in reset, and is then held with hreadyout low
+  // until the logic runs. The synchronizer output clears only a phase that
+  // is not being taken, so a power-up value cannot hold the bus through a
+  // reset.
   logic       pending;
   logic       pending_write;
   logic [5:0] pending_addr;
   logic       write_commit;
 
   always_ff @(posedge clk) begin
-    if (!sync_n) begin
-      pending       <= 1'b0;
-    end else if (ahb_hready) begin
+    if (ahb_hready) begin
       pending       <= ahb_hsel && ahb_htrans[1];
       pending_write <= ahb_hwrite;
       pending_addr  <= ahb_haddr[7:2];
+    end else if (!sync_n) begin
+      pending       <= 1'b0;
     end
   end
 
@@ -424,7 +425,11 @@ module rob_regs
     result_word[5*NUM_BANKS +: NUM_BANKS] = ctx_bist_fail;
 
     for (int view = 0; view < VIEWS; view++) begin
-      bist_busy_next[view] = |bank_bist_busy || ctx_bist_busy || start_pending_next[view] || bist_start_next[view];
+      // The start pulse stands in for the controllers' busy flags until
+      // they rise, one edge after it for the tag context and two for the
+      // banks, whose gap the tag context's flag covers.
+      bist_busy_next[view] = |bank_bist_busy || ctx_bist_busy || bist_start
+                           || start_pending_next[view] || bist_start_next[view];
 
       status_word[view]    = '0;
       status_word[view][0] = idle;
