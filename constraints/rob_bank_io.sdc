@@ -38,7 +38,7 @@ set_output_delay {*}$outside -max 700 [get_ports scan_out]
 set_output_delay {*}$outside -min   0 [get_ports scan_out]
 
 # ---- Crossbar --------------------------------------------------------------
-set xbar_inputs [get_ports {xbar_valid xbar_link* xbar_data* xbar_tag* xbar_beat* xbar_poison xbar_length* xbar_last xbar_bad}]
+set xbar_inputs [get_ports {xbar_valid xbar_link* xbar_data* xbar_tag* xbar_beat* xbar_poison xbar_length* xbar_last xbar_bad xbar_stale}]
 set_input_delay  {*}$outside -max 600 $xbar_inputs
 set_input_delay  {*}$outside -min   0 $xbar_inputs
 set_output_delay {*}$outside -max 700 [get_ports xbar_slot_free*]

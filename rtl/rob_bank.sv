@@ -20,6 +20,7 @@ module rob_bank (
   input  logic [6:0]   xbar_length,
   input  logic         xbar_last,
   input  logic         xbar_bad,
+  input  logic         xbar_stale,
   output logic [3:0]   xbar_slot_free,
 
   input  logic         alloc_valid,
@@ -120,6 +121,7 @@ module rob_bank (
     .xbar_length   (xbar_length),
     .xbar_last     (xbar_last),
     .xbar_bad      (xbar_bad),
+    .xbar_stale    (xbar_stale),
     .alloc_valid   (alloc_valid),
     .alloc_tag     (alloc_tag),
     .retire_valid  (retire_valid),

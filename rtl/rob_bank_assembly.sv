@@ -16,6 +16,7 @@ module rob_bank_assembly (
   input  logic [6:0]             xbar_length,
   input  logic                   xbar_last,
   input  logic                   xbar_bad,
+  input  logic                   xbar_stale,
 
   input  logic                   alloc_valid,
   input  logic [7:0]             alloc_tag,
@@ -48,6 +49,7 @@ module rob_bank_assembly (
   logic [6:0]   beat_length;
   logic         beat_last;
   logic         beat_bad;
+  logic         beat_stale;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -66,6 +68,7 @@ module rob_bank_assembly (
     beat_length <= xbar_length;
     beat_last   <= xbar_last;
     beat_bad    <= xbar_bad;
+    beat_stale  <= xbar_stale;
   end
 
   // ---------------------------------------------------------------------------
@@ -114,7 +117,9 @@ module rob_bank_assembly (
   // A slot that holds a tag when the tag is allocated started before its
   // issue, and one that holds it when the tag is retired is a second
   // completion. Both are discarded at the write, even if the tag is
-  // allocated again by then.
+  // allocated again by then. The allocation marks the input register and
+  // the slots two edges after the issue handshake. A line whose first beat
+  // was still in a link FIFO one edge after it arrives with xbar_stale set.
   logic       alloc_valid_q;
   logic [7:0] alloc_tag_q;
 
@@ -184,7 +189,7 @@ module rob_bank_assembly (
         slot_early[slot] <= 1'b0;
         slot_late[slot]  <= 1'b0;
       end else begin
-        slot_early[slot] <= early_hit || (!fresh && slot_early[slot]);
+        slot_early[slot] <= early_hit || (hit && beat_stale) || (!fresh && slot_early[slot]);
         slot_late[slot]  <= late_hit || (!fresh && slot_late[slot]);
       end
     end

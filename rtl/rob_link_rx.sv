@@ -19,6 +19,9 @@ module rob_link_rx
   input  logic [LENGTH_W-1:0] link_length,
   output logic                link_credit,
 
+  input  logic                issue_fire,
+  input  logic [TAG_W-1:0]    issue_tag,
+
   output logic                head_valid,
   output logic [BEAT_W-1:0]   head_data,
   output logic [TAG_W-1:0]    head_tag,
@@ -28,6 +31,7 @@ module rob_link_rx
   output logic                head_first,
   output logic                head_last,
   output logic                head_bad,
+  output logic                head_stale,
   input  logic                pop,
 
   output logic                credit_event
@@ -120,6 +124,29 @@ module rob_link_rx
   end
 
   // ==========================================================================
+  // Stale beats
+  // ==========================================================================
+
+  // An issue marks every beat of its tag that the FIFO holds one edge after
+  // the handshake, so each beat accepted up to the handshake edge is marked
+  // and none accepted later. A beat popped at the marking edge takes the
+  // mark with it. Beats already past the FIFO are marked in the bank.
+  logic [RX_DEPTH-1:0] entry_stale;
+  logic [RX_DEPTH-1:0] stale_next;
+
+  for (genvar index = 0; index < RX_DEPTH; index++) begin : g_stale
+    assign stale_next[index] = entry_stale[index] || (issue_fire && entry[index].tag == issue_tag);
+
+    always_ff @(posedge clk) begin
+      if (push && write_ptr == PTR_W'(index)) begin
+        entry_stale[index] <= 1'b0;
+      end else begin
+        entry_stale[index] <= stale_next[index];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Beat grouping at the FIFO output
   // ==========================================================================
 
@@ -142,6 +169,10 @@ module rob_link_rx
   assign head_tag    = head_first ? fifo_tag : group_tag;
   assign beat_bad    = fifo_tag != group_tag || group_seen[head_beat];
   assign head_bad    = !head_first && (group_bad || beat_bad);
+
+  // Only the first beat of a group carries the mark, since it alone decides
+  // the line's tag.
+  assign head_stale  = head_first && stale_next[read_ptr];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -152,7 +152,10 @@ module rob_top
   logic [NUM_LINKS-1:0]                 head_first;
   logic [NUM_LINKS-1:0]                 head_last;
   logic [NUM_LINKS-1:0]                 head_bad;
+  logic [NUM_LINKS-1:0]                 head_stale;
   logic [NUM_LINKS-1:0]                 pop;
+  logic                                 issue_fire;
+  logic [TAG_W-1:0]                     issue_tag;
 
   assign link_valid  = {link3_valid, link2_valid, link1_valid, link0_valid};
   assign link_data   = {link3_data, link2_data, link1_data, link0_data};
@@ -184,6 +187,8 @@ module rob_top
       .link_poison  (link_poison[link]),
       .link_length  (link_length[link]),
       .link_credit  (link_credit[link]),
+      .issue_fire   (issue_fire),
+      .issue_tag    (issue_tag),
       .head_valid   (head_valid[link]),
       .head_data    (head_data[link]),
       .head_tag     (head_tag[link]),
@@ -193,6 +198,7 @@ module rob_top
       .head_first   (head_first[link]),
       .head_last    (head_last[link]),
       .head_bad     (head_bad[link]),
+      .head_stale   (head_stale[link]),
       .pop          (pop[link]),
       .credit_event (credit_event[link])
     );
@@ -212,6 +218,7 @@ module rob_top
   logic [NUM_BANKS-1:0][LENGTH_W-1:0]   xbar_length;
   logic [NUM_BANKS-1:0]                 xbar_last;
   logic [NUM_BANKS-1:0]                 xbar_bad;
+  logic [NUM_BANKS-1:0]                 xbar_stale;
 
   rob_xbar u_xbar (
     .clk         (clk),
@@ -225,6 +232,7 @@ module rob_top
     .head_first  (head_first),
     .head_last   (head_last),
     .head_bad    (head_bad),
+    .head_stale  (head_stale),
     .pop         (pop),
     .slot_free   (slot_free),
     .xbar_valid  (xbar_valid),
@@ -235,7 +243,8 @@ module rob_top
     .xbar_poison (xbar_poison),
     .xbar_length (xbar_length),
     .xbar_last   (xbar_last),
-    .xbar_bad    (xbar_bad)
+    .xbar_bad    (xbar_bad),
+    .xbar_stale  (xbar_stale)
   );
 
   // ==========================================================================
@@ -243,8 +252,6 @@ module rob_top
   // ==========================================================================
 
   logic                                 order_room;
-  logic                                 issue_fire;
-  logic [TAG_W-1:0]                     issue_tag;
   logic [HOST_ID_W-1:0]                 issue_host_id;
   logic [DOMAIN_W-1:0]                  issue_domain;
   logic                                 issue_relaxed;
@@ -432,6 +439,7 @@ module rob_top
     .xbar_length       (xbar_length[0]),
     .xbar_last         (xbar_last[0]),
     .xbar_bad          (xbar_bad[0]),
+    .xbar_stale        (xbar_stale[0]),
     .xbar_slot_free    (slot_free[0]),
     .alloc_valid       (alloc_valid[0]),
     .alloc_tag         (alloc_tag[0]),
@@ -483,6 +491,7 @@ module rob_top
     .xbar_length       (xbar_length[1]),
     .xbar_last         (xbar_last[1]),
     .xbar_bad          (xbar_bad[1]),
+    .xbar_stale        (xbar_stale[1]),
     .xbar_slot_free    (slot_free[1]),
     .alloc_valid       (alloc_valid[1]),
     .alloc_tag         (alloc_tag[1]),
@@ -534,6 +543,7 @@ module rob_top
     .xbar_length       (xbar_length[2]),
     .xbar_last         (xbar_last[2]),
     .xbar_bad          (xbar_bad[2]),
+    .xbar_stale        (xbar_stale[2]),
     .xbar_slot_free    (slot_free[2]),
     .alloc_valid       (alloc_valid[2]),
     .alloc_tag         (alloc_tag[2]),
@@ -585,6 +595,7 @@ module rob_top
     .xbar_length       (xbar_length[3]),
     .xbar_last         (xbar_last[3]),
     .xbar_bad          (xbar_bad[3]),
+    .xbar_stale        (xbar_stale[3]),
     .xbar_slot_free    (slot_free[3]),
     .alloc_valid       (alloc_valid[3]),
     .alloc_tag         (alloc_tag[3]),

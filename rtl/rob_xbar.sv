@@ -17,6 +17,7 @@ module rob_xbar
   input  logic [NUM_LINKS-1:0]                   head_first,
   input  logic [NUM_LINKS-1:0]                   head_last,
   input  logic [NUM_LINKS-1:0]                   head_bad,
+  input  logic [NUM_LINKS-1:0]                   head_stale,
   output logic [NUM_LINKS-1:0]                   pop,
 
   input  logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    slot_free,
@@ -29,7 +30,8 @@ module rob_xbar
   output logic [NUM_BANKS-1:0]                   xbar_poison,
   output logic [NUM_BANKS-1:0][LENGTH_W-1:0]     xbar_length,
   output logic [NUM_BANKS-1:0]                   xbar_last,
-  output logic [NUM_BANKS-1:0]                   xbar_bad
+  output logic [NUM_BANKS-1:0]                   xbar_bad,
+  output logic [NUM_BANKS-1:0]                   xbar_stale
 );
 
   localparam int CREDIT_W = $clog2(SLOTS_PER_LINK + 1);
@@ -149,6 +151,7 @@ module rob_xbar
       xbar_length[bank] <= head_length[select[bank]];
       xbar_last[bank]   <= head_last[select[bank]];
       xbar_bad[bank]    <= head_bad[select[bank]];
+      xbar_stale[bank]  <= head_stale[select[bank]];
     end
   end
 

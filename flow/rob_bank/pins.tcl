@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # pins.tcl : frozen pin plan, written by scripts/pin_plan.py
 # ----------------------------------------------------------------------------
-# Generated from the floorplan of run R13; regenerate rather than edit.
+# Generated from the floorplan of run R13, with xbar_stale added on the
+# free track above xbar_last; regenerate rather than edit.
 # Placed elsewhere: scan_in, scan_out.
 
 place_pin -pin_name {alloc_relaxed} -layer M5 -location {86.796 123.348} -pin_size {0.024 0.084}
@@ -747,6 +748,7 @@ place_pin -pin_name {xbar_length[6]} -layer M4 -location {0.042 71.148} -pin_siz
 place_pin -pin_name {xbar_link[0]} -layer M4 -location {0.042 76.044} -pin_size {0.084 0.024}
 place_pin -pin_name {xbar_link[1]} -layer M4 -location {0.042 76.140} -pin_size {0.084 0.024}
 place_pin -pin_name {xbar_poison} -layer M4 -location {0.042 75.084} -pin_size {0.084 0.024}
+place_pin -pin_name {xbar_stale} -layer M4 -location {0.042 76.428} -pin_size {0.084 0.024}
 place_pin -pin_name {xbar_slot_free[0]} -layer M4 -location {0.042 80.652} -pin_size {0.084 0.024}
 place_pin -pin_name {xbar_slot_free[1]} -layer M4 -location {0.042 80.172} -pin_size {0.084 0.024}
 place_pin -pin_name {xbar_slot_free[2]} -layer M4 -location {0.042 80.556} -pin_size {0.084 0.024}
