@@ -48,64 +48,77 @@ module rob_tagctx
   assign read_bank  = read_tag[TAG_W-1:BANK_TAG_W];
   assign write_word = {^write_entry, write_entry};
 
-  // Drain the oldest entry whose SRAM is not being read
-  logic [WBUF_DEPTH-1:0] drain_eligible;
-  logic [WBUF_DEPTH-1:0] drain_hot;
-  logic [WBUF_DEPTH-1:0] drain_at_or_below;
-  logic                  drain_any;
+  // Each SRAM that is not being read takes the oldest entry it holds, so one
+  // entry per SRAM can leave in a cycle. Only the SRAM under a retire read
+  // keeps its entries back.
+  logic [WBUF_DEPTH-1:0][BANK_W-1:0] entry_bank;
+  logic [WBUF_DEPTH-1:0]             oldest_of_ram;
+  logic [WBUF_DEPTH-1:0]             drain_hot;
+  logic                              drain_any;
 
   always_comb begin
     for (int entry = 0; entry < WBUF_DEPTH; entry++) begin
-      drain_eligible[entry] = buffer_valid_q[entry]
-                              && !(read_valid && (buffer_tag_q[entry][TAG_W-1:BANK_TAG_W] == read_bank))
-                              && !bist_busy;
+      entry_bank[entry] = buffer_tag_q[entry][TAG_W-1:BANK_TAG_W];
+    end
+    for (int entry = 0; entry < WBUF_DEPTH; entry++) begin
+      oldest_of_ram[entry] = buffer_valid_q[entry];
+      for (int older = 0; older < entry; older++) begin
+        if (buffer_valid_q[older] && entry_bank[older] == entry_bank[entry]) begin
+          oldest_of_ram[entry] = 1'b0;
+        end
+      end
+      drain_hot[entry] = oldest_of_ram[entry]
+                         && !(read_valid && entry_bank[entry] == read_bank)
+                         && !bist_busy;
     end
   end
 
-  for (genvar entry = 0; entry < WBUF_DEPTH; entry++) begin : g_drain
-    if (entry == 0) begin : g_first
-      assign drain_hot[entry] = drain_eligible[entry];
-    end else begin : g_rest
-      assign drain_hot[entry] = drain_eligible[entry] && !(|drain_eligible[entry-1:0]);
-    end
-    assign drain_at_or_below[entry] = |drain_hot[entry:0];
-  end
+  assign drain_any = |drain_hot;
 
-  assign drain_any = |drain_eligible;
-
-  logic [TAG_W-1:0] drain_tag;
-  logic [CTX_W-1:0] drain_word;
+  // Write port of each SRAM
+  logic [NUM_BANKS-1:0]                  ram_write;
+  logic [NUM_BANKS-1:0][BANK_TAG_W-1:0]  ram_write_addr;
+  logic [NUM_BANKS-1:0][CTX_W-1:0]       ram_write_word;
 
   always_comb begin
-    drain_tag  = '0;
-    drain_word = '0;
-    for (int entry = 0; entry < WBUF_DEPTH; entry++) begin
-      if (drain_hot[entry]) begin
-        drain_tag  = drain_tag | buffer_tag_q[entry];
-        drain_word = drain_word | buffer_word_q[entry];
+    ram_write      = '0;
+    ram_write_addr = '0;
+    ram_write_word = '0;
+    for (int ram = 0; ram < NUM_BANKS; ram++) begin
+      for (int entry = 0; entry < WBUF_DEPTH; entry++) begin
+        if (drain_hot[entry] && entry_bank[entry] == BANK_W'(ram)) begin
+          ram_write[ram]      = 1'b1;
+          ram_write_addr[ram] = ram_write_addr[ram] | buffer_tag_q[entry][BANK_TAG_W-1:0];
+          ram_write_word[ram] = ram_write_word[ram] | buffer_word_q[entry];
+        end
       end
     end
   end
 
-  // Close the gap left by the drained entry
+  // Close the gaps left by the drained entries
   logic [WBUF_DEPTH-1:0]            shifted_valid;
   logic [WBUF_DEPTH-1:0][TAG_W-1:0] shifted_tag;
   logic [WBUF_DEPTH-1:0][CTX_W-1:0] shifted_word;
 
   always_comb begin
+    int drained_below [WBUF_DEPTH];
+
     for (int entry = 0; entry < WBUF_DEPTH; entry++) begin
-      if (!drain_at_or_below[entry]) begin
-        shifted_valid[entry] = buffer_valid_q[entry];
-        shifted_tag[entry]   = buffer_tag_q[entry];
-        shifted_word[entry]  = buffer_word_q[entry];
-      end else if (entry < WBUF_DEPTH - 1) begin
-        shifted_valid[entry] = buffer_valid_q[entry+1];
-        shifted_tag[entry]   = buffer_tag_q[entry+1];
-        shifted_word[entry]  = buffer_word_q[entry+1];
-      end else begin
-        shifted_valid[entry] = 1'b0;
-        shifted_tag[entry]   = buffer_tag_q[entry];
-        shifted_word[entry]  = buffer_word_q[entry];
+      drained_below[entry] = 0;
+      for (int older = 0; older < entry; older++) begin
+        drained_below[entry] += int'(drain_hot[older]);
+      end
+    end
+    for (int position = 0; position < WBUF_DEPTH; position++) begin
+      shifted_valid[position] = 1'b0;
+      shifted_tag[position]   = buffer_tag_q[position];
+      shifted_word[position]  = buffer_word_q[position];
+      for (int entry = position; entry < WBUF_DEPTH; entry++) begin
+        if (buffer_valid_q[entry] && !drain_hot[entry] && entry - drained_below[entry] == position) begin
+          shifted_valid[position] = 1'b1;
+          shifted_tag[position]   = buffer_tag_q[entry];
+          shifted_word[position]  = buffer_word_q[entry];
+        end
       end
     end
   end
@@ -166,15 +179,23 @@ module rob_tagctx
   // Parity error injection
   // ---------------------------------------------------------------------------
 
-  logic             inject_pending_q;
-  logic [5:0]       inject_bit_q;
-  logic             inject_taken_q;
-  logic [CTX_W-1:0] inject_mask;
+  // The flip goes to the oldest entry written in the cycle.
+  logic              inject_pending_q;
+  logic [5:0]        inject_bit_q;
+  logic              inject_taken_q;
+  logic [CTX_W-1:0]  inject_mask;
+  logic [BANK_W-1:0] inject_ram;
 
   always_comb begin
     inject_mask = '0;
     for (int bit_index = 0; bit_index < CTX_W; bit_index++) begin
       inject_mask[bit_index] = inject_pending_q && (inject_bit_q == 6'(bit_index));
+    end
+    inject_ram = '0;
+    for (int entry = WBUF_DEPTH - 1; entry >= 0; entry--) begin
+      if (drain_hot[entry]) begin
+        inject_ram = entry_bank[entry];
+      end
     end
   end
 
@@ -215,9 +236,9 @@ module rob_tagctx
       .clk          (clk),
       .read_enable  (read_valid && (read_bank == BANK_W'(ram))),
       .read_addr    (read_tag[BANK_TAG_W-1:0]),
-      .write_enable (drain_any && (drain_tag[TAG_W-1:BANK_TAG_W] == BANK_W'(ram))),
-      .write_addr   (drain_tag[BANK_TAG_W-1:0]),
-      .write_data   (drain_word ^ inject_mask),
+      .write_enable (ram_write[ram]),
+      .write_addr   (ram_write_addr[ram]),
+      .write_data   (ram_write_word[ram] ^ (inject_ram == BANK_W'(ram) ? inject_mask : '0)),
       .read_data    (ram_rdata[ram]),
       .bist_active  (bist_busy),
       .bist_ce      (mbist_ce),
