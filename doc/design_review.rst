@@ -96,15 +96,14 @@ C3   If the link controller leaves reset after the   serious   The controller st
 C4   With beat by beat arbitration at the crossbar,  serious   A bank is granted to one link for a whole       inorder (links backlogged to
      backlogged links interleave their beats into              completion and released early only when that    banks 0, 1, 2, 3, 0), workload
      one bank and hold spread traffic near 20 GB/s.            link's FIFO is empty.
-C5   An AHB-Lite write in the first cycles after     moderate  The address phase is cleared from the           reset, regs
-     rst_n rises is acknowledged while the register            synchronizer output one edge ahead of the
-     logic is still in reset, and is dropped.                  register logic, so the first transfer of a
-                                                               master reset through its own two-stage
-                                                               synchronizer is performed. A transfer that
-                                                               meets the logic still in reset is held with
-                                                               hreadyout low. A master that starts at edge 1
-                                                               or 2 of the release breaks the integration
-                                                               rule and is not served.
+C5   An AHB-Lite write in the first cycles after     moderate  The address phase is captured whenever          reset, regs
+     rst_n rises is acknowledged while the register            ahb_hready is high, also in reset. A transfer
+     logic is still in reset, and is dropped. A                that meets the register logic in reset is held
+     master reset through its own two-stage                    with hreadyout low and completes at edge 4 of
+     synchronizer can start at edge 2 of the                   the release, when the logic runs. An address
+     release, because two synchronizers can resolve            phase at edge 1 cannot be told from one made
+     one edge apart and the block's rst_n may                  in reset and is not held, so integration must
+     arrive up to 1.0 ns after the master's.                   start no transfer before edge 2.
 C6   A parity error in a tag context entry has no    moderate  The line is delivered with an error, the        ecc (tag context injection)
      defined outcome, and error injection cannot               domain stops, STATUS.fatal is set, and INJECT
      reach the tag context to test one.                        can target the tag context.

@@ -217,9 +217,11 @@ The reset rules are the following:
   credit count and the open requests cannot survive it.
 - The AHB-Lite master must drive IDLE while ``rst_n`` is low, and must be
   reset from ``rst_n`` through its own synchronizer of two or more stages,
-  so that it starts no transfer before the third rising edge at which
-  ``rst_n`` is sampled high. An address phase at the first or second edge
-  is not taken: a write in it has no effect and its read data is undefined.
+  so that it starts no transfer before the second rising edge at which
+  ``rst_n`` is sampled high. A transfer that meets the register logic still
+  in reset is held with ``ahb_hreadyout`` low and performed once the logic
+  leaves reset. An address phase at the first edge is not held: a write in
+  it has no effect and its read data is undefined.
 - Each ready output is high from the eighth rising edge at which ``rst_n``
   is high when its own conditions hold, so the first handshake on a link or
   the issue port can be at that edge.

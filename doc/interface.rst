@@ -388,8 +388,8 @@ FORCE_STRICT is cleared by every reset (section 8) and is held at 0 while
 ``test_mode`` is high, so it is never an unknown state in test and reads 0
 after a scan test. A reset therefore opens the issue port with the field at
 0, and the first request can be accepted at edge 8 of the release (section
-8.2), before any register write from a master that leaves reset with the
-block can have completed. **A host that relies on FORCE_STRICT issues no
+8.2), whether or not a write to ORDER_CTRL made after the release has
+completed by then. **A host that relies on FORCE_STRICT issues no
 request after a reset until its write to ORDER_CTRL has completed**, and
 this holds after every reset, not only after power-up.
 
@@ -479,7 +479,8 @@ corrected, and two flipped bits in one codeword are detected as
 uncorrectable (section 9.2).
 
 With ``ctx`` set, the injection flips entry bit bit_a[5:0] of the next entry
-written into a tag context SRAM. bit_a[7:6], ``double``, ``beat`` and ``bank``
+written into a tag context SRAM, and of the oldest one when several SRAMs
+are written in one cycle. bit_a[7:6], ``double``, ``beat`` and ``bank``
 are ignored, and indices 34 to 63 flip nothing. Entries are written for each
 relaxed issue, and for a strict tag when the next strict issue to its domain
 arrives. A flipped entry is only seen when it is read from the SRAM. A read
@@ -536,20 +537,20 @@ before they are written.
 8.3 Register Port Around Reset
 ------------------------------
 
-The address-phase flops of the register port are cleared from the output of
-the reset synchronizer, one edge ahead of the register logic. An address
-phase is taken from edge 3 of the release on, and the register logic runs
-from edge 4, so a transfer taken at edge 3 completes at edge 4 with no wait
-state. Should a taken transfer meet the register logic still in reset,
-``ahb_hreadyout`` is held low until the logic leaves reset, and the transfer
-then completes normally.
+An address phase is taken whenever ``ahb_hready`` is high, also while the
+register logic is in reset, and such a transfer is held with
+``ahb_hreadyout`` low until the logic leaves reset and is then performed.
+The register logic runs from edge 4 of the release, so a transfer whose
+address phase is at edge 2 completes at edge 4 after one wait state, and one
+at edge 3 completes at edge 4 with no wait state.
 
-An AHB-Lite master that is reset from ``rst_n`` through its own synchronizer
-of two or more stages cannot start a transfer before edge 3, and integration
-must keep to this. An address phase at edge 1 or 2 of the release is not
-taken: its data phase completes with OKAY, a write in it has no effect and
-read data is undefined. A data phase that ends at E1 completes normally,
-and a write in it is then undone by the reset.
+An address phase at edge 1 cannot be told from one made during the reset.
+It is not held: its data phase completes at edge 3 with OKAY, a write in it
+has no effect and read data is undefined. An AHB-Lite master reset from
+``rst_n`` through its own synchronizer of two or more stages presents its
+first address phase at edge 2 or later, and integration must keep to this.
+A data phase that ends at E1 completes normally, and a write in it is then
+undone by the reset.
 
 8.4 Minimum Length
 ------------------
@@ -589,20 +590,27 @@ tag retired, line not delivered    discarded            n/a     n/a    ERR_SPURI
 tag context parity error           line delivered       beats   1      ERR_PARITY       yes
 =================================  ===================  ======  =====  ===============  =======
 
-In the table "beats" means the OR of the poison bits of the beats. A tag is
-retired when it is granted for delivery. A second completion for a tag is
-counted in ERR_DUPLICATE only if it is written before that retire. It is
-counted in ERR_SPURIOUS if it is written after the retire, and also if its
-first beat already holds a slot in the bank when the tag is retired, even
-when the tag has been issued again by the time of the write (section 10.1,
-case 21). Exactly one of the two counters advances, and the first line is
-delivered unchanged.
+In the table "beats" means the OR of the poison bits of the beats. A
+completion whose first beat is accepted at or before the issue handshake of
+its tag is never the line of that request. It is discarded at its write and
+counted in ERR_SPURIOUS, however long it waits before the write (section
+10.1, cases 4 and 22). A completion whose first beat is accepted after the
+issue handshake is that request's completion.
+
+A tag is retired when it is granted for delivery. A second completion for a
+tag is counted in ERR_DUPLICATE only if it is written before that retire. It
+is counted in ERR_SPURIOUS if it is written after the retire, and also if
+its first beat already holds a slot in the bank when the tag is retired,
+even when the tag has been issued again by the time of the write (section
+10.1, case 21). Exactly one of the two counters advances, and the first line
+is delivered unchanged.
 
 The retire itself cannot be seen at the ports, but a line that is presented
 on ``host_line_valid`` has been retired. A second completion whose four
 beats are all accepted while its tag's line waits on the host line port is
-therefore spurious. For one whose write may fall on either side of the
-retire, the verifier must accept either counter.
+therefore spurious, also when the tag is issued again before its write. For
+one whose write may fall on either side of the retire, the verifier must
+accept either counter.
 
 A malformed line holds valid codewords, so it causes no ECC event by itself.
 Its data and length are not specified.
@@ -651,8 +659,8 @@ No.  Case                                                    Outcome
                                                              in section 9.1. Which of two racing ones is first is free.
 3    a completion written in the cycle its tag is read       The read goes first. The completion is then discarded
      for retire                                              as spurious, as in case 21.
-4    a completion whose last beat is accepted before the     Free. It is discarded as spurious or taken as the
-     issue handshake of its tag and written after it         completion of the new request.
+4    a completion whose beats are all accepted at or before  Discarded as spurious at its write (section 9.1).
+     the issue handshake of its tag and written after it
 5    a completion for a tag after its line was delivered     It is taken as the completion of the new request, which
      and the tag was issued again                            the block cannot tell apart. A link must never send it.
 6    strict issue to a domain in the cycle its only strict   The new tag becomes head and tail of the domain and is
@@ -681,10 +689,9 @@ No.  Case                                                    Outcome
                                                              domains and relaxed lines is free.
 21   a second completion for a tag that is still being       Discarded as spurious at its write, even when the tag
      assembled or waits in a slot when the tag is retired    has been issued again by then.
-22   a completion whose first beat is accepted at or before  Free. It is discarded as spurious or taken as the
-     the issue handshake of its tag and its last beat after  request's line. A completion whose first beat is
-     it                                                      accepted after the issue handshake of its tag is that
-                                                             request's line.
+22   a completion whose first beat is accepted at or before  Discarded as spurious at its write (section 9.1). A
+     the issue handshake of its tag and its last beat after  completion whose first beat is accepted after the issue
+     it                                                      handshake of its tag is that request's line.
 23   two lines of one link waiting in one bank               Each new line of the link takes whichever of its two
                                                              slots is free. The order of the two writes is free.
 24   a write to ORDER_CTRL completing at the edge of an      The request takes the old FORCE_STRICT (release 2.1).
@@ -737,6 +744,7 @@ Port                   Dir  Width  Description
 ``xbar_length``        in   7      line length, meaningful when xbar_beat is 0
 ``xbar_last``          in   1      fourth beat of the group
 ``xbar_bad``           in   1      the group is malformed
+``xbar_stale``         in   1      first beat of a group accepted at or before the issue of its tag
 ``xbar_slot_free``     out  4      one slot of the link was released (pulse per link)
 ``alloc_valid``        in   1      a tag was issued
 ``alloc_tag``          in   8      bank-local tag
@@ -792,8 +800,10 @@ The tag state of the bank follows these rules:
 - ``alloc_valid`` marks the tag allocated, clears its written flag and
   records its relaxed flag.
 - A complete line is written when no retire read is made in that cycle. It
-  is discarded if its tag is not allocated (``err_spurious``) or already
-  written (``err_duplicate``). Its slot is released in either case, and
+  is discarded if its tag is not allocated, if its first beat came with
+  ``xbar_stale``, or if its slot held the tag when the tag was allocated or
+  retired (``err_spurious``), and if its tag is already written
+  (``err_duplicate``). Its slot is released in either case, and
   ``xbar_slot_free`` pulses for its link.
 - A written line sets the written flag and raises ``done_valid`` with its tag
   and relaxed flag at the edge of the write.

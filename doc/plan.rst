@@ -153,10 +153,13 @@ be written once its successor is known. Until then the tail entry of each
 domain stays in flops. A strict issue to a non-empty domain writes the old
 tail entry, now with its next tag, into a 5-entry write buffer, and a
 relaxed issue writes its own entry there. At most one write enters the
-buffer per cycle, and each cycle the oldest entry whose SRAM is not being
-read is written. Three writes can still arrive after the buffer reports its
-state, so the issue port is closed while fewer than three entries are
-free.
+buffer per cycle, and in each cycle every SRAM that is not being read writes
+the oldest entry held for it, so up to four entries leave together. An SRAM
+gets at most two entries in four cycles, because the banks are issued in
+turn, so at full rate its entries wait only while it is read in most cycles,
+which the retire rate does not allow. Three writes can still arrive after
+the buffer reports its state, so the issue port is closed while fewer than
+three entries are free.
 
 Each line written in a bank sends a done notice (tag and relaxed flag) in
 the cycle of its write. Strict notices set the tag in a 1,024-bit complete
@@ -248,9 +251,13 @@ Each link has two slots in each bank, so it can fill its next completion into
 a bank while the previous line there waits for its write. A new line takes
 whichever slot of its link is free, since the write arbiter may write the
 later line first. A slot that holds a tag when the tag is allocated or
-retired is discarded at its write, so a completion that began before its
-issue, or a second completion of a retired tag, is never delivered as the
-line of a new request.
+retired is discarded at its write. A first beat that is still in a link
+receive FIFO one edge after the issue handshake of its tag is marked there,
+and the mark travels with it to the bank (``xbar_stale``), so every
+completion whose first beat was accepted at or before the issue handshake
+is discarded too, however long it waits upstream. A completion that began
+before its issue, or a second completion of a retired tag, is therefore
+never delivered as the line of a new request.
 
 Each bank takes one beat per cycle, so full rate needs the four links to send
 to four different banks in each cycle. The crossbar grants a bank to one
@@ -1252,7 +1259,7 @@ value, and every later one the new value.
 
 The register keeps every rule of the register port: wait states, a read
 after a write to the same register returning the written value, reset, and
-no transfer accepted while the register logic is in reset. Its next value,
+a transfer held while the register logic is in reset. Its next value,
 as the other registers', is formed in the address phase's cycle and also
 feeds the read data register, so a read at the edge of a write returns the
 written value.
