@@ -454,14 +454,18 @@ folder and the lock compared, gave ``SIGNOFF PASS rob_bank: 29 passed``
 (``runs/r29/rob_bank-release.txt``): 99.2% of lines and branches by the
 bench alone and 29 of 30 mutants (19 of 20 in control logic), the
 survivors 27 and 99 of section 2.3. The release run of ``rob_top-eco2``
-on the same build had passed every check that it had reached when this
-record was written (lock, placement, size, structure, design, grid,
-frozen, LVS, crossings, equivalence, RTL, bench, parasitics, electrical,
-slack, corners, macros, power and coverage) and was still running in its
-mutant check, with the gate runs and the remaining layout checks after it. Its bench-alone figure of section 2.1
-therefore comes from the draw without a seed on the configuration copy that
-``make mutant-draws`` makes, with the bench of ``4f774d1``, which caught 29
-of 30 and 20 of 20.
+on R29's build had not finished when the session that started it ended.
+Run R30 repeated ``make signoff`` on a clean clone of ``918f020`` (this
+record's last commit, same RTL, bench and flow as ``4f774d1``) with an
+empty HOME at eight threads, which again passed every step with the layouts
+equal to run R25's digest (``runs/r30/make-signoff.txt``), and the release
+run of ``rob_top-eco2`` on its build gave ``SIGNOFF PASS rob_top-eco2: 30
+passed`` (``runs/r30/rob_top-eco2-release.txt``): 99.8% of lines and 99.4%
+of branches by the bench alone, 29 of 30 mutants (survivor 15) and 20 of 20
+in control logic. That clone stood outside the project's working folder,
+so sign-off found no locked limits beside it and did not compare the lock;
+``signoff lock`` in the working tree, whose limit files are the same, gave
+``LOCK PASS``.
 
 The new bench passed every run in sign-off's bench and gate runs of all
 three configurations (15 of 15 and 24 of 24 items), with coverage of 99.8%

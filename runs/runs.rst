@@ -54,6 +54,9 @@ R28   rob_top   ECO 2.1      +10.3(3)  0         +7.5      (4)       0      110,
 R29   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r29-bench-and-diagnosis.rst
 R29   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r29-bench-and-diagnosis.rst
 R29   rob_top   ECO 2.1      +10.3(3)  0         +7.5      (4)       0      110,642     r29-bench-and-diagnosis.rst
+R30   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r29-bench-and-diagnosis.rst
+R30   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r29-bench-and-diagnosis.rst
+R30   rob_top   ECO 2.1      +10.3(3)  0         +7.5      (4)       0      110,642     r29-bench-and-diagnosis.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.

@@ -33,9 +33,9 @@ are unchanged.
 gave `SIGNOFF PASS` for rob_bank (28 passed), rob_top (29) and
 rob_top-eco2 (30) with every own check passing, the layouts equal to run
 R25's digest and the timing of releases 2.0 and 2.1 unchanged. With the
-release bars, `rob_bank` gave `SIGNOFF PASS rob_bank: 29 passed`; the
-release run of rob_top-eco2 had passed every check it had reached and was
-still running when this was written (record, section 4).
+release bars, `rob_bank` gave `SIGNOFF PASS rob_bank: 29 passed`, and on
+run R30's rebuild of the same sources `rob_top-eco2` gave `SIGNOFF PASS
+rob_top-eco2: 30 passed` (record, section 4).
 
 `make diagnosis` measures release 2.0's top and its sign-off runs, and the
 record gives what a new layout of the top would recover. In short, from
