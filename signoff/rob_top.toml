@@ -115,7 +115,7 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
          "ahb_hsize", "ahb_htrans[0]",
          "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
-         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the register map decodes word offsets 0x00 to 0x3C only, every access is a word access, SEQ is served as NONSEQ, and no register has a field in bits 31 to 25 that software writes"
 
 # rst_n only reaches the asynchronous clears of the two synchronizer flops,
