@@ -11,9 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---- Core grid -------------------------------------------------------------
 # M6 straps are the partition supply pins, so the top reaches them from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
+# M5 straps stand at half the M6 pitch. At 5.4 um the rails in the channel
+# mouths beside an SRAM halo ran up to 4 um to the nearest strap, and the
+# repair buffers clustered there dropped 3.9 mV, over the partition's share
+# of 3.8 mV.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
