@@ -33,9 +33,11 @@ foreach inst [insts_of_master $lockup_latch] {
 
 # ---- Tree ------------------------------------------------------------------
 # The partitions' clock pins are balanced against the insertion delay that
-# their Liberty views give.
+# their Liberty views give. The tree aims at 64 ps of slew, since one built
+# to the 80 ps limit itself read 80 to 97 ps on some buffer inputs once
+# routed.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -max_skew $clock_max_skew
+    -sink_clustering_enable -max_skew $clock_max_skew -max_slew $clock_slew_aim
 
 # ---- SRAMs on the register tree --------------------------------------------
 # Each SRAM gets a buffer of its own, of the size of the nearest leaf buffer,
@@ -152,6 +154,33 @@ dict for {partition iterms} $latch_groups {
         -buffer_name scan_latch_clock -net_name scan_latch_clock
     puts [format "cts: %d lockup latches of %s from %s, beside leaf %s %.1f um away" \
         [llength $iterms] $partition [$parent getName] [$nearest getName] [microns $span]]
+}
+
+# ---- Feeds of the SRAM and latch buffers -----------------------------------
+# The tree builder sized each tree net's driver for its own loads, and the
+# buffers above hang on those nets up to 160 um from the driver: their inputs
+# read up to 97 ps of slew at SS against 80. Each such driver is sized up,
+# and a latch buffer farther than the reach from its driver is fed through a
+# repeater halfway, since the latches need no balancing.
+set feed_driver_cell BUFx16f_ASAP7_75t_L
+set feed_reach       100.0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![regexp {^(sram_clock|scan_latch_clock)} [$inst getName]]} continue
+    set net    [[$inst findITerm A] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne $feed_driver_cell} {
+        replace_cell [get_cells [$driver getName]] $feed_driver_cell
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set span [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    puts [format "cts: %s fed by %s %.1f um away" [$inst getName] [$driver getName] $span]
+    if {[string match scan_latch_clock* [$inst getName]] && $span > $feed_reach} {
+        insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins [$inst getName]/A] \
+            -location [list [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]] \
+            -buffer_name scan_latch_feed -net_name scan_latch_feed
+    }
 }
 
 detailed_placement

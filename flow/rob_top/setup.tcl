@@ -83,6 +83,7 @@ set clock_wire_layer  M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    40
+set clock_slew_aim    64
 set hold_margin       5
 
 # Each SRAM clock buffer stands this far right of the SRAM clock pin and
