@@ -33,16 +33,14 @@ foreach inst [insts_of_master $lockup_latch] {
 
 # ---- Tree ------------------------------------------------------------------
 # The partitions' clock pins are balanced against the insertion delay that
-# their Liberty views give. The tree aims at 64 ps of slew, since one built
-# to the 80 ps limit itself read 80 to 97 ps on some buffer inputs once
-# routed.
+# their Liberty views give.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -max_skew $clock_max_skew -max_slew $clock_slew_aim
+    -sink_clustering_enable -max_skew $clock_max_skew
 
 # ---- SRAMs on the register tree --------------------------------------------
-# Each SRAM gets a buffer of its own, of the size of the nearest leaf buffer,
-# fed from the tree net the given number of levels above that leaf. Loaded
-# straight onto a leaf, the four SRAMs ran 200 ps behind their flops, and one
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
+# net the given number of levels above the nearest leaf. Loaded straight onto
+# a leaf, the four SRAMs ran 200 ps behind their flops, and one
 # level up still 100 ps behind the ordering flops that read them.
 set leaf_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -81,7 +79,7 @@ foreach iterm $sram_clock_pins {
     }
     $iterm connect $parent
     set buffer_x [expr {[microns $pin_x] + $sram_clock_offset}]
-    insert_buffer -buffer_cell [[$nearest getMaster] getName] \
+    insert_buffer -buffer_cell $sram_clock_cell \
         -load_pins [get_pins "[$sram getName]/$sram_clock_pin"] \
         -location [list $buffer_x [microns $pin_y]] \
         -buffer_name sram_clock -net_name sram_clock
@@ -94,7 +92,8 @@ foreach iterm $sram_clock_pins {
 # the nearest leaf net lay 137 to 150 um away and the latch clocks read 110 ps
 # of slew at TT against 60. Each group gets a buffer of its own beside it, of
 # the size of the nearest leaf buffer, fed from the tree net one level above
-# that leaf.
+# that leaf, and through a chain of repeaters when that net's driver is
+# farther than the reach. The latches need no balancing.
 set latch_groups {}
 foreach iterm $latch_clock_pins {
     set latch [$iterm getInst]
@@ -157,30 +156,57 @@ dict for {partition iterms} $latch_groups {
 }
 
 # ---- Feeds of the SRAM and latch buffers -----------------------------------
-# The tree builder sized each tree net's driver for its own loads, and the
-# buffers above hang on those nets up to 160 um from the driver: their inputs
-# read up to 97 ps of slew at SS against 80. Each such driver is sized up,
-# and a latch buffer farther than the reach from its driver is fed through a
-# repeater halfway, since the latches need no balancing.
-set feed_driver_cell BUFx16f_ASAP7_75t_L
-set feed_reach       100.0
+# Routed, the latch buffers read up to 97 ps of slew at SS on inputs 155 um
+# from their feed, and the SRAM clock buffers 81 to 83 ps on a BUFx12 feed
+# that carries all four, against 80. A latch feed longer than the reach gets
+# repeaters at equal steps, and the SRAM feed's driver is sized up.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {![regexp {^(sram_clock|scan_latch_clock)} [$inst getName]]} continue
-    set net    [[$inst findITerm A] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ne $feed_driver_cell} {
-        replace_cell [get_cells [$driver getName]] $feed_driver_cell
-    }
+    if {![string match scan_latch_clock* [$inst getName]]} continue
+    set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
     lassign [$inst getLocation] x y
     lassign [$driver getLocation] driver_x driver_y
-    set span [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    puts [format "cts: %s fed by %s %.1f um away" [$inst getName] [$driver getName] $span]
-    if {[string match scan_latch_clock* [$inst getName]] && $span > $feed_reach} {
-        insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins [$inst getName]/A] \
-            -location [list [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]] \
+    set span  [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    set steps [expr {int(ceil($span / $latch_feed_reach))}]
+    set load  [$inst getName]
+    for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
+        set share [expr {double($step) / $steps}]
+        insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins $load/A] \
+            -location [list [microns [expr {$driver_x + ($x - $driver_x) * $share}]] \
+                            [microns [expr {$driver_y + ($y - $driver_y) * $share}]]] \
             -buffer_name scan_latch_feed -net_name scan_latch_feed
+        set load [[[[[[$block findInst $load] findITerm A] getNet] getFirstOutput] getInst] getName]
     }
+    puts [format "cts: %s fed from %s %.1f um away, %d repeaters" [$inst getName] [$driver getName] $span [expr {$steps - 1}]]
+}
+foreach inst [$block getInsts] {
+    if {![string match sram_clock* [$inst getName]]} continue
+    set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne $sram_feed_cell} {
+        replace_cell [get_cells [$driver getName]] $sram_feed_cell
+    }
+}
+
+# ---- Register port read data clock ----------------------------------------
+# The read data flops capture the register port's input paths, whose budget
+# counts from the mean clock arrival of the top's registers. Their leaves
+# came 77 to 88 ps ahead of that mean in three layouts, which left those
+# paths 17 to 27 ps short, so their clock pins get delay stages of their own
+# (one stage gave +0.3 ps and two +5.4 ps in trial layouts, before the
+# timing rounds). They launch only to the read data ports, which keep ample
+# setup slack.
+set read_data_pins {}
+foreach inst [$block getInsts] {
+    if {![string match $read_data_registers [$inst getName]]} continue
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    dict lappend read_data_pins [[[$inst findITerm CLK] getNet] getName] [get_pins "[$inst getName]/CLK"]
+}
+dict for {net pins} $read_data_pins {
+    foreach stage $read_data_clock_stages {
+        insert_buffer -buffer_cell $stage -load_pins $pins \
+            -buffer_name read_data_clock -net_name read_data_clock
+    }
+    puts [format "cts: %d read data clock pins of %s behind %d stages" [llength $pins] $net [llength $read_data_clock_stages]]
 }
 
 detailed_placement

@@ -79,18 +79,22 @@ set spare_reach      15.0
 set place_density 0.60
 
 # ---- Clock tree ------------------------------------------------------------
-set clock_wire_layer  M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew    40
-set clock_slew_aim    64
-set hold_margin       5
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew         40
+set latch_feed_reach       70.0
+set sram_clock_cell        BUFx8_ASAP7_75t_L
+set sram_feed_cell         BUFx16f_ASAP7_75t_L
+set read_data_registers    {u_regs.ahb_hrdata*}
+set read_data_clock_stages {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set hold_margin            5
 
 # Each SRAM clock buffer stands this far right of the SRAM clock pin and
 # taps the tree this many levels above the nearest leaf buffer.
-set sram_clock_pin    clk
-set sram_clock_offset 3.0
-set sram_clock_levels 2
+set sram_clock_pin         clk
+set sram_clock_offset      3.0
+set sram_clock_levels      2
 
 # ---- Path classes ----------------------------------------------------------
 # Setup classes reported at every stage, matched on a path's pins in order
