@@ -1539,11 +1539,16 @@ module rob_tb;
              window_beats[0], window_beats[1], window_beats[2], window_beats[3]);
     $display("FIGURE workload_start_ns %0.1f", (real'(window_start) - 0.5) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", (real'(window_end) - 0.5) * period_ns);
+    if (gbps < 64.0)
+      fail($sformatf("workload: %0.2f GB/s with the domains in turn, at least 64 required", gbps));
     drain_pools("workload drain");
     check_quiet("workload", 1'b1);
 
     // Half the requests relaxed over five domains; the lower rate is the figure
     mixed_window(50, 600, 2000, mixed_gbps);
+    if (mixed_gbps < 64.0)
+      fail($sformatf("workload: %0.2f GB/s with half the requests relaxed over %0d domains in turn, at least 64 required",
+                     mixed_gbps, MIXED_DOMAINS));
     if (mixed_gbps < gbps)
       gbps = mixed_gbps;
     $display("FIGURE line_gbps %0.2f", gbps);
@@ -2759,9 +2764,54 @@ module rob_tb;
     wait_until_drained(20000, "domains round 3");
     check_quiet("domains", 1'b1);
 
-    // Strict lines of all domains in one bank, with the tag context write
-    // buffer at its depth
+    // Tag context write buffer: entries of other SRAMs leaving from behind a
+    // pile for one, then strict lines of all domains in one bank with
+    // the buffer at its depth
+    wbuf_other_rams();
+    check_quiet("wbuf other rams", 1'b1);
     test_wbuf();
+  endtask
+
+  // Bank 0 holds strict lines of domains 0 to 3, written while the host port
+  // is held, and the other banks relaxed tags that wait. Once the port opens,
+  // bank 0 is read in every cycle while requests keep coming: the strict ones
+  // take bank 0 tags and write old tails of bank 0, which pile up in the
+  // write buffer, and the relaxed ones take tags of the other banks, whose
+  // own entries enter behind that pile and leave for their SRAMs from there.
+  // The domains keep bit 2 clear, and the relaxed lines are completed last,
+  // so that their entries come back from the SRAMs.
+  task automatic wbuf_other_rams();
+    generator_defaults();
+    policy_bank         = 0;
+    policy_domains      = 4;
+    policy_domain_base  = 0;
+    policy_strict_count = 0;
+    for (int round = 0; round < 3; round++) begin
+      // Issues, then the bank 0 lines written with the host port held
+      gen_issue_limit = gen_issued + 96;
+      gen_issue       = 1'b1;
+      wait_issued(gen_issue_limit, 1000);
+      gen_issue       = 1'b0;
+      ready_percent   = 0;
+      gen_bank_mode   = BANKS_SINGLE;
+      gen_single_bank = 0;
+      gen_pick_window = 1;
+      gen_complete    = 1'b1;
+      while (pool[0].size() > 0)
+        next_cycle();
+      gen_complete = 1'b0;
+      wait_links_empty(400, $sformatf("wbuf other rams round %0d", round));
+      step(16);
+
+      // Reads of bank 0 in every cycle, requests in every cycle
+      ready_percent   = 100;
+      gen_issue_limit = gen_issued + 32;
+      gen_issue       = 1'b1;
+      step(40);
+      gen_issue = 1'b0;
+    end
+    policy_bank = -1;
+    drain_pools("wbuf other rams drain");
   endtask
 
   // ==========================================================================
