@@ -191,10 +191,11 @@ foreach inst [$block getInsts] {
 # The read data flops capture the register port's input paths, whose budget
 # counts from the mean clock arrival of the top's registers. Their leaves
 # came 77 to 88 ps ahead of that mean in three layouts, which left those
-# paths 17 to 27 ps short, so their clock pins get delay stages of their own
-# (one stage gave +0.3 ps and two +5.4 ps in trial layouts, before the
-# timing rounds). They launch only to the read data ports, which keep ample
-# setup slack.
+# paths 17 to 27 ps short, so their clock pins get delay stages of their own.
+# Each stage adds about 57 ps at SS: three put the flops 94 ps behind the
+# port registers' mean, over sign-off's 50 ps of port skew, and two leave
+# them about 37 ps behind. They launch only to the read data ports, which
+# keep ample setup slack.
 set read_data_pins {}
 foreach inst [$block getInsts] {
     if {![string match $read_data_registers [$inst getName]]} continue
