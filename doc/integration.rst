@@ -403,18 +403,10 @@ reset synchronizer, the reset distribution flops and the spare flops
 logic. ``scan_en`` may change only within the input budget of section 4,
 half the shift period before the edge.
 
-From release 2.1 one of the spare flops holds ORDER_CTRL.FORCE_STRICT
-(*Timpanogos-ROB Interface Specification*, section 7.3), the one functional
-register off the chains. It is held at 0 while ``test_mode`` is high, so in
-scan test it is a constant: the chains keep their lengths, and release
-2.0's patterns stay valid, since read data bit 24 still captures 0 and the
-class gates pass ``host_issue_relaxed``. The 33 spare cells of the change
-are therefore not tested by scan. A stuck input of a class gate or a fault
-in the decode of offset 0x38 shows in no scan pattern, and the production
-test should add a functional sequence for them: write ORDER_CTRL, read it
-back, and issue a relaxed request with the field set and one with it
-clear. Release 2.1 gives no such tester sequence; the bench runs
-``force_strict`` and ``force_strict_reset`` exercise the same function.
+ORDER_CTRL.FORCE_STRICT (*Timpanogos-ROB Interface Specification*,
+section 7.3) is a scan flop on a chain like the other registers. It is held
+at 0 while ``test_mode`` is high, so in capture it reads 0 and the class
+gates pass ``host_issue_relaxed``.
 
 9.2 MBIST
 ---------
@@ -456,30 +448,7 @@ The counts are of each level's own layout, so the block holds the top's groups a
 The map of the top's groups is ``doc/images/rob_top_spares.png``, and that
 of a bank ``doc/images/rob_bank_spares.png``.
 
-Release 2.1 uses 33 of the top's spares for ORDER_CTRL.FORCE_STRICT and
-leaves the banks' spares untouched. The spares used and left at the top are
-listed below by cell, from the spare map of the ECO database.
-
-==========  ====  ====  =====  ===================================================
-Cell        Used  Left  Total  Use in release 2.1
-==========  ====  ====  =====  ===================================================
-NAND2x1     7     117   124    class gates, address decode, write data clear
-NOR2x1      9     115   124    address decodes, clear, read term
-INVx2       8     116   124    class gates, polarities, read term
-AOI22x1     3     59    62     next value, load term, bus or held address select
-OAI22x1     0     62    62
-BUFx4       5     57    62     port buffer of ahb_hwdata[24], four hold pads
-DFFHQNx1    1     61    62     FORCE_STRICT
-TIELOx1     0     62    62
-all         33    649   682
-==========  ====  ====  =====  ===================================================
-
-The cells used lie in groups 26 and 30 to 34 and 46 to 51, beside the
-register port and the host issue pins at the top left. Each group's tie cell
-stays, with the group's unused inputs on it; the tie cell that held read
-data bit 24 low in release 2.0 stays in place with no load. The nets of
-the change are highlighted over the upper left of the top in
-``doc/images/rob_top_eco2.png``.
+No spare cell is in use at either level.
 
 10 Hand-off Views
 =================
@@ -576,8 +545,10 @@ The limits of the views and of the sign-off are listed below.
   layout for them, and the chip's DRC and LVS see them as black boxes.
 - The SRAM power is a configured figure, so the power, the currents and the
   IR drop are estimates.
-- The IR drop at the instances meets the 3% limit, but not the 2.7% that the
-  release aims at (section 8.3).
+- The IR drop at the instances in the tables of section 8.3 (release 2.1)
+  meets the 3% limit but not the 2.7% that the release aims at. Release
+  2.2's layout, with denser partition straps, reads 2.63% at the worst
+  instance.
 - The resolved SDC picks its reference pin at SS only, which shifts the
   port budgets at TT and FF by up to 1.6 ps (section 10; release 2.0's
   views, with another SS pin, by up to 4.8 ps).
@@ -586,64 +557,37 @@ The limits of the views and of the sign-off are listed below.
   5,119 grants in all (*Timpanogos-ROB Specification*, section 12.3). The wait of the write itself behind
   retire reads of the bank, and the wait of a completion for a slot credit
   or the crossbar, have no bound of their own.
-- Two mutants of the bench survive, with the reasons that no test answers
-  (MBIST gating of a bank's read during a test, which the top never makes,
-  and an inverted MBIST address bit, which only permutes March C- order).
-- Release 2.0's bench read ``link0_credit`` or ``host_line_valid`` high at
-  the second edge of some four-state runs that start from random register
-  values, because it drove ``rst_n`` low from time 0, so the pin had no
-  falling edge and the synchronizer cleared one edge later. Release 2.1's
-  bench drives ``rst_n`` high at time 0 and low a quarter period later. Of
-  seeds 1 to 100 of the ``latency`` run from a random start, 25 failed
-  before and all pass after.
-- Sign-off's draw of mutants passes on release 2.1's bench alone (29 of 30
-  and 19 of 20 in run R27's release run). The survivors are release
-  2.0's inverted MBIST address bit (reason in ``signoff/pending``) and a
-  stuck valid bit of the tag context's write buffer at entry 4, which
-  the directed run ``wbuf`` catches in ``make signoff`` but none of the
-  bench's own twelve runs reaches; release 2.0's release run had the
-  same two. A second draw (seed 2) reached 80% and 18 of 20, under the
-  85% bar; its eight survivors lie in release 2.0's logic (the bank's
-  tag picker, SEC-DED decode, bank assembly and store, a tag context
-  SRAM enable, the top's idle term, a crossbar credit and a bank tag
-  issue), none in the logic of release 2.1, and have no test yet.
-- ORDER_CTRL.FORCE_STRICT and its 33 spare cells are not tested by scan
-  (section 9.1).
-- The setup margin of the register port's read data paths is +10.3 ps at
-  the top and +10.2 ps in flat timing (release 2.0: +12.6 and +12.5 ps),
-  since the new wires add load and coupling next to them.
+- An AHB-Lite address phase at the first edge of a release is not held and
+  has no effect (*Timpanogos-ROB Interface Specification*, section 8.3), so
+  the master must start no transfer before the second edge (section 7).
+- The read data flops of the register port stand about 70 ps behind the
+  port registers' mean clock arrival at SS in release 2.2's layout, against
+  sign-off's 50 ps, because of the delay stages that give the address
+  paths their setup margin. Release 2.2 is not signed off until this is
+  mended.
 
 12 Release
 ==========
 
-Release 2.0 is commit ``975c566``. It has the function of release 1.1
-and the same outline, supply straps, bumps, clock, reset rules and port
-budgets, with new scan ports. ``scan_in`` and ``scan_out`` are 16-bit buses
-in place of single pins, and the block shifts 16 balanced chains of at most
-2,122 flops (section 9.1), 21.2 us a load at 100 MHz, where release 1.1
-shifted one chain of 33,943 flops in 339 us. Both levels hold spare cell
-groups for metal-only changes (section 9.3). Nothing in the behaviour at
-the other ports changes from release 1.1. Both levels have a new netlist and
-layout, so the hand-off views are all new.
+Release 2.2 is commit ``5851dca``, a new netlist and layout of both levels
+with the outline, supply straps above M6, bumps, clock, reset rules and port
+budgets of release 2.0, so the hand-off views are all new. It holds
+ORDER_CTRL.FORCE_STRICT of release 2.1 in the RTL and mends four faults at
+the ports: a second completion taken as the line of its tag's next request,
+a register transfer at edge 2 of a release dropped, the line rate with
+strict and relaxed requests mixed, and a one-cycle gap in
+STATUS.bist_busy at an MBIST start (*Timpanogos-ROB Interface
+Specification*, sections 6.2, 7.3, 8.3 and 9.1). The top's ports are
+unchanged, and ``rob_bank`` gains the input ``xbar_stale``. Run R34 built
+release 2.2 from a clean clone. The partition signs off, but the top does
+not yet: sign-off's port skew check fails at its read data flops (section
+11), so no hand-off views of release 2.2 are given, and the figure tables
+of these notes are still those of release 2.1.
 
-Run R25 signed release 2.0 off from a clean clone and built its hand-off
-views. Release 1.1 is commit ``6df585c`` (run R22), and release 1.0 commit
-``a64559f`` (run R18); each is rebuilt by ``make signoff`` from a clean clone
-of its own commit.
-
-Release 2.1 is commit ``62eb9b9``. It adds ORDER_CTRL.FORCE_STRICT, which
-makes every request accepted at the issue port strict (*Timpanogos-ROB
-Interface Specification*, sections 3 and 7.3), as a metal-only change of
-``rob_top`` on release 2.0's layout built from 33 spare cells (sections 9.1
-and 9.3). The outline, pins, cells, fill, supply straps, bumps, clock,
-reset rules and port budgets are those of release 2.0, and ``rob_bank`` is
-unchanged. ``ahb_hwdata[24]`` now has a port buffer and a load. The
-hand-off views of release 2.1 are written from the ECO database: the
-abstract is unchanged but for its source, and the models, netlist, SPEF and
-resolved SDC carry the new paths. Run R27 signed release 2.1 off from a
-clean clone and built its hand-off views; ``make handoff
-HANDOFF_TOP_RUN=rob_top`` still writes release 2.0's views from the same
-build.
+Release 2.1 is commit ``62eb9b9`` (run R27), a metal-only ECO of release
+2.0's top. Release 2.0 is commit ``975c566`` (run R25), release 1.1 commit
+``6df585c`` (run R22) and release 1.0 commit ``a64559f`` (run R18). Each is
+rebuilt by ``make signoff`` from a clean clone of its own commit.
 
 .. datasheet source
 

@@ -350,7 +350,11 @@ from the values that the registers take at that edge. The address inputs
 select the word through a decode and an AND-OR tree. Each read bit depends on
 at most one write data bit of a write completing at the same edge, so the
 word is formed for write data of all zeros and of all ones, and that bit
-selects between them at the read data flop.
+selects between them at the read data flop. A leaf of the tree can clock
+the read data flops up to 90 ps ahead of the mean arrival, which leaves the
+address paths short, so their clock pins get three buffer stages of their
+own behind their leaves. They launch only to the ``ahb_hrdata`` ports,
+which keep most of their cycle.
 
 Partition budgets follow from the longest top routes to a bank. The retire
 request runs about 600 um from the grant register to the farthest SRAM of
@@ -648,7 +652,10 @@ whole block        80.0       53.1        133.1       211
 8.2 Grid
 --------
 
-The partition grid has M1 and M2 rails along the rows and M5 and M6 straps.
+The partition grid has M1 and M2 rails along the rows, M5 straps every 2.7
+um and M6 straps every 5.4 um. M5 straps every 5.4 um would leave the rails
+in a channel mouth beside an SRAM halo up to 4 um from a strap, and the drop
+there over the partition's share in section 8.3.
 The straps run over the SRAMs and connect to their M4 supply pins, and the M6
 straps are the supply pins of the partition. The top grid has the same rails
 and straps in its own regions, and adds M7, M8 and M9 straps over the whole
@@ -664,7 +671,7 @@ every bump lands on straps of its own net.
 =====  ===========  =========  =======  ====================================
 Layer  Direction    Width      Pitch    Remark
 =====  ===========  =========  =======  ====================================
-M5     vertical     0.120 um   5.4 um   as in the partition
+M5     vertical     0.120 um   5.4 um   2.7 um in the partition
 M6     horizontal   0.288 um   5.4 um   as in the partition
 M7     vertical     0.544 um   5.4 um   about 24% of the M7 tracks
 M8     horizontal   1.8 um     6.25 um  one VDD and one VSS strap a pitch
@@ -1117,7 +1124,8 @@ any skew below half the shift period (5 ns). The latch is a level-sensitive
 cell (``DHLx1``), placed beside the bank's scan output pin. The four latches
 of a partition share a clock buffer beside them, fed from the tree one level
 above the nearest leaf that no clock gate stops, so that they open in
-capture too and their clock pins keep the slew limit.
+capture too, and through repeaters at most 70 um apart where that feed is
+longer, so that their clock pins keep the slew limit.
 
 No lockup latch drives a port, at either level. The bank's scan outputs are
 driven by its last chain flops, within the 300 ps that the partition's
