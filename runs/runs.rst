@@ -57,6 +57,12 @@ R29   rob_top   ECO 2.1      +10.3(3)  0         +7.5      (4)       0      110,
 R30   rob_bank  release 2.0  +38.8     0         +8.4      0         0      18,350      r29-bench-and-diagnosis.rst
 R30   rob_top   release 2.0  +12.6(3)  0         +9.3      57 (2)    0      110,642     r29-bench-and-diagnosis.rst
 R30   rob_top   ECO 2.1      +10.3(3)  0         +7.5      (4)       0      110,642     r29-bench-and-diagnosis.rst
+R31   rob_bank  release 2.2  +25.2     0         +7.7      0         0      18,350      r34-release-2.2.rst
+R31   rob_top   release 2.2  +12.3(3)  0         +9.2      n/a       0      110,642     r34-release-2.2.rst
+R33   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r34-release-2.2.rst
+R33   rob_top   release 2.2  +17.0(3)  0         +10.7     n/a       0      110,642     r34-release-2.2.rst
+R34   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r34-release-2.2.rst
+R34   rob_top   release 2.2  +11.7(3)  0         +8.1      95 (2)    0      110,642     r34-release-2.2.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.

@@ -5,37 +5,37 @@ rob_bank,bench_relaxed_wait_grants,3
 rob_bank,bench_strict_latency_cycles,10
 rob_bank,bench_workload_end_ns,2935.5
 rob_bank,bench_workload_start_ns,935.5
-rob_bank,cell_area_um2,4417.1
+rob_bank,cell_area_um2,4417.16
 rob_bank,core_area_um2,18349.6
 rob_bank,die_area_um2,18943.1
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,4
-rob_bank,hold_slack_ns,0.008355
+rob_bank,hold_slack_ns,0.00816
 rob_bank,period_ns,1
-rob_bank,power_mw,39.1768
-rob_bank,setup_slack_ns,0.038752
-rob_bank,synth_cells,21395
-rob_bank,timed_endpoints,26874
-rob_bank,wire_length_um,245073
+rob_bank,power_mw,39.4422
+rob_bank,setup_slack_ns,0.041077
+rob_bank,synth_cells,21609
+rob_bank,timed_endpoints,26878
+rob_bank,wire_length_um,244239
 rob_top,bench_inorder_gbps,64
 rob_top,bench_line_gbps,64
 rob_top,bench_relaxed_wait_grants,3
 rob_top,bench_strict_latency_cycles,10
 rob_top,bench_workload_end_ns,2935.5
 rob_top,bench_workload_start_ns,935.5
-rob_top,cell_area_um2,8409.29
+rob_top,cell_area_um2,8439.82
 rob_top,core_area_um2,136583
 rob_top,die_area_um2,138233
 rob_top,excepted_endpoints,8
 rob_top,exceptions,8
-rob_top,hold_slack_ns,0.009287
+rob_top,hold_slack_ns,0.008053
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,201.462
+rob_top,power_mw,203.768
 rob_top,setup_slack_ns,0
-rob_top,synth_cells,35173
-rob_top,timed_endpoints,41331
-rob_top,wire_length_um,810290
+rob_top,synth_cells,37788
+rob_top,timed_endpoints,41423
+rob_top,wire_length_um,819585
 rob_top-eco2,bench_inorder_gbps,64
 rob_top-eco2,bench_line_gbps,64
 rob_top-eco2,bench_relaxed_wait_grants,3

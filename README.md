@@ -12,291 +12,162 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 
 ![rob_top, routed, with its four partitions](doc/images/rob_top.png)
 
-## Bench and Diagnosis After Release 2.1
+## Release 2.2
 
-The bench now catches what two further draws of mutants showed it missed
-(runs R28 and R29, record `runs/r29-bench-and-diagnosis.rst`). Every draw
-on the bench alone passes the bars, as the table below gives for all
-mutants and control logic. The RTL and the layouts of releases 2.0 and 2.1
-are unchanged.
+Release 2.2 is prepared at commit `5851dca`, a new netlist and layout of
+both levels, and is not yet signed off: sign-off's port skew check fails at
+the top's register port (below).
+Its RTL holds release 2.1's ORDER_CTRL.FORCE_STRICT and mends four faults
+found at the ports of `rob_top`, and one own check is mended in the flow.
+The outline, bumps, clock, limits and port budgets are those of release
+2.0, and the top's ports are unchanged. `rob_bank` gains one input,
+`xbar_stale`. Each fault has a test that fails on release 2.1 and passes on
+release 2.2, listed below.
 
-| Level | Draw | Before | After (commit `4f774d1`) |
-|---|---|---|---|
-| rob_bank | seed 2 | 23/30, 16/20 | 27/30, 18/20 |
-| rob_bank | seed 3 | 27/30, 19/20 | 30/30, 19/20 |
-| rob_bank | sign-off's own | 27/30, 17/20 | 29/30, 19/20 |
-| rob_top-eco2 | seed 2 | 24/30, 16/20 | 28/30, 19/20 |
-| rob_top-eco2 | seed 3 | 23/30, 14/20 | 26/30, 18/20 |
-| rob_top-eco2 | sign-off's own | 29/30, 19/20 | 29/30, 20/20 |
+| Fault | Cause and mend | Test |
+|---|---|---|
+| A second completion was delivered as the line of its tag's next request | Only slots and the bank's input register were marked at an issue, so beats waiting upstream escaped. Each link FIFO entry of the tag is now marked one edge after the issue handshake, and the mark travels with the beat to the bank (`xbar_stale`), so a completion whose first beat is accepted at or before the issue handshake is always discarded as spurious | `second_completion`, `second_random` (two seeds) |
+| A register transfer at edge 2 of a release was acknowledged and dropped | The address phase was cleared while the synchronizer output was low, ahead of the capture. It is now captured whenever `ahb_hready` is high and held with `ahb_hreadyout` low until the logic runs at edge 4 | `reset`, `force_strict_reset` |
+| 61.3 GB/s with strict and relaxed requests mixed over five domains | The tag context write buffer wrote one entry per cycle, and grew whenever all its entries waited on the SRAM read for a retire. Every SRAM not being read now writes its oldest entry in the same cycle | `workload` (second window), `mixed_rate` |
+| STATUS.bist_busy read 0 for one cycle as a test started | Its read data took the start pulse from its next value and the controllers' busy flags from their present ones. The present pulse now covers the gap | `bist_status` |
+| `make eco-checks` (and `make top-closure`) exited 0 with failing checks | Each recorded its misses for `make signoff` to print and did not test them. Each now fails on the misses it adds | check case `top-closure` with moved bump points |
 
-`make signoff` on a clean clone of `4f774d1` with an empty HOME (run R29)
-gave `SIGNOFF PASS` for rob_bank (28 passed), rob_top (29) and
-rob_top-eco2 (30) with every own check passing, the layouts equal to run
-R25's digest and the timing of releases 2.0 and 2.1 unchanged. With the
-release bars, `rob_bank` gave `SIGNOFF PASS rob_bank: 29 passed`, and on
-run R30's rebuild of the same sources `rob_top-eco2` gave `SIGNOFF PASS
-rob_top-eco2: 30 passed` (record, section 4).
+The first builds of release 2.2 (runs R31 to R33) missed four items, which
+the layout now mends. The partition's M5 straps stand at half the M6 pitch,
+because its drop reached 3.87 mV beside an SRAM halo, over its 3.8 mV
+share, and put two instances at 3.04% against the 3% limit. The SRAM clock
+buffers are BUFx8 on a BUFx16f feed, and a lockup latch feed longer than
+70 um has repeaters, because a buffer 155 um from its feed read 96.8 ps of
+clock slew against 80. The register port's read data flops are clocked
+through two buffer stages, because their leaves came 77 to 88 ps ahead of
+the mean that the input budget counts from and the address paths fell 17
+to 27 ps short (three stages broke sign-off's 50 ps port skew). And
+`ahb_hwdata[31]`, which the new netlist does not read, is listed as unread.
+The documents state the mended rules (sections 6.2,
+7.3, 8.3, 9.1 and 10.1 of `doc/interface.rst`, sections 4 and 14 of
+`doc/plan.rst`, section 7 of `doc/integration.rst`, finding C5 of
+`doc/design_review.rst`).
 
-`make diagnosis` measures release 2.0's top and its sign-off runs, and the
-record gives what a new layout of the top would recover. In short, from
-R28's build:
-
-- 17,056 hold pads (3.81 mW): 6,732 stand on endpoints that meet the hold
-  margin without any pad, every one of the 2,049 output port pads among
-  them, since the layout tool timed output hold 36 ps tighter than
-  sign-off. The rest come from the partitions' clock pins running 195 ps
-  ahead of the top registers that capture their outputs, the input ports'
-  derate over both whole clock trees, and scan links between clock
-  branches.
-- The clock reaches the top's registers 711 ps after the clk port (mid, SS),
-  set by balancing them against the partitions' registers behind pins on
-  their right edges; a clk port at the right edge would take off about
-  216 ps.
-- Of 201.46 mW, the four partitions take 156.7 mW and the top's own cells
-  44.8 mW, of which 17.3 mW are its SRAMs, 10.0 mW the clock network, 8.2
-  mW the repair buffers and 3.8 mW the hold pads.
-
-Left open by this work: six MBIST mutants that only a faulty SRAM cell
-shows, which the bench's own runs cannot make; the first tag offered
-after reset, which the specification does not fix; the survivors kept with
-a written reason but no proof; and a clock buffer input that the
-diagnosis reads at 84.1 ps against the 80 ps limit where sign-off reads
-61.2 ps (record, section 5).
-
-## Release 2.1
-
-Release 2.1 is commit `62eb9b9`. It adds one register field, a switch that
-turns relaxed ordering off in the field, as a metal-only ECO of `rob_top` on
-release 2.0's routed database: the same cells in the same places, fill
-included, with only wires and vias changed and 33 spare cells joined to the
-logic. `rob_bank` keeps release 2.0's layout, views and sign-off.
-
-- Registers: ORDER_CTRL at byte offset 0x38, read-write, with FORCE_STRICT
-  at bit 24 (reset 0); every other bit reads 0, and bit 24 reads 0 at every
-  other offset. Before release 2.1 offset 0x38 was unmapped and read 0
-  (section 7.3 of `doc/interface.rst`).
-- Behaviour: while FORCE_STRICT is 1, every request accepted at the issue
-  port is strict whatever `host_issue_relaxed` says, and joins its domain's
-  issue order; tags issued before a change keep their class. A request
-  accepted at the edge at which the write completes sees the old value.
-  Every reset and `test_mode` clear the field, so a host that relies on it
-  writes ORDER_CTRL after each reset before it issues.
-- Test: the field's flop is a spare flop off the scan chains, held at 0 in
-  test mode, so the 16 chains keep their lengths and release 2.0's patterns
-  stay valid, but scan does not test the change (section 9.1 of
-  `doc/integration.rst`).
-
-The change stands as patches beside release 2.0's sources (`eco/rtl.patch`,
-`eco/tb.patch`), which `make` applies to a copy, and as a stage of `make
-signoff` (`flow/rob_top/eco_spares.tcl`, section 14 of `doc/plan.rst`). The
-stage first holds both levels' placed cells and fill to the committed digest
-of run R25's layouts (`eco/r25_layout.digest`), from which release 2.0's
-masks are made, and stops on any difference; it then finds its nets and the
-nearest free spares by query, rewires them and routes the changed nets in
-the router's ECO mode, which moved the wires of four other nets to make way,
-with M8 and M9 untouched.
-
-`make signoff` on a clean clone of `62eb9b9` with an empty HOME (run R27,
-record `runs/r27-release-2.1.rst`) built release 2.0 from the RTL and
-signed it off (`SIGNOFF PASS rob_bank: 28 passed`, `SIGNOFF PASS rob_top:
-29 passed`), found its layouts equal to run R25's digest, made the ECO and
-gave `SIGNOFF PASS rob_top-eco2: 30 passed`, with every own check passing
-on both releases' layouts (`signoff: every step passed`, 68 minutes).
-`signoff run signoff/rob_top-eco2.toml --release` on the same build, with
-its own output folder, gave `SIGNOFF PASS rob_top-eco2: 31 passed` with the
-release bars and the lock compared. `make handoff` built the views from the
-ECO database and their checks passed. `make check-cases` on the same build
-showed every own check failing on its bad input (`0 cases passed`), the new
-cases among them: the reset check on RTL with FORCE_STRICT's clear dropped,
-the digest check on a partition with one cell moved by a site, the spare
-map on a layout without nets, and the chain comparison on a chain one flop
-short.
+`make signoff` on a clean clone of `5851dca` with an empty HOME (run R34,
+record `runs/r34-release-2.2.rst`) built both levels from the RTL, closed
+the top in one timing round at +11.7 ps of setup and +8.1 ps of hold, and
+gave `SIGNOFF PASS rob_bank: 28 passed` with every own check passing on
+the layouts. The top does not sign off: its read data flops, which are
+port registers of `ahb_hrdata`, stand 70.4 ps behind the port
+registers' mean at SS, against sign-off's 50 ps, because of the two delay
+stages that give the register port's address paths their setup margin.
+With one stage a trial layout kept only +0.3 ps on those paths at routing,
+against +2.8 ps for the two stages that closed at +11.7 ps, so the 10 ps
+margin is not expected to hold there (that layout was not signed off). The
+register port needs a faster read path or a placement closer to its pins,
+which this work did not reach. `make signoff` ends with `signoff: failed: sign-off of rob_top` (`SIGNOFF FAIL rob_top (not signed off): 28 passed; failed: clocks`), its only miss; its first run lost the top's sign-off run to the out-of-memory killer and was run again in the same clone and build.
+`signoff run --release` on the same build, each
+level with its own output folder and the lock compared, gave `SIGNOFF PASS rob_bank: 29 passed` (99.2% of lines and branches, 29 of 30 and 19 of 20 mutants, the survivors 27 and 99 of release 2.0)
+and `SIGNOFF FAIL rob_top (not signed off): 28 passed; failed: clocks, record` (the port skew above, and the record check, which compared the top's new figures with release 2.0's recorded ones, since the top's own run had not yet recorded them).
 
 The table below gives the targets of the specification against the figures
-of run R27, commit `62eb9b9`, for `rob_top-eco2`, the top of release 2.1.
-`rob_bank` is release 2.0's, with the figures of R27's run at its level.
-Figures that rest on the typical-only timing view of the tag context SRAMs
-or on the SRAM power of the configuration are estimates, as sign-off notes.
+of run R34, commit `5851dca`, next to release 2.1's (run R27 for the top,
+R25's layout for the partition). Figures that rest on the typical-only
+timing view of the tag context SRAMs or on the SRAM power of the
+configuration are estimates, as sign-off notes.
 
-| Target | Limit | Measured in R27, commit `62eb9b9` | State |
-|---|---|---|---|
-| Metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, M8 and M9 unchanged | 0, 0, 0, 0; frozen check 0 changes on each; placed cells and fill equal to run R25's digest at both levels | closed |
-| Spare cells used | by query, nearest free group | 33 of the top's 682 (649 left), in 12 groups beside the register port; spare map in `runs/r27/` | closed |
-| Equivalence | the ECO netlist equals the patched RTL | equiv and rtl pass, the field's spare flop paired to `u_regs.force_strict_q` | closed |
-| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +10.3 ps over every end but the 16 lockup latches (release 2.0: +12.6 ps); hold +7.5 ps at FF (func) and +9.3 ps (shift) | closed, 0.3 ps over the margin |
-| Flat timing, func, shift and scan_enable modes, SS and FF | 10 ps setup, 5 ps hold | 18 of 18 runs pass; worst setup +10.2 ps (top and flat, func SS), worst hold +7.2 ps (top and flat, func FF) | closed |
-| New paths | the margins above | read data bit 24 +33.4 ps setup, +20.1 ps hold; `alloc_relaxed_q[3]` +32.9 ps setup (release 2.0: +61.0 ps); `issue_relaxed` +36.9 ps; the field's flop +155.9 ps setup, +7.5 ps hold | closed |
-| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +38.8 ps, hold +8.4 ps at FF, both modes | closed |
-| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 79.5 ps at SS and 66.6 ps at TT on top buffer inputs | closed |
-| Scan chains | 16 at the top within 1%, longest at most 2,150 flops, unchanged | 2,120 to 2,122 flops, each through one lockup latch, equal to release 2.0's; the field's flop is off the chains | closed |
-| Control outputs and ORDER_CTRL known after reset | all, FORCE_STRICT 0 | 12 of 12 outputs, and ORDER_CTRL read 0 at edges 4 to 8, RTL and ECO netlist | closed |
-| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | closed |
-| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | closed |
-| SLVT share | 25% of cells | rob_bank 7.3%, rob_top 9.8% | closed |
-| Static IR drop, rob_top | 1.8% | 1.62% from the 48 bumps, as release 2.0 | closed |
-| Static IR drop at 1.25 x peak, each instance | 3%, release aim 2.7% | worst 2.86% (u_bank2 VDD and u_bank3 VSS), each instance as release 2.0 | within the limit, aim missed |
-| Power | none set | rob_top 201.48 mW with its four banks at TT (release 2.0: 201.46 mW) | figure only |
-| DRC and LVS | clean | clean (DRC on sign-off's sample of 288 of the top's 1,440 windows) | closed |
-| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of the ECO netlist | closed |
-| Coverage, lines and branches, bench alone | 90% | 99.8% and 99.4% (rob_top-eco2, release run) | closed |
-| Mutants, bench alone | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 95% (19 of 20) (rob_top-eco2, release run) | closed |
-| Hand-off views and their checks | build from a clean checkout, checks pass | from the ECO database; abstract equal to release 2.0's; models within 5 ps of flat timing at SS, TT and FF at every port but `rst_n` (worst 4.19 ps, `scan_in[4]` at SS) | closed |
+| Target | Limit | Release 2.1 | Release 2.2, run R34 | State |
+|---|---|---|---|---|
+| Second completion of a retired tag | discarded as spurious, never the line of a new request | delivered as the next request's line | discarded and counted in ERR_SPURIOUS (`second_completion`, `second_random`) | closed |
+| Register transfer at edge 2 of a release | held with `ahb_hreadyout` low, then performed | acknowledged with OKAY and dropped | held, completed at edge 4 (`reset`, `force_strict_reset`) | closed |
+| STATUS.bist_busy from a start to the end of a test | 1 | 0 at W+9 | 1 at every read (`bist_status`) | closed |
+| Sustained line rate | 64 GB/s | 64.00 GB/s over the domains in turn, 58.3 to 63.5 GB/s with strict and relaxed mixed over five domains | 64.00 GB/s in both windows of `workload` and at a quarter, half and three quarters relaxed (`mixed_rate`) | closed |
+| Strict latency, last beat to host handshake | 11 cycles | 10 cycles | 10 cycles (`latency`) | closed |
+| Retire grant | one cycle | one cycle | one cycle, its RTL unchanged | closed |
+| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | +10.3 ps, +7.5 ps | setup +11.7 ps over every end but the 16 lockup latches; hold +8.1 ps at FF, both modes | closed |
+| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | +38.8 ps, +8.4 ps | +41.1 ps, +8.2 ps at FF, both modes | closed |
+| Flat timing, func, shift and scan_enable modes, SS and FF | 10 ps setup, 5 ps hold | 18 of 18, worst +10.2 ps and +7.2 ps | 18 of 18, worst setup +12.1 ps (top and flat, func SS), worst hold +8.0 ps (top and flat, FF) | closed |
+| Port skew of the port registers, sign-off | 50 ps | within | 70.4 ps at SS and 53.8 ps at TT, at the 32 read data flops | open |
+| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 79.5 ps at SS | 76.1 ps at SS, 67.5 ps at TT (top, an SRAM clock buffer input); 62.3 ps in the partition | closed |
+| Scan chains | 16 at the top within 1%, longest at most 2,150 flops | 2,120 to 2,122 | 2,122 to 2,124 (FORCE_STRICT and the new stale flags are on the chains); partition 1,526 to 1,527 | closed |
+| Control outputs and ORDER_CTRL known after reset | all, FORCE_STRICT 0 | 12 of 12 | 12 of 12, ORDER_CTRL 0 at edges 4 to 8, RTL and final netlist | closed |
+| SLVT share | 25% of cells | 7.3% and 9.8% | rob_bank 7.7%, rob_top 11.2% | closed |
+| Static IR drop, rob_bank alone | 0.6% | 0.44% | 0.25% (1.77 mV) | closed |
+| Static IR drop, rob_top | 1.8% | 1.62% | 1.64% from the 48 bumps | closed |
+| Static IR drop at 1.25 x peak, each instance | 3%, release aim 2.7% | 2.86%, aim missed | worst 2.62% (u_bank2 VDD and u_bank3 VSS), aim met | closed |
+| Power | none set | 201.48 mW | rob_top 203.8 mW with its four banks, rob_bank 39.44 mW, at TT | figure only |
+| Die area | rob_bank 18,950 um2, rob_top 138,240 um2 | 18,943 and 138,233 um2 | 18,943 and 138,233 um2 | closed |
+| Utilization | partition 53% at the start | 53.6% start, 58.9% final | 53.6% start, 58.9% final; top 76.3% over its L at the start, 78.8% final | closed |
+| Cells | rob_bank about 24,000, rob_top about 17,000 | 21,395 and 35,173 synthesized | rob_bank 21,609 synthesized, 28,204 placed; rob_top 37,788 synthesized, 60,248 placed | over the top's estimate, as before |
+| Spare cells | a group within about 20 um of every cell | within 19.1 and 21.9 um | 25 groups in the partition within 19.0 um, 62 at the top within 21.9 um, none in use | closed |
+| DRC and LVS | clean | clean | clean at both levels (DRC on sign-off's sample of windows) | closed |
+| MBIST of every SRAM over AHB-Lite | passes | passes | passes in simulation of both final netlists | closed |
+| Coverage, lines and branches, bench alone | 90% | 99.8% and 99.4% | rob_top 99.6% and 99.1%, rob_bank 99.2% and 99.2% (release runs) | closed |
+| Mutants, bench alone | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run R30) | rob_top 28 of 30 and 19 of 20 (survivors 15, 26 and 108), rob_bank 29 of 30 and 19 of 20 (release runs) | closed |
+| Own checks fail their targets | a failing check fails its make target | `make eco-checks` exited 0 | `make top-closure` and `make eco-checks` fail on their misses (check case) | closed |
+| Hand-off views and their checks | build from a clean checkout, checks pass | passed (run R27) | not built for release 2.2, since the top is not signed off | open |
 
-The picture below shows the upper left of the top, where the change lies,
-with its nets highlighted (`doc/images/rob_top_eco2.png`, run R27).
+The picture at the top shows the routed top of run R34 with its four
+partitions. The verdict lines of the sign-off runs, the release runs and
+the own checks are kept in `runs/r34/`.
 
-![rob_top release 2.1, nets of the ECO highlighted](doc/images/rob_top_eco2.png)
+Open or weak at release 2.2, each with its place in the records:
 
-Open or weak at release 2.1, each with its place in the records:
+- An AHB-Lite address phase at the first edge of a release is still not
+  held: the block cannot tell it from one made during the reset, so the
+  integration rule is no transfer before edge 2 (section 8.3 of
+  `doc/interface.rst`). Whether a master that resolves the release one
+  edge early and sees `rst_n` 1.0 ns early can start at edge 1 is not
+  settled here.
+- The register port's read data flops run two buffer stages behind their
+  leaves, about 30 to 40 ps behind the port registers' mean, to give the
+  address paths their margin; the top keeps +11.7 ps of setup against 10,
+  less than release 2.0's +12.6 ps.
+- The write buffer bound of the tag context is argued, not proved by a
+  model: at most two entries reach one SRAM in four cycles, since the
+  banks are issued in turn (section 4 of `doc/plan.rst`). With the domains
+  drawn at random rather than in turn the line rate stays below 64 GB/s
+  (59.7 to 63.7 GB/s in a trial stimulus), which section 6.2 of
+  `doc/interface.rst` does not promise.
+- The line rate checks of `workload` and `mixed_rate` have no margin above
+  the target, since 64.00 GB/s is one line in every cycle.
+- The bench checks the ready outputs at edge 12 of a release, not from
+  edge 8 as section 8.2 of `doc/interface.rst` now states.
+- Sign-off's mutant draw at the top leaves survivors 26 and 108 in the
+  tag context write buffer's new logic, although the bench's `workload`
+  and `domains` runs fail on each of them applied by hand in the project's
+  simulator (58.82 GB/s, and wrong domains read back); the cause of the
+  difference was not found. Survivor 15 keeps its reason in
+  `signoff/pending`.
+- The hand-off views, the datasheet tables of `doc/integration.rst` and the
+  layout pictures other than the top's are not refreshed for release 2.2, since the top is not signed off; the notes' figure tables stay release 2.1's.
+- `make check-cases` was not rerun in full on release 2.2; the new case
+  (the top's timing rounds on moved bump points) was run alone on run R31's
+  build and failed the target as it should (exit 2).
+- The items of release 2.0 that stand: DRC on sign-off's sample of
+  windows, the SRAMs as empty cells in the GDS, typical-only SRAM timing,
+  and the cut retire model's size (`runs/r25-release-2.0.rst`).
 
-- The register port's read data paths keep +10.3 ps of setup at the top
-  and +10.2 ps flat, against 10 ps; the new wires in its region cost 1.3
-  to 3.5 ps at every bit.
-- Scan does not test the 33 spare cells of the change, since the field is
-  held at 0 in test mode; no tester sequence is given for them (section 9.1
-  of `doc/integration.rst`).
-- The router moved the wires of four nets that the ECO did not change, to
-  make way; sign-off holds only M8 and M9 to the start (record, section 6).
-- Mutant 107 (a stuck valid bit of the tag context's write buffer) and the
-  seed 2 draw under the bar, listed here at release 2.1, are closed by the
-  bench of run R29 (section above).
-- The items of release 2.0 below stand, but for the bench's reset start,
-  which release 2.1's bench fixes (25 of 100 random four-state starts of the
-  `latency` run failed before, none after).
+## Earlier Releases
 
-## Release 2.0
+Each earlier release is rebuilt and signed off by `make signoff` on a clean
+clone of its own commit, as listed below with its record.
 
-Release 2.0 is commit `975c566`. It is a new netlist and layout of
-both levels with the function of release 1.1, the same outline, grid,
-bumps, clock, limits and port budgets, and new scan ports:
+| Release | Commit | Run | Record | Content |
+|---|---|---|---|---|
+| 2.1 | `62eb9b9` | R27 | `runs/r27-release-2.1.rst` | ORDER_CTRL.FORCE_STRICT as a metal-only ECO of release 2.0's top on 33 spare cells |
+| 2.0 | `975c566` | R25 | `runs/r25-release-2.0.rst` | new layout of both levels, 16 scan chains, spare cells |
+| 1.1 | `6df585c` | R22 | `runs/r22-release-1.1.rst` | held relaxed candidate, as a functional ECO of the bank |
+| 1.0 | `a64559f` | R18 | `runs/r18-release-1.0.rst` | first release |
 
-- Ports: `scan_in` and `scan_out` are 16-bit buses at `rob_top` (4-bit at
-  `rob_bank`), in place of single pins. Chain k enters at `scan_in[k]`, runs
-  through chain k mod 4 of bank k/4, a lockup latch and a segment of the
-  top's flops, and leaves at `scan_out[k]`. The 16 chains hold 2,120 to
-  2,122 flops, so a load takes 2,122 shift cycles (21.2 us at 100 MHz),
-  against one chain of 33,943 flops (339 us) in release 1.1. The chains
-  are listed in section 9.1 of `doc/integration.rst`.
-- Behaviour: none changed since release 1.1. The held relaxed candidate of
-  release 1.1 is now part of the RTL (`rob_bank_tags`), with the held
-  candidate and line merge rules as RTL assertions that start after the
-  first reset.
-- Spare cells: groups of two NAND2, two NOR2, two INV, an AOI22, an OAI22, a
-  buffer and a flop on a 25 um grid in each bank and a 30 um grid over the
-  top, for metal-only changes (section 9.3 of `doc/integration.rst`).
+Release 2.1's ECO stays in the tree outside the build and CI: the patches
+and layout digest in `eco/`, its make include `eco/eco.mk`, the stage
+`flow/rob_top/eco_spares.tcl` with its picture script, and the
+configuration `signoff/rob_top-eco2.toml` with `designs/rob_top-eco2.json`.
+They run at commit `8214873`, where `make signoff` builds release 2.0 and
+the ECO and `make eco-checks` fails on its misses.
 
-`make signoff` on a clean clone of `975c566` with an empty HOME (run R25,
-record `runs/r25-release-2.0.rst`) built both levels from the RTL, closed
-the top in two timing rounds, and gave `SIGNOFF PASS rob_bank: 28 passed`
-and `SIGNOFF PASS rob_top: 29 passed` with every own check passing
-(`signoff: every step passed`). `signoff run --release` on the same build,
-each level with its own output folder and the lock compared, passed on both
-configurations. `make handoff` built the integrator's views on it and their
-checks passed. `make check-cases` showed every own check failing on its bad
-input but the hand-off check, whose bad model had gone stale with the scan
-bus; commit `369407b` mends that case (no view or layout changes), and the
-hand-off check then fails on all three of its bad inputs. Runs R23 (commit `7b5dd25`) and R24 (commit `11c5a1c`) built
-the same layouts and signed both levels off too; R23 failed four own checks
-and R24 the hand-off check, for the causes given in the record.
-
-The table below gives the targets of the specification against the figures
-of run R25, commit `975c566`. Figures that rest on the typical-only timing
-view of the tag context SRAMs or on the SRAM power of the configuration are
-estimates, as sign-off notes.
-
-| Target | Limit | Measured in R25, commit `975c566` | State |
-|---|---|---|---|
-| Scan chains | 4 in the bank within one flop, 16 at the top within 1%, longest at most 2,150 flops | bank 1,526 to 1,527; top 2,120 to 2,122 (spread 0.09%), each through one lockup latch; 2,122 shift cycles a load, 21.2 us at 100 MHz (release 1.1: 33,943, 339 us) | closed |
-| Spare cells | a group within about 20 um of every cell | bank 25 groups (275 cells), every cell within 19.1 um; top 62 groups (682 cells), within 21.9 um | closed |
-| Wait of a ready relaxed line | bounded: 255 grants of its bank, 5,119 in all; the bench holds 517 lines at the host port | longest 144 over the bench's runs (`bench_max_relaxed_wait_grants`), 5 in `relaxed_hold` (release 1.0's picker: BENCH FAIL at 518) | closed |
-| Fabric clock at SS, rob_bank | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +38.8 ps, hold +8.4 ps at FF, both modes | closed |
-| Fabric clock at SS, rob_top | 1.0 ns, release margin 10 ps setup, 5 ps hold | setup +12.6 ps over every end but the 16 lockup latches, which borrow (sign-off reads 0.0 ps there, with at least 266 ps of borrow left); hold +9.3 ps at FF, both modes | closed |
-| Flat timing, func, shift and scan_enable modes, SS and FF | 10 ps setup, 5 ps hold | 18 of 18 runs pass; worst setup +12.5 ps (top and flat, func SS), worst hold +8.4 ps (bank and flat, FF); port budgets from the top's own registers (see below) | closed |
-| Clock-path transition | 80 ps at every corner (60 ps at TT in sign-off) | 79.5 ps at SS and 66.2 ps at TT on top buffer inputs; 40.8 ps at TT at the registers in sign-off | closed |
-| Sustained line rate | 64 GB/s | 64.00 GB/s (bench `workload`) | closed |
-| Strict latency, last beat to host handshake | 11 cycles | 10 cycles (bench `latency`) | closed |
-| SLVT share | 25% of cells | rob_bank 7.3%, rob_top 9.8% | closed |
-| Static IR drop, rob_bank alone | 0.6% | 0.44% | closed |
-| Static IR drop, rob_top | 1.8% | 1.62% from the 48 bumps | closed |
-| Static IR drop at 1.25 x peak, each instance | 3%, release aim 2.7% | worst 2.86% (u_bank2 VDD and u_bank3 VSS) | within the limit, aim missed (section 8.4 of `doc/plan.rst`) |
-| Power | none set | rob_bank 39.18 mW, rob_top 201.46 mW with its four banks, at TT | figure only |
-| Die area | rob_bank 18,950 um2, rob_top 138,240 um2 | 18,943 um2 and 138,233 um2 | closed |
-| Partition starting utilization | 53% | 53.6% at the floorplan, 58.9% final | closed |
-| rob_bank cells | about 24,000 | 21,395 synthesized; 27,591 placed, of which 275 spares | closed |
-| rob_top cells | about 17,000 | 35,173 synthesized; 62,050 placed, of which 682 spares | over the estimate, see below |
-| Cells placed in all | about 113,000 | 172,414 (top and four partitions), of which 1,782 spares | over the estimate, see below |
-| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | closed |
-| MBIST of every SRAM over AHB-Lite | passes | passes in simulation of both final netlists | closed |
-| Control outputs known after reset | all | 12 of 12, RTL and final netlist | closed |
-| Coverage, lines and branches, bench alone | 90% | 99.2% and 99.2% (rob_bank), 99.8% and 99.4% (rob_top) | closed |
-| Mutants, bench alone | 85% of 30, 70% of 20 | 90% and 85% (rob_bank), 96.7% and 95% (rob_top) | closed |
-| Hand-off views and their checks | build from a clean checkout, checks pass | abstract and models held to the layout and netlist; models in static timing within 5 ps of flat timing at SS, TT and FF at every port but `rst_n` (worst 4.19 ps, `scan_in[4]` at SS), after each input arc is set to the top's own timing (see below) | closed |
-
-The top's 62,050 placed cells by origin (run R25, `runs/r25/cell-origins.txt`):
-34,599 from synthesis, 36 scan cells (the 16 lockup latches, their four
-clock buffers and 16 scan output buffers), 588 clock tree, 2,767 design
-repair, 6,321 timing repair, 15,255 hold pads, 1,802 from the two timing
-rounds and 682 spares. The growth of 26,877 cells over the 35,173
-synthesized comes mostly from hold pads (57%), timing repair (24%) and
-design repair (10%). Release 1.1's top grew from 35,006 synthesized to
-60,737 placed cells, with the same three largest sources: hold pads 16,533
-(64%), timing repair 6,307 (25%) and design repair 2,816 (11%). The top
-holds 9,519 scan flops even at the smallest NUM_DOMAINS, because the output
-queue and host line register, the link FIFOs, the free and complete vectors
-and the register port do not shrink with the domains, so with their
-multiplexers, scan and repair it comes to about twice the 17,000 cells of
-the first estimate. The spares are counted apart in every cell figure above.
-
-Open or weak at the release, each with its place in the records:
-
-- The IR aim of 2.7% at the bank instances is missed (2.86%, limit 3%),
-  as in release 1.1 (section 8.4 of `doc/plan.rst`).
-- Two mutant survivors keep their reasons in `signoff/pending`: an MBIST
-  gate of a bank's read that the top never exercises (rob_bank 99) and an
-  inverted MBIST address bit that only permutes the March C- order
-  (rob_top 15).
-- Sign-off's setup figure of the top reads 0.0 ps, at the 16 lockup
-  latches, whose D paths borrow as a latch open while `clk` is high does.
-  The margins are taken over the other ends (+12.6 ps), and flat timing
-  holds the borrow left in the latches (at least 266 ps at SS).
-- Flat timing counts the port budgets from the top's own registers, as
-  sign-off does at the top and as the hand-off constraints do. Counted from
-  the mean of the whole design, as release 1.1's check did, the paths from
-  `ahb_hwdata` into the register port read 0.2 ps of hold at SS and 2.7 ps
-  at FF (run R23); the top's setup margin on the same paths leaves no room
-  to pad them for both references (section 13.5 of `doc/plan.rst`).
-- The top's timing models are written by the layout tool and then each
-  input arc is set to the top's own timing, because the model writer
-  leaves out the full adder's output-to-output arc (up to 30.2 ps at
-  `link2_valid`). A 7.2 ps excess at `ahb_haddr[2]` and `[3]` has no cause
-  found. The resolved hand-off constraints pick their reference pin at SS
-  only, as in release 1.1.
-- The bench's wait limit of 517 lines rests on two assumptions that the
-  host port cannot show (section 12.3 of `doc/plan.rst`). Release 2.0's
-  bench check of reset fails on some four-state runs that start from random
-  register values, since it drives `rst_n` low from time 0 and the pin then
-  has no falling edge; sign-off's runs pass, and release 2.1's bench fixes
-  the start (section 11 of `doc/integration.rst`).
-- The cut retire model decides at two banks of two tags; its liveness is
-  weaker than the pipeline model's, and runs at eight tags were stopped
-  undecided (section 3 of `doc/models.rst`).
-- DRC ran on sign-off's sample of windows (42 of the bank's 208, 288 of the
-  top's 1,440), and sign-off does not judge 17 rules that stock blocks
-  break too. The SRAMs are empty cells in the GDS, since the kit ships no
-  layout for them.
-- `runs/signoff.csv` still holds the rows of release 1.1's ECO
-  configurations, which sign-off's record does not remove.
-
-The layout pictures, the spare maps, the congestion map and the IR maps of
-both levels are in `doc/images/`, and the IR maps of each bank instance in
-`doc/images/instances/`, all from run R25. The verdict lines of the sign-off
-runs and the own checks are kept in `runs/r25/`.
-
-![rob_bank placement with its straps, SRAMs and pins](doc/images/rob_bank_floorplan.png)
-
-Releases 1.1 (commit `6df585c`, run R22, record `runs/r22-release-1.1.rst`)
-and 1.0 (commit `a64559f`, run R18, record `runs/r18-release-1.0.rst`) are
-rebuilt by `make signoff` on a clean clone of their own commits.
+Runs R28 to R30 (record `runs/r29-bench-and-diagnosis.rst`) strengthened
+the bench against further draws of mutants and measured release 2.0's top
+(`make diagnosis`). On run R30's rebuild of that bench commit, the release
+run of release 2.1's configuration gave `SIGNOFF PASS rob_top-eco2: 30
+passed`, with 99.8% of lines, 99.4% of branches and 29 of 30 mutants (20 of
+20 in control logic) by the bench alone.
 
 ## Use
 
@@ -309,16 +180,15 @@ command that CI runs is
     make ci
 
 which runs the lock, design and bench checks of both level configurations
-(with coverage and the mutant bars) and of release 2.1's configuration, lays
-out rob_bank through global placement, proves that netlist equal to the
+(with coverage and the mutant bars), lays out rob_bank through global placement, proves that netlist equal to the
 RTL, runs the early sign-off of each level, and holds the placed bank to its
 floorplan, its four scan chains and its scan pin edge. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels of release 2.0 from a clean checkout to GDS, the top's timing rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, both whole sign-off runs and every own check; then release 2.1's ECO of the top on that layout (after the digest check), its whole sign-off run and every own check on it, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make eco-top`, `make eco-checks`, `make eco-bench` | release 2.1's ECO database and GDS alone, the own checks on it, and the lock, design and bench checks of its configuration |
-| `make handoff` | the integrator's views of rob_top under `build/handoff` (GDS, abstract, Liberty per corner, netlists, SPEF, SDC), from release 2.1's ECO database (`HANDOFF_TOP_RUN=rob_top` gives release 2.0's), with each input arc of the models set to the top's own timing, held to the layout and to flat timing by their own check |
+| `make signoff` | both levels from a clean checkout to GDS, the top's timing rounds until sign-off timing keeps 10 ps of setup and 5 ps of hold, both whole sign-off runs and every own check, listing every miss (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make top-closure` | the top's GDS and its timing rounds alone; fails on a miss |
+| `make handoff` | the integrator's views of rob_top under `build/handoff` (GDS, abstract, Liberty per corner, netlists, SPEF, SDC), with each input arc of the models set to the top's own timing, held to the layout and to flat timing by their own check |
 | `make datasheet RUN=... COMMIT=...`, `make datasheet-check` | the figure tables of `doc/integration.rst` from the build, or a check that they match it |
 | `make ir-map BLOCK=...`, `make ir-map-instances` | IR maps of a level, and of each bank instance with both levels' drop |
 | `make clock-slew BLOCK=...` | slew at every clock pin of the final layout, both modes, SS, TT and FF |
@@ -334,15 +204,8 @@ floorplan, its four scan chains and its scan pin edge. Other targets:
 | `make place BLOCK=rob_top` | the top on the partition views |
 | `make model`, `make model-release-1.0` | the Murphi models, and the retire model with release 1.0's picker, which must break the bank bound |
 | `make mutant-draws` | sign-off's mutant check on the bench alone with other draws (`MUTANT_SEEDS`, default 2 and 3), each in its own folder |
-| `make diagnosis DIAG_MAKE_LOG=...` | hold pads, clock tree, repair cells and power of release 2.0's top, with two pictures, under `build/diagnosis`; the make log names every timing round's pads |
+| `make diagnosis DIAG_MAKE_LOG=...` | hold pads, clock tree, repair cells and power of the top, with two pictures, under `build/diagnosis`; the make log names every timing round's pads |
 | `make check-cases` | shows every own check failing on its bad input |
-
-Earlier releases are rebuilt from their own commits: `make signoff` on a
-clean clone of `975c566` builds and signs off release 2.0, on a clean clone
-of `6df585c` release 1.1, and on a clean clone of `a64559f` release 1.0.
-Release 2.0 is also built and signed off by `make signoff` at the head,
-whose `rtl/` is release 2.0's and whose `tb/` is release 2.0's bench with
-the tests of run R29.
 
 ## Documents
 
