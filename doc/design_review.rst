@@ -103,7 +103,9 @@ C5   An AHB-Lite write in the first cycles after     moderate  The address phase
      synchronizer can start at edge 2 of the                   the release, when the logic runs. An address
      release, because two synchronizers can resolve            phase at edge 1 cannot be told from one made
      one edge apart and the block's rst_n may                  in reset and is not held, so integration must
-     arrive up to 1.0 ns after the master's.                   start no transfer before edge 2.
+     arrive up to 1.0 ns after the master's.                   start no transfer before edge 2. A master
+                                                               reset through its own synchronizer needs three
+                                                               or more stages for this.
 C6   A parity error in a tag context entry has no    moderate  The line is delivered with an error, the        ecc (tag context injection)
      defined outcome, and error injection cannot               domain stops, STATUS.fatal is set, and INJECT
      reach the tag context to test one.                        can target the tag context.

@@ -215,10 +215,12 @@ The reset rules are the following:
 - The link controllers, the host side and the AHB-Lite master must be reset
   with the block. A reset of one of them alone is not supported, because the
   credit count and the open requests cannot survive it.
-- The AHB-Lite master must drive IDLE while ``rst_n`` is low, and must be
-  reset from ``rst_n`` through its own synchronizer of two or more stages,
-  so that it starts no transfer before the second rising edge at which
-  ``rst_n`` is sampled high. A transfer that meets the register logic still
+- The AHB-Lite master must drive IDLE while ``rst_n`` is low, and must
+  start no transfer before the second rising edge at which ``rst_n`` is
+  sampled high. A master reset through its own synchronizer needs three or
+  more stages for this, because the block's synchronizer can take the rise
+  of ``rst_n`` up to one period later than the master's, and the two can
+  resolve it a further edge apart. A transfer that meets the register logic still
   in reset is held with ``ahb_hreadyout`` low and performed once the logic
   leaves reset. An address phase at the first edge is not held: a write in
   it has no effect and its read data is undefined.

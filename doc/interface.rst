@@ -546,9 +546,11 @@ at edge 3 completes at edge 4 with no wait state.
 
 An address phase at edge 1 cannot be told from one made during the reset.
 It is not held: its data phase completes at edge 3 with OKAY, a write in it
-has no effect and read data is undefined. An AHB-Lite master reset from
-``rst_n`` through its own synchronizer of two or more stages presents its
-first address phase at edge 2 or later, and integration must keep to this.
+has no effect and read data is undefined. Integration must present no
+address phase before edge 2. A master reset through its own synchronizer
+needs three or more stages for this, because the block's synchronizer can
+take the rise of ``rst_n`` up to one period later than the master's, and
+the two can resolve it a further edge apart.
 A data phase that ends at E1 completes normally, and a write in it is then
 undone by the reset.
 
