@@ -345,16 +345,15 @@ Ports                      Outside budget
 all other ports            50% of the period
 =========================  ===============
 
-The register port registers its read data at the end of the address phase,
-from the values that the registers take at that edge. The address inputs
-select the word through a decode and an AND-OR tree. Each read bit depends on
-at most one write data bit of a write completing at the same edge, so the
-word is formed for write data of all zeros and of all ones, and that bit
-selects between them at the read data flop. A leaf of the tree can clock
-the read data flops up to 90 ps ahead of the mean arrival, which leaves the
-address paths short, so their clock pins get three buffer stages of their
-own behind their leaves. They launch only to the ``ahb_hrdata`` ports,
-which keep most of their cycle.
+The register port registers only the address phase. Its address is
+decoded there into one select flop for each readable word, and the status
+inputs that a read shows are registered at every edge, so in the data phase
+``ahb_hrdata`` is driven from registers through one AND-OR tree and its
+port buffer. A read returns the values that the registers take at the end
+of its address phase, a write completing at that edge included. The bus
+inputs reach only the address phase flops and the registers that a write
+sets, so every port register of the register port is clocked from an
+ordinary leaf of the top's tree.
 
 Partition budgets follow from the longest top routes to a bank. The retire
 request runs about 600 um from the grant register to the farthest SRAM of
@@ -1267,16 +1266,12 @@ value, and every later one the new value.
 
 The register keeps every rule of the register port: wait states, a read
 after a write to the same register returning the written value, reset, and
-a transfer held while the register logic is in reset. Its next value,
-as the other registers', is formed in the address phase's cycle and also
-feeds the read data register, so a read at the edge of a write returns the
-written value.
+a transfer held while the register logic is in reset.
 
 FORCE_STRICT is cleared by the register reset and also while ``test_mode``
 is high. ``test_mode`` holds the internal reset released, so without the
 second term the field would load from scan flops at every shift edge and
-set the six scan flops that it feeds (the five that hold the class and the
-read data flop of bit 24) from an uncontrolled value in
+set the five scan flops that hold the class from an uncontrolled value in
 test. Every reset clears the field, and the issue port can accept its first
 request at edge 8 of the release. A master reset with the block can complete
 its first write at edge 4 at the earliest, but nothing orders that write

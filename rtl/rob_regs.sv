@@ -116,15 +116,6 @@ module rob_regs
   assign write_clear  = write_commit && pending_addr == ADDR_CLEAR;
   assign write_order  = write_commit && pending_addr == ADDR_ORDER_CTRL;
 
-  // Next values are formed for three views of the write data: the bus itself
-  // for the registers, and all zeros and all ones for the read data (see
-  // Read data below).
-  localparam int VIEWS = 3;
-
-  logic [VIEWS-1:0][AHB_DATA_W-1:0] write_view;
-
-  assign write_view = {{AHB_DATA_W{1'b1}}, {AHB_DATA_W{1'b0}}, ahb_hwdata};
-
   // ==========================================================================
   // MBIST start
   // ==========================================================================
@@ -134,61 +125,43 @@ module rob_regs
   // in idle and the start is refused instead of testing under live state.
   localparam int WAIT_W = $clog2(START_WAIT + 1);
 
-  logic                         start_pending;
-  logic [VIEWS-1:0]             start_pending_next;
-  logic [WAIT_W-1:0]            start_wait;
-  logic [VIEWS-1:0][WAIT_W-1:0] start_wait_next;
-  logic [VIEWS-1:0]             bist_start_next;
-  logic                         bist_refused;
-  logic [VIEWS-1:0]             bist_refused_next;
-  logic                         bist_busy;
-  logic                         bist_done;
-  logic                         bist_fail;
+  logic              start_pending;
+  logic [WAIT_W-1:0] start_wait;
+  logic              bist_refused;
+  logic              bist_busy;
 
   assign bist_busy  = |bank_bist_busy || ctx_bist_busy || start_pending || bist_start;
-  assign bist_done  = &bank_bist_done && ctx_bist_done;
-  assign bist_fail  = |bank_bist_fail || |ctx_bist_fail;
   assign hold_ports = start_pending || bist_start;
 
-  always_comb begin
-    for (int view = 0; view < VIEWS; view++) begin
-      start_pending_next[view] = start_pending;
-      start_wait_next[view]    = start_wait;
-      bist_start_next[view]    = 1'b0;
-      bist_refused_next[view]  = bist_refused;
-      if (write_clear && write_view[view][NUM_COUNTERS]) begin
-        bist_refused_next[view] = 1'b0;
-      end
-      if (start_pending) begin
-        if (start_wait != '0) begin
-          start_wait_next[view] = start_wait - 1'b1;
-        end else begin
-          start_pending_next[view] = 1'b0;
-          bist_start_next[view]    = idle;
-          bist_refused_next[view]  = bist_refused_next[view] || !idle;
-        end
-      end else if (write_bist && write_view[view][0]) begin
-        if (bist_busy) begin
-          bist_refused_next[view] = 1'b1;
-        end else begin
-          start_pending_next[view] = 1'b1;
-          start_wait_next[view]    = WAIT_W'(START_WAIT);
+  always_ff @(posedge clk) begin
+    bist_start <= 1'b0;
+    if (write_clear && ahb_hwdata[NUM_COUNTERS]) begin
+      bist_refused <= 1'b0;
+    end
+    if (start_pending) begin
+      if (start_wait != '0) begin
+        start_wait <= start_wait - 1'b1;
+      end else begin
+        start_pending <= 1'b0;
+        bist_start    <= idle;
+        if (!idle) begin
+          bist_refused <= 1'b1;
         end
       end
-      if (reset) begin
-        start_pending_next[view] = 1'b0;
-        start_wait_next[view]    = '0;
-        bist_start_next[view]    = 1'b0;
-        bist_refused_next[view]  = 1'b0;
+    end else if (write_bist && ahb_hwdata[0]) begin
+      if (bist_busy) begin
+        bist_refused <= 1'b1;
+      end else begin
+        start_pending <= 1'b1;
+        start_wait    <= WAIT_W'(START_WAIT);
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    start_pending <= start_pending_next[0];
-    start_wait    <= start_wait_next[0];
-    bist_start    <= bist_start_next[0];
-    bist_refused  <= bist_refused_next[0];
+    if (reset) begin
+      start_pending <= 1'b0;
+      start_wait    <= '0;
+      bist_start    <= 1'b0;
+      bist_refused  <= 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -200,26 +173,14 @@ module rob_regs
   // since test_mode keeps the register reset low and the field is on no
   // scan chain. A request accepted at the edge of a write sees the old
   // value.
-  logic             force_strict_q;
-  logic [VIEWS-1:0] force_strict_next;
-
-  always_comb begin
-    for (int view = 0; view < VIEWS; view++) begin
-      force_strict_next[view] = force_strict_q;
-      if (write_order) begin
-        force_strict_next[view] = write_view[view][FORCE_STRICT_BIT];
-      end
-      if (reset || test_mode) begin
-        force_strict_next[view] = 1'b0;
-      end
+  always_ff @(posedge clk) begin
+    if (write_order) begin
+      force_strict <= ahb_hwdata[FORCE_STRICT_BIT];
+    end
+    if (reset || test_mode) begin
+      force_strict <= 1'b0;
     end
   end
-
-  always_ff @(posedge clk) begin
-    force_strict_q <= force_strict_next[0];
-  end
-
-  assign force_strict = force_strict_q;
 
   // ==========================================================================
   // Error injection
@@ -227,64 +188,36 @@ module rob_regs
 
   // Writes to INJECT are ignored while an injection is armed, so the fields
   // seen by the bank or tag context stay fixed until it is taken.
-  logic                  inject_armed;
-  logic [VIEWS-1:0]      inject_armed_next;
-  logic                  inject_ctx;
-  logic [VIEWS-1:0]      inject_ctx_next;
-  logic [1:0]            inject_bank;
-  logic [VIEWS-1:0][1:0] inject_bank_next;
-  logic [VIEWS-1:0]      inject_double_next;
-  logic [VIEWS-1:0][1:0] inject_beat_next;
-  logic [VIEWS-1:0][7:0] inject_bit_a_next;
-  logic [VIEWS-1:0][7:0] inject_bit_b_next;
-  logic                  arm_pulse;
-  logic [VIEWS-1:0]      arm_pulse_next;
-
-  always_comb begin
-    for (int view = 0; view < VIEWS; view++) begin
-      inject_armed_next[view]  = inject_armed;
-      inject_ctx_next[view]    = inject_ctx;
-      inject_bank_next[view]   = inject_bank;
-      inject_double_next[view] = inject_double;
-      inject_beat_next[view]   = inject_beat;
-      inject_bit_a_next[view]  = inject_bit_a;
-      inject_bit_b_next[view]  = inject_bit_b;
-      arm_pulse_next[view]     = 1'b0;
-      if (|bank_inject_taken || ctx_inject_taken) begin
-        inject_armed_next[view] = 1'b0;
-      end
-      if (write_inject && !inject_armed) begin
-        inject_armed_next[view]  = write_view[view][0];
-        inject_double_next[view] = write_view[view][1];
-        inject_beat_next[view]   = write_view[view][3:2];
-        inject_bank_next[view]   = write_view[view][5:4];
-        inject_ctx_next[view]    = write_view[view][6];
-        inject_bit_a_next[view]  = write_view[view][15:8];
-        inject_bit_b_next[view]  = write_view[view][23:16];
-        arm_pulse_next[view]     = write_view[view][0];
-      end
-      if (reset) begin
-        inject_armed_next[view]  = 1'b0;
-        inject_ctx_next[view]    = 1'b0;
-        inject_bank_next[view]   = '0;
-        inject_double_next[view] = 1'b0;
-        inject_beat_next[view]   = '0;
-        inject_bit_a_next[view]  = '0;
-        inject_bit_b_next[view]  = '0;
-        arm_pulse_next[view]     = 1'b0;
-      end
-    end
-  end
+  logic       inject_armed;
+  logic       inject_ctx;
+  logic [1:0] inject_bank;
+  logic       arm_pulse;
 
   always_ff @(posedge clk) begin
-    inject_armed  <= inject_armed_next[0];
-    inject_ctx    <= inject_ctx_next[0];
-    inject_bank   <= inject_bank_next[0];
-    inject_double <= inject_double_next[0];
-    inject_beat   <= inject_beat_next[0];
-    inject_bit_a  <= inject_bit_a_next[0];
-    inject_bit_b  <= inject_bit_b_next[0];
-    arm_pulse     <= arm_pulse_next[0];
+    arm_pulse <= 1'b0;
+    if (|bank_inject_taken || ctx_inject_taken) begin
+      inject_armed <= 1'b0;
+    end
+    if (write_inject && !inject_armed) begin
+      inject_armed  <= ahb_hwdata[0];
+      inject_double <= ahb_hwdata[1];
+      inject_beat   <= ahb_hwdata[3:2];
+      inject_bank   <= ahb_hwdata[5:4];
+      inject_ctx    <= ahb_hwdata[6];
+      inject_bit_a  <= ahb_hwdata[15:8];
+      inject_bit_b  <= ahb_hwdata[23:16];
+      arm_pulse     <= ahb_hwdata[0];
+    end
+    if (reset) begin
+      inject_armed  <= 1'b0;
+      inject_ctx    <= 1'b0;
+      inject_bank   <= '0;
+      inject_double <= 1'b0;
+      inject_beat   <= '0;
+      inject_bit_a  <= '0;
+      inject_bit_b  <= '0;
+      arm_pulse     <= 1'b0;
+    end
   end
 
   always_comb begin
@@ -302,7 +235,7 @@ module rob_regs
   logic [NUM_COUNTERS-1:0][EVENT_W-1:0] events;
   logic [NUM_COUNTERS-1:0][EVENT_W-1:0] events_next;
   logic [NUM_COUNTERS-1:0][COUNT_W-1:0] counter;
-  logic [VIEWS-1:0][NUM_COUNTERS-1:0][COUNT_W-1:0] counter_next;
+  logic [NUM_COUNTERS-1:0][COUNT_W-1:0] counter_next;
 
   function automatic logic [EVENT_W-1:0] ones(input logic [3:0] pulses);
     ones = EVENT_W'(pulses[0]) + EVENT_W'(pulses[1]) + EVENT_W'(pulses[2]) + EVENT_W'(pulses[3]);
@@ -324,184 +257,157 @@ module rob_regs
 
   // Saturating counters, cleared before the same cycle's events are added
   always_comb begin
-    for (int view = 0; view < VIEWS; view++) begin
-      for (int index = 0; index < NUM_COUNTERS; index++) begin
-        logic [COUNT_W-1:0] base;
-        logic [COUNT_W:0]   sum;
+    for (int index = 0; index < NUM_COUNTERS; index++) begin
+      logic [COUNT_W-1:0] base;
+      logic [COUNT_W:0]   sum;
 
-        base = counter[index];
-        if (write_clear && write_view[view][index]) begin
-          base = '0;
-        end
-        sum = {1'b0, base} + (COUNT_W+1)'(events[index]);
-        counter_next[view][index] = sum[COUNT_W] ? '1 : sum[COUNT_W-1:0];
-        if (reset) begin
-          counter_next[view][index] = '0;
-        end
+      base = counter[index];
+      if (write_clear && ahb_hwdata[index]) begin
+        base = '0;
+      end
+      sum = {1'b0, base} + (COUNT_W+1)'(events[index]);
+      counter_next[index] = sum[COUNT_W] ? '1 : sum[COUNT_W-1:0];
+      if (reset) begin
+        counter_next[index] = '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     events  <= events_next;
-    counter <= counter_next[0];
+    counter <= counter_next;
   end
 
   // ==========================================================================
   // Error log
   // ==========================================================================
 
-  logic                         log_held;
-  logic [VIEWS-1:0]             log_held_next;
-  logic [TAG_W-1:0]             log_held_tag;
-  logic [VIEWS-1:0][TAG_W-1:0]  log_held_tag_next;
-  logic [LINK_W-1:0]            log_held_link;
-  logic [VIEWS-1:0][LINK_W-1:0] log_held_link_next;
-  logic                         log_held_parity;
-  logic [VIEWS-1:0]             log_held_parity_next;
-
-  always_comb begin
-    for (int view = 0; view < VIEWS; view++) begin
-      log_held_next[view]        = log_held;
-      log_held_tag_next[view]    = log_held_tag;
-      log_held_link_next[view]   = log_held_link;
-      log_held_parity_next[view] = log_held_parity;
-      if (log_valid) begin
-        log_held_next[view]        = 1'b1;
-        log_held_tag_next[view]    = log_tag;
-        log_held_link_next[view]   = log_link;
-        log_held_parity_next[view] = log_parity;
-      end else if (write_clear && write_view[view][NUM_COUNTERS]) begin
-        log_held_next[view]        = 1'b0;
-        log_held_tag_next[view]    = '0;
-        log_held_link_next[view]   = '0;
-        log_held_parity_next[view] = 1'b0;
-      end
-      if (reset) begin
-        log_held_next[view]        = 1'b0;
-        log_held_tag_next[view]    = '0;
-        log_held_link_next[view]   = '0;
-        log_held_parity_next[view] = 1'b0;
-      end
-    end
-  end
+  logic              log_held;
+  logic [TAG_W-1:0]  log_held_tag;
+  logic [LINK_W-1:0] log_held_link;
+  logic              log_held_parity;
 
   always_ff @(posedge clk) begin
-    log_held        <= log_held_next[0];
-    log_held_tag    <= log_held_tag_next[0];
-    log_held_link   <= log_held_link_next[0];
-    log_held_parity <= log_held_parity_next[0];
+    if (log_valid) begin
+      log_held        <= 1'b1;
+      log_held_tag    <= log_tag;
+      log_held_link   <= log_link;
+      log_held_parity <= log_parity;
+    end else if (write_clear && ahb_hwdata[NUM_COUNTERS]) begin
+      log_held        <= 1'b0;
+      log_held_tag    <= '0;
+      log_held_link   <= '0;
+      log_held_parity <= 1'b0;
+    end
+    if (reset) begin
+      log_held        <= 1'b0;
+      log_held_tag    <= '0;
+      log_held_link   <= '0;
+      log_held_parity <= 1'b0;
+    end
   end
 
   // ==========================================================================
   // Read data
   // ==========================================================================
 
-  // Read data is registered at the end of the address phase from the values
-  // the registers take at that edge, which include a write completing then.
-  // A read bit depends on one write data bit at most, chosen by the address
-  // and the pending write. The word is formed for write data of all zeros
-  // and of all ones, and that bit picks between them, so the write data
-  // passes only the last multiplexers on its way to the read data flops.
-  // The word is also formed for the bus address and for the held address,
-  // and ahb_hready picks between them last.
-  localparam int BUS     = 0;
-  localparam int HELD    = 1;
-  localparam int SOURCES = 2;
+  // A read returns the values that the registers take at the end of its
+  // address phase, which include a write completing at that edge. The
+  // status inputs are registered at every edge, so the whole word stands in
+  // registers during the data phase. The address is decoded in the address
+  // phase and held one-hot beside pending_addr, so the bus inputs reach
+  // only registers and the read data passes only the AND-OR tree.
+  logic                    read_id;
+  logic                    read_status;
+  logic                    read_result;
+  logic                    read_inject;
+  logic                    read_log;
+  logic                    read_order;
+  logic [NUM_COUNTERS-1:0] read_counter;
 
-  logic [VIEWS-1:0][AHB_DATA_W-1:0]              status_word;
-  logic [AHB_DATA_W-1:0]                         result_word;
-  logic [VIEWS-1:0][AHB_DATA_W-1:0]              inject_word;
-  logic [VIEWS-1:0][AHB_DATA_W-1:0]              log_word;
-  logic [VIEWS-1:0][AHB_DATA_W-1:0]              order_word;
-  logic [VIEWS-1:0]                              bist_busy_next;
-  logic [SOURCES-1:0][VIEWS-1:0][AHB_DATA_W-1:0] read_value;
-  logic [SOURCES-1:0][AHB_DATA_W-1:0]            read_select;
-  logic [SOURCES-1:0][AHB_DATA_W-1:0]            read_word;
+  always_ff @(posedge clk) begin
+    if (ahb_hready) begin
+      read_id     <= ahb_haddr[7:2] == ADDR_ID;
+      read_status <= ahb_haddr[7:2] == ADDR_STATUS;
+      read_result <= ahb_haddr[7:2] == ADDR_BIST_RESULT;
+      read_inject <= ahb_haddr[7:2] == ADDR_INJECT;
+      read_log    <= ahb_haddr[7:2] == ADDR_ERR_LOG;
+      read_order  <= ahb_haddr[7:2] == ADDR_ORDER_CTRL;
+      for (int index = 0; index < NUM_COUNTERS; index++) begin
+        read_counter[index] <= ahb_haddr[7:2] == ADDR_COUNTER + 6'(index);
+      end
+    end
+  end
+
+  logic                        idle_q;
+  logic                        fatal_q;
+  logic                        busy_q;
+  logic                        done_q;
+  logic [NUM_BANKS-1:0][4:0]   bank_fail_q;
+  logic [NUM_BANKS-1:0]        ctx_fail_q;
+
+  // The start pulse stands in for the controllers' busy flags until they
+  // rise, one edge after it for the tag context and two for the banks,
+  // whose gap the tag context's flag covers.
+  always_ff @(posedge clk) begin
+    idle_q      <= idle;
+    fatal_q     <= fatal;
+    busy_q      <= |bank_bist_busy || ctx_bist_busy || bist_start;
+    done_q      <= &bank_bist_done && ctx_bist_done;
+    bank_fail_q <= bank_bist_fail;
+    ctx_fail_q  <= ctx_bist_fail;
+  end
+
+  logic [AHB_DATA_W-1:0] status_word;
+  logic [AHB_DATA_W-1:0] result_word;
+  logic [AHB_DATA_W-1:0] inject_word;
+  logic [AHB_DATA_W-1:0] log_word;
+  logic [AHB_DATA_W-1:0] order_word;
 
   always_comb begin
     result_word                           = '0;
-    result_word[5*NUM_BANKS-1:0]          = bank_bist_fail;
-    result_word[5*NUM_BANKS +: NUM_BANKS] = ctx_bist_fail;
+    result_word[5*NUM_BANKS-1:0]          = bank_fail_q;
+    result_word[5*NUM_BANKS +: NUM_BANKS] = ctx_fail_q;
 
-    for (int view = 0; view < VIEWS; view++) begin
-      // The start pulse stands in for the controllers' busy flags until
-      // they rise, one edge after it for the tag context and two for the
-      // banks, whose gap the tag context's flag covers.
-      bist_busy_next[view] = |bank_bist_busy || ctx_bist_busy || bist_start
-                           || start_pending_next[view] || bist_start_next[view];
+    status_word    = '0;
+    status_word[0] = idle_q;
+    status_word[1] = fatal_q;
+    status_word[2] = busy_q || start_pending || bist_start;
+    status_word[3] = done_q;
+    status_word[4] = |bank_fail_q || |ctx_fail_q;
+    status_word[5] = bist_refused;
+    status_word[6] = inject_armed;
 
-      status_word[view]    = '0;
-      status_word[view][0] = idle;
-      status_word[view][1] = fatal;
-      status_word[view][2] = bist_busy_next[view];
-      status_word[view][3] = bist_done;
-      status_word[view][4] = bist_fail;
-      status_word[view][5] = bist_refused_next[view];
-      status_word[view][6] = inject_armed_next[view];
+    inject_word        = '0;
+    inject_word[0]     = inject_armed;
+    inject_word[1]     = inject_double;
+    inject_word[3:2]   = inject_beat;
+    inject_word[5:4]   = inject_bank;
+    inject_word[6]     = inject_ctx;
+    inject_word[15:8]  = inject_bit_a;
+    inject_word[23:16] = inject_bit_b;
 
-      inject_word[view]        = '0;
-      inject_word[view][0]     = inject_armed_next[view];
-      inject_word[view][1]     = inject_double_next[view];
-      inject_word[view][3:2]   = inject_beat_next[view];
-      inject_word[view][5:4]   = inject_bank_next[view];
-      inject_word[view][6]     = inject_ctx_next[view];
-      inject_word[view][15:8]  = inject_bit_a_next[view];
-      inject_word[view][23:16] = inject_bit_b_next[view];
+    log_word                  = '0;
+    log_word[TAG_W-1:0]       = log_held_tag;
+    log_word[TAG_W +: LINK_W] = log_held_link;
+    log_word[TAG_W+LINK_W]    = log_held_parity;
+    log_word[AHB_DATA_W-1]    = log_held;
 
-      log_word[view]                  = '0;
-      log_word[view][TAG_W-1:0]       = log_held_tag_next[view];
-      log_word[view][TAG_W +: LINK_W] = log_held_link_next[view];
-      log_word[view][TAG_W+LINK_W]    = log_held_parity_next[view];
-      log_word[view][AHB_DATA_W-1]    = log_held_next[view];
-
-      order_word[view]                   = '0;
-      order_word[view][FORCE_STRICT_BIT] = force_strict_next[view];
-    end
+    order_word                   = '0;
+    order_word[FORCE_STRICT_BIT] = force_strict;
   end
 
-  // Each word is an OR of every register under a one-hot address, so the
-  // address inputs pass a decode and an AND-OR tree.
+  // Each word is an OR of every register under a one-hot address
   always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
-      logic [5:0]            addr;
-      logic [AHB_DATA_W-1:0] status_select;
-
-      addr = source == BUS ? ahb_haddr[7:2] : pending_addr;
-
-      for (int view = 0; view < VIEWS; view++) begin
-        read_value[source][view] = ({AHB_DATA_W{addr == ADDR_ID}}          & ID_VALUE)
-                                 | ({AHB_DATA_W{addr == ADDR_STATUS}}      & status_word[view])
-                                 | ({AHB_DATA_W{addr == ADDR_BIST_RESULT}} & result_word)
-                                 | ({AHB_DATA_W{addr == ADDR_INJECT}}      & inject_word[view])
-                                 | ({AHB_DATA_W{addr == ADDR_ERR_LOG}}     & log_word[view])
-                                 | ({AHB_DATA_W{addr == ADDR_ORDER_CTRL}}  & order_word[view]);
-        for (int index = 0; index < NUM_COUNTERS; index++) begin
-          read_value[source][view] = read_value[source][view]
-                                   | ({AHB_DATA_W{addr == ADDR_COUNTER + 6'(index)}}
-                                      & AHB_DATA_W'(counter_next[view][index]));
-        end
-      end
-
-      // Write data bit behind each read bit
-      status_select    = {AHB_DATA_W{ahb_hwdata[0]}};
-      status_select[5] = write_clear ? ahb_hwdata[NUM_COUNTERS] : ahb_hwdata[0];
-      read_select[source] = ({AHB_DATA_W{addr == ADDR_STATUS}}  & status_select)
-                          | ({AHB_DATA_W{addr == ADDR_INJECT}}  & ahb_hwdata)
-                          | ({AHB_DATA_W{addr == ADDR_ERR_LOG}} & {AHB_DATA_W{ahb_hwdata[NUM_COUNTERS]}})
-                          | ({AHB_DATA_W{addr == ADDR_ORDER_CTRL}} & {AHB_DATA_W{ahb_hwdata[FORCE_STRICT_BIT]}});
-      for (int index = 0; index < NUM_COUNTERS; index++) begin
-        read_select[source] = read_select[source]
-                            | ({AHB_DATA_W{addr == ADDR_COUNTER + 6'(index)}} & {AHB_DATA_W{ahb_hwdata[index]}});
-      end
-
-      read_word[source] = (read_select[source] & read_value[source][2])
-                        | (~read_select[source] & read_value[source][1]);
+    ahb_hrdata = ({AHB_DATA_W{read_id}}     & ID_VALUE)
+               | ({AHB_DATA_W{read_status}} & status_word)
+               | ({AHB_DATA_W{read_result}} & result_word)
+               | ({AHB_DATA_W{read_inject}} & inject_word)
+               | ({AHB_DATA_W{read_log}}    & log_word)
+               | ({AHB_DATA_W{read_order}}  & order_word);
+    for (int index = 0; index < NUM_COUNTERS; index++) begin
+      ahb_hrdata = ahb_hrdata | ({AHB_DATA_W{read_counter[index]}} & AHB_DATA_W'(counter[index]));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    ahb_hrdata <= ahb_hready ? read_word[BUS] : read_word[HELD];
   end
 
 endmodule
