@@ -187,29 +187,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# ---- Register port read data clock ----------------------------------------
-# The read data flops capture the register port's input paths, whose budget
-# counts from the mean clock arrival of the top's registers. Their leaves
-# came 77 to 88 ps ahead of that mean in three layouts, which left those
-# paths 17 to 27 ps short, so their clock pins get delay stages of their own.
-# Each stage adds about 57 ps at SS: three put the flops 94 ps behind the
-# port registers' mean, over sign-off's 50 ps of port skew, and two leave
-# them about 37 ps behind. They launch only to the read data ports, which
-# keep ample setup slack.
-set read_data_pins {}
-foreach inst [$block getInsts] {
-    if {![string match $read_data_registers [$inst getName]]} continue
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-    dict lappend read_data_pins [[[$inst findITerm CLK] getNet] getName] [get_pins "[$inst getName]/CLK"]
-}
-dict for {net pins} $read_data_pins {
-    foreach stage $read_data_clock_stages {
-        insert_buffer -buffer_cell $stage -load_pins $pins \
-            -buffer_name read_data_clock -net_name read_data_clock
-    }
-    puts [format "cts: %d read data clock pins of %s behind %d stages" [llength $pins] $net [llength $read_data_clock_stages]]
-}
-
 detailed_placement
 set_propagated_clock [all_clocks]
 

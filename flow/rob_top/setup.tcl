@@ -86,8 +86,6 @@ set clock_max_skew         40
 set latch_feed_reach       70.0
 set sram_clock_cell        BUFx8_ASAP7_75t_L
 set sram_feed_cell         BUFx16f_ASAP7_75t_L
-set read_data_registers    {u_regs.ahb_hrdata*}
-set read_data_clock_stages {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set hold_margin            5
 
 # Each SRAM clock buffer stands this far right of the SRAM clock pin and
