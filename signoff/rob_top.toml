@@ -111,6 +111,11 @@ names = ["ahb_hresp"]
 reason = "every register access completes with OKAY, so HRESP is tied low as AHB-Lite allows"
 
 [[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]"]
+reason = "bits 26, 27 and 29 read 0 in every word of the register map (ID 0x524F0010 has them clear, and no other register has a field there), and the read data is driven from the registers through the read multiplexer alone"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
          "ahb_hsize", "ahb_htrans[0]",
