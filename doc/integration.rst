@@ -430,7 +430,9 @@ Both levels hold groups of spare cells for metal-only changes, named
 AOI22x1, one OAI22x1, one BUFx4 and one DFFHQNx1, all LVT, with every input
 and the flop's clock on the group's TIELOx1 and every output open. The
 groups stand on a grid, placed and fixed before the logic, with a pitch of
-25 um in each bank and 30 um over the top's rows and channels. Their count
+25 um in each bank and 30 um over the top's rows and channels, and the top
+adds a group wherever a row lies more than 21.5 um from every grid group.
+Their count
 and the distance from the design's cells to the nearest group are listed
 below.
 

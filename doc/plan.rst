@@ -1187,9 +1187,12 @@ SRAM or its halo moves to the nearest logic channel at the same height. At
 the top the pitch is 30 um over the top's own rows (the host strip, the
 region above the notch, the column and the channels between partitions),
 and the 12 um channels get a point every 30 um along their centre line.
-Every cell of the design then has a group within about 20 um. The bank
-holds 25 groups (275 cells, 1.0% of its placed cells) and the top 62 groups
-(682 cells, 1.0%). The groups' tie nets and cells are under dont_touch, so
+A row site of the top that lies more than 21.5 um from every group's
+centre then gets a group of its own at the nearest place where one fits,
+which adds a line of groups along the right edge of the column, whose
+grid groups stand in its left third. Every cell of the design then has a
+group within about 20 um. The bank holds 25 groups (275 cells, 1.0% of its
+placed cells) and the top 72 groups (792 cells, 1.3%). The groups' tie nets and cells are under dont_touch, so
 that repair neither gives each input a tie cell of its own nor removes a
 cell whose output is open.
 

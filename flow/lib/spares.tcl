@@ -125,12 +125,81 @@ proc place_fixed_near {inst x y reach} {
     $inst setPlacementStatus FIRM
 }
 
+# Creates a group at the given places. Under dont_touch, repair neither
+# splits the tie net into a tie cell a load nor resizes or removes the cells,
+# whose outputs are open.
+proc spare_create_group {index places} {
+    set block [ord::get_db_block]
+    set tie_net [odb::dbNet_create $block "spare_${index}_tie_lo"]
+    foreach place $places {
+        lassign $place name master_name cell_x cell_y orient
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "spare_${index}_$name"]
+        $inst setOrient $orient
+        $inst setLocation $cell_x $cell_y
+        $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || ($name eq "tie" && [$iterm isOutputSignal])} {
+                $iterm connect $tie_net
+            }
+        }
+        $inst setDoNotTouch 1
+    }
+    $tie_net setDoNotTouch 1
+}
+
+# The row map's taken intervals with a group's cells added
+proc spare_take {taken places} {
+    foreach place $places {
+        lassign $place name master_name cell_x cell_y
+        set width [[[ord::get_db] findMaster $master_name] getWidth]
+        dict lappend taken $cell_y [list $cell_x [expr {$cell_x + $width}]]
+    }
+    return $taken
+}
+
+# Mean origin of a group's cells
+proc spare_centre {places} {
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+        lassign $place name master_name cell_x cell_y
+        incr sum_x $cell_x
+        incr sum_y $cell_y
+    }
+    list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+}
+
+proc spare_nearest {centres x y} {
+    set best inf
+    foreach centre $centres {
+        lassign $centre centre_x centre_y
+        set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+# Places of a group near a site, searched left of it first and then in the
+# rows above and below, or "" if none within 4 um and 4 rows
+proc spare_fit_near {rows taken x y row_height} {
+    foreach rows_away {0 1 -1 2 -2 3 -3 4 -4} {
+        foreach offset {-3.0 -4.0 -2.0 -1.0 -5.0 0.0 -6.0 1.0 2.0 3.0 4.0} {
+            set places [spare_fit_group $rows $taken [expr {$x + [dbu $offset]}] \
+                            [expr {$y + $rows_away * $row_height}] $row_height]
+            if {$places ne ""} { return $places }
+        }
+    }
+    return ""
+}
+
 # ---- Grid ------------------------------------------------------------------
 # One group at each point of a grid of the given pitch over the core, at the
 # nearest place within reach where the group fits, searched along the row
 # first and then across the rows. A point whose place lies within half a
 # pitch of a group already placed is dropped.
-proc place_spare_groups {pitch reach} {
+proc place_spare_groups {pitch reach {hole_reach 0}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -139,8 +208,9 @@ proc place_spare_groups {pitch reach} {
     set reach_dbu [dbu $reach]
     set step [dbu 1.0]
 
-    set groups {}
-    set index 0
+    set groups  {}
+    set centres {}
+    set index   0
     for {set grid_y [expr {[$core yMin] + $pitch_dbu / 2}]} {$grid_y < [$core yMax]} {incr grid_y $pitch_dbu} {
         for {set grid_x [expr {[$core xMin] + $pitch_dbu / 2}]} {$grid_x < [$core xMax]} {incr grid_x $pitch_dbu} {
             set places ""
@@ -169,27 +239,39 @@ proc place_spare_groups {pitch reach} {
             }
             if {$crowded} continue
 
-            # Under dont_touch, repair neither splits the tie net into a tie
-            # cell a load nor resizes or removes the cells, whose outputs are open.
-            set tie_net [odb::dbNet_create $block "spare_${index}_tie_lo"]
-            foreach place $places {
-                lassign $place name master_name cell_x cell_y orient
-                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "spare_${index}_$name"]
-                $inst setOrient $orient
-                $inst setLocation $cell_x $cell_y
-                $inst setPlacementStatus FIRM
-                dict lappend taken $cell_y [list $cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]]
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isInputSignal] || ($name eq "tie" && [$iterm isOutputSignal])} {
-                        $iterm connect $tie_net
-                    }
-                }
-                $inst setDoNotTouch 1
-            }
-            $tie_net setDoNotTouch 1
+            spare_create_group $index $places
+            set taken [spare_take $taken $places]
             lappend groups [list $x $y]
+            lappend centres [spare_centre $places]
             incr index
         }
+    }
+
+    # ---- Holes --------------------------------------------------------------
+    # Beside partitions and the notch the grid can leave a row further from
+    # every group than from the corner of a grid square. Row sites are
+    # sampled, and a site beyond hole_reach from every group's centre gets a
+    # group at the nearest place where one fits.
+    if {$hole_reach > 0} {
+        set hole_dbu [dbu $hole_reach]
+        set sample   [dbu 0.5]
+        set holes    0
+        dict for {row_y segments} $rows {
+            foreach segment $segments {
+                lassign $segment x_min x_max
+                for {set x $x_min} {$x < $x_max} {incr x $sample} {
+                    if {[spare_nearest $centres $x $row_y] <= $hole_dbu} continue
+                    set places [spare_fit_near $rows $taken $x $row_y $row_height]
+                    if {$places eq ""} continue
+                    spare_create_group $index $places
+                    set taken [spare_take $taken $places]
+                    lappend centres [spare_centre $places]
+                    incr index
+                    incr holes
+                }
+            }
+        }
+        puts "spares: $holes groups added where a row lay beyond [format %.1f $hole_reach] um of every group"
     }
     puts "spares: $index groups of [llength [concat {*}$::spare_rows]] cells on a [format %.0f $pitch] um grid"
     return $index

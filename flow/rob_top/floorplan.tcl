@@ -219,7 +219,7 @@ place_along [concat {scan_en test_mode} [scan_pins $half_scan [expr {$scan_chain
 # Placed and fixed before the design's cells, so that every later placement
 # works around them.
 source flow/lib/spares.tcl
-place_spare_groups $spare_pitch $spare_reach
+place_spare_groups $spare_pitch $spare_reach $spare_hole_reach
 
 # ---- Power grid ------------------------------------------------------------
 source flow/$block/pdn.tcl

@@ -71,9 +71,14 @@ set port_buffer      BUFx3_ASAP7_75t_SL
 # ---- Spare cells -----------------------------------------------------------
 # One group on a 30 um grid over the top's own rows. A grid point over a
 # partition or an SRAM moves up to 15 um into the nearest rows, so the 12 um
-# channels get a group every 30 um along them.
+# channels get a group every 30 um along them. The column beside the
+# partitions holds one group per grid row at its left third, which left a
+# cell at its right edge 22.2 um from the nearest group, so rows beyond
+# 21.5 um of every group get one of their own. A grid square's corner is
+# 21.2 um from its groups.
 set spare_pitch      30.0
 set spare_reach      15.0
+set spare_hole_reach 21.5
 
 # ---- Placement -------------------------------------------------------------
 set place_density 0.60
