@@ -197,8 +197,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ---- Repair ----------------------------------------------------------------
+# A tree buffer in the channel between the partitions drove two others
+# above and below u_bank1, and its far input read 114 ps of clock slew at
+# SS, so no clock wire is left longer than the reach without a buffer.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_reach
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

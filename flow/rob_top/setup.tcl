@@ -89,6 +89,7 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew         40
 set latch_feed_reach       70.0
+set clock_wire_reach       70.0
 set sram_clock_cell        BUFx8_ASAP7_75t_L
 set sram_feed_cell         BUFx16f_ASAP7_75t_L
 set hold_margin            5
