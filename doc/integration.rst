@@ -14,7 +14,8 @@ its four bank partitions (``u_bank0`` to ``u_bank3``, each a ``rob_bank``)
 and its 24 SRAMs. The processor has four host bridges and places one block
 in each. The block has one clock, one asynchronous reset and one supply
 pair, and it is built in the ASAP7 PDK for 1.0 GHz at SS, 0.63 V, 100 C.
-Every figure of this datasheet is from the release run named in section 12.
+Every figure of this datasheet is from the run named at the end of
+section 12.
 
 The main figures are listed below.
 
@@ -549,10 +550,6 @@ The limits of the views and of the sign-off are listed below.
   layout for them, and the chip's DRC and LVS see them as black boxes.
 - The SRAM power is a configured figure, so the power, the currents and the
   IR drop are estimates.
-- The IR drop at the instances in the tables of section 8.3 (release 2.1)
-  meets the 3% limit but not the 2.7% that the release aims at. Release
-  2.2's layout, with denser partition straps, reads 2.63% at the worst
-  instance.
 - The resolved SDC picks its reference pin at SS only, which shifts the
   port budgets at TT and FF by up to 1.6 ps (section 10; release 2.0's
   views, with another SS pin, by up to 4.8 ps).
@@ -564,29 +561,35 @@ The limits of the views and of the sign-off are listed below.
 - An AHB-Lite address phase at the first edge of a release is not held and
   has no effect (*Timpanogos-ROB Interface Specification*, section 8.3), so
   the master must start no transfer before the second edge (section 7).
-- The read data flops of the register port stand about 70 ps behind the
-  port registers' mean clock arrival at SS in release 2.2's layout, against
-  sign-off's 50 ps, because of the delay stages that give the address
-  paths their setup margin. Release 2.2 is not signed off until this is
-  mended.
+- Release 2.2's timing models differ from flat timing by more than the
+  hand-off check's 5 ps at ``scan_in[0]``, ``[4]``, ``[8]`` and ``[12]``,
+  the four inputs that enter a partition's chain 0: the models' setup
+  arcs are up to 10.0 ps (SS), 7.2 ps (TT) and 5.9 ps (FF) longer and
+  their hold arcs up to 8.0, 6.7 and 5.2 ps shorter. Inside each
+  partition that input drives two INVx1 with about 100 ps of slew before
+  its first flop. These are shift-mode paths at 10 ns, but the hold arcs
+  of the models are optimistic there by that much.
 
 12 Release
 ==========
 
-Release 2.2 is commit ``5851dca``, a new netlist and layout of both levels
-with the outline, supply straps above M6, bumps, clock, reset rules and port
-budgets of release 2.0, so the hand-off views are all new. It holds
-ORDER_CTRL.FORCE_STRICT of release 2.1 in the RTL and mends four faults at
-the ports: a second completion taken as the line of its tag's next request,
-a register transfer at edge 2 of a release dropped, the line rate with
-strict and relaxed requests mixed, and a one-cycle gap in
+Release 2.2 is commit ``4315f36`` (run R37), a new netlist and layout of
+both levels with the outline, supply straps above M6, bumps, clock, reset
+rules and port budgets of release 2.0, so the hand-off views are all new.
+It holds ORDER_CTRL.FORCE_STRICT of release 2.1 in the RTL and mends four
+faults at the ports: a second completion taken as the line of its tag's
+next request, a register transfer at edge 2 of a release dropped, the line
+rate with strict and relaxed requests mixed, and a one-cycle gap in
 STATUS.bist_busy at an MBIST start (*Timpanogos-ROB Interface
 Specification*, sections 6.2, 7.3, 8.3 and 9.1). The top's ports are
-unchanged, and ``rob_bank`` gains the input ``xbar_stale``. Run R34 built
-release 2.2 from a clean clone. The partition signs off, but the top does
-not yet: sign-off's port skew check fails at its read data flops (section
-11), so no hand-off views of release 2.2 are given, and the figure tables
-of these notes are still those of release 2.1.
+unchanged, and ``rob_bank`` gains the input ``xbar_stale``. The register
+port drives ``ahb_hrdata`` from its registers in the data phase, and its
+port registers are clocked from ordinary leaves of the top's tree.
+
+The hand-off views of release 2.2 are built from run R37's layout, but the
+figure tables of these notes are still release 2.1's, because their
+generator takes the models' comparison with flat timing only when it
+passes, and for release 2.2 it misses at four scan inputs (section 11).
 
 Release 2.1 is commit ``62eb9b9`` (run R27), a metal-only ECO of release
 2.0's top. Release 2.0 is commit ``975c566`` (run R25), release 1.1 commit

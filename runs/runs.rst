@@ -63,6 +63,12 @@ R33   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,3
 R33   rob_top   release 2.2  +17.0(3)  0         +10.7     n/a       0      110,642     r34-release-2.2.rst
 R34   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r34-release-2.2.rst
 R34   rob_top   release 2.2  +11.7(3)  0         +8.1      95 (2)    0      110,642     r34-release-2.2.rst
+R35   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r37-release-2.2.rst
+R35   rob_top   release 2.2  +13.8(3)  0         +9.6      n/a       0      110,642     r37-release-2.2.rst
+R36   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r37-release-2.2.rst
+R36   rob_top   release 2.2  +11.6(3)  0         +9.4      n/a       0      110,642     r37-release-2.2.rst
+R37   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r37-release-2.2.rst
+R37   rob_top   release 2.2  +10.7(3)  0         +9.3      35 (2)    0      110,642     r37-release-2.2.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.

@@ -23,19 +23,19 @@ rob_top,bench_relaxed_wait_grants,3
 rob_top,bench_strict_latency_cycles,10
 rob_top,bench_workload_end_ns,2935.5
 rob_top,bench_workload_start_ns,935.5
-rob_top,cell_area_um2,8439.82
+rob_top,cell_area_um2,8370.98
 rob_top,core_area_um2,136583
 rob_top,die_area_um2,138233
 rob_top,excepted_endpoints,8
 rob_top,exceptions,8
-rob_top,hold_slack_ns,0.008053
+rob_top,hold_slack_ns,0.009299
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,203.768
+rob_top,power_mw,204.279
 rob_top,setup_slack_ns,0
-rob_top,synth_cells,37788
-rob_top,timed_endpoints,41423
-rob_top,wire_length_um,819585
+rob_top,synth_cells,35010
+rob_top,timed_endpoints,41460
+rob_top,wire_length_um,809342
 rob_top-eco2,bench_inorder_gbps,64
 rob_top-eco2,bench_line_gbps,64
 rob_top-eco2,bench_relaxed_wait_grants,3
