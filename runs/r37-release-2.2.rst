@@ -133,12 +133,28 @@ models read +4.19 ps at ``scan_in[4]`` on the same comparison (R27). The
 figure tables of the integration notes need a passing comparison and were
 not regenerated; they stay R27's, and the notes say so.
 
-``make check-cases`` was started on R37's build. Its first cases failed on
-their bad inputs as they should (the reset check with an unknown host line
-valid and with FORCE_STRICT's clear removed, the bench with a toggling fill
-pointer), and the build of the bench with release 1.0's picker had spent
-over 30 minutes in the compiler on one 23.5 MB file when this was written;
-the run had not finished.
+``make check-cases`` was started on R37's build. Its cases run one after
+another, and the build of the bench with release 1.0's picker spent about
+50 minutes in the compiler on one 23.5 MB file, so the cases after the
+release 1.0 picker were also run side by side: the two assertion cases
+each by its own script, and the rest by a copy of the target's recipe
+without its first seven cases, outside the tree. Every case that ran
+failed on its bad input as it should, and both good scan netlists passed:
+
+- the reset check with an unknown host line valid (20 unknown control
+  outputs) and with FORCE_STRICT's clear removed (ORDER_CTRL unknown in 5
+  of 5 reads);
+- the bench with a toggling fill pointer, and the relaxed wait bound on
+  release 1.0's picker in both simulators (518 lines against 517);
+- the scan shift cases, the floorplan cases, both spare map cases, the
+  SLVT, utilization, bump source, instance IR, both flat timing, margin,
+  top-closure, bench-alone, clock slew and hand-off cases.
+
+The datasheet case failed because the figure generator found no passing
+model comparison, before it reached the changed figure, so it did not test
+that figure on this build. The two assertion cases (held candidate take
+and line merge bank) were still in the compiler when this record was
+written.
 
 4. Before and After
 ===================
@@ -175,3 +191,6 @@ sign-off verdict, rob_top                   FAIL (clocks)                       
   the 10 ps release margin.
 - The side-by-side comparison of the register port is not kept in the
   tree; its result is the one stated in section 1.
+- ``make check-cases`` did not finish in one run; its two assertion cases
+  have no result for this build, and the datasheet case stopped before
+  the figure that it changes.

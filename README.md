@@ -23,8 +23,10 @@ passed` and `SIGNOFF PASS rob_top: 30 passed`. The IR maps and layout
 pictures in `doc/images/` are drawn from it. `make handoff` built every
 view, but its comparison of the models with flat timing fails at four scan
 inputs (below), so the figure tables of `doc/integration.rst` were not
-regenerated. `make check-cases` on that build had not finished when
-this was written (its first three cases had failed as they should). The table gives the specification's targets against
+regenerated. `make check-cases` on that build was slow to
+finish, so its later cases were also run side by side with the same
+commands; every case run failed on its bad input as it should, and the two
+assertion cases were still compiling when this was written (record). The table gives the specification's targets against
 run R37.
 
 | Target | Limit | Run R37 | State |
