@@ -152,9 +152,10 @@ failed on its bad input as it should, and both good scan netlists passed:
 
 The datasheet case failed because the figure generator found no passing
 model comparison, before it reached the changed figure, so it did not test
-that figure on this build. The two assertion cases (held candidate take
-and line merge bank) were still in the compiler when this record was
-written.
+that figure on this build. The two assertion cases failed as they should,
+after about 60 minutes each in the compiler (the held candidate assertion
+in ``rob_bank_tags.sv`` and the line merge assertion in
+``rob_host_out.sv``).
 
 4. Before and After
 ===================
@@ -191,6 +192,6 @@ sign-off verdict, rob_top                   FAIL (clocks)                       
   the 10 ps release margin.
 - The side-by-side comparison of the register port is not kept in the
   tree; its result is the one stated in section 1.
-- ``make check-cases`` did not finish in one run; its two assertion cases
-  have no result for this build, and the datasheet case stopped before
-  the figure that it changes.
+- ``make check-cases`` did not run to its end in one call; its later cases
+  were run side by side with the same commands, and the datasheet case
+  stopped before the figure that it changes.

@@ -25,8 +25,8 @@ view, but its comparison of the models with flat timing fails at four scan
 inputs (below), so the figure tables of `doc/integration.rst` were not
 regenerated. `make check-cases` on that build was slow to
 finish, so its later cases were also run side by side with the same
-commands; every case run failed on its bad input as it should, and the two
-assertion cases were still compiling when this was written (record). The table gives the specification's targets against
+commands; every case failed on its bad input as it should, the datasheet case at
+the missing model comparison before its changed figure (record). The table gives the specification's targets against
 run R37.
 
 | Target | Limit | Run R37 | State |
