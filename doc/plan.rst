@@ -385,7 +385,7 @@ synchronous release. Its output is registered once at the top
 (``reset_top_q``), which resets the top units, and once more for each bank.
 Each bank registers its ``rst_n`` input again, so the banks leave reset two
 edges after the top. All other registers reset synchronously, because the
-ASAP7 scan flops have no reset pin. A 3-bit counter at the top
+ASAP7 scan flops have no reset pin. A 2-bit counter at the top
 (``open_count``) keeps the ready outputs low until the banks are out of
 reset. With ``test_mode`` high the synchronizer output is held high, so the
 internal reset stays released during scan whatever ``rst_n`` does. The
