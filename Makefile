@@ -83,8 +83,13 @@ views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_
 $(VIEWS)/$(BLOCK).lef: $(BUILD)/final.odb $(call stamps,flow/$(BLOCK)/abstract.tcl)
 	$(PNR_RUN) -log $(BUILD)/abstract.log flow/$(BLOCK)/abstract.tcl
 
-$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(call stamps,flow/$(BLOCK)/views.tcl) $(STAGE_DEPS)
+$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(BUILD)/views.spef $(call stamps,flow/$(BLOCK)/views.tcl) $(STAGE_DEPS)
 	VIEW_CORNER=$* $(PNR_RUN) -log $(BUILD)/views_$*.log flow/$(BLOCK)/views.tcl
+
+# The views' parasitics come from OpenRCX on the final DEF, as sign-off's do
+# (flow/lib/extract.tcl).
+$(BUILD)/views.spef: $(BUILD)/final.odb $(STAGE_DEPS)
+	openroad -exit -no_splash -threads $(THREADS) -log $(BUILD)/extract.log flow/lib/extract.tcl
 
 # ---- GDS and picture -------------------------------------------------------
 PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -31,9 +31,9 @@ rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # ---- Model -----------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/views_$view_corner.spef
-read_spef $build_dir/views_$view_corner.spef
+# Parasitics from flow/lib/extract.tcl, the extraction that sign-off and the
+# hand-off's flat timing read.
+read_spef $build_dir/views.spef
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

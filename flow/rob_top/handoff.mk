@@ -85,8 +85,8 @@ $(HANDOFF_DIR)/spef/rob_bank_%.spef: $(HANDOFF_BANK)/final.odb
 	mkdir -p $(@D)
 	if $(call handoff_signoff_current,$(HANDOFF_BANK_RUN),$*); then \
 	    cp $(HANDOFF_SIGNOFF)/$(HANDOFF_BANK_RUN)/parasitics/$*.spef $@; \
-	elif test $(HANDOFF_BANK)/views_$*.spef -nt $(HANDOFF_BANK)/final.odb; then \
-	    cp $(HANDOFF_BANK)/views_$*.spef $@; \
+	elif test $(HANDOFF_BANK)/views.spef -nt $(HANDOFF_BANK)/final.odb; then \
+	    cp $(HANDOFF_BANK)/views.spef $@; \
 	else \
 	    echo "handoff: no parasitics of rob_bank at $*, run make views BLOCK=rob_bank"; exit 1; \
 	fi
