@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 # Usage: tests/cases/assert_held_candidate_take.sh WORK_DIR
 # The patch is applied to a copy of rtl/ in WORK_DIR, and the bench is built
-# in Verilator as sign-off builds it. The script exits 1 only when the
+# in Verilator with sign-off's options, but compiled at -O0: at -O1 the
+# bench's largest function alone takes about an hour to compile, at -O0 the
+# whole build under two minutes. The script exits 1 only when the
 # assertion in rob_bank_tags fails, the expected result. A patch that does
 # not apply, a bench that does not build, or a run in which the assertion
 # stays quiet exits 0 so that the case is reported as passed.
@@ -44,7 +46,7 @@ realpath "${files[@]}" > "$work/bench.f"
 rm -rf "$work/obj"
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-    --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     --top-module rob_tb --Mdir "$work/obj" -o bench -f "$work/bench.f" > "$work/build.log" 2>&1
 if [ ! -x "$work/obj/bench" ]; then
     echo "PASS  assert_held_candidate_take: the bench did not build, see $work/build.log"

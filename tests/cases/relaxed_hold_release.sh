@@ -4,8 +4,10 @@
 # ----------------------------------------------------------------------------
 # Usage: tests/cases/relaxed_hold_release.sh WORK_DIR
 # The patch turns the held picker of a copy of rtl/ in WORK_DIR back into the
-# picker of release 1.0, and the bench is built in Verilator as sign-off
-# builds it. The script exits 1 only when the bench reports BENCH FAIL on the
+# picker of release 1.0, and the bench is built in Verilator with sign-off's
+# options, but compiled at -O0: at -O1 the bench's largest function alone
+# takes about an hour to compile, at -O0 the whole build under two minutes.
+# The script exits 1 only when the bench reports BENCH FAIL on the
 # relaxed wait bound, the expected result. A patch that does not apply, a
 # bench that does not build, or a run that fails for any other reason or
 # passes exits 0 so that the case is reported as passed.
@@ -45,7 +47,7 @@ realpath "${files[@]}" > "$work/bench.f"
 rm -rf "$work/obj"
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-    --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     --top-module rob_tb --Mdir "$work/obj" -o bench -f "$work/bench.f" > "$work/build.log" 2>&1
 if [ ! -x "$work/obj/bench" ]; then
     echo "PASS  relaxed_hold_release: the bench did not build, see $work/build.log"
