@@ -76,15 +76,21 @@ $(BUILD)/final.odb: $(BUILD)/route.odb $(call stamps,flow/$(BLOCK)/finish.tcl) $
 # ---- Partition views -------------------------------------------------------
 # Each timing view is written in a session that loads only its own corner.
 VIEWS        := $(BUILD)/views
+LAYOUT_VIEWS := $(BUILD)/layout_views
 VIEW_CORNERS := SS TT FF
 
-views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib)
+views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib $(LAYOUT_VIEWS)/$(BLOCK)_$(corner).lib)
 
 $(VIEWS)/$(BLOCK).lef: $(BUILD)/final.odb $(call stamps,flow/$(BLOCK)/abstract.tcl)
 	$(PNR_RUN) -log $(BUILD)/abstract.log flow/$(BLOCK)/abstract.tcl
 
+# Sign-off's and the hand-off's set, and the set of the top's layout stages
+# (flow/rob_bank/views.tcl)
 $(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(BUILD)/views.spef $(call stamps,flow/$(BLOCK)/views.tcl) $(STAGE_DEPS)
-	VIEW_CORNER=$* $(PNR_RUN) -log $(BUILD)/views_$*.log flow/$(BLOCK)/views.tcl
+	VIEW_SET=views VIEW_CORNER=$* $(PNR_RUN) -log $(BUILD)/views_$*.log flow/$(BLOCK)/views.tcl
+
+$(LAYOUT_VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final.odb $(call stamps,flow/$(BLOCK)/views.tcl) $(STAGE_DEPS)
+	VIEW_SET=layout_views VIEW_CORNER=$* $(PNR_RUN) -log $(BUILD)/layout_views_$*.log flow/$(BLOCK)/views.tcl
 
 # The views' parasitics come from OpenRCX on the final DEF, as sign-off's do
 # (flow/lib/extract.tcl).

@@ -5,7 +5,17 @@
 source flow/lib/common.tcl
 
 set view_corner $::env(VIEW_CORNER)
-set views_dir   $build_dir/views
+
+# Two sets are written. views/ is timed on the parasitics from
+# flow/lib/extract.tcl, the extraction that sign-off and the hand-off's flat
+# timing read; sign-off and the hand-off take these. layout_views/ is timed
+# on the layout tool's own extraction, to which the top's estimates and
+# repairs are tuned; the top's layout stages and timing rounds take these.
+set view_set  [expr {[info exists ::env(VIEW_SET)] ? $::env(VIEW_SET) : "views"}]
+if {$view_set ni {views layout_views}} {
+    error "views: VIEW_SET is $view_set, not views or layout_views"
+}
+set views_dir $build_dir/$view_set
 
 # ---- Views of one corner ---------------------------------------------------
 # A session with several corners loaded gives every view the slow corner's
@@ -31,9 +41,13 @@ rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # ---- Model -----------------------------------------------------------------
-# Parasitics from flow/lib/extract.tcl, the extraction that sign-off and the
-# hand-off's flat timing read.
-read_spef $build_dir/views.spef
+if {$view_set eq "views"} {
+    read_spef $build_dir/views.spef
+} else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/layout_views_$view_corner.spef
+    read_spef $build_dir/layout_views_$view_corner.spef
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

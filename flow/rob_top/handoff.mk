@@ -14,7 +14,8 @@ HANDOFF_TOP      := build/$(HANDOFF_TOP_RUN)
 HANDOFF_BANK     := build/$(HANDOFF_BANK_RUN)
 HANDOFF_BANK_LIB := $(HANDOFF_BANK)/views
 HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
-HANDOFF_TOP_ENV  := BLOCK=rob_top BUILD=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_DIR) PARTITION_VIEWS=$(HANDOFF_BANK_LIB)
+HANDOFF_TOP_ENV  := BLOCK=rob_top BUILD=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_DIR) PARTITION_VIEWS=$(HANDOFF_BANK_LIB) \
+                    PARTITION_LIBS=$(HANDOFF_BANK_LIB)
 HANDOFF_TOP_DEPS  = $(HANDOFF_TOP)/final.odb $(HANDOFF_BANK_LIB)/rob_bank.lef \
                     $(call stamps,flow/rob_top/setup.tcl $(FLOW_LIB) constraints/rob_top_func.sdc constraints/rob_top_shift.sdc)
 

@@ -4,16 +4,18 @@
 
 PARTITION_VIEWS ?= build/rob_bank/views
 export PARTITION_VIEWS
+# The Liberty views of the layout stages (flow/rob_top/setup.tcl)
+PARTITION_LAYOUT_LIBS := $(dir $(PARTITION_VIEWS))layout_views
 
 ifeq ($(BLOCK),rob_top)
 
 PARTITION_LEF := $(PARTITION_VIEWS)/rob_bank.lef
-PARTITION_LIB := $(PARTITION_VIEWS)/rob_bank_SS.lib $(PARTITION_VIEWS)/rob_bank_FF.lib
+PARTITION_LIB := $(PARTITION_LAYOUT_LIBS)/rob_bank_SS.lib $(PARTITION_LAYOUT_LIBS)/rob_bank_FF.lib
 
 # Synthesis keeps rob_bank as a black box and times its pins by the
 # partition's slow view.
-$(BUILD)/synth.v: $(PARTITION_VIEWS)/rob_bank_SS.lib
-$(BUILD)/synth.v: export SYNTH_PARTITION_LIBERTY := $(PARTITION_VIEWS)/rob_bank_SS.lib
+$(BUILD)/synth.v: $(PARTITION_LAYOUT_LIBS)/rob_bank_SS.lib
+$(BUILD)/synth.v: export SYNTH_PARTITION_LIBERTY := $(PARTITION_LAYOUT_LIBS)/rob_bank_SS.lib
 
 # The outline is sized from the partition abstract, and the grid is aligned
 # to the bump array.
@@ -55,7 +57,8 @@ eco:
 # Missing partition views and layout come from the partition's own flow.
 # The top's synthesis variables reach these recipes too, and would make the
 # partition's synthesis look for its own view.
-$(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_VIEWS)/rob_bank_TT.lib:
+$(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_LAYOUT_LIBS)/rob_bank_TT.lib \
+$(foreach corner,SS TT FF,$(PARTITION_VIEWS)/rob_bank_$(corner).lib):
 	env -u SYNTH_PARTITION_LIBERTY $(MAKE) views BLOCK=rob_bank
 $(PARTITION_GDS):
 	env -u SYNTH_PARTITION_LIBERTY $(MAKE) gds BLOCK=rob_bank

@@ -4,11 +4,16 @@
 
 # ---- Partition views -------------------------------------------------------
 # The abstract and timing views of rob_bank come from the partition flow.
+# The layout stages and timing rounds take the Liberty views timed on the
+# layout tool's own extraction (layout_views beside the abstract's folder);
+# the hand-off sessions name the views timed on sign-off's extraction by
+# PARTITION_LIBS.
 set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/rob_bank/views"}]
+set partition_libs  [expr {[info exists ::env(PARTITION_LIBS)] ? $::env(PARTITION_LIBS) : "[file dirname $partition_views]/layout_views"}]
 lappend macro_lefs $partition_views/rob_bank.lef
 
 proc block_liberty_files {corner} {
-    list $::partition_views/rob_bank_$corner.lib
+    list $::partition_libs/rob_bank_$corner.lib
 }
 
 # ---- Outline ---------------------------------------------------------------
