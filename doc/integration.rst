@@ -476,7 +476,9 @@ SDC       constraints of the func and shift modes, resolved            chip timi
 ========  ===========================================================  ===========================
 
 Each Liberty model is written in a session that loads only its own corner,
-from the constraints without port drivers. Its input setup and hold arcs
+from the constraints without port drivers. The partition's views that the
+model takes in are timed on the parasitics that OpenRCX extracts from the
+partition's final layout, as sign-off's and the flat timing's are. Its input setup and hold arcs
 carry the block's derates, and its clock-to-output arcs do not, so the chip
 must apply its own 5% cell delay derates (``set_timing_derate
 -cell_delay``) to the model's cell as to any other cell, and no check
@@ -561,19 +563,11 @@ The limits of the views and of the sign-off are listed below.
 - An AHB-Lite address phase at the first edge of a release is not held and
   has no effect (*Timpanogos-ROB Interface Specification*, section 8.3), so
   the master must start no transfer before the second edge (section 7).
-- Release 2.2's timing models differ from flat timing by more than the
-  hand-off check's 5 ps at ``scan_in[0]``, ``[4]``, ``[8]`` and ``[12]``,
-  the four inputs that enter a partition's chain 0: the models' setup
-  arcs are up to 10.0 ps (SS), 7.2 ps (TT) and 5.9 ps (FF) longer and
-  their hold arcs up to 8.0, 6.7 and 5.2 ps shorter. Inside each
-  partition that input drives two INVx1 with about 100 ps of slew before
-  its first flop. These are shift-mode paths at 10 ns, but the hold arcs
-  of the models are optimistic there by that much.
 
 12 Release
 ==========
 
-Release 2.2 is commit ``4315f36`` (run R37), a new netlist and layout of
+Release 2.2 is commit ``9041206`` (run R38), a new netlist and layout of
 both levels with the outline, supply straps above M6, bumps, clock, reset
 rules and port budgets of release 2.0, so the hand-off views are all new.
 It holds ORDER_CTRL.FORCE_STRICT of release 2.1 in the RTL and mends four
@@ -585,11 +579,6 @@ Specification*, sections 6.2, 7.3, 8.3 and 9.1). The top's ports are
 unchanged, and ``rob_bank`` gains the input ``xbar_stale``. The register
 port drives ``ahb_hrdata`` from its registers in the data phase, and its
 port registers are clocked from ordinary leaves of the top's tree.
-
-The hand-off views of release 2.2 are built from run R37's layout, but the
-figure tables of these notes are still release 2.1's, because their
-generator takes the models' comparison with flat timing only when it
-passes, and for release 2.2 it misses at four scan inputs (section 11).
 
 Release 2.1 is commit ``62eb9b9`` (run R27), a metal-only ECO of release
 2.0's top. Release 2.0 is commit ``975c566`` (run R25), release 1.1 commit
