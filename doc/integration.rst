@@ -174,9 +174,9 @@ from its clock pin is part of the figure of ``rob_top``.
 ======  =====================  ==============================
 Corner  rob_top from clk (ps)  rob_bank from its clk pin (ps)
 ======  =====================  ==============================
-SS      710.6                  286.5
-TT      535.3                  213.8
-FF      434.3                  172.1
+SS      791.5                  281.2
+TT      571.4                  209.1
+FF      447.4                  168.2
 ======  =====================  ==============================
 
 .. end datasheet clock-arrival
@@ -188,9 +188,9 @@ The skew and clock transition figures of both levels are listed below.
 =====================================  ============  =============
 Figure                                 rob_top (ps)  rob_bank (ps)
 =====================================  ============  =============
-skew at the registers                  56.2          25.4
-skew at the port registers             28.0          10.2
-clock transition at the registers, TT  40.8          38.1
+skew at the registers                  147.6         39.7
+skew at the port registers             43.6          21.6
+clock transition at the registers, TT  40.8          43.5
 =====================================  ============  =============
 
 .. end datasheet clock-skew
@@ -289,8 +289,8 @@ below, with the 1.25 times margin that the IR limit is judged at.
 ======================  ==========  ================  ============  =================  ==============  ========
 Level                   Power (mW)  Hard macros (mW)  Leakage (mW)  Rail current (mA)  At 1.25 x (mA)  Own drop
 ======================  ==========  ================  ============  =================  ==============  ========
-rob_top, whole block    201.5       174.0             0.60          288                360             1.62%
-rob_bank, one instance  39.2        32.8              0.69          56                 70              0.44%
+rob_top, whole block    204.3       175.1             0.60          292                365             1.64%
+rob_bank, one instance  39.4        32.8              0.69          56                 70              0.25%
 ======================  ==========  ================  ============  =================  ==============  ========
 
 Sign-off analyses power and drop at the typical corner, so the currents are at 0.70 V. The hard macros are the partitions and the tag context SRAMs at the top, and the SRAMs in a partition. The own drop is each level's drop at peak from its own supply points.
@@ -314,13 +314,13 @@ budget.
 ========  ============  ============  =========  ============  =========
 Instance  Origin (um)   VDD top (mV)  VDD x1.25  VSS top (mV)  VSS x1.25
 ========  ============  ============  =========  ============  =========
-u_bank0   154.8, 136.5  10.55         2.70%      7.65          2.12%
-u_bank1   320.3, 136.5  6.62          1.92%      10.46         2.68%
-u_bank2   154.8, 1.1    11.36         2.86%      8.41          2.27%
-u_bank3   320.3, 1.1    7.38          2.07%      11.37         2.86%
+u_bank0   154.8, 136.5  10.64         2.46%      7.72          1.88%
+u_bank1   320.3, 136.5  6.67          1.67%      10.53         2.44%
+u_bank2   154.8, 1.1    11.45         2.62%      8.48          2.03%
+u_bank3   320.3, 1.1    7.43          1.83%      11.45         2.62%
 ========  ============  ============  =========  ============  =========
 
-Each figure adds the partition's own worst drop of 3.05 mV to the top's drop at the instance, takes 1.25 times the sum, and gives it as a share of 0.63 V.
+Each figure adds the partition's own worst drop of 1.77 mV to the top's drop at the instance, takes 1.25 times the sum, and gives it as a share of 0.63 V.
 
 .. end datasheet drop
 
@@ -370,25 +370,25 @@ follows from its length and the buffers on it.
 =====  ===============  ================  =========================================  ==========  =====  =========  ======  =============
 Chain  Input            Output            Bank chain                                 Bank flops  Latch  Top flops  Length  Polarity
 =====  ===============  ================  =========================================  ==========  =====  =========  ======  =============
-0      ``scan_in[0]``   ``scan_out[0]``   u_bank0 ``scan_in[0]`` to ``scan_out[0]``  1526        1      595        2,121   inverting
-1      ``scan_in[1]``   ``scan_out[1]``   u_bank0 ``scan_in[1]`` to ``scan_out[1]``  1527        1      595        2,122   not inverting
-2      ``scan_in[2]``   ``scan_out[2]``   u_bank0 ``scan_in[2]`` to ``scan_out[2]``  1526        1      595        2,121   inverting
-3      ``scan_in[3]``   ``scan_out[3]``   u_bank0 ``scan_in[3]`` to ``scan_out[3]``  1527        1      595        2,122   not inverting
-4      ``scan_in[4]``   ``scan_out[4]``   u_bank1 ``scan_in[0]`` to ``scan_out[0]``  1526        1      595        2,121   inverting
-5      ``scan_in[5]``   ``scan_out[5]``   u_bank1 ``scan_in[1]`` to ``scan_out[1]``  1527        1      595        2,122   not inverting
-6      ``scan_in[6]``   ``scan_out[6]``   u_bank1 ``scan_in[2]`` to ``scan_out[2]``  1526        1      595        2,121   inverting
-7      ``scan_in[7]``   ``scan_out[7]``   u_bank1 ``scan_in[3]`` to ``scan_out[3]``  1527        1      595        2,122   not inverting
-8      ``scan_in[8]``   ``scan_out[8]``   u_bank2 ``scan_in[0]`` to ``scan_out[0]``  1526        1      595        2,121   inverting
-9      ``scan_in[9]``   ``scan_out[9]``   u_bank2 ``scan_in[1]`` to ``scan_out[1]``  1527        1      595        2,122   not inverting
-10     ``scan_in[10]``  ``scan_out[10]``  u_bank2 ``scan_in[2]`` to ``scan_out[2]``  1526        1      594        2,120   not inverting
-11     ``scan_in[11]``  ``scan_out[11]``  u_bank2 ``scan_in[3]`` to ``scan_out[3]``  1527        1      595        2,122   not inverting
-12     ``scan_in[12]``  ``scan_out[12]``  u_bank3 ``scan_in[0]`` to ``scan_out[0]``  1526        1      595        2,121   inverting
-13     ``scan_in[13]``  ``scan_out[13]``  u_bank3 ``scan_in[1]`` to ``scan_out[1]``  1527        1      595        2,122   not inverting
-14     ``scan_in[14]``  ``scan_out[14]``  u_bank3 ``scan_in[2]`` to ``scan_out[2]``  1526        1      595        2,121   inverting
-15     ``scan_in[15]``  ``scan_out[15]``  u_bank3 ``scan_in[3]`` to ``scan_out[3]``  1527        1      595        2,122   not inverting
+0      ``scan_in[0]``   ``scan_out[0]``   u_bank0 ``scan_in[0]`` to ``scan_out[0]``  1526        1      597        2,123   inverting
+1      ``scan_in[1]``   ``scan_out[1]``   u_bank0 ``scan_in[1]`` to ``scan_out[1]``  1527        1      597        2,124   not inverting
+2      ``scan_in[2]``   ``scan_out[2]``   u_bank0 ``scan_in[2]`` to ``scan_out[2]``  1527        1      597        2,124   not inverting
+3      ``scan_in[3]``   ``scan_out[3]``   u_bank0 ``scan_in[3]`` to ``scan_out[3]``  1527        1      597        2,124   not inverting
+4      ``scan_in[4]``   ``scan_out[4]``   u_bank1 ``scan_in[0]`` to ``scan_out[0]``  1526        1      597        2,123   inverting
+5      ``scan_in[5]``   ``scan_out[5]``   u_bank1 ``scan_in[1]`` to ``scan_out[1]``  1527        1      597        2,124   not inverting
+6      ``scan_in[6]``   ``scan_out[6]``   u_bank1 ``scan_in[2]`` to ``scan_out[2]``  1527        1      597        2,124   not inverting
+7      ``scan_in[7]``   ``scan_out[7]``   u_bank1 ``scan_in[3]`` to ``scan_out[3]``  1527        1      597        2,124   not inverting
+8      ``scan_in[8]``   ``scan_out[8]``   u_bank2 ``scan_in[0]`` to ``scan_out[0]``  1526        1      596        2,122   not inverting
+9      ``scan_in[9]``   ``scan_out[9]``   u_bank2 ``scan_in[1]`` to ``scan_out[1]``  1527        1      597        2,124   not inverting
+10     ``scan_in[10]``  ``scan_out[10]``  u_bank2 ``scan_in[2]`` to ``scan_out[2]``  1527        1      596        2,123   inverting
+11     ``scan_in[11]``  ``scan_out[11]``  u_bank2 ``scan_in[3]`` to ``scan_out[3]``  1527        1      597        2,124   not inverting
+12     ``scan_in[12]``  ``scan_out[12]``  u_bank3 ``scan_in[0]`` to ``scan_out[0]``  1526        1      596        2,122   not inverting
+13     ``scan_in[13]``  ``scan_out[13]``  u_bank3 ``scan_in[1]`` to ``scan_out[1]``  1527        1      597        2,124   not inverting
+14     ``scan_in[14]``  ``scan_out[14]``  u_bank3 ``scan_in[2]`` to ``scan_out[2]``  1527        1      597        2,124   not inverting
+15     ``scan_in[15]``  ``scan_out[15]``  u_bank3 ``scan_in[3]`` to ``scan_out[3]``  1527        1      597        2,124   not inverting
 =====  ===============  ================  =========================================  ==========  =====  =========  ======  =============
 
-The longest chain takes 2,122 shift cycles a load, 21.2 us at 100 MHz.
+The longest chain takes 2,124 shift cycles a load, 21.2 us at 100 MHz.
 
 .. end datasheet scan-chains
 
@@ -442,8 +442,8 @@ below.
 ========  =====  ======  ===========  ============  ===========  ===========  ========  ==========
 Level     Pitch  Groups  Spare cells  Design cells  Spare share  Median (um)  99% (um)  Worst (um)
 ========  =====  ======  ===========  ============  ===========  ===========  ========  ==========
-rob_bank  25 um  25      275          27,316        1.0%         9.1          16.6      19.1
-rob_top   30 um  62      682          61,368        1.1%         10.7         18.8      21.9
+rob_bank  25 um  25      275          27,929        1.0%         8.9          16.4      19.0
+rob_top   30 um  72      792          59,732        1.3%         10.2         18.5      21.0
 ========  =====  ======  ===========  ============  ===========  ===========  ========  ==========
 
 The counts are of each level's own layout, so the block holds the top's groups and four times the bank's. The distances are from each cell of the design to the centre of its nearest group.
@@ -497,19 +497,19 @@ last reading of each corner to 5 ps.
 
 .. datasheet model
 
-======  ====================================================================  ====================  =============================
+======  ====================================================================  ====================  ============================
 Corner  Comparison                                                            Inputs, worst (ps)    Outputs, worst (ps)
-======  ====================================================================  ====================  =============================
-SS      model's tables against flat timing with derates                       +4.19 (scan_in[4])    -53.88 (link1_credit)
-SS      model's tables against flat timing without derates                    +53.34 (link2_valid)  -1.01 (host_line_host_id[13])
-SS      model in static timing with derates against flat timing with derates  +4.19 (scan_in[4])    +1.02 (host_line_data[298])
-TT      model's tables against flat timing with derates                       +3.39 (scan_in[4])    -39.56 (scan_out[13])
-TT      model's tables against flat timing without derates                    +39.35 (link0_valid)  +1.14 (host_line_data[265])
-TT      model in static timing with derates against flat timing with derates  +3.39 (scan_in[4])    +1.19 (host_line_data[265])
-FF      model's tables against flat timing with derates                       +2.61 (scan_in[4])    -31.73 (scan_out[13])
-FF      model's tables against flat timing without derates                    +31.94 (link0_valid)  +0.65 (scan_out[14])
-FF      model in static timing with derates against flat timing with derates  +2.61 (scan_in[4])    +0.69 (scan_out[14])
-======  ====================================================================  ====================  =============================
+======  ====================================================================  ====================  ============================
+SS      model's tables against flat timing with derates                       +1.57 (scan_in[12])   -58.92 (link0_ready)
+SS      model's tables against flat timing without derates                    +60.55 (link0_valid)  -1.23 (host_line_host_id[5])
+SS      model in static timing with derates against flat timing with derates  +1.57 (scan_in[12])   -1.17 (host_line_host_id[5])
+TT      model's tables against flat timing with derates                       +1.39 (scan_in[12])   -41.74 (scan_out[15])
+TT      model's tables against flat timing without derates                    +43.64 (link0_valid)  +1.07 (host_line_data[137])
+TT      model in static timing with derates against flat timing with derates  +1.39 (scan_in[12])   +1.12 (host_line_data[137])
+FF      model's tables against flat timing with derates                       +1.38 (scan_in[4])    -32.83 (scan_out[15])
+FF      model's tables against flat timing without derates                    +34.14 (link0_valid)  +1.08 (host_line_data[241])
+FF      model in static timing with derates against flat timing with derates  +1.38 (scan_in[4])    +1.13 (host_line_data[241])
+======  ====================================================================  ====================  ============================
 
 .. end datasheet model
 
@@ -531,11 +531,11 @@ budget that the resolved SDC carries at that corner.
 Mode   Corner  Late (ps)  Early (ps)
 =====  ======  =========  ==========
 func   SS      +0.00      +0.00
-func   TT      -0.81      -1.49
-func   FF      -1.59      -1.43
+func   TT      -4.58      -2.91
+func   FF      -7.01      -5.16
 shift  SS      +0.00      +0.00
-shift  TT      -0.81      -1.49
-shift  FF      -1.59      -1.43
+shift  TT      -4.58      -2.91
+shift  FF      -7.01      -5.16
 =====  ======  =========  ==========
 
 .. end datasheet reference
@@ -553,8 +553,7 @@ The limits of the views and of the sign-off are listed below.
 - The SRAM power is a configured figure, so the power, the currents and the
   IR drop are estimates.
 - The resolved SDC picks its reference pin at SS only, which shifts the
-  port budgets at TT and FF by up to 1.6 ps (section 10; release 2.0's
-  views, with another SS pin, by up to 4.8 ps).
+  port budgets at TT and FF by up to 7.0 ps (section 10).
 - The wait of a relaxed line is bounded from the edge at which the line is
   written in its bank, by 255 grants of its bank's other relaxed lines and
   5,119 grants in all (*Timpanogos-ROB Specification*, section 12.3). The wait of the write itself behind
@@ -587,6 +586,6 @@ rebuilt by ``make signoff`` from a clean clone of its own commit.
 
 .. datasheet source
 
-The figures of these notes are from run R27, commit ``62eb9b9``.
+The figures of these notes are from run R39, commit ``804f70d``.
 
 .. end datasheet source
