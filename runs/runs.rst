@@ -69,6 +69,9 @@ R36   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,3
 R36   rob_top   release 2.2  +11.6(3)  0         +9.4      n/a       0      110,642     r37-release-2.2.rst
 R37   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r37-release-2.2.rst
 R37   rob_top   release 2.2  +10.7(3)  0         +9.3      35 (2)    0      110,642     r37-release-2.2.rst
+R38   rob_top   release 2.2  +5.9(3)   0         +8.6      n/a       n/a    110,642     r39-release-2.2.rst
+R39   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r39-release-2.2.rst
+R39   rob_top   release 2.2  +10.7(3)  0         +9.3      35 (2)    0      110,642     r39-release-2.2.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.
