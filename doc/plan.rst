@@ -852,10 +852,14 @@ Release 2.1 is commit ``62eb9b9`` (section 14). Run R27 built release 2.0's
 layouts from a clean clone, found them equal to run R25's digest, made the
 metal-only ECO of the top on them, and signed off ``rob_bank``, ``rob_top``
 and ``rob_top-eco2`` with every own check, the ECO's configuration also with
-the release bars, and built its hand-off views from the ECO database.
-``make signoff`` at the head still builds and signs off release 2.0, whose
-``rtl/`` and ``tb/`` are unchanged; run R26 rebuilt it from a clean clone
-with run R25's placed cells and fill.
+the release bars, and built its hand-off views from the ECO database. Run R26 rebuilt
+release 2.0 from a clean clone with run R25's placed cells and fill.
+
+Release 2.2 is commit ``804f70d``, a new netlist and layout of both levels
+(*Timpanogos-ROB Integration Notes*, section 12). Run R39 signed it off
+from a clean clone, at both levels and with the release bars, and built
+its hand-off views, whose models agree with flat timing within the 5 ps of
+the hand-off check. ``make signoff`` at the head builds release 2.2.
 
 12 Release 1.1
 ==============

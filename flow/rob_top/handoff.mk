@@ -77,8 +77,8 @@ $(HANDOFF_DIR)/rob_top.lef: $(HANDOFF_TOP_DEPS) $(call stamps,flow/rob_top/abstr
 
 # ---- Parasitics ------------------------------------------------------------
 # Sign-off's parasitics of a level are taken only while its layout copy is
-# the final DEF. Else the partition's own extraction is taken, and the top is
-# extracted in its model session.
+# the final DEF. Else the SPEF of the partition's views is taken
+# (flow/lib/extract.tcl), and the top is extracted in its model session.
 handoff_signoff_current = test -f $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef && \
     cmp -s $(HANDOFF_SIGNOFF)/$(1)/layout/final.def build/$(1)/final.def
 
