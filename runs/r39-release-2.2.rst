@@ -145,5 +145,9 @@ make check-cases                         not run to its end in one call   0 case
 - The top's layout stages close on views timed on the layout tool's own
   extraction, and sign-off judges them with the OpenRCX views; the top laid
   out on the OpenRCX views (R38) missed its setup margin.
+- Each partition's ``scan_in[0]`` still drives two INVx1 on its 143 um wire
+  to the chain head. The models now follow that arc within 1.57 ps, but
+  the arc stays steep in the transition at the pin and in the wire's
+  capacitance.
 - Mutants 26, 107 and 111 at the top, and the other open items of
   ``runs/r37-release-2.2.rst`` section 5, stand as they were.

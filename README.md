@@ -46,6 +46,10 @@ Still open or weak (rows in `signoff/pending` where sign-off judges them):
 - Mutants 26 and 107 survive sign-off's draw at the top although the bench
   fails on each applied by hand (cause not found); 111, in the tag
   context's MBIST element counter, has no test.
+- The top's layout closes on partition views timed on the layout tool's
+  own extraction, and sign-off judges it with views timed on OpenRCX's;
+  laid out on the latter, the top missed its setup margin (run R38). Each
+  partition's `scan_in[0]` still drives two INVx1 on a long wire.
 - The top keeps +10.7 ps of setup and flat timing +10.6 ps, just over the
   10 ps margin.
 - The error counters' saturation is not reached by the bench; the write
