@@ -31,7 +31,7 @@ rob_top,exceptions,8
 rob_top,hold_slack_ns,0.009299
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,204.279
+rob_top,power_mw,204.273
 rob_top,setup_slack_ns,0
 rob_top,synth_cells,35010
 rob_top,timed_endpoints,41460
