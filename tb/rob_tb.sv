@@ -1806,6 +1806,8 @@ module rob_tb;
     check_quiet("relaxed contention", 1'b1);
     relaxed_round_robin();
     check_quiet("relaxed round robin", 1'b1);
+    grant_round_robin();
+    check_quiet("grant round robin", 1'b1);
   endtask
 
   // Every tag relaxed, and every line written while the host port is held,
@@ -1829,6 +1831,101 @@ module rob_tb;
     ready_percent = 100;
     wait_until_drained(4000, "relaxed round robin");
     order_active = 1'b0;
+  endtask
+
+  // Retire grant round robin (Timpanogos-ROB Interface Specification,
+  // section 10.1, cases 11 and 20). Six ordering domains hold twenty strict
+  // lines each. The watched lines are one strict line of the last ordering
+  // domain and one relaxed line in each bank. All are written while the
+  // host port is held, so every requester is ready when the port opens. At
+  // most 5 lines were granted before it opened, and round robin then grants
+  // each watched requester after at most one grant of each of the other
+  // NUM_DOMAINS + 3 requesters. A fixed priority serves the six busy domains
+  // first: a domain retires at most every third cycle, so at least three of
+  // them are ready in every cycle, and the watched lines leave at the end of
+  // the backlog.
+  localparam int GRANT_BUSY_DOMAINS = 6;
+  localparam int GRANT_BUSY_LINES   = 20;
+  localparam int GRANT_QUEUED       = 5;
+
+  task automatic grant_round_robin();
+    int     watched [$];
+    int     backlog [$];
+    int     position [$];
+    bit     banks_hit [4];
+    int     bound;
+    int     total;
+    int     waited;
+    longint base;
+    bit     pending;
+    string  kind;
+
+    generator_defaults();
+    ready_percent = 0;
+    issued_tags.delete();
+    for (int bank = 0; bank < 4; bank++)
+      queue_request(6'($urandom()), 1'b1, 0);
+    queue_request(6'(num_domains - 1), 1'b0, 0);
+    for (int line = 0; line < GRANT_BUSY_LINES; line++)
+      for (int domain = 0; domain < GRANT_BUSY_DOMAINS; domain++)
+        queue_request(6'(domain), 1'b0, 0);
+    total = 5 + GRANT_BUSY_LINES * GRANT_BUSY_DOMAINS;
+    wait_requests(total, 2000, "grant round robin");
+    for (int index = 0; index < 5; index++)
+      watched.push_back(issued_tags[index]);
+    for (int index = 5; index < total; index++)
+      backlog.push_back(issued_tags[index]);
+    issued_tags.delete();
+
+    // The issue port takes the banks in turn while every bank has free tags
+    foreach (banks_hit[bank])
+      banks_hit[bank] = 1'b0;
+    for (int index = 0; index < 4; index++)
+      banks_hit[watched[index] / 256] = 1'b1;
+    foreach (banks_hit[bank])
+      if (!banks_hit[bank])
+        fail($sformatf("grant round robin: no watched relaxed line in bank %0d", bank));
+
+    shuffle_tags(backlog);
+    foreach (backlog[index])
+      queue_completion(index % 4, backlog[index], 4'b0000, 1'b1, 0);
+    foreach (watched[index])
+      queue_completion(index % 4, watched[index], 4'b0000, 1'b1, 0);
+    wait_links_empty(3000, "grant round robin backlog");
+    step(40);
+
+    // Open the port and note each watched line's place among the deliveries
+    bound = GRANT_QUEUED + num_domains + 4;
+    base  = model.delivered_count;
+    foreach (watched[index])
+      position.push_back(0);
+    ready_percent = 100;
+    waited  = 0;
+    pending = 1'b1;
+    while (pending) begin
+      next_cycle();
+      waited++;
+      pending = 1'b0;
+      foreach (watched[index]) begin
+        if (position[index] == 0 && !model.outstanding[watched[index]])
+          position[index] = int'(model.delivered_count - base);
+        if (position[index] == 0)
+          pending = 1'b1;
+      end
+      if (pending && waited > 1000) begin
+        fail("grant round robin: watched lines undelivered after 1000 cycles");
+        break;
+      end
+    end
+    foreach (watched[index]) begin
+      kind = (index < 4) ? "relaxed" : "strict";
+      $display("grant round robin: %s line of tag %0d delivered as line %0d of %0d, bound %0d",
+               kind, watched[index], position[index], total, bound);
+      if (position[index] > bound)
+        fail($sformatf("grant round robin: %s line of tag %0d delivered as line %0d after the port opened, round robin bound %0d",
+                       kind, watched[index], position[index], bound));
+    end
+    wait_until_drained(2000, "grant round robin");
   endtask
 
   // Every tag issued relaxed. The top tag of the bank is written behind a
