@@ -149,8 +149,9 @@ datasheet-check:
 # the datasheet case raises a drop figure of the integration notes, the
 # latch case asks the top's lockup latches for 1 ns of borrow left. The
 # relaxed_hold cases run the bench on the picker of release 1.0, in Verilator
-# and in the four-state simulator, and the assertion cases break the held
-# candidate and the line merge in a copy of the RTL.
+# and in the four-state simulator, the grant case runs the relaxed_bank run
+# on a retire grant left without its round robin, and the assertion cases
+# break the held candidate and the line merge in a copy of the RTL.
 # The ORDER_CTRL case runs the reset check on the RTL with the clear of
 # FORCE_STRICT taken out, and the spare map case has no nets to tell used
 # spares by.
@@ -170,6 +171,7 @@ check-cases:
 	run tests/cases/bench_fill_pointer_toggle.sh $(CHECKS_DIR)/cases/bench_fill_pointer_toggle; \
 	run tests/cases/relaxed_hold_release.sh $(CHECKS_DIR)/cases/relaxed_hold_release; \
 	run tests/cases/relaxed_hold_release_four_state.sh $(CHECKS_DIR)/cases/relaxed_hold_release_four_state; \
+	run tests/cases/grant_fixed_priority.sh $(CHECKS_DIR)/cases/grant_fixed_priority; \
 	run tests/cases/assert_held_candidate_take.sh $(CHECKS_DIR)/cases/assert_held_candidate_take; \
 	run tests/cases/assert_line_merge_bank.sh $(CHECKS_DIR)/cases/assert_line_merge_bank; \
 	scripts/scan_shift $(CHECKS_DIR)/cases/scan_bank_good $(SCAN_CASE_BANK) tests/cases/scan_bank_good.v || \
