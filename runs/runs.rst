@@ -72,6 +72,8 @@ R37   rob_top   release 2.2  +10.7(3)  0         +9.3      35 (2)    0      110,
 R38   rob_top   release 2.2  +5.9(3)   0         +8.6      n/a       n/a    110,642     r39-release-2.2.rst
 R39   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r39-release-2.2.rst
 R39   rob_top   release 2.2  +10.7(3)  0         +9.3      35 (2)    0      110,642     r39-release-2.2.rst
+R40   rob_bank  release 2.2  +41.1     0         +8.2      0         0      18,350      r40-grant-round-robin.rst
+R40   rob_top   release 2.2  +10.7(3)  0         +9.3      35 (2)    0      110,642     r40-grant-round-robin.rst
 ====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================================
 
 (1) Global route edges over the derated capacity, all with free tracks.

@@ -17,7 +17,10 @@ the lines of a quarter of the tags in five SRAMs and is placed four times.
 Release 2.2 is commit `804f70d`, run R39 (record `runs/r39-release-2.2.rst`):
 `make signoff` on a clean clone with an empty HOME, `signoff run
 --release` of both levels, `make handoff`, `make datasheet-check` and
-`make check-cases`, all on that one build.
+`make check-cases`, all on that one build. Run R40 repeated each of these
+on a clean clone of commit `11fa428`, whose bench also holds the retire
+grant to its round robin, with R39's figures (record
+`runs/r40-grant-round-robin.rst`).
 
 | Target | Limit | Run R39 | State |
 |---|---|---|---|
