@@ -99,6 +99,12 @@ case failed on its bad input, the grant case among them, both good scan
 netlists passed, the datasheet case found its changed figure, and the call
 ended with ``0 cases passed`` (``runs/r40/check-cases.txt``).
 
+Commit ``2a27fb9`` then put the six patched-RTL bench cases (grant,
+relaxed_hold in both simulators, fill pointer and the two assertion cases)
+on one shared script. Each was run on its own on that commit and gave the
+same verdict line as above, with exit 1; the whole of ``make
+check-cases`` was not run again on it.
+
 4. Not Done or Left Open
 ========================
 
