@@ -93,17 +93,22 @@ mutant on the line of section 1.
 (``scan_in[12]``, SS), ``runs/r40/handoff.txt``. A first ``make
 check-cases`` call, made before ``make handoff``, ended with ``0 cases
 passed`` but its datasheet case stopped at the missing model comparison
-("cannot run") instead of at its changed figure, so it is not the run of
-record. The second call, after ``make handoff``, ran every case: every
-case failed on its bad input, the grant case among them, both good scan
-netlists passed, the datasheet case found its changed figure, and the call
-ended with ``0 cases passed`` (``runs/r40/check-cases.txt``).
+("cannot run") instead of at its changed figure, so it is not a run of
+record. A second call on ``e3b106d``, after ``make handoff``, ran every
+case to its expected failure.
 
 Commit ``2a27fb9`` then put the six patched-RTL bench cases (grant,
 relaxed_hold in both simulators, fill pointer and the two assertion cases)
-on one shared script. Each was run on its own on that commit and gave the
-same verdict line as above, with exit 1; the whole of ``make
-check-cases`` was not run again on it.
+on one shared script. Each was first run on its own and gave its earlier
+verdict line with exit 1. The clone was pulled to ``cd09c88`` and a third
+call of ``make check-cases`` on the same build ran every case: every case
+failed on its bad input, the grant case among them, both good scan
+netlists passed, the datasheet case found its changed figure, and the call
+ended with ``0 cases passed``, with the same lines as the second call
+(``runs/r40/check-cases.txt``).
+
+CI on a clean clone of ``cd09c88`` with an empty HOME: ``7 passed, 0
+failed`` in 17 minutes 20 seconds.
 
 4. Not Done or Left Open
 ========================
