@@ -10,15 +10,15 @@ above the retire grant's pointer. Without it the net is undriven, which the
 bench's simulator in sign-off reads as 0, so ``request_pool`` is always
 ``request`` and the grant takes the lowest ready requester in every cycle:
 a fixed priority in place of the round robin of *Timpanogos-ROB Interface
-Specification*, section 10.1, case 20. The RTL is unchanged by this record;
-the fault was applied to copies only.
+Specification*, section 10.1, case 20. The fault is applied to copies of
+the RTL only.
 
-Every run of the bench passed with the fault. The order between ordering
-domains and relaxed lines is free (section 6.1 of the same document), and
-the one bound that the bench held at the host port was the wait of a
-relaxed line behind its own bank's other relaxed lines, which a fixed
-priority over the requesters does not lengthen. No run kept enough
-requesters ready at once to starve one.
+With the fault, every run of the bench but ``relaxed_bank`` passes
+(section 2). The order between ordering domains and relaxed lines is free
+(section 6.1 of the same document), and the other bound that the bench
+holds at the host port, the wait of a relaxed line behind its own bank's
+other relaxed lines, is not lengthened by a fixed priority over the
+requesters.
 
 2. Test
 =======
