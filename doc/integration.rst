@@ -566,7 +566,7 @@ The limits of the views and of the sign-off are listed below.
 12 Release
 ==========
 
-Release 2.2 is commit ``9041206`` (run R38), a new netlist and layout of
+Release 2.2 is commit ``804f70d`` (run R39), a new netlist and layout of
 both levels with the outline, supply straps above M6, bumps, clock, reset
 rules and port budgets of release 2.0, so the hand-off views are all new.
 It holds ORDER_CTRL.FORCE_STRICT of release 2.1 in the RTL and mends four
